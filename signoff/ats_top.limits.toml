@@ -1,0 +1,95 @@
+# ATS interleaved regulator, top level: the specification's limits
+kind = "block"
+kit = "asap7"
+cells = 40000
+
+[limits]
+ir_drop_pct = 1.5
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+# Clocks. The divided AXI4-Lite clock comes first, so that no catch-all entry binds it.
+[[timing.clock]]
+name = ["axi_clk"]
+modes = ["func"]
+period_ns = 1.68
+uncertainty_ns = [0.008, 0.025]
+
+[[timing.clock]]
+name = ["core_clk"]
+modes = ["func"]
+period_ns = 0.84
+uncertainty_ns = [0.008, 0.025]
+
+[[timing.clock]]
+name = ["*"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.025]
+
+# Port budgets, by interface
+[[timing.port]]
+name = ["arr*"]
+modes = ["func"]
+input_ns = [0.0, 0.336]
+output_ns = [0.0, 0.336]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = ["rel*"]
+modes = ["func"]
+input_ns = [0.0, 0.378]
+output_ns = [0.0, 0.378]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = ["drop*"]
+modes = ["func"]
+output_ns = [0.0, 0.336]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = ["tod*"]
+modes = ["func"]
+input_ns = [0.0, 0.462]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["s_axi_*"]
+modes = ["func"]
+input_ns = [0.0, 0.84]
+output_ns = [0.0, 0.84]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# Clocks, resets and scan ports in functional mode
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.42]
+output_ns = [0.0, 0.42]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# Scan shift: tester timing at 100 MHz
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# Throughput of the sustained workload, and the successor release latency
+[[goal]]
+figure = "bench_throughput_pct"
+min = 99.0
+
+[[goal]]
+figure = "bench_max_successor_latency_cycles"
+max = 7
