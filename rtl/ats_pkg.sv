@@ -60,4 +60,13 @@ package ats_pkg;
   localparam int ETF_SCALE = 12;
   localparam int MRT_SCALE = 10;
 
+  // regulator slice
+  localparam int PORT_BITS = $clog2(INGRESS_PORTS);
+  localparam int SLOT_BITS = $clog2(QUEUE_DEPTH);
+  localparam int FLOW_BITS = $clog2(FLOWS);
+  localparam int FLOW_STATE_BANKS = 4;
+  localparam int EXTENDED_TIME_BITS = TIME_BITS + FRACTION_BITS;
+  localparam int PENDING_WAIT = 16;
+  localparam int WITHHOLD_SPACING = 128;
+
 endpackage
