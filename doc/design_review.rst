@@ -1,0 +1,133 @@
+Dryden-ATS design review
+========================
+
+The plan was reviewed against the requirements before design work started, and each finding was
+shown with a failing case (DR-1 to DR-10). A second review then read the revised plan against the
+requirements, without simulation, and found five more cases (SR-1 to SR-5). The specification
+carries every fix below, and the last column names the bench run or check that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 32 18
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - With one eligible queue and four class-7 credits, F reloads the flag on the edge of the
+       grant, so S grants the same head again in the next cycle and the head behind it is
+       overwritten and never released.
+     - blocks function
+     - The grant clears the queue's eligible and head-valid bits on the same clock edge.
+     - ``test=successor``, one eligible head with eight credits leaves exactly once
+   * - DR-2
+     - A line-rate flood into a full queue and a chain of over-residence heads give two drops a
+       cycle against one release slot, so conforming frames stop and a full discard FIFO loses a
+       descriptor whose buffer then leaks.
+     - blocks function
+     - Drops go back to the buffer manager on lanes of their own that take no release slot. The
+       discard FIFO and evaluation stop first chosen were replaced by two drop lanes (SR-1).
+     - ``test=drops``
+   * - DR-3
+     - With backlogged queues granted every cycle, a class-7 frame landing in an empty queue waits
+       about 120,000 cycles for an evaluation slot, and giving discard successors priority instead
+       pushes a release successor to cycle 8.
+     - blocks function
+     - Release successors keep the slot. New heads and discard successors wait in the pending list,
+       and the selector withholds a grant for them, at most once in 128 cycles (SR-2).
+     - ``test=pending``, ``test=successor``
+   * - DR-4
+     - When ``core_rst_n`` ends with the time of day at 0xA000_0000_0000, the reset ``GET`` and the
+       random flow-state words read as hours ahead, so every first frame is discarded, its queue
+       never recovers, and the drop decision is unknown in four-state simulation.
+     - blocks function
+     - Age bits in flops, cleared by reset. A time whose two bits are clear is left out of the
+       arithmetic.
+     - ``test=epoch``, a reset with the time of day 2^46 away from the stored times and one frame
+       a queue in the first cycle, and the four-state simulation with unknown SRAMs
+   * - DR-5
+     - With a slot-based scrub that gets no idle slot at line rate, a flow idle for 2.44 h reads its
+       bucket-empty time as the future and loses every later frame, and a head without credits for 3
+       h reads its own time as 1.9 h ahead.
+     - blocks function
+     - No scrub. Age bits with an epoch of 2^45 units cover ``BET`` and ``GET``, and a sticky
+       eligible bit holds a head's flag once it has passed.
+     - ``test=epoch``, time steps past 2^47 + 2^45 units under full load and with credits
+       withheld
+   * - DR-6
+     - After one write, ``axi_rst_n`` alone clears the request toggle, so the core side runs a
+       request that was never issued, and ``core_rst_n`` during a read clears the acknowledge side,
+       so the slave answers OKAY with stale data.
+     - blocks function
+     - Either reset clears the handshake flops on both sides. An access in flight when
+       ``core_rst_n`` asserts ends with SLVERR.
+     - ``test=resets``, each reset in every core cycle of a read and a write
+   * - DR-7
+     - With 12 fraction bits in the reciprocal and an integer bucket-empty time (7.4% slow at 800
+       Gb/s with 64-byte frames), a 100 Gb/s flow sending at its committed rate overflows its queue
+       after about 32,000 frames.
+     - degrades regulation, blocks it at high rates
+     - A 32-bit reciprocal with 16 fraction bits, 16 fraction bits in the bucket-empty time, and
+       a length-recovery duration of 17 significant bits rounded up.
+     - ``test=rates``, with the time of day slowed so that 800 Gb/s with 64-byte frames can be
+       offered above its rate
+   * - DR-8
+     - An enqueue drop and a residence discard in one cycle give one discard pulse for two frames.
+     - degrades the counters
+     - ``evt_discard`` is a two-bit count, and the counter adds it.
+     - ``test=drops``, the discard counter against the drop-lane transfers
+   * - DR-9
+     - Grant to successor grant takes six cycles against a limit of seven, but the plan claimed no
+       spare stage.
+     - minor
+     - The specification states the spare stage and keeps it for whichever stage fails timing
+       last.
+     - ``test=successor``, largest latency at most 7
+   * - DR-10
+     - The plan's 58% and 62% count cells over the area less macros, while the sign-off command
+       counts macros too and reads 67% and 80% for the same floorplan.
+     - minor
+     - The specification states its base and gives both figures. The floorplan script prints both
+       and holds the design to the plan's.
+     - the floorplan check in CI on the first placed database
+   * - SR-1
+     - With one drop lane for full-queue drops and residence discards, a flood into one full queue
+       holds the 8-entry discard FIFO at six, so the evaluation stop never lifts and head evaluation
+       stops for the whole slice.
+     - blocks function
+     - Two drop lanes per port, one for enqueue drops and one for residence discards, with no FIFO
+       and no evaluation stop.
+     - ``test=drops``, a flood into a full queue while other queues release and chains of heads
+       are discarded
+   * - SR-2
+     - Once many new heads have waited 16 cycles, the selector withholds a grant every cycle, so no
+       frame is released for over 100 cycles.
+     - blocks function
+     - At most one withhold in any 128 cycles, and only from a queue with a successor. A new head
+       then waits at most 16,385 cycles, and withholds cost at most one release slot in 128.
+     - ``test=pending`` for the wait and the withhold spacing, ``test=workload`` for throughput
+   * - SR-3
+     - With the 39-bit arrival time rebuilt as the time nearest ``now``, a stamp 20 s old after an
+       egress stall becomes 14.4 s in the future, and ``GET`` blocks its queue for another 14 s.
+     - blocks function
+     - The rebuild takes the latest time not after ``now`` over the full 2^39 range. ``now`` trails
+       the pins by four cycles and a stamp reaches R3 after twelve or more, so ``now`` is not
+       older than any stamp there.
+     - ``test=epoch``, a 20 s stall
+   * - SR-4
+     - Neither credit link stated the credits held after reset or when the first transfer may
+       come, so a sender could send into a block still in reset or count credits that never come.
+     - blocks function
+     - The buffer manager starts with 16 credits a lane and the slice's counters with 8 a class,
+       pulses return only used credits, and senders wait 16 core cycles after ``core_rst_n``
+       rises.
+     - ``test=epoch``, credits after reset, and ``test=resets``
+   * - SR-5
+     - A 1 Gb/s flow whose burst is one 1518-byte frame gets an ETF of 192,512 units against an LRD
+       of 194,304, so every on-time frame waits 112 ns and the flow runs 0.9% slow until its queue
+       overflows.
+     - degrades regulation
+     - The covers bit. When the burst is at least the frame length, R3 uses ``max(ETF, LRD)``.
+     - ``test=rates``, a one-frame burst at 1 Gb/s

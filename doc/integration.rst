@@ -1,0 +1,130 @@
+Dryden-ATS integration notes
+============================
+
+The switch has four of these blocks, one for each group of four 800GbE egress ports. Each block sits
+between the egress buffer manager and transmission selection, and software reaches it over
+AXI4-Lite. These notes list what the chip must provide so that the block works as its specification
+and interface specification say.
+
+Clocks
+------
+
+``core_clk`` runs at 1.19 GHz (840 ps). ``axi_clk`` is ``core_clk`` divided by two (1680 ps), and
+each of its rising edges must fall on a rising edge of ``core_clk`` at the block's pins. The block
+times the two as synchronous clocks with zero latency at its pins, so any skew between the two clock
+pins adds to the paths between the domains and must be covered by the chip's flat timing. The block
+has no asynchronous clock crossing. In scan shift both clocks run at 10 ns.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Shared with
+     - Minimum low time
+   * - ``core_rst_n``
+     - the buffer manager and transmission selection of the same ports
+     - 16 ``core_clk`` cycles
+   * - ``axi_rst_n``
+     - the AXI4-Lite master and interconnect
+     - 8 ``axi_clk`` cycles
+
+Both resets may assert asynchronously and in any order, and they may overlap in any way. At power-up
+both are held low for at least their minimum time while both clocks run. The buffer manager and
+transmission selection must be in reset whenever ``core_rst_n`` is low, and after it rises they
+wait 16 ``core_clk`` cycles before their first transfer to the block. Software waits as long before
+its first access after ``core_rst_n`` rises, because an access in the first 8 cycles may end with
+SLVERR. ``axi_rst_n`` alone leaves traffic, CTRL, counters and tables untouched.
+
+Credits
+-------
+
+Both links start from stated counts, and a pulse returns only a credit that was used.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Link
+     - Counter
+     - Start after ``core_rst_n``
+     - Returned by
+   * - arrival lane ``P``
+     - in the buffer manager, one per lane
+     - 16
+     - ``arrP_credit``, one pulse for each descriptor that leaves the block's input FIFO
+   * - release lane ``P``
+     - in the slice, one per class
+     - 8
+     - ``relP_credit[c]``, one pulse from transmission selection for each descriptor of class
+       ``c`` that it has passed on
+
+Transmission selection must therefore hold 8 descriptors of each class of each port. A lane runs at
+one descriptor a cycle when the buffer manager puts a descriptor on the pins within 4 cycles of a
+credit pulse on them. One class alone gets one release a cycle when transmission selection returns
+its pulse within 1 cycle of the release on the pins, and otherwise several classes share the rate.
+A pulse that would take a counter past 15 is lost.
+
+Drop lanes
+----------
+
+Each port has two drop lanes, ``dropP`` for descriptors refused at enqueue and ``dropP_residence``
+for heads that exceeded their maximum residence time. The buffer manager must take both in every
+cycle, since neither has a credit or a ready, and free each buffer it receives on them.
+
+AXI4-Lite
+---------
+
+The slave has 16-bit addresses and 32-bit data and serves one transaction at a time. It has no
+``AWPROT`` or ``ARPROT`` pins, so the interconnect leaves them unconnected, and it ignores
+``s_axi_wstrb``. It takes a write only when address and data are valid together.
+
+Time of day
+-----------
+
+The block stamps each descriptor with the value on ``tod`` in the cycle in which the descriptor
+stands on ``arrP_desc``, and it passes ``tod`` through as many registers as the descriptors. The
+chip must keep these rules:
+
+* ``tod`` counts in units of 1/16 ns and is monotonic. It never steps back, because a frame stamped
+  before a step back and evaluated after it reads as 34 s old and can be dropped.
+* ``tod`` advances by less than 2^45 units (36.7 minutes) in any cycle, so the block sees every
+  change of bit 45.
+* ``tod`` reaches the block with the same pipeline depth as the descriptors, counted from the buffer
+  manager. Registers on ``tod`` alone make every stamp older by their count, and registers on the
+  arrival lanes alone make it newer. The delay must be the same in every cycle.
+
+Flow-table programming
+----------------------
+
+Software writes a flow's word with TABLE_INDEX, TABLE_DATA_LO, TABLE_DATA_HI and then
+TABLE_COMMAND = 1, and the write response comes once the table holds the word.
+
+* The reciprocal rate is ``ceil(2^23 * 10^9 / R)`` for R bit/s, rounded up by software so that no
+  flow is served faster than its rate. At 800 Gb/s it is 10,486. Rates down to 1.95 Mb/s fit.
+* The burst is in bytes and should be at least the flow's largest frame. A smaller burst holds the
+  flow below its rate.
+* The maximum residence time is in units of 64 ns, at most 65,535 (4.19 ms).
+* The tables are not cleared by reset and hold random words after power-up, so every flow of a port
+  is written before the port is enabled in CTRL.
+* A table write that was in flight when ``core_rst_n`` asserted is written again.
+* Every flow belongs to one queue. The buffer manager gives all descriptors of a flow the same
+  ingress port and class, or that flow can exceed its rate.
+* The buffer manager sends only classes below ``CLASSES``, which is 8 in this block.
+
+A descriptor put on the pins after a write's response uses the new word, and frames already in the
+block keep the durations that they were looked up with.
+
+Physical
+--------
+
+The block is about 684 by 225 um with the long edge south. Arrival, release, credit, drop and
+time-of-day pins are on the south edge, west to east release lanes 0 and 1, the buffer manager's
+group in port order, then release lanes 2 and 3. AXI4-Lite, clocks, resets and scan are on the
+north edge. The block uses every layer up to M9, with M8 and M9 for its power mesh, which the chip
+feeds from the bump array above it. The block keeps its static drop within 2% per rail measured from
+the bumps.
+
+Both revisions are handed over as GDS, LEF, Liberty, netlist, SPEF and SDC by mode, with the ECO
+scripts, each ECO's instance count and the measured successor release latency.

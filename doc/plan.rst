@@ -1,0 +1,962 @@
+Dryden-ATS interleaved regulator
+================================
+
+The block regulates the traffic of four 800GbE egress ports of the switch under the interleaved
+regulator rule of IEEE 802.1Qcr. The egress buffer manager hands it one 48-bit descriptor per port
+and cycle. The block stamps each descriptor with the time of day, looks up the committed rate, burst
+and maximum residence time of its flow, and queues it with the other frames of the same ingress port
+and class. Only the head of each queue is evaluated, and it blocks the frames behind it. Once the
+time of day has passed a head's eligibility time, the selector may release it to transmission
+selection. Frames that find their queue full or fail the residence check go back to the buffer
+manager on drop lanes, so that their buffers are freed.
+
+One frame shows the path. A 1000-byte frame of a 100 Gb/s flow arrives on lane 2, class 5 from
+ingress port 3, flow 17. The arrival partition stamps it with the time of day, reads word 17 of
+table 4 (lane 2 owns tables 4 and 5, and flow bit 8 picks one), and computes how long the flow's
+bucket needs to earn back 1000 bytes (80 ns). Slice 2 writes the frame into queue {5, 3}. If that
+queue was empty, the frame becomes its head at once, the recompute engine computes its eligibility
+time, and the selector can grant it as soon as that time has come and class 5 holds a credit. It
+leaves on release lane 2 with the descriptor it came with.
+
+The clock is 1.19 GHz (840 ps) because one 800GbE minimum frame with preamble and gap (84 bytes)
+takes exactly 840 ps. Every slice therefore accepts one descriptor and releases one descriptor a
+cycle.
+
+Levels and sizes
+----------------
+
+The block has three levels. The slice is hardened once and placed four times, and slice ``P``
+serves egress port ``P``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module and instances
+     - Contents
+     - Planned cells
+     - Macros
+   * - top
+     - ``ats_top``
+     - AXI4-Lite slave and register bank, pass and discard counters, edge registers, reset
+       synchronizers
+     - 20,000
+     - none
+   * - partition
+     - ``ats_arrival`` as ``u_arrival``
+     - four arrival lanes, eight 256x64 single-port flow tables, duration precompute
+     - 30,000
+     - 8
+   * - partition
+     - ``ats_slice`` as ``u_slice0`` to ``u_slice3``
+     - 128 queues in sixteen 128x64 two-port SRAMs, flow state in four more, recompute engine,
+       selector, release and drop lanes
+     - 70,000 each
+     - 20 each
+
+The sizing parameter is ``CLASSES``, the regulated classes per ingress port. It is 8, and 4 to 8 are
+accepted. A slice has ``16 * CLASSES`` queues. The queue index is ``q = {class, ingress_port}``, with
+the class in the upper bits, so queue 83 is class 5 of ingress port 3. At 8 classes the block has 88
+macros and about 330,000 cells.
+
+Time and formats
+----------------
+
+Time
+~~~~
+
+Time is the chip's 48-bit time of day in units of 1/16 ns (62.5 ps). A core cycle is 13.44 units.
+Times are compared modulo 2^48. For N-bit values, ``a`` is later than ``b`` when
+``(a - b) mod 2^N`` lies in the open range from 0 to 2^(N-1), and ``a <= b`` means that ``a`` is not
+later than ``b``. A stored time therefore keeps its meaning for 2^47 units (2.44 hours), and the age
+bits below make sure that no older time is ever compared.
+
+Durations and bucket-empty times carry 16 fraction bits of the time unit. We call these F16 units.
+An extended time is 64 bits, 48 integer and 16 fraction bits.
+
+Descriptor
+~~~~~~~~~~
+
+The descriptor is the same 48 bits on the arrival, release and drop lanes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Bits
+     - Meaning
+   * - ``buffer``
+     - 47:30
+     - buffer handle of the buffer manager, carried unchanged
+   * - ``length``
+     - 29:16
+     - frame length in bytes
+   * - ``flow``
+     - 15:7
+     - one of the 512 flows of the egress port
+   * - ``ingress_port``
+     - 6:3
+     - ingress port, 0 to 15
+   * - ``class``
+     - 2:0
+     - traffic class, 7 highest
+
+Flow-table word
+~~~~~~~~~~~~~~~
+
+Each lane owns two 256x64 tables. Table ``2P + flow[8]`` holds the flow at address ``flow[7:0]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Bits
+     - Meaning
+   * - reciprocal rate
+     - 63:32
+     - time units per byte with 16 fraction bits, rounded up by software
+   * - burst
+     - 31:16
+     - committed burst in bytes
+   * - maximum residence time (MRT)
+     - 15:0
+     - units of 64 ns (1024 time units), so at most 4.19 ms
+
+For a rate of R bit/s the reciprocal is ``ceil(2^23 * 10^9 / R)``. At 100 Gb/s it is 83,887
+(1.28 units a byte), and at 800 Gb/s it is 10,486. The slowest rate that fits 32 bits is 1.95 Mb/s.
+
+Queue entry
+~~~~~~~~~~~
+
+A queue entry is 128 bits, word 0 (bits 63:0) in SRAM A and word 1 (bits 127:64) in SRAM B of a bank.
+The queue implies the ingress port and class, so they are not stored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Bits
+     - Meaning
+   * - ``buffer``
+     - 127:110
+     - from the descriptor
+   * - ``length``
+     - 109:96
+     - from the descriptor
+   * - ``flow``
+     - 95:87
+     - from the descriptor
+   * - stamp
+     - 86:48
+     - arrival time bits 38:0
+   * - LRD exponent, fraction
+     - 47:43, 42:27
+     - length-recovery duration
+   * - covers
+     - 26
+     - burst is at least the frame length
+   * - ETF exponent, fraction
+     - 25:21, 20:16
+     - empty-to-full duration
+   * - MRT
+     - 15:0
+     - copied from the flow-table word
+
+Duration formats and their accuracy
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The arrival partition computes both durations exactly in F16 units and then rounds them into the
+entry. Let ``P`` be the exact product and ``V`` the value that the slice decodes.
+
+**Length-recovery duration (LRD).** ``P = length * reciprocal`` has 46 bits. If ``P < 2^16`` the
+exponent is 0 and the fraction is ``P``. Otherwise, with ``m`` the index of the most significant bit
+of ``P``, the exponent is ``m - 15`` and the fraction is ``P[m-1:m-16]``, and any set bit below those
+rounds the 17-bit mantissa up by one (a carry out raises the exponent and clears the fraction). The
+slice decodes ``V = f`` for exponent 0 and ``V = {1, f} << (e - 1)`` otherwise. The value is at
+least ``P``, and the worst-case relative error is
+
+   ``0 <= (V - P) / P < 2^-16`` (0.0015%), and ``V = P`` exactly while ``P < 2^17``.
+
+For the 1000-byte frame at 100 Gb/s, ``P = 1000 * 83,887 = 83,887,000``. The top bit is 26, so the
+exponent is 11 and the step is 1024. ``P / 1024 = 81,920.9`` rounds up to 81,921, and ``V`` is
+83,887,104 F16 units (1280.0156 time units), 1.2 parts per million above ``P``.
+
+**Empty-to-full duration (ETF).** ``P = burst * reciprocal`` has 48 bits, and ``Q = P >> 12``. If
+``Q < 32`` the exponent is 0 and the fraction is ``Q``. Otherwise the exponent is ``m - 4`` and the
+fraction is ``Q[m-1:m-5]``, truncated, with ``m`` the top bit of ``Q``. The slice decodes
+``V = (e == 0 ? f : {1, f} << (e - 1)) << 12``. The value is at most ``P``, and
+
+   ``0 <= (P - V) / P < 2^-5`` (3.1%) for ``P >= 2^17``, and ``P - V < 2^12`` (1/16 unit) below that.
+
+For a 3000-byte burst at 100 Gb/s, ``P = 251,661,000`` and ``V = 60 * 2^22 = 251,658,240`` (3840.0
+units), 11 parts per million short. For a 1518-byte burst at 1 Gb/s, ``P`` is 194,304 units and ``V``
+is 192,512 units, 0.92% short.
+
+**Maximum residence time.** The 16-bit field is used exactly, shifted left by 10 into time units. The
+software chooses its rounding to 64 ns.
+
+**Covers bit.** ``covers = (burst >= length)`` is computed from the exact values. When it is set,
+the slice uses ``ETF_eff = max(ETF, LRD)``, otherwise ``ETF_eff = ETF``.
+
+What the formats do to a flow follows from the arithmetic below. The sustained rate depends only on
+LRD as long as ``ETF_eff >= LRD``, because a frame that arrives exactly on time then finds its bucket
+full. LRD is rounded up, so a flow is never served faster than its reciprocal allows, and the block
+adds less than 0.0015% of slowness. The software's rounding of the reciprocal adds less than one
+part in the reciprocal (below 0.0095% for rates up to 800 Gb/s, and 0.0023% at exactly 800 or
+400 Gb/s). The worst case of both together is 0.011%, at 799.98 Gb/s with 12,885-byte frames. ETF
+is rounded down, so the bucket is not deeper than the committed burst, except that with
+``burst == length`` the covers bit lets it hold ``LRD``, which exceeds the burst by less than
+``length * 2^-16`` bytes (under a quarter byte).
+
+The reference model encodes and decodes exactly as here. Its accuracy check runs a backlogged flow
+through the arithmetic and measures the mean release spacing against the exact committed rate, so
+its figures include the reciprocal's rounding.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rate
+     - Length (bytes)
+     - Burst (bytes)
+     - Slower than committed
+   * - 10 Gb/s
+     - 64
+     - 64
+     - 0.00038%
+   * - 100 Gb/s
+     - 64
+     - 64
+     - 0.00110%
+   * - 400 Gb/s
+     - 64
+     - 64
+     - 0.00229%
+   * - 780 Gb/s
+     - 64
+     - 64
+     - 0.00348%
+   * - 800 Gb/s
+     - 1518
+     - 1518
+     - 0.00277%
+   * - 800 Gb/s
+     - 16,383
+     - 65,535
+     - 0.00243%
+   * - 1 Gb/s
+     - 1518
+     - 1518
+     - 0 (0.922% without the covers bit)
+
+None of its cases is served faster than committed. Its cases do not include the worst case above
+(0.011%), which lies just beyond the 0.01% that its check allows.
+
+Without the covers bit, a flow whose burst is one frame would run slow. At 1 Gb/s with 1518-byte
+frames, ETF is 1792 units short of LRD, so every frame that arrives on time waits those 112 ns, and
+the flow runs 0.9% slow until its queue overflows. With the bit set, ``ETF_eff = LRD`` and the frame
+is eligible on arrival.
+
+Arrival partition
+-----------------
+
+Each lane has its own pipeline. The table below counts cycles from the cycle in which the descriptor
+stands on the block's pins, for a lane whose FIFO was empty and whose table is free.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Stage
+     - Work, registered at the end of the cycle
+   * - 0
+     - pins
+     - the top's edge registers take ``arrP_valid``, ``arrP_desc`` and ``tod``
+   * - 1
+     - top
+     - the arrival boundary registers take them
+   * - 2
+     - A0
+     - descriptor and ``tod[38:0]`` are written into the 16-entry FIFO
+   * - 3
+     - A1
+     - the FIFO head is popped, its table is addressed, and the credit register is set
+   * - 4
+     - A2
+     - the table word is registered
+   * - 5, 6
+     - A3, A4
+     - ``length * reciprocal`` and ``burst * reciprocal`` in two-stage multipliers
+   * - 7
+     - A5
+     - both durations rounded, covers computed, entry into the lane output register
+   * - 8
+     - lane
+     - the slice boundary registers take ``laneP_valid``, ``laneP_queue`` and ``laneP_entry``
+
+The stamp is the time of day that stood on the pins together with the descriptor, because ``tod``
+passes the same two registers as the descriptor before both enter the FIFO. ``arrP_credit`` stands
+on the block's pins in cycle 5, one pulse for each entry that leaves the FIFO.
+
+A configuration access to a table has priority. When it takes the table that the FIFO head needs,
+the head stays in the FIFO for one more cycle and its credit is returned one cycle later.
+
+FIFO depth and arrival credits
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The credit round trip runs from one pop to the pop of the descriptor that its credit lets in. We
+count its registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - credit register at the arrival boundary
+     - 1
+   * - top edge register of ``arrP_credit``
+     - 1
+   * - buffer manager, credit on its pins to descriptor on its pins
+     - 4
+   * - top edge register of ``arrP_desc``
+     - 1
+   * - arrival boundary register
+     - 1
+   * - FIFO write
+     - 1
+   * - total, pop to pop
+     - 9
+
+A lane needs 9 credits to pop every cycle. The FIFO holds 16 entries and the buffer manager starts
+with 16 credits, so 7 entries are left for table-access waits and for a slower buffer manager. The
+FIFO cannot overflow, because the buffer manager sends only against a credit.
+
+The time of day for the slices
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``lane_now`` is ``tod`` after the top's edge register, the arrival boundary register and one output
+register. It is one bus for all four slices, and each slice registers it at its boundary. Inside a
+slice ``now`` is therefore the time of day that stood on the pins four cycles earlier. A descriptor
+reaches R3 no earlier than cycle 12, so ``now`` is not older than any stamp that reaches R3, which
+the arrival-time rebuild below needs.
+
+Regulator slice
+---------------
+
+Queues and head state
+~~~~~~~~~~~~~~~~~~~~~
+
+Queue storage is eight banks, one per class. A bank is a pair of 128x64 two-port SRAMs and holds
+sixteen queues of eight slots at address ``{ingress_port, slot}``. Per queue, flops hold the read
+and write pointers, the count (0 to 8), the head's eligibility time (48 bits), the group eligibility
+time ``GET`` (48 bits), the head's 41-bit descriptor, a head-valid bit, the sticky eligible bit and
+two age bits. That is about 19,300 flops, most of the slice. The count includes the head. Per-flow
+bucket-empty times ``BET`` (64 bits in F16 units) sit in four 128x64 two-port SRAMs, SRAM
+``flow[8:7]`` at address ``flow[6:0]``, and every flow has two age bits in flops. The SRAM wrappers
+forward a write to a read of the same address in the same cycle.
+
+Enqueue
+~~~~~~~
+
+The slice takes one lane entry a cycle and does not stall its lane. In the enqueue cycle (cycle 9
+above) it looks at the count of queue ``q`` as registered at the start of the cycle, before any
+release or discard of that cycle.
+
+* If ``ctrl[0]`` is 0 or the count is 8, the descriptor is rebuilt from the entry and ``q`` and
+  leaves on the enqueue drop lane (``drop_valid``, ``drop_desc``).
+* Otherwise the entry is written to bank ``class`` at ``{ingress_port, wr_ptr[q]}``, and the write
+  pointer and count advance.
+* If the count was 0, the entry is the queue's new head and ``q`` is pushed onto the pending list.
+
+A port that is disabled keeps releasing the frames that it already holds.
+
+Recompute engine and release
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The engine starts one head evaluation a cycle, in R1. The R1 slot belongs to the successor of the
+head that S granted in the cycle before. When S granted nothing, or granted a queue without a
+successor, the pending list gives the slot to its oldest queue. A queue has a successor at R1 when
+its count, as registered at the start of the cycle, is at least 2. An entry that is enqueued in the
+same cycle as the release or discard of its queue's only entry becomes a new head and joins the
+pending list, so no queue slot is read and written in the same cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - S
+     - grant one queue from the registered eligible flags, class credits and round-robin pointers,
+       decrement the class credit, clear the queue's eligible and head-valid bits
+   * - R1
+     - granted head's descriptor into the release register, ``rd_ptr`` and count updated, SRAM read
+       of the successor or of the pending queue's head
+   * - R2
+     - entry from the SRAM, flow-state read issued, ``GET`` and its age bits selected
+   * - R3
+     - ``BET`` back, durations decoded, ``BET + LRD`` and ``arr + MRT``
+   * - R4
+     - ``ET`` and the discard decision, head registers and ``GET`` loaded for a passing head
+   * - R5
+     - ``BET`` and the flow's age bits written, and a discarded head retired and sent to the
+       residence drop lane
+   * - F
+     - every queue's eligible flag registered, in the cycle after R4
+
+A head that S grants in cycle 0 goes through the release register and the boundary register, so
+it appears on the slice's ``rel_valid`` in cycle 3 and on the block's pins in cycle 4. Its successor
+is in R1 in cycle 1, in R4 in cycle 4, has its flag set at the end of cycle 5 and can be granted in
+cycle 6. Successive releases of one queue are therefore six cycles apart against the limit of seven,
+and the spare stage is kept for whichever stage fails timing last. R3 is expected to be the
+tightest. R5 is outside this loop, because the next read of the same flow state comes in R2 of the
+queue's next head, three cycles after the write.
+
+A new head follows the same stages from its R1 slot. In an idle slice, a frame that is eligible on
+arrival is in R1 in cycle 10, granted in cycle 15 and on the release pins in cycle 19.
+
+Eligibility arithmetic
+~~~~~~~~~~~~~~~~~~~~~~
+
+The rule is evaluated once per frame, when it becomes the head. ``BET`` and ``GET`` are left out of
+the arithmetic when both their age bits are clear (stale). All comparisons are modular as above.
+
+.. code-block:: text
+
+   arr      = now - ((now[38:0] - stamp) mod 2^39)
+   SET      = BET + LRD
+   ET       = max(arr, GET, SET)
+   deadline = arr + (MRT << 10)
+   discard  when ET is later than deadline
+   otherwise
+     head_time = GET = ceil(ET)
+     BET = LRD + max(BET, ET - ETF_eff)        (stale BET: LRD + ET - ETF_eff)
+
+``ET`` and ``BET`` are extended F16 times, and ``arr``, ``GET``, ``now`` and the deadline have a
+zero fraction. A write sets the "this epoch" age bit of the flow and of the queue. A discard writes no
+state at all.
+
+The 100 Gb/s flow of the first example has ``LRD = 1280.0156`` and, with a 3000-byte burst,
+``ETF = 3840.0`` units. Its first frames arrive 200 units (12.5 ns) apart into an idle flow and queue.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``arr``
+     - ``SET``
+     - ``ET``
+     - head time
+     - new ``BET``
+   * - 10,000
+     - stale
+     - 10,000
+     - 10,000
+     - 7,440.02
+   * - 10,200
+     - 8,720.03
+     - 10,200
+     - 10,200
+     - 8,720.03
+   * - 10,400
+     - 10,000.05
+     - 10,400
+     - 10,400
+     - 10,000.05
+   * - 10,600
+     - 11,280.06
+     - 11,280.06
+     - 11,281
+     - 11,280.06
+   * - 10,800
+     - 12,560.08
+     - 12,560.08
+     - 12,561
+     - 12,560.08
+
+The burst of three frames passes on arrival, and from the fourth frame on the flow is held to one
+frame every 1280 units (80 ns).
+
+Arrival-time rebuild
+~~~~~~~~~~~~~~~~~~~~
+
+The entry keeps only bits 38:0 of the arrival time, which span 2^39 units (34.4 s). R2 rebuilds the
+full time as the latest time not after ``now`` whose low bits equal the stamp, using the whole 2^39
+range. The rebuild is exact whenever the frame reached R3 less than 34.4 s after it stood on the
+pins, and ``now`` is not older than the stamp (see the time of day for the slices above). A frame
+that waited longer, behind a stalled egress, is rebuilt up to 34.4 s late but never in the future.
+After a 40 s stall it reads as 5.6 s old. Its ``GET`` is then no later than ``now``, so no queue
+stays blocked once the egress runs again.
+
+Age bits and eligibility
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every flow (512) and queue (128) has two age bits, written this epoch and written last epoch. An
+epoch is 2^45 units (36.7 minutes), marked by a change of ``now[45]`` from the previous cycle. At
+each change every "last" bit takes its "this" bit and every "this" bit clears. A write in the same
+cycle sets "this" after the shift. Reset clears all age bits, so neither the random SRAM words nor
+the reset value of ``GET`` is ever used, and no sweep is needed.
+
+A value therefore counts as valid for at least one and at most two epochs (2^46 units, 73 minutes)
+after it was written, well inside the 2^47 units of modular comparison. A stale value is more than
+36 minutes old, while the longest LRD (16,383 bytes at the slowest rate) is 67 ms and the longest
+ETF is 268 ms, so leaving it out gives the same result as using it.
+
+The flag in F is ``eligible <= head_valid & (eligible | head_time <= now)``, and a grant clears it.
+A head time is at most one MRT (4.19 ms) ahead of ``now`` when it is written, so the comparison is
+sound, and the sticky bit keeps a head eligible while it waits hours for credits. The time of day
+must advance by less than one epoch a cycle so that no change of bit 45 is missed.
+
+Selector and credits
+~~~~~~~~~~~~~~~~~~~~
+
+S looks at class 7 first and then down to class 0. A class takes part when it has an eligible head
+and its credit count is at least the threshold (1). Inside the class, S grants the first eligible
+ingress port at or after the class's round-robin pointer, and the pointer moves to the port after
+the one granted. For example, with eligible heads at ports 3 and 9 of class 5 and the pointer at 4,
+S grants port 9, the pointer becomes 10, and the next grant of class 5 goes to port 3.
+
+Each class has a 4-bit credit counter that starts at 8 after reset. A grant decrements it. A pulse
+on ``rel_credit[c]`` increments it, a pulse at 15 is lost, and a grant and a pulse in one cycle
+leave it unchanged. The grant clears the queue's eligible and head-valid bits on the same clock
+edge, so a stale flag cannot grant one head twice.
+
+The block's share of the credit loop is seven cycles. A grant in cycle 0 puts the descriptor on the
+pins in cycle 4, and a pulse that stands on the pins in cycle ``4 + L`` passes the top's edge
+register and the slice's boundary register and can be used by S in cycle ``7 + L``. With 8 credits
+one class alone sustains a release a cycle when transmission selection returns its pulse within
+``L = 1`` cycle. Otherwise one class gets ``8 / (7 + L)`` of the cycles, and other classes fill the
+rest.
+
+Pending list and the withhold rule
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+New heads and the successors of discarded heads wait in the pending list, a FIFO of queue numbers.
+A queue is in it at most once, since it is there only while its head is unevaluated, so 128 entries
+are enough. When an enqueue and a residence discard push in the same cycle, the discard's queue
+goes in first.
+
+Release successors take every R1 slot while queues with successors are granted every cycle. To let
+the pending list move, S withholds its grant when all of these hold:
+
+* the oldest pending entry has waited at least 16 cycles,
+* no grant was withheld in the last 128 cycles,
+* the grant would go to a queue with a successor (count of at least 2).
+
+A withheld grant leaves the queue's flag, the credit and the pointer as they were, and the pending
+list takes the R1 slot of the next cycle. A grant to a queue without a successor frees the slot
+anyway, so it is not withheld.
+
+The bound on a new head's wait follows. At most 127 other queues can be ahead of it. In the worst
+case a withhold happened just before it was pushed, and each of the 128 pops it needs comes one
+withhold later. It is therefore in R1 at most ``128 * 128 + 1 = 16,385`` cycles (13.8 us) after the
+push, and it can be granted five cycles after that. With an empty list and no recent withhold the
+wait is 17 cycles. A withhold costs at most one release slot in 128, so the slice still releases at
+least 99.2% of the cycles under saturation, above the 99% throughput goal.
+
+Drops
+~~~~~
+
+Each slice has two drop lanes to the buffer manager, and each carries at most one descriptor a
+cycle with no credit and no stall.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane
+     - Carries
+     - Leaves the block's pins
+   * - ``dropP_valid``, ``dropP_desc``
+     - full-queue and port-disabled drops at enqueue
+     - cycle 12 after arrival
+   * - ``dropP_residence_valid``, ``dropP_residence_desc``
+     - residence discards decided in R4
+     - three cycles after R4
+
+A residence discard advances the read pointer and count of its queue and pushes the queue onto the
+pending list if an entry is left, counting an enqueue to it in the same cycle. There is no discard
+FIFO and no evaluation stop, so a flood into a full queue does not slow head evaluation. Each slice
+reports ``evt_pass`` (one a release) and the two-bit ``evt_discard`` (0 to 2 a cycle, the sum of
+both drop lanes) to the top's counters.
+
+A flow in two queues
+~~~~~~~~~~~~~~~~~~~~
+
+A flow must belong to one queue. If the buffer manager breaks that, every frame is still released
+or dropped exactly once. The flow's ``BET`` may then miss the update of an evaluation that is still
+in R3 to R5 when the other queue reads it, so that flow can exceed its rate. No other flow is
+affected.
+
+Top
+---
+
+The top holds the AXI4-Lite slave on ``axi_clk`` and the register bank, the indirect table access
+and the counters on ``core_clk``. Each south-edge pin has one register in the top next to it, and
+every partition port has a register at the partition's own boundary, so no path joins a pin to a
+partition without a register between. The pass and discard counters are 64 bits and add
+``evt_pass`` and ``evt_discard`` of their slice every cycle. The interface specification, sections
+Register map and Meetings on one resource, gives what software sees.
+
+Clocking
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``core_clk``
+     - 840 ps
+     - everything but the AXI4-Lite slave
+   * - ``axi_clk``
+     - 1680 ps
+     - AXI4-Lite slave and its response logic
+
+``axi_clk`` is ``core_clk`` divided by two outside the block, with its rising edges on rising edges
+of ``core_clk``. Both are defined as clocks at their pins and timed together as synchronous clocks,
+so every path between them has one core period and needs no synchronizer or exception. Partitions
+see only ``core_clk``.
+
+A request crosses from ``axi_clk`` to ``core_clk`` as a toggle. The slave stores the address, data
+and direction of an accepted access and flips its request toggle. The core side sees the toggle
+differ from its own copy in the next core cycle, runs the access, stores the read data and response,
+and flips the acknowledge toggle. The slave sees that at its next edge and answers. The stored
+request and response change only while the other side is not looking at them, so each request is
+seen exactly once. Either reset clears all four toggle and copy flops on both sides, which is safe
+because the clocks are synchronous.
+
+Resets
+------
+
+``core_rst_n`` and ``axi_rst_n`` are asynchronous and active low at the pins. Each goes through a
+two-flop synchronizer on its own clock and a registered fan-out, one register for each partition and
+one for the top's own logic, and each partition registers it again at its boundary. Everything after
+that is reset synchronously. Internal core reset therefore follows the pin by 3 cycles in the top and
+4 in the partitions, one more if the synchronizer resolves late.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - What it does alone
+   * - ``core_rst_n``
+     - 16 ``core_clk`` cycles
+     - clears the arrival FIFOs and pipelines, queue pointers and counts, head state, pending list,
+       age bits, withhold history, round-robin pointers (to port 0), release credits (to 8), the
+       counters and snapshots, CTRL and the table index and data registers, and the AXI handshake
+       on both sides. An access in flight ends with SLVERR.
+   * - ``axi_rst_n``
+     - 8 ``axi_clk`` cycles
+     - clears the AXI4-Lite slave and the handshake flops on both sides. CTRL, counters, tables and
+       traffic run on.
+
+Reset clears no SRAM. The tables keep their contents, and queue and flow-state words are not read
+before they are written because pointers and age bits are cleared.
+
+The minimum lengths cover what each reset must clear. ``core_rst_n`` must be captured (2 cycles),
+reach the registers behind clock gates, whose gate opens one cycle after the enable (1 cycle), and
+reach the handshake flops on ``axi_clk``, which see one edge every 2 core cycles. That is 5 cycles,
+and 16 leaves margin for the buffer manager and transmission selection, which share the reset.
+``axi_rst_n`` must be captured (2 ``axi_clk`` cycles) and must outlast any table access that the core
+side has already issued, which ends within 6 core cycles (3 ``axi_clk`` cycles), so that no new
+access can meet it. That is 5, and 8 leaves margin. The two resets may overlap in any way.
+
+No port accepts a transfer while the logic behind it is in reset. The interface specification,
+section Resets at the ports, states what each port does during and after each reset. Senders wait
+16 core cycles after ``core_rst_n`` rises, and the block is out of reset after at most 5.
+
+Partition port budgets
+----------------------
+
+Every partition port has a register at the partition's boundary, so every path between partitions,
+or between a partition and a top edge register, is register to register within 840 ps. We split it
+into the sender's part, the top's wire and the receiver's part, with the 25 ps setup uncertainty
+counted once.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Budget
+     - Holds
+   * - sender, clock to pin
+     - 227 ps
+     - clock to output of the boundary register and a few micrometers of wire
+   * - top wire
+     - 361 ps
+     - up to about 370 um of buffered wire in the south band, and clock skew between the two ends
+   * - receiver, pin to register
+     - 227 ps
+     - a few micrometers of wire and setup
+   * - uncertainty
+     - 25 ps
+     -
+
+A partition's input delay and output delay are therefore both 588 ps (840 - 227 - 25), with a
+minimum of 0. The longest top wire, from slice 0 to the buffer manager's pins, is estimated at about
+200 ps from the kit's layer resistance and capacitance, leaving about 160 ps. In shift mode partition
+scan ports take 2.0 ns on each side, like the top's.
+
+The top's own pins keep what the requirements, section Targets, leave after the outside world.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top pins
+     - Outside
+     - Pin to edge register or back, after 25 ps uncertainty
+   * - arrival lanes, input
+     - 336 ps
+     - 479 ps
+   * - time of day, input
+     - 462 ps
+     - 353 ps
+   * - release credits, input
+     - 378 ps
+     - 437 ps
+   * - release lanes, output
+     - 378 ps
+     - 437 ps
+   * - arrival credits and both drop lanes, output
+     - 336 ps
+     - 479 ps
+   * - AXI4-Lite, both directions on ``axi_clk``
+     - 840 ps
+     - 815 ps
+
+Floorplan
+---------
+
+The die is a rectangle of about 684 by 225 um (3.04 to 1) with the long edge south. The partitions
+stand in one row, west to east ``u_slice0``, ``u_slice1``, ``u_arrival``, ``u_slice2``,
+``u_slice3``, with plain channels of 12 um between them. A south band of 24 um holds the edge
+registers and carries the lanes, and a north band of 12 um holds the register bank and counters.
+Widths add up as 4 x 142 + 64 + 4 x 12 = 680 um, and heights as 185 + 24 + 12 = 221 um, with about
+2 um to the die edge.
+
+Partition sizes and utilization
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sizes are the first guesses from typical ASAP7 cell areas. The plan's utilization is standard
+cells over the area less the macros. The sign-off command counts cells plus macros over the whole
+area, so the floorplan script prints both and holds the design to the plan's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Size (um)
+     - Area (um2)
+     - Macros (um2)
+     - Cells (um2)
+     - Cells over area less macros
+     - Cells and macros over area
+   * - slice
+     - 142 x 185
+     - 26,270
+     - 20 x 8.36 x 33.6 = 5,618
+     - 12,000
+     - 58.1%
+     - 67.1%
+   * - arrival
+     - 64 x 185
+     - 11,840
+     - 8 x 16.72 x 42 = 5,618
+     - 3,900
+     - 62.7%
+     - 80.4%
+   * - top bands
+     - 684 x 24 and 684 x 12
+     - 24,624
+     - none
+     - about 2,600
+     - 10.6%
+     - 10.6%
+
+Inside a slice, the SRAMs stand in four columns of five, 168 um high, with their pins toward the
+logic. One column stands against each side edge and a back-to-back pair on the center line. That
+leaves two bays of 54.3 um, which hold the queues of ingress ports 0 to 7 and 8 to 15, and a south
+strip of 17 um for the lane input, pending list, selector, recompute engine and release register.
+The arrival partition has a column of four SRAMs against each side edge, lanes 0 and 1 on the west
+and 2 and 3 on the east, and 30.6 um of logic between them.
+
+Synthesized size
+~~~~~~~~~~~~~~~~
+
+The planned figures come from the sizes above. The synthesized column is filled from the first
+synthesis of each level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Planned cells
+     - Planned cell area (um2)
+     - Macros
+     - Planned utilization (plan's base)
+     - Synthesized
+   * - ``ats_slice``
+     - 70,000
+     - 12,000
+     - 20
+     - 58%
+     - pending first synthesis
+   * - ``ats_arrival``
+     - 30,000
+     - 3,900
+     - 8
+     - 62%
+     - pending first synthesis
+   * - ``ats_top`` own logic
+     - 20,000
+     - 2,600
+     - 0
+     - 11%
+     - pending first synthesis
+   * - block
+     - 330,000
+     - 54,500
+     - 88
+     -
+     - pending first synthesis
+
+Pins
+~~~~
+
+The south edge of the block carries 868 pins. West to east they are release lanes 0 and 1 with their
+credits (57 pins each) under their slices, the buffer manager's group (arrival lanes, credit returns,
+both drop lanes of ports 0 to 3 and the time of day, 640 pins) centered under the arrival partition
+over about 150 um, then release lanes 2 and 3. Each group is in port order. AXI4-Lite, clocks,
+resets and scan (about 150 pins) are on the north edge.
+
+Lanes enter and leave every partition on its south edge. The arrival partition's south edge carries
+840 pins on 64 um, a mean pitch of 76 nm. One layer cannot hold that (M5 at two tracks needs 81 um),
+so its pins use both vertical layers below M6, M3 and M5. A slice's south edge carries 339 pins on
+142 um. Configuration, control, event, clock, reset and scan ports are on the partitions' north
+edges.
+
+The busiest stretch of the south band, between slice 1 and the arrival partition, carries 516 wires
+(two lanes of 136, the 48-bit ``lane_now`` and four drop lanes of 49). The band has about 875
+horizontal tracks on M4 and M6 in 24 um, so 59% are used and M2 stays with the edge registers.
+
+Power plan
+----------
+
+Partitions route signals and supplies up to M6, and the top routes signals up to M7. M8 and M9 carry
+only power. Partitions have M1 and M2 rails, M5 straps and M6 straps, and bring ``VDD`` and ``VSS``
+out on M6. The top's M8 straps lie directly above partition M6 straps and drop to them through M7
+via stacks, and the M9 straps join the M8 straps to the bump array. The static drop limit of 2% per
+rail is split as 0.5% inside a partition and 1.5% in the top, because the drops add.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Macros
+     - Logic (estimate)
+     - Total
+   * - slice, each
+     - 20 x 2.0 mW = 40 mW
+     - 28 mW
+     - 68 mW
+   * - arrival
+     - 8 x 2.5 mW = 20 mW
+     - 12 mW
+     - 32 mW
+   * - top
+     - none
+     - 8 mW
+     - 8 mW
+   * - block
+     - 180 mW
+     - 132 mW
+     - 312 mW
+
+The logic figures assume about 0.4 uW a cell at 1.19 GHz and are estimates until the workload run
+gives activity. A slice draws about 108 mA at 0.63 V, 4.1 uA per um2. Its M5 straps (0.12 um,
+3.9 ohm per um, 2.16 um pitch per net) carry the current from the fed M6 straps to the others. With
+M8 straps, and so fed M6 straps, every 21.6 um per net, the worst drop along an M5 strap is 2.0 mV,
+0.32% of 0.63 V against the partition's 0.5%. The rails add below 0.05 mV. The top's share of 1.5%
+(9.5 mV) is checked by the IR analysis of the mesh.
+
+Planned changes
+---------------
+
+Two ECOs land after netlist freeze, and the base revision ships without them. Each is a script on
+the routed database, proved equivalent to the changed RTL and signed off again. Floorplan, pins,
+macros and clock tree stay frozen. Each changes at most 1% of any partition's instances (700 in a
+slice), new flops join existing clock leaves and scan chains, and the chain count stays 16. The
+floorplan leaves a few percent of free sites near the selector and the R4 stage for them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Rule after the change
+     - Where
+   * - ECO 1
+     - a class takes part in S only with at least 3 credits, so a class can have at most 6 releases
+       outstanding
+     - the credit compare of the one-cycle selector, about three cells a class
+   * - ECO 2
+     - with ``ctrl[7]`` set, a frame whose ``ET`` is later than its deadline is treated as passing
+       (head, ``GET``, ``BET`` and age bits written, released at its head time), and
+       ``evt_discard`` still counts it in its R4 cycle, so it counts in both counters
+     - the discard decision in R4, plus the boundary register of ``ctrl[7]``, which the base slice
+       does not have because it does not read the bit
+
+Test plan
+---------
+
+The self-checking top-level testbench is written from this specification and the interface
+specification by someone other than the RTL's author. Its scoreboard checks on every run that every
+accepted descriptor leaves exactly once, on its own port, on the release lane or one of the drop
+lanes, that each queue keeps its order, and that no frame is released before the reference model's
+eligibility time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench run
+     - What it does and checks
+   * - ``test=workload``
+     - line-rate traffic on four ports, all classes and mixed lengths, with credits returned after a
+       fixed delay. Measures throughput (at least 99%), writes the activity for power, and checks
+       the counters after draining.
+   * - ``test=successor``
+     - backlogged queues whose successors are eligible on arrival, in several classes and ports.
+       Reports the largest grant-to-successor-grant latency (at most 7). Then one eligible head
+       with eight credits, which must leave exactly once.
+   * - ``test=rates``
+     - flows at exactly their committed rate with 64-byte frames, with the time of day advanced more
+       slowly than real time so that even 800 Gb/s can be offered above its rate. No drops, and mean
+       release spacing within 0.01% of the rate that the programmed reciprocal gives. Then a
+       one-frame burst at 1 Gb/s with 1518-byte frames, which must keep its rate.
+   * - ``test=drops``
+     - a line-rate flood into a full queue while other queues release and chains of over-residence
+       heads are discarded, and a disabled port. Every descriptor leaves once, releases go on, and
+       the discard counter equals the drop-lane transfers.
+   * - ``test=pending``
+     - class-7 arrivals into empty queues behind a saturating class-0 load. Every new head is
+       released within the bound, and no two withholds fall within 128 cycles.
+   * - ``test=epoch``
+     - a reset with the time of day 2^46 away from the stored times and one frame a queue in the
+       first cycle, steps of the time of day past 2^47 + 2^45 units under full load and with credits
+       withheld, a 20 s stall, and the release credits after reset (8 a class, then none until a
+       pulse).
+   * - ``test=resets``
+     - each reset alone in mid-traffic and at its minimum length, both together, from a random start
+       state, and in every core cycle of an AXI read and of a write after odd and even request
+       counts, each followed by an access in the first cycle after the reset ends. Checks that
+       nothing is accepted in reset and that CTRL holds the value this specification gives.
+   * - ``test=registers``
+     - every register's reset value and access, SLVERR on unmapped addresses, table writes and reads
+       by command during traffic, counter snapshots, and a read and a write arriving together.
+   * - ``test=collisions``
+     - every meeting in the interface specification, section Meetings on one resource, that no other
+       run forces.
+
+Outside the bench, a four-state simulation checks that no control output is unknown after reset with
+unknown SRAM contents, a scan shift simulation passes a pattern through each of the 16 chains, a flat
+timing run checks the paths across the hierarchy, and a script in CI holds the placed design to the
+floorplan and scan targets. The ECO revisions run every bench run with their rule, and
+``test=drops`` runs its over-residence chains again with ``ctrl[7]`` set.
