@@ -1,0 +1,42 @@
+# Synthesis of one level, driven by the Makefile's environment
+
+set level $env(LEVEL)
+set build $env(BUILD_DIR)
+file mkdir $build/reports
+
+set_thread_count $env(THREADS)
+
+# libraries: slow standard cells first, since the first sets the time unit, macros last
+read_liberty {*}$env(SLOW_LIBS)
+read_liberty {*}$env(MACRO_LIBS)
+set_dont_use $env(DONT_USE_CELLS)
+
+# registers pair by name with the RTL, and none holds its complement
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+# the top sees its partitions as black boxes
+set boxes {}
+foreach module $env(BLACKBOX_MODULES) {
+    lappend boxes -blackbox $module
+}
+read_rtl -top $level {*}$boxes {*}$env(RTL_FILES)
+
+read_sdc -read_dir /opt/signoff $env(SDC_FUNC)
+
+# Wires to wide fan-outs come late in layout, so synthesis aims 5% beyond its late derate.
+set_timing_derate -late 1.10 -cell_delay
+set_timing_derate -late 1.10 -net_delay
+
+# The slice's 128 eligibility compares (head time against now) come out as ripple
+# chains that just meet without wires, and the fan-out of now costs them some 40 ps
+# once placed. An 80 ps margin has them built faster.
+if {$level eq "ats_slice"} {
+    set_path_margin 80 -to [get_cells u_heads.eligible*]
+}
+
+synthesize -effort high
+report_results > $build/reports/synth_results.txt
+report_cell_usage > $build/reports/synth_cells.txt
+write_netlist $env(NETLIST)
