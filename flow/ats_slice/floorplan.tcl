@@ -1,0 +1,110 @@
+# Regulator slice: floorplan, power grid, pins and scan flops
+
+source flow/ats_slice/setup.tcl
+read_physical_views
+read_verilog $::env(BUILD_DIR)/1_synth.v
+link_design $::env(LEVEL)
+read_sdc $::env(SDC_FUNC)
+
+# outline from the synthesized area with scan flops
+set cell_area [scan_cell_area]
+lassign [size_outline $cell_area $utilization $die_height $core_margin] die_width die_height
+initialize_floorplan -site asap7sc7p5t \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+# register file columns, flush with the core's top edge
+lassign [macro_size $macro_master] macro_width macro_height
+set core_left $core_margin
+set core_right [expr {$die_width - $core_margin}]
+set core_top [expr {$die_height - $core_margin}]
+set center [snap [expr {$die_width / 2.0}] 0.054]
+set columns [list \
+    [list $core_left MY] \
+    [list [expr {$center - $macro_width}] R0] \
+    [list $center MY] \
+    [list [expr {$core_right - $macro_width}] R0]]
+set row_y {}
+for {set row 0} {$row < 5} {incr row} {
+    lappend row_y [expr {$core_top - (5 - $row) * $macro_height}]
+}
+
+set srams [macros_of $macro_master]
+for {set column 0} {$column < 4} {incr column} {
+    lassign [lindex $columns $column] x orientation
+    set inst [pick_instance $srams [format $flow_state_pattern $column]]
+    place_macro_at $inst $x [lindex $row_y 0] $orientation
+}
+for {set bank 0} {$bank < 8} {incr bank} {
+    set row [expr {1 + $bank / 2}]
+    set bay [expr {$bank % 2}]
+    foreach half $queue_halves offset {0 1} {
+        lassign [lindex $columns [expr {2 * $bay + $offset}]] x orientation
+        set inst [pick_instance $srams [format $queue_pattern $bank $half]]
+        place_macro_at $inst $x [lindex $row_y $row] $orientation
+    }
+}
+
+# rows, halos and taps
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+    -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# spare sites along the south strip
+set strip_top [expr {[lindex $row_y 0] - $macro_halo}]
+set reserve_y [expr {($core_margin + $strip_top - $reserve_height) / 2.0}]
+set reserve_pitch [expr {($core_right - $core_left) / $reserve_count}]
+set reserves {}
+for {set index 0} {$index < $reserve_count} {incr index} {
+    set x [snap [expr {$core_left + ($index + 0.5) * $reserve_pitch - $reserve_width / 2.0}] 0.054]
+    set y [snap $reserve_y 0.27]
+    lappend reserves [join [reserve_sites $x $y [expr {$x + $reserve_width}] [expr {$y + $reserve_height}]]]
+}
+
+# The selector, the recompute engine and the queue pointers stay in the south strip
+# and the bottom of the bays, next to the lane pins and the flow-state row.
+set south_logic [keep_in_region south_logic \
+    [list $core_left $core_margin $core_right [expr {$strip_top + $south_logic_height}]] \
+    {u_selector u_pending u_recompute u_queues}]
+puts "floorplan: $south_logic cells kept in the south strip"
+
+# power grid: rails on M1 and M2, straps on M5 and M6, M6 straps as the partition's pins
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+define_pdn_grid -name core -voltage_domains CORE -pins M6
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells $macro_master \
+    -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_connect -grid sram -layers {M4 M5}
+pdngen
+
+# South pins west to east: release lane, lane from the arrival partition, drop lanes.
+# North pins: clock, reset, scan, control and events.
+set south [bus_list {rel_valid rel_desc rel_credit lane_valid lane_queue lane_entry lane_now
+    drop_valid drop_desc drop_residence_valid drop_residence_desc}]
+set north [bus_list {core_clk core_rst_n scan_en scan_in scan_out ctrl evt_pass evt_discard}]
+place_pin_row $south south [expr {$core_left + 1.0}] [expr {$core_right - 1.0}] {M5 M3}
+place_pin_row $north north [expr {$center - 20.0}] [expr {$center + 20.0}] {M5 M3}
+
+set swapped [swap_scan_flops]
+puts "scan: $swapped flops swapped to their scan twins"
+report_utilization
+
+write_floorplan_settings $::env(BUILD_DIR)/floorplan_settings.json [dict create \
+    level $::env(LEVEL) \
+    start_cell_area_um2 [format %.2f $cell_area] \
+    utilization_target [expr {100 * $utilization}] \
+    signal_layers $signal_layers \
+    macro_halo_um $macro_halo \
+    south_pins $south \
+    north_pins $north \
+    reserve_boxes $reserves]
+save_stage 2_floorplan

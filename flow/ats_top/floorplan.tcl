@@ -1,0 +1,111 @@
+# Top level: floorplan, power grid and pins
+
+source flow/ats_top/setup.tcl
+read_physical_views
+read_verilog $::env(BUILD_DIR)/1_synth.v
+link_design $::env(LEVEL)
+read_sdc $::env(SDC_FUNC)
+
+# partitions west to east with plain channels
+set block [ord::get_db_block]
+set partition_y [snap [expr {$core_margin + $south_band}] $partition_step_y]
+set x $core_margin
+set spans {}
+set width 0
+foreach name $partitions {
+    set inst [$block findInst $name]
+    lassign [macro_size [[$inst getMaster] getName]] width height
+    dict set spans $name [list $x [expr {$x + $width}]]
+    set next [expr {$x + $width + $least_channel}]
+    set x [expr {ceil($next / $partition_step_x - 1e-9) * $partition_step_x}]
+}
+set core_right [lindex [dict get $spans u_slice3] 1]
+set die_width [expr {$core_right + $core_margin}]
+set partition_top [expr {$partition_y + $height}]
+set die_height [expr {[snap [expr {$partition_top + $north_band}] 0.27] + $core_margin}]
+initialize_floorplan -site asap7sc7p5t \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_margin $core_margin $core_right [expr {$die_height - $core_margin}]]
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+dict for {name span} $spans {
+    place_macro_at [$block findInst $name] [lindex $span 0] $partition_y R0
+}
+
+# Rows stop short of each partition by half a channel, so no cell lands in a channel.
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+    -halo_width_x [expr {$partition_step_x + $least_channel / 2.0}] -halo_width_y 1.08
+
+# Power grid: rails and M5 and M6 straps in the bands, M7 straps that also meet the
+# partitions' M6 straps, and the M8 and M9 mesh. The cut pitches keep the stacked vias
+# of M6 to M7 and M8 to M9 at the deck's spacing.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 1.5
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 3.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 3.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {ats_slice ats_arrival} \
+    -halo {1.0 1.0 1.0 1.0}
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
+pdngen
+
+# South pins: each release lane under its slice, and the buffer manager's group in port
+# order under the arrival partition and its channels. North pins: clocks, resets, scan
+# and the AXI4-Lite slave, over the middle of the die.
+set south {}
+set edge_inset 2.0
+foreach port {0 1} name {u_slice0 u_slice1} {
+    lassign [dict get $spans $name] from to
+    set pins [bus_list [list rel${port}_valid rel${port}_desc rel${port}_credit]]
+    place_pin_row $pins south [expr {$from + $edge_inset}] [expr {$to - $edge_inset}] {M5 M7 M3}
+    lappend south {*}$pins
+}
+set manager {}
+foreach port {0 1 2 3} {
+    lappend manager {*}[bus_list [list arr${port}_valid arr${port}_desc arr${port}_credit \
+        drop${port}_valid drop${port}_desc drop${port}_residence_valid drop${port}_residence_desc]]
+    if {$port == 1} {
+        lappend manager {*}[bus_list tod]
+    }
+}
+set manager_from [expr {[lindex [dict get $spans u_slice1] 1] + $edge_inset}]
+set manager_to [expr {[lindex [dict get $spans u_slice2] 0] - $edge_inset}]
+place_pin_row $manager south $manager_from $manager_to {M5 M7 M3}
+lappend south {*}$manager
+foreach port {2 3} name {u_slice2 u_slice3} {
+    lassign [dict get $spans $name] from to
+    set pins [bus_list [list rel${port}_valid rel${port}_desc rel${port}_credit]]
+    place_pin_row $pins south [expr {$from + $edge_inset}] [expr {$to - $edge_inset}] {M5 M7 M3}
+    lappend south {*}$pins
+}
+set north [bus_list {core_clk axi_clk core_rst_n axi_rst_n scan_en scan_in scan_out
+    s_axi_awvalid s_axi_awready s_axi_awaddr s_axi_wvalid s_axi_wready s_axi_wdata s_axi_wstrb
+    s_axi_bvalid s_axi_bready s_axi_bresp s_axi_arvalid s_axi_arready s_axi_araddr
+    s_axi_rvalid s_axi_rready s_axi_rdata s_axi_rresp}]
+set middle [expr {$die_width / 2.0}]
+place_pin_row $north north [expr {$middle - 60.0}] [expr {$middle + 60.0}] {M5 M7 M3}
+
+set swapped [swap_scan_flops]
+puts "scan: $swapped flops swapped to their scan twins"
+set cell_area [scan_cell_area]
+report_utilization
+
+write_floorplan_settings $::env(BUILD_DIR)/floorplan_settings.json [dict create \
+    level $::env(LEVEL) \
+    start_cell_area_um2 [format %.2f $cell_area] \
+    signal_layers $signal_layers \
+    south_pins $south \
+    north_pins $north]
+save_stage 2_floorplan
