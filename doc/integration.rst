@@ -77,8 +77,8 @@ AXI4-Lite
 ---------
 
 The slave has 16-bit addresses and 32-bit data and serves one transaction at a time. It has no
-``AWPROT`` or ``ARPROT`` pins, so the interconnect leaves them unconnected, and it ignores
-``s_axi_wstrb``. It takes a write only when address and data are valid together.
+``AWPROT`` or ``ARPROT`` pins, so the interconnect leaves them unconnected. It honours
+``s_axi_wstrb`` byte by byte. It takes a write only when address and data are valid together.
 
 Time of day
 -----------

@@ -214,8 +214,10 @@ lanes can be valid in the same cycle. Every accepted descriptor leaves exactly o
 Register map
 ------------
 
-The slave has 16-bit byte addresses and 32-bit data. Address bits 1:0 and ``s_axi_wstrb`` are
-ignored, so every write writes the whole register. Unused bits read 0 and ignore writes.
+The slave has 16-bit byte addresses and 32-bit data. Address bits 1:0 are ignored. A write
+changes only the bytes whose ``s_axi_wstrb`` bit is set, in CTRL, TABLE_INDEX and the two data
+registers. TABLE_COMMAND acts only when ``s_axi_wstrb[0]`` is set and byte 0 holds 1 or 2, and any
+other value is ignored with OKAY. Unused bits read 0 and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -518,13 +520,15 @@ reset, so while only the core is in reset it stays up and refuses every access.
      - as usual
    * - ``s_axi_*``
      - every access is answered at once with SLVERR (read data 0) and changes nothing
-     - every ready and valid held low
+     - every ready and valid low from the third ``axi_clk`` cycle after ``axi_rst_n`` falls
 
 After ``core_rst_n`` rises, the block is out of reset within 5 cycles, and the buffer manager and
 transmission selection wait 16 cycles before their first transfer. An access that the slave accepts
 within 8 core cycles after ``core_rst_n`` rises may end with SLVERR and then changes nothing, and a
-later one is served. After ``axi_rst_n`` rises, the slave accepts an access that is already waiting
-within 4 ``axi_clk`` cycles.
+later one is served. ``axi_rst_n`` reaches the slave through a two-flop synchronizer and a fan-out
+register, three ``axi_clk`` edges in all. After ``axi_rst_n`` rises, the slave raises its ready for
+an access that is already waiting in the fifth ``axi_clk`` cycle, and never earlier than the
+fourth.
 
 Meetings on one resource
 ------------------------

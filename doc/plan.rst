@@ -782,42 +782,51 @@ and 2 and 3 on the east, and 30.6 um of logic between them.
 Synthesized size
 ~~~~~~~~~~~~~~~~
 
-The planned figures come from the sizes above. The synthesized column is filled from the first
-synthesis of each level.
+The planned figures come from the sizes above. The synthesized figures are from the first
+synthesis of each level at 840 ps with CLASSES = 8 (runs/trial-netlist.rst, commit c5b3359). Cell
+area includes the macros.
 
 .. list-table::
    :header-rows: 1
 
    * - Level
      - Planned cells
-     - Planned cell area (um2)
+     - Synthesized cells
+     - Registers
+     - Synthesized area (um2)
      - Macros
-     - Planned utilization (plan's base)
-     - Synthesized
    * - ``ats_slice``
      - 70,000
-     - 12,000
+     - 50,246
+     - 17,981
+     - 14,577
      - 20
-     - 58%
-     - pending first synthesis
    * - ``ats_arrival``
      - 30,000
-     - 3,900
+     - 26,826
+     - 9,336
+     - 10,192
      - 8
-     - 62%
-     - pending first synthesis
    * - ``ats_top`` own logic
      - 20,000
-     - 2,600
+     - 5,209
+     - 1,911
+     - 841
      - 0
-     - 11%
-     - pending first synthesis
    * - block
      - 330,000
-     - 54,500
+     - 233,019
+     - 83,171
+     - 69,341
      - 88
-     -
-     - pending first synthesis
+
+CLASSES stays at 8. It is the top of the accepted range, and it already gives the total nearest to
+the planned 330,000 cells, so no other value was synthesized. The block comes out about 30% below
+the plan. Each queue keeps one register for its head's eligibility time and its group time, since
+both are written with the same value, and the top's register bank and counters are far smaller
+than the planned 20,000 cells.
+Each level stays below the 110,000 synthesized cells that the sign-off command fits on this
+machine.
 
 Pins
 ~~~~

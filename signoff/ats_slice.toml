@@ -1,0 +1,44 @@
+# Regulator slice: hardened once and placed four times in the top
+include = "signoff/ats_slice.limits.toml"
+design = "designs/ats_slice.json"
+
+[files]
+synth = "build/ats_slice/1_synth.v"
+def = "build/ats_slice/4_place.def"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ats_slice.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ats_slice.shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+# Partition port budgets (the specification, section on partition port budgets): every port is
+# registered inside the partition and meets a register of a neighbour or the top, and 588 ps of
+# the 840 ps lie outside the partition.
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.588]
+output_ns = [0.0, 0.588]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
