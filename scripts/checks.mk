@@ -1,0 +1,61 @@
+# Flat checks of ats_top across its levels, on the final layouts, included by the Makefile
+#
+#   make flat-timing
+#   make clock-report
+#
+# Each runs one layout session a corner and mode, with THREADS threads, and writes
+# summary.txt in its folder. FLAT_CLOCKS=ideal times a layout without a clock tree.
+
+CHECK_CORNERS := slow fast
+CHECK_MODES := func shift
+CHECK_TIMEOUT ?= 1800
+FLAT_CLOCKS ?= propagated
+FLAT_PARTIAL_PARASITICS ?= 0
+FLAT_TIMING_DIR := build/flat_timing
+CLOCK_REPORT_DIR := build/clock_report
+PYTHON ?= python3
+
+# Final netlist and parasitics of each level. FINAL_NETLIST_<level> and
+# FINAL_SPEF_<level>_<corner> point elsewhere where the layout flow names them otherwise.
+final_netlist = $(or $(FINAL_NETLIST_$(1)),build/$(1)/6_final.v)
+final_spef = $(or $(FINAL_SPEF_$(1)_$(2)),build/$(1)/6_final_$(2).spef)
+
+FLAT_LEVELS := ats_top ats_slice ats_arrival
+FLAT_INSTANCES_ats_slice := u_slice0 u_slice1 u_slice2 u_slice3
+FLAT_INSTANCES_ats_arrival := u_arrival
+
+# instance and file pairs, "." for the top itself
+flat_parasitics = . $(call final_spef,ats_top,$(1)) \
+  $(foreach level,ats_slice ats_arrival,$(foreach instance,$(FLAT_INSTANCES_$(level)),$(instance) $(call final_spef,$(level),$(1))))
+flat_sdc = $(or $(FLAT_SDC_$(1)),constraints/ats_top.$(1).sdc)
+corner_libs = $(if $(filter slow,$(1)),$(SLOW_LIBS),$(FAST_LIBS)) $(MACRO_LIBS)
+
+# One session: mode, corner, script, folder. A session that fails leaves no result
+# file, and the summary fails on that.
+define flat_session
+@echo "$(3): $(1) mode, $(2) corner, log in $(4)/$(1)_$(2).log"; \
+FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_LIBS="$(strip $(call corner_libs,$(2)))" \
+  FLAT_NETLISTS="$(foreach level,$(FLAT_LEVELS),$(call final_netlist,$(level)))" \
+  FLAT_PARASITICS="$(strip $(call flat_parasitics,$(2)))" FLAT_SDC=$(call flat_sdc,$(1)) \
+  FLAT_CLOCKS=$(FLAT_CLOCKS) FLAT_PARTIAL_PARASITICS=$(FLAT_PARTIAL_PARASITICS) FLAT_OUT=$(4) \
+  timeout $(CHECK_TIMEOUT) $(LAYOUT_CMD) $(3) > $(4)/$(1)_$(2).log 2>&1 || true
+
+endef
+
+flat_sessions = $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),$(call flat_session,$(mode),$(corner),$(1),$(2))))
+flat_summary = $(PYTHON) scripts/session_summary.py --kind $(1) --dir $(2) --modes $(CHECK_MODES) \
+  --corners $(CHECK_CORNERS) --out $(2)/summary.txt
+
+.PHONY: flat-timing clock-report
+
+flat-timing:
+	rm -rf $(FLAT_TIMING_DIR)
+	mkdir -p $(FLAT_TIMING_DIR)
+	$(call flat_sessions,scripts/flat_timing.tcl,$(FLAT_TIMING_DIR))
+	$(call flat_summary,timing,$(FLAT_TIMING_DIR))
+
+clock-report:
+	rm -rf $(CLOCK_REPORT_DIR)
+	mkdir -p $(CLOCK_REPORT_DIR)
+	$(call flat_sessions,scripts/clock_report.tcl,$(CLOCK_REPORT_DIR))
+	$(call flat_summary,clock,$(CLOCK_REPORT_DIR))
