@@ -1,0 +1,157 @@
+// Reference arithmetic of the queue-entry formats and the recompute stage
+
+typedef struct packed {
+  logic [4:0]  lrd_exponent;
+  logic [15:0] lrd_fraction;
+  logic        covers;
+  logic [4:0]  etf_exponent;
+  logic [4:0]  etf_fraction;
+  logic [15:0] mrt;
+} durations_t;
+
+typedef struct packed {
+  logic [47:0] arrival;
+  logic [63:0] eligibility;
+  logic        discard;
+  logic [47:0] head_time;
+  logic [63:0] bucket_empty;
+} evaluation_t;
+
+function automatic int msb_index(input logic [63:0] value);
+  int index;
+  index = -1;
+  for (int i = 0; i < 64; i++) begin
+    if (value[i]) begin
+      index = i;
+    end
+  end
+  return index;
+endfunction
+
+function automatic durations_t encode(input logic [13:0] length, input logic [63:0] word);
+  durations_t result;
+  logic [31:0] recip;
+  logic [15:0] burst;
+  logic [63:0] product;
+  logic [63:0] scaled;
+  logic [17:0] mantissa;
+  int msb;
+
+  recip = word[63:32];
+  burst = word[31:16];
+  result.mrt = word[15:0];
+  result.covers = (burst >= {2'b00, length});
+
+  // length-recovery duration, rounded up to 17 significant bits
+  product = 64'(length) * 64'(recip);
+  if (product < 64'h1_0000) begin
+    result.lrd_exponent = 0;
+    result.lrd_fraction = product[15:0];
+  end else begin
+    msb = msb_index(product);
+    result.lrd_exponent = 5'(msb - 15);
+    result.lrd_fraction = 16'(product >> (msb - 16));
+    if ((product & ((64'd1 << (msb - 16)) - 1)) != 0) begin
+      mantissa = {2'b01, result.lrd_fraction} + 18'd1;
+      if (mantissa[17]) begin
+        result.lrd_exponent = result.lrd_exponent + 5'd1;
+        result.lrd_fraction = 0;
+      end else begin
+        result.lrd_fraction = mantissa[15:0];
+      end
+    end
+  end
+
+  // empty-to-full duration, rounded down to 6 significant bits
+  scaled = (64'(burst) * 64'(recip)) >> ETF_SCALE;
+  if (scaled < 64'd32) begin
+    result.etf_exponent = 0;
+    result.etf_fraction = scaled[4:0];
+  end else begin
+    msb = msb_index(scaled);
+    result.etf_exponent = 5'(msb - 4);
+    result.etf_fraction = 5'(scaled >> (msb - 5));
+  end
+  return result;
+endfunction
+
+function automatic logic [63:0] decode_lrd(input logic [4:0] exponent, input logic [15:0] fraction);
+  if (exponent == 0) begin
+    return 64'(fraction);
+  end
+  return 64'({1'b1, fraction}) << (exponent - 1);
+endfunction
+
+function automatic logic [63:0] decode_etf(input logic [4:0] exponent, input logic [4:0] fraction);
+  logic [63:0] value;
+  if (exponent == 0) begin
+    value = 64'(fraction);
+  end else begin
+    value = 64'({1'b1, fraction}) << (exponent - 1);
+  end
+  return value << ETF_SCALE;
+endfunction
+
+function automatic bit later48(input logic [47:0] a, input logic [47:0] b);
+  logic [47:0] difference;
+  difference = a - b;
+  return (difference != 0) && !difference[47];
+endfunction
+
+function automatic bit later64(input logic [63:0] a, input logic [63:0] b);
+  logic [63:0] difference;
+  difference = a - b;
+  return (difference != 0) && !difference[63];
+endfunction
+
+function automatic logic [63:0] max64(input logic [63:0] a, input logic [63:0] b);
+  return later64(a, b) ? a : b;
+endfunction
+
+function automatic logic [47:0] rebuild_arrival(input logic [47:0] now, input logic [38:0] stamp);
+  logic [38:0] age;
+  age = now[38:0] - stamp;
+  return now - 48'(age);
+endfunction
+
+function automatic evaluation_t evaluate(
+  input logic [47:0] now,
+  input logic [38:0] stamp,
+  input durations_t  entry,
+  input logic [47:0] group_time,
+  input bit          group_valid,
+  input logic [63:0] bucket_empty,
+  input bit          bucket_valid
+);
+  evaluation_t result;
+  logic [63:0] lrd;
+  logic [63:0] etf;
+  logic [63:0] emptied;
+  logic [47:0] deadline;
+
+  lrd = decode_lrd(entry.lrd_exponent, entry.lrd_fraction);
+  etf = decode_etf(entry.etf_exponent, entry.etf_fraction);
+  if (entry.covers && lrd > etf) begin
+    etf = lrd;
+  end
+
+  result.arrival = rebuild_arrival(now, stamp);
+  result.eligibility = {result.arrival, 16'h0000};
+  if (group_valid) begin
+    result.eligibility = max64(result.eligibility, {group_time, 16'h0000});
+  end
+  if (bucket_valid) begin
+    result.eligibility = max64(result.eligibility, bucket_empty + lrd);
+  end
+
+  deadline = result.arrival + {22'd0, entry.mrt, 10'd0};
+  result.discard = later64(result.eligibility, {deadline, 16'h0000});
+
+  result.head_time = 48'((result.eligibility + 64'h0000_0000_0000_FFFF) >> 16);
+  emptied = result.eligibility - etf;
+  if (bucket_valid) begin
+    emptied = max64(bucket_empty, emptied);
+  end
+  result.bucket_empty = lrd + emptied;
+  return result;
+endfunction

@@ -1,0 +1,1068 @@
+// Test sequences of the ATS testbench
+
+localparam logic [63:0] FAST_FLOW = {32'h0000_28F6, 16'hFFFF, 16'hFFFF};
+localparam logic [31:0] RECIPROCAL_10M = 32'h3200_0000;
+
+function automatic int queue_index(input int class_number, input int ingress);
+  return class_number * 16 + ingress;
+endfunction
+
+// Flow of queue q: both tables of the lane, and rates of 800, 400 and 200 Gb/s
+function automatic int workload_flow(input int q);
+  return q < QUEUES / 2 ? q : 256 + q;
+endfunction
+
+task automatic configure_all_queues(input int p);
+  for (int q = 0; q < QUEUES; q++) begin
+    table_set(p, workload_flow(q), {32'h0000_28F6 << (q % 3), 16'd4096, 16'hFFFF});
+  end
+endtask
+
+// Keeps a queue at the given number of descriptors, counting those on their way
+task automatic top_up(input int p, input int q, input int flow, input int length,
+                      input int depth);
+  int queued;
+  queued = live_in_queue(p, q);
+  for (int i = 0; i < send_queue[p].size(); i++) begin
+    if (queue_of(send_queue[p][i].desc) == q) begin
+      queued++;
+    end
+  end
+  if (queued < depth) begin
+    send(p, q, flow, length);
+  end
+endtask
+
+task automatic use_up_credits(input int p, input int class_number, input int first_flow);
+  credit_hold[p][class_number] = 1'b1;
+  for (int i = 0; i < RELEASE_CREDITS; i++) begin
+    table_set(p, first_flow + i, FAST_FLOW);
+  end
+  for (int i = 0; i < RELEASE_CREDITS; i++) begin
+    send(p, queue_index(class_number, 8 + i), first_flow + i, 64);
+  end
+  wait_cycles(80);
+endtask
+
+// ---------------------------------------------------------------------------
+// Sustained workload: throughput and activity
+
+task automatic test_workload();
+  int least;
+  start(48'h0000_2000_0000_0000);
+  enable_ports();
+  for (int p = 0; p < PORTS; p++) begin
+    configure_all_queues(p);
+  end
+  $display("INFO flow tables written at cycle %0d", cycle);
+  credit_delay = 4;
+
+  for (int p = 0; p < PORTS; p++) begin
+    workload[p] = 1'b1;
+  end
+  wait_cycles(500);
+  @(posedge core_clk);
+  $display("FIGURE workload_start_ns %0.1f", $realtime);
+  window_open = 1'b1;
+  for (int p = 0; p < PORTS; p++) begin
+    accepted_window[p] = 0;
+    released_window[p] = 0;
+  end
+  wait_cycles(2000);
+  window_open = 1'b0;
+  $display("FIGURE workload_end_ns %0.1f", $realtime);
+
+  least = 2000;
+  for (int p = 0; p < PORTS; p++) begin
+    $display("INFO port %0d accepted %0d released %0d in 2000 cycles", p, accepted_window[p],
+             released_window[p]);
+    if (accepted_window[p] < least) least = accepted_window[p];
+    if (released_window[p] < least) least = released_window[p];
+  end
+  $display("FIGURE throughput_pct %0.2f", 100.0 * least / 2000.0);
+  if (least < 1980) begin
+    fail($sformatf("throughput %0d of 2000 descriptors", least));
+  end
+
+  drain(2000);
+  check_counters();
+  table_check(3, workload_flow(127));
+endtask
+
+// ---------------------------------------------------------------------------
+// Successor release latency, and one head with many credits (DR-1, DR-9)
+
+task automatic test_successor();
+  int previous;
+  start(48'h0000_0100_0000_0000);
+  enable_ports();
+  for (int phase = 0; phase < 4; phase++) begin
+    for (int p = 0; p < PORTS; p++) begin
+      table_set(p, 10 * phase + p, FAST_FLOW);
+    end
+  end
+
+  measure_successor = 1'b1;
+  for (int phase = 0; phase < 4; phase++) begin
+    repeat (400) begin
+      @(posedge core_clk);
+      for (int p = 0; p < PORTS; p++) begin
+        int q;
+        q = queue_index((p + 3 * phase) % CLASSES, (5 * phase + 3 * p) % 16);
+        top_up(p, q, 10 * phase + p, 64 + 100 * phase, 7);
+      end
+    end
+  end
+  drain(200);
+  measure_successor = 1'b0;
+  $display("INFO %0d successor pairs measured", successor_pairs);
+  $display("FIGURE successor_latency_cycles %0d", successor_gap_max);
+  if (successor_pairs < 200) begin
+    fail("too few successor pairs measured");
+  end
+  if (successor_gap_max > 7) begin
+    fail($sformatf("successor released %0d cycles after its head", successor_gap_max));
+  end
+
+  // one eligible head and eight credits: released exactly once
+  for (int p = 0; p < PORTS; p++) begin
+    previous = release_count[p];
+    send(p, queue_index(7, 15), 10 * 3 + p, 64);
+    wait_cycles(100);
+    if (release_count[p] != previous + 1) begin
+      fail($sformatf("port %0d: %0d releases of one head", p, release_count[p] - previous));
+    end
+  end
+  drain(200);
+  check_counters();
+endtask
+
+// ---------------------------------------------------------------------------
+// Rate accuracy: DR-7 and the one-frame burst (SR-5)
+
+task automatic measure_rate(input int p, input int index, input real units_per_cycle);
+  real measured;
+  real model;
+  real committed;
+  real slack;
+  if (rate_count[p] < 3) begin
+    fail($sformatf("port %0d: %0d releases, too few to measure", p, rate_count[p]));
+    return;
+  end
+  measured = real'(rate_last[p] - rate_first[p]) / real'(rate_count[p] - 1);
+  model = real'(rate_cases[index][127:64]) / 65536.0;
+  committed = real'(rate_cases[index][63:0]) / 4294967296.0;
+  slack = (LATE_CYCLES + 2) * units_per_cycle / real'(rate_count[p] - 1);
+  $display("RATE port %0d %0d Mb/s: %0d frames, spacing %0.4f units, model %0.4f, committed %0.4f, model slower by %0.5f%%, latest release %0d cycles after eligibility",
+           p, rate_cases[index][175:128], rate_count[p], measured, model, committed,
+           100.0 * (model - committed) / committed, late_cycles_max[p]);
+  if (measured < model - slack || measured > model + slack) begin
+    fail($sformatf("port %0d: release spacing %0.4f against the model's %0.4f", p, measured,
+                   model));
+  end
+  if (model < committed || model > committed * 1.0001) begin
+    fail($sformatf("port %0d: model spacing %0.4f against the committed %0.4f", p, model,
+                   committed));
+  end
+  if (late_cycles_max[p] > LATE_CYCLES) begin
+    fail($sformatf("port %0d: release %0d cycles after the eligibility time", p,
+                   late_cycles_max[p]));
+  end
+endtask
+
+task automatic test_rates();
+  int q;
+  start(48'h0000_0300_0000_0000);
+  enable_ports();
+
+  // exact-rate flows, 64 B frames, time running at 1.28 units a cycle
+  for (int p = 0; p < PORTS; p++) begin
+    table_set(p, 3, rate_word(p, 16'hFFFF));
+  end
+  tod_rate(32, 25);
+  q = queue_index(1, 2);
+  repeat (800) begin
+    @(posedge core_clk);
+    for (int p = 0; p < PORTS; p++) begin
+      top_up(p, q, 3, 64, 4);
+    end
+  end
+  for (int p = 0; p < PORTS; p++) begin
+    rate_count[p] = 0;
+    late_cycles_max[p] = 0;
+    check_lateness[p] = 1'b1;
+  end
+  repeat (6400) begin
+    @(posedge core_clk);
+    for (int p = 0; p < PORTS; p++) begin
+      top_up(p, q, 3, 64, 4);
+    end
+  end
+  for (int p = 0; p < PORTS; p++) begin
+    check_lateness[p] = 1'b0;
+    measure_rate(p, p, 1.28);
+  end
+  tod_rate(336, 25);
+  drain(1000);
+
+  // one-frame burst: 1 Gb/s, 1518 B burst and frames, time at 1024 units a cycle
+  tod_rate(1024, 1);
+  table_set(0, 5, rate_word(4, 16'hFFFF));
+  q = queue_index(2, 0);
+  repeat (400) begin
+    @(posedge core_clk);
+    top_up(0, q, 5, 1518, 3);
+  end
+  rate_count[0] = 0;
+  late_cycles_max[0] = 0;
+  check_lateness[0] = 1'b1;
+  repeat (4000) begin
+    @(posedge core_clk);
+    top_up(0, q, 5, 1518, 3);
+  end
+  check_lateness[0] = 1'b0;
+  measure_rate(0, 4, 1024.0);
+  drain(1000);
+  tod_rate(336, 25);
+  check_counters();
+endtask
+
+// ---------------------------------------------------------------------------
+// Drops: flood into a full queue with residence discards (DR-2, DR-8, SR-1), and a
+// disabled port
+
+task automatic test_drops();
+  int queue_full;
+  int released_before;
+  int released_during;
+  start(48'h0000_0400_0000_0000);
+  for (int p = 0; p < 3; p++) begin
+    set_ctrl(p, 8'h01);
+  end
+  set_ctrl(3, 8'h7E);
+  expect_read(REG_CTRL + 16'd12, 32'h0000_007E);
+
+  // slow flow that keeps its queue full, residence chains, conforming flows
+  table_set(0, 1, {RECIPROCAL_10M, 16'd64, 16'hFFFF});
+  for (int i = 0; i < 8; i++) begin
+    table_set(0, 16 + i, {RECIPROCAL_10M, 16'd64, 16'd1});
+  end
+  for (int i = 0; i < 16; i++) begin
+    table_set(0, 32 + i, FAST_FLOW);
+  end
+  table_set(3, 0, FAST_FLOW);
+
+  queue_full = queue_index(1, 0);
+  credit_hold[0][3] = 1'b1;
+  for (int i = 0; i < 9; i++) begin
+    send(0, queue_full, 1, 64);
+  end
+  for (int k = 0; k < 3; k++) begin
+    for (int i = 0; i < 16; i++) begin
+      send(0, queue_index(3, i), 32 + i, 64 + i);
+    end
+  end
+  for (int k = 0; k < 6; k++) begin
+    for (int i = 0; i < 8; i++) begin
+      send(0, queue_index(2, i), 16 + i, 64);
+    end
+  end
+  for (int i = 0; i < 20; i++) begin
+    send(3, queue_index(0, 0), 0, 64);
+  end
+  wait_cycles(150);
+
+  // line-rate flood while the held releases go and the chains discard
+  released_before = release_count[0];
+  credit_hold[0][3] = 1'b0;
+  for (int i = 0; i < 200; i++) begin
+    send(0, queue_full, 1, 64);
+    if (i % 4 == 3) begin
+      send(0, queue_index(2, (i / 4) % 8), 16 + (i / 4) % 8, 64);
+    end
+  end
+  wait_cycles(300);
+  released_during = release_count[0] - released_before;
+  $display("INFO port 0: %0d releases, %0d drops, %0d residence drops, %0d cycles with both drops",
+           released_during, drop_count[0], residence_count[0], both_drops_count[0]);
+  if (released_during < 30) begin
+    fail($sformatf("only %0d releases during the flood", released_during));
+  end
+  if (drop_count[0] < 150 || residence_count[0] < 60) begin
+    fail("the flood or the residence chains did not drop");
+  end
+  if (both_drops_count[0] == 0) begin
+    fail("no cycle had both drop lanes");
+  end
+  if (drop_count[3] != 20 || release_count[3] != 0) begin
+    fail($sformatf("disabled port: %0d drops, %0d releases", drop_count[3], release_count[3]));
+  end
+  check_counters();
+
+  // the full queue drains once time moves past its eligibility times
+  tod_step(48'h0010_0000_0000);
+  drain(600);
+  check_counters();
+endtask
+
+// ---------------------------------------------------------------------------
+// New heads under a saturating class-0 load (DR-3, SR-2)
+
+task automatic test_pending();
+  int gaps;
+  int last_gap;
+  int close_gaps;
+  int latency_max;
+  int waiting [int];
+  int sent7;
+  start(48'h0000_0500_0000_0000);
+  enable_ports();
+  for (int i = 0; i < 16; i++) begin
+    table_set(0, i, FAST_FLOW);
+    table_set(0, 100 + i, FAST_FLOW);
+  end
+
+  // class-0 queues filled behind held credits, so that every grant has a successor
+  credit_hold[0][0] = 1'b1;
+  repeat (200) begin
+    @(posedge core_clk);
+    for (int i = 0; i < 16; i++) begin
+      top_up(0, queue_index(0, i), i, 64, 7);
+    end
+  end
+  credit_hold[0][0] = 1'b0;
+  repeat (100) begin
+    @(posedge core_clk);
+    for (int i = 0; i < 16; i++) begin
+      top_up(0, queue_index(0, i), i, 64, 7);
+    end
+  end
+
+  lone_releases[0] = 0;
+  gaps = 0;
+  close_gaps = 0;
+  last_gap = -1000;
+  latency_max = 0;
+  sent7 = 0;
+  for (int t = 0; t < 3000; t++) begin
+    @(posedge core_clk);
+    if (rel_valid[0] !== 1'b1) begin
+      gaps++;
+      if (cycle - last_gap < 128) begin
+        close_gaps++;
+      end
+      last_gap = cycle;
+    end else if (rel_desc[0][2:0] == 3'd7) begin
+      int buffer;
+      buffer = int'(rel_desc[0][47:30]);
+      if (waiting.exists(buffer)) begin
+        if (cycle - waiting[buffer] > latency_max) begin
+          latency_max = cycle - waiting[buffer];
+        end
+        waiting.delete(buffer);
+      end
+    end
+    if (t % 40 == 0) begin
+      logic [47:0] desc;
+      send_t item;
+      desc = make_desc(0, queue_index(7, sent7 % 16), 100 + sent7 % 16, 64);
+      item.desc = desc;
+      send_queue[0].push_front(item);
+      waiting[int'(desc[47:30])] = cycle;
+      sent7++;
+    end else begin
+      for (int i = 0; i < 16; i++) begin
+        top_up(0, queue_index(0, i), i, 64, 7);
+      end
+    end
+  end
+  $display("INFO %0d class-7 heads, longest wait %0d cycles; %0d cycles without a release, %0d of them within 128 cycles of another",
+           sent7, latency_max, gaps, close_gaps);
+  $display("FIGURE new_head_wait_cycles %0d", latency_max);
+  $display("INFO %0d releases without a successor", lone_releases[0]);
+  if (waiting.num() > 2) begin
+    fail($sformatf("%0d class-7 heads still waiting", waiting.num()));
+  end
+  if (latency_max > 128 + 16 + 64) begin
+    fail($sformatf("a new head waited %0d cycles", latency_max));
+  end
+  if (close_gaps > 2 || gaps > 3000 / 128 + 4) begin
+    fail("grants withheld more than once in 128 cycles");
+  end
+  drain(400);
+  check_counters();
+endtask
+
+// ---------------------------------------------------------------------------
+// Stored times: reset past 2^47 (DR-4), long steps of the time of day (DR-5), a 20 s
+// stall (SR-3), credits after reset (SR-4)
+
+task automatic test_epoch();
+  int credit_cycle;
+  int first_release;
+  int previous;
+  int queue_stall;
+  int gap;
+
+  // write flow state and group times while time is near 0xE000_0000_0000
+  start(48'hE000_0000_0000);
+  enable_ports();
+  for (int p = 0; p < 2; p++) begin
+    configure_all_queues(p);
+  end
+  for (int p = 0; p < 2; p++) begin
+    workload[p] = 1'b1;
+  end
+  wait_cycles(300);
+  for (int p = 0; p < 2; p++) begin
+    workload[p] = 1'b0;
+  end
+  wait_cycles(100);
+
+  // class 5 of port 1 left without credits across the reset
+  credit_hold[1][5] = 1'b1;
+  for (int i = 0; i < RELEASE_CREDITS; i++) begin
+    send(1, queue_index(5, i), workload_flow(queue_index(5, i)), 64);
+  end
+  wait_cycles(60);
+
+  // reset with the time of day 2^46 behind the stored times: one frame a queue
+  @(posedge core_clk);
+  core_rst_n <= 1'b0;
+  clear_scoreboard();
+  clear_state();
+  for (int p = 0; p < PORTS; p++) begin
+    ctrl_enabled[p] = 1'b0;
+    send_queue[p].delete();
+  end
+  tod_set(48'hA000_0000_0000);
+  wait_cycles(RESET_CORE_CYCLES);
+  core_rst_n <= 1'b1;
+  wait_senders();
+  enable_ports();
+
+  // one frame a queue from the first cycle; credits after reset: eight releases of
+  // the class left without credits, then no more until a credit
+  for (int q = 0; q < QUEUES; q++) begin
+    send(0, q, workload_flow(q), 64);
+  end
+  for (int i = 0; i < 12; i++) begin
+    send(1, queue_index(5, i), workload_flow(queue_index(5, i)), 64);
+  end
+  wait_cycles(400);
+  if (drop_count[0] + residence_count[0] + drop_count[1] + residence_count[1] != 0) begin
+    fail("frames dropped after the reset");
+  end
+  if (release_count[0] != QUEUES) begin
+    fail($sformatf("%0d of %0d first frames released", release_count[0], QUEUES));
+  end
+  if (release_count[1] != RELEASE_CREDITS) begin
+    fail($sformatf("%0d releases on the credits of a reset", release_count[1]));
+  end
+  credit_hold[1][5] = 1'b0;
+  wait_cycles(100);
+
+  // heads blocked on credits, an idle flow, and a 20 s stall, previous the steps
+  use_up_credits(2, 6, 200);
+  for (int i = 0; i < 4; i++) begin
+    table_set(2, 220 + i, FAST_FLOW);
+    for (int k = 0; k < 3; k++) begin
+      send(2, queue_index(6, i), 220 + i, 64);
+    end
+  end
+  table_set(3, 300, {RECIPROCAL_10M, 16'd64, 16'd100});
+  send(3, queue_index(5, 3), 300, 64);
+  send(3, queue_index(5, 3), 300, 64);
+  wait_cycles(100);
+
+  // steps of 2^44 units under full load, past 2^47 + 2^45
+  tolerance_cycles = 600;
+  for (int p = 0; p < 2; p++) begin
+    workload[p] = 1'b1;
+  end
+  for (int s = 0; s < 10; s++) begin
+    wait_cycles(40);
+    tod_step(48'h1000_0000_0000 + 48'(s * 77));
+  end
+  wait_cycles(300);
+  for (int p = 0; p < 2; p++) begin
+    workload[p] = 1'b0;
+  end
+  wait_cycles(700);
+  tolerance_cycles = 64;
+
+  // the idle flow passes
+  previous = release_count[3];
+  send(3, queue_index(5, 3), 300, 64);
+  wait_cycles(100);
+  if (release_count[3] != previous + 1) begin
+    fail("the idle flow's frame did not pass after the steps");
+  end
+
+  // the blocked heads go within a few cycles of the first credit
+  previous = release_count[2];
+  @(posedge core_clk);
+  credit_hold[2][6] = 1'b0;
+  credit_cycle = cycle + 1;
+  first_release = -1;
+  repeat (60) begin
+    @(posedge core_clk);
+    if (first_release < 0 && rel_valid[2] === 1'b1 && rel_desc[2][2:0] == 3'd6) begin
+      first_release = cycle - credit_cycle;
+    end
+  end
+  $display("FIGURE credit_to_release_cycles %0d", first_release);
+  if (first_release < 0 || first_release > 12) begin
+    fail($sformatf("blocked head released %0d cycles after its credit", first_release));
+  end
+  drain(400);
+
+  // a 20 s stall of one class: the successor goes right after its head
+  use_up_credits(3, 4, 400);
+  table_set(3, 420, {32'h0001_47AF, 16'd2048, 16'hFFFF});
+  queue_stall = queue_index(4, 7);
+  for (int k = 0; k < 3; k++) begin
+    send(3, queue_stall, 420, 64);
+  end
+  wait_cycles(100);
+  tod_step(48'd320_000_000_000);
+  wait_cycles(200);
+  credit_hold[3][4] = 1'b0;
+  gap = -1;
+  previous = -1;
+  repeat (100) begin
+    @(posedge core_clk);
+    if (rel_valid[3] === 1'b1 && queue_of(rel_desc[3]) == queue_stall) begin
+      if (previous >= 0 && gap < 0) begin
+        gap = cycle - previous;
+      end
+      previous = cycle;
+    end
+  end
+  $display("FIGURE stall_successor_gap_cycles %0d", gap);
+  if (gap < 0 || gap > 7) begin
+    fail($sformatf("successor after a 20 s stall released %0d cycles after its head", gap));
+  end
+  drain(400);
+  check_counters();
+endtask
+
+// ---------------------------------------------------------------------------
+// Resets: alone and together, mid-traffic, in every cycle of an AXI transfer
+
+bit random_traffic = 1'b0;
+
+initial begin
+  forever begin
+    @(posedge core_clk);
+    if (random_traffic) begin
+      for (int p = 0; p < PORTS; p++) begin
+        if (ctrl_enabled[p] && !senders_held() && random_next() % 2 == 0 &&
+            send_queue[p].size() < 2) begin
+          int index;
+          int q;
+          index = random_range(0, 15);
+          q = queue_index(index % CLASSES, (index * 5 + p) % 16);
+          if (live_in_queue(p, q) < 7) begin
+            send(p, q, 64 + index, random_range(64, 1518));
+          end
+        end
+      end
+    end
+  end
+end
+
+task automatic configure_random_flows();
+  for (int p = 0; p < PORTS; p++) begin
+    for (int i = 0; i < 16; i++) begin
+      logic [31:0] recip;
+      recip = 32'(random_range(32'h28F6, 32'h1_0000));
+      table_set(p, 64 + i, {recip, 16'(random_range(64, 9000)), 16'(random_range(20, 65535))});
+    end
+  end
+endtask
+
+// Core reset at its minimum length, then an access in the first AXI cycle after it
+task automatic core_reset_and_access(output logic [1:0] response, output logic [31:0] data);
+  bit aborted;
+  @(posedge axi_clk);
+  core_rst_n <= 1'b0;
+  clear_scoreboard();
+  clear_state();
+  for (int p = 0; p < PORTS; p++) begin
+    send_queue[p].delete();
+    ctrl_enabled[p] = 1'b0;
+  end
+  shadow_valid = 1'b0;
+  repeat (RESET_CORE_CYCLES - 2) @(posedge core_clk);
+  fork
+    begin
+      repeat (2) @(posedge core_clk);
+      core_rst_n <= 1'b1;
+    end
+    axi_access(1'b0, REG_CTRL, '0, data, response, aborted);
+  join
+endtask
+
+task automatic after_core_reset();
+  logic [1:0] response;
+  logic [31:0] data;
+  bit aborted;
+  core_reset_and_access(response, data);
+  if (data !== 32'd0) begin
+    fail($sformatf("CTRL reads %h right after a core reset", data));
+  end else if (response !== OKAY && response !== SLVERR) begin
+    fail("no valid response right after a core reset");
+  end
+  axi_access(1'b0, REG_ID, '0, data, response, aborted);
+  if (response !== OKAY || data !== ID_VALUE) begin
+    fail($sformatf("ID reads %h, response %b, after a core reset", data, response));
+  end
+endtask
+
+task automatic after_axi_reset(input logic [15:0] address, output logic [31:0] data);
+  logic [1:0] response;
+  bit aborted;
+  fork
+    axi_reset(RESET_AXI_CYCLES);
+    begin
+      repeat (4) @(posedge core_clk);
+      axi_access(1'b0, address, '0, data, response, aborted);
+    end
+  join
+  if (aborted || response !== OKAY) begin
+    fail($sformatf("read of %h after an AXI reset: response %b%s", address, response,
+                   aborted ? " (aborted)" : ""));
+  end
+  if (axi_accept_latency > 10) begin
+    fail($sformatf("access waiting at the end of an AXI reset accepted after %0d core cycles",
+                   axi_accept_latency));
+  end
+endtask
+
+task automatic test_resets();
+  logic [1:0] response;
+  logic [31:0] data;
+  bit aborted;
+  int duration [2];
+
+  junk_during_reset = 1'b1;
+  start(48'h0000_0600_0000_0000 + 48'(random_next()));
+  enable_ports();
+  configure_random_flows();
+  random_traffic = 1'b1;
+  wait_cycles(random_range(200, 400));
+
+  // core reset alone in mid-traffic
+  after_core_reset();
+  enable_ports();
+  wait_cycles(random_range(200, 300));
+  random_traffic = 1'b0;
+  drain(2000);
+  check_counters();
+  random_traffic = 1'b1;
+  wait_cycles(random_range(50, 100));
+
+  // AXI reset alone in mid-traffic, with a write in flight
+  fork
+    axi_access(1'b1, REG_CTRL + 16'd8, 32'h0000_0003, data, response, aborted);
+    begin
+      wait_cycles(random_range(1, 8));
+      after_axi_reset(REG_CTRL, data);
+      if (data !== 32'h0000_0001) begin
+        fail($sformatf("CTRL 0 reads %h after an AXI reset", data));
+      end
+    end
+  join
+  axi_read(REG_CTRL + 16'd8, data);
+  if (data !== 32'h0000_0001 && data !== 32'h0000_0003) begin
+    fail($sformatf("CTRL 2 reads %h after an AXI reset during its write", data));
+  end
+  wait_cycles(random_range(100, 200));
+
+  // both together
+  fork
+    after_core_reset();
+    begin
+      wait_cycles(1);
+      axi_reset(RESET_AXI_CYCLES);
+    end
+  join
+  enable_ports();
+  wait_cycles(random_range(200, 300));
+  random_traffic = 1'b0;
+  drain(2000);
+  check_counters();
+
+  // accesses while the core is in reset: SLVERR at once, read data 0, no effect
+  fork
+    begin
+      @(posedge core_clk);
+      core_rst_n <= 1'b0;
+      clear_scoreboard();
+      clear_state();
+      for (int p = 0; p < PORTS; p++) begin
+        ctrl_enabled[p] = 1'b0;
+      end
+      wait_cycles(RESET_CORE_CYCLES * 2);
+      core_rst_n <= 1'b1;
+    end
+    begin
+      int started;
+      wait_cycles(6);
+      started = cycle;
+      axi_access(1'b1, REG_CTRL + 16'd4, 32'h0000_0001, data, response, aborted);
+      if (response !== SLVERR) begin
+        fail($sformatf("write during a core reset: response %b", response));
+      end
+      axi_access(1'b0, REG_ID, '0, data, response, aborted);
+      if (response !== SLVERR || data !== 32'd0) begin
+        fail($sformatf("read during a core reset: response %b, data %h", response, data));
+      end
+      if (cycle - started > RESET_CORE_CYCLES + 4) begin
+        fail($sformatf("accesses during a core reset took %0d cycles", cycle - started));
+      end
+    end
+  join
+  wait_senders();
+  expect_read(REG_CTRL + 16'd4, 32'd0);
+  expect_read(REG_TABLE_INDEX, 32'd0);
+  expect_read(REG_TABLE_LO, 32'd0);
+  expect_read(REG_COUNTERS + 16'd4, 32'd0);
+
+  // duration of a plain read and write, in core cycles
+  for (int op = 0; op < 2; op++) begin
+    int started;
+    started = cycle;
+    axi_access(op == 1, REG_CTRL + 16'd12, 32'h0000_0002, data, response, aborted);
+    duration[op] = cycle - started;
+  end
+  $display("INFO AXI read %0d and write %0d core cycles", duration[0], duration[1]);
+
+  // each reset in every cycle of a read and of a write, after odd and even counts
+  for (int kind = 0; kind < 2; kind++) begin
+    for (int parity = 0; parity < 2; parity++) begin
+      for (int op = 0; op < 2; op++) begin
+        for (int offset = 0; offset <= duration[op] + 1; offset++) begin
+          logic [31:0] value;
+          logic [31:0] old_value;
+          logic [31:0] read_back;
+          repeat (parity) axi_read(REG_ID, data);
+          axi_read(REG_CTRL + 16'd12, old_value);
+          value = {24'd0, 1'b0, 6'(offset + 1), 1'b0};
+          fork
+            axi_access(op == 1, op == 1 ? REG_CTRL + 16'd12 : REG_ID, value, data, response,
+                       aborted);
+            begin
+              wait_cycles(offset);
+              if (kind == 0) begin
+                after_core_reset();
+              end else begin
+                after_axi_reset(REG_CTRL + 16'd12, read_back);
+                if (read_back !== old_value && !(op == 1 && read_back === value)) begin
+                  fail($sformatf("CTRL 3 reads %h right after an AXI reset", read_back));
+                end
+              end
+            end
+          join
+          axi_read(REG_CTRL + 16'd12, read_back);
+          if (kind == 0 && read_back !== 32'd0) begin
+            fail($sformatf("CTRL 3 reads %h after a core reset", read_back));
+          end
+          if (kind == 1 && op == 1 && read_back !== old_value && read_back !== value) begin
+            fail($sformatf("CTRL 3 reads %h after an AXI reset, written %h over %h", read_back,
+                           value, old_value));
+          end
+          if (kind == 1 && op == 0 && read_back !== old_value) begin
+            fail($sformatf("CTRL 3 reads %h after an AXI reset during a read, was %h", read_back,
+                           old_value));
+          end
+        end
+      end
+    end
+  end
+  expect_read(REG_CONFIG, {16'd0, 8'd16, 4'd4, 4'(CLASSES)});
+  check_counters();
+endtask
+
+// ---------------------------------------------------------------------------
+// Registers: reset values, access rules, table commands, counters
+
+task automatic expect_response(input bit write, input logic [15:0] address,
+                               input logic [31:0] data, input logic [1:0] expected);
+  logic [31:0] read_data;
+  logic [1:0] response;
+  bit aborted;
+  axi_access(write, address, data, read_data, response, aborted);
+  if (response !== expected || (!write && expected == SLVERR && read_data !== 32'd0)) begin
+    fail($sformatf("%s of %h: response %b, data %h", write ? "write" : "read", address,
+                   response, read_data));
+  end
+endtask
+
+// A write and a read put on the bus in the same cycle: the write goes first. The bus
+// is sampled and driven at the falling edge, away from the slave's clock edge.
+task automatic write_and_read_together(input logic [15:0] address, input logic [31:0] value);
+  int write_accepted;
+  int read_accepted;
+  bit write_done;
+  bit read_done;
+  logic [31:0] read_data;
+  write_accepted = -1;
+  read_accepted = -1;
+  write_done = 1'b0;
+  read_done = 1'b0;
+  axi_direct = 1'b1;
+  @(negedge axi_clk);
+  s_axi_awvalid = 1'b1;
+  s_axi_awaddr = address;
+  s_axi_wvalid = 1'b1;
+  s_axi_wdata = value;
+  s_axi_wstrb = 4'hF;
+  s_axi_bready = 1'b1;
+  s_axi_arvalid = 1'b1;
+  s_axi_araddr = address;
+  s_axi_rready = 1'b1;
+  repeat (80) begin
+    bit write_now;
+    bit read_now;
+    bit response_now;
+    bit data_now;
+    write_now = s_axi_awvalid && s_axi_awready === 1'b1;
+    read_now = s_axi_arvalid && s_axi_arready === 1'b1;
+    response_now = s_axi_bready && s_axi_bvalid === 1'b1;
+    data_now = s_axi_rready && s_axi_rvalid === 1'b1;
+    if (data_now) begin
+      read_data = s_axi_rdata;
+    end
+    @(negedge axi_clk);
+    if (write_now) begin
+      s_axi_awvalid = 1'b0;
+      s_axi_wvalid = 1'b0;
+      write_accepted = cycle;
+    end
+    if (read_now) begin
+      s_axi_arvalid = 1'b0;
+      read_accepted = cycle;
+    end
+    if (response_now) begin
+      s_axi_bready = 1'b0;
+      write_done = 1'b1;
+    end
+    if (data_now) begin
+      s_axi_rready = 1'b0;
+      read_done = 1'b1;
+    end
+    if (write_done && read_done) begin
+      break;
+    end
+  end
+  axi_direct = 1'b0;
+  if (!write_done || !read_done || write_accepted < 0 || read_accepted < write_accepted) begin
+    fail($sformatf("a write and a read together: the write did not go first (write %0d %b, read %0d %b)", write_accepted, write_done, read_accepted, read_done));
+  end else if (read_data !== value) begin
+    fail($sformatf("read beside a write of %h returned %h", value, read_data));
+  end
+endtask
+
+task automatic test_registers();
+  logic [31:0] data;
+  logic [31:0] low;
+  logic [31:0] previous;
+  start(48'h0000_0700_0000_0000);
+
+  // reset values
+  expect_read(REG_ID, ID_VALUE);
+  expect_read(REG_CONFIG, 32'h0000_1048);
+  for (int p = 0; p < PORTS; p++) begin
+    expect_read(REG_CTRL + 16'(4 * p), 32'd0);
+    expect_read(REG_COUNTERS + 16'(32 * p) + 16'd4, 32'd0);
+    expect_read(REG_COUNTERS + 16'(32 * p) + 16'd12, 32'd0);
+    expect_read(REG_COUNTERS + 16'(32 * p), 32'd0);
+    expect_read(REG_COUNTERS + 16'(32 * p) + 16'd8, 32'd0);
+  end
+  expect_read(REG_TABLE_INDEX, 32'd0);
+  expect_read(REG_TABLE_LO, 32'd0);
+  expect_read(REG_TABLE_HI, 32'd0);
+  expect_read(REG_TABLE_COMMAND, 32'd0);
+
+  // unmapped addresses, read-only registers, unused bits, byte lanes
+  expect_response(1'b0, 16'h0008, '0, SLVERR);
+  expect_response(1'b1, 16'h0008, 32'h1, SLVERR);
+  expect_response(1'b0, 16'h0030, '0, SLVERR);
+  expect_response(1'b0, 16'h0180, '0, SLVERR);
+  expect_response(1'b0, 16'hFFFC, '0, SLVERR);
+  expect_response(1'b1, REG_ID, 32'h1234_5678, OKAY);
+  expect_read(REG_ID, ID_VALUE);
+  expect_response(1'b1, REG_CONFIG, 32'h0, OKAY);
+  expect_read(REG_CONFIG, 32'h0000_1048);
+  axi_write(REG_CTRL, 32'hFFFF_FF80);
+  expect_read(REG_CTRL, 32'h0000_0080);
+  axi_write(REG_TABLE_INDEX, 32'hFFFF_FFFF);
+  expect_read(REG_TABLE_INDEX, 32'h0000_07FF);
+  axi_write(REG_CTRL + 16'd6, 32'h0000_0055);
+  expect_read(REG_CTRL + 16'd4, 32'h0000_0055);
+  expect_read(REG_CTRL + 16'd7, 32'h0000_0055);
+  axi_strobe = 4'h0;
+  axi_write(REG_CTRL + 16'd4, 32'h0000_0033);
+  expect_read(REG_CTRL + 16'd4, 32'h0000_0055);
+  axi_strobe = 4'hE;
+  axi_write(REG_CTRL + 16'd4, 32'h0000_0033);
+  expect_read(REG_CTRL + 16'd4, 32'h0000_0055);
+  axi_strobe = 4'h1;
+  axi_write(REG_CTRL + 16'd4, 32'h0000_0033);
+  axi_strobe = 4'hF;
+  expect_read(REG_CTRL + 16'd4, 32'h0000_0033);
+  axi_write(REG_CTRL, 32'd0);
+  axi_write(REG_CTRL + 16'd4, 32'd0);
+
+  // table by command, and a command value that does nothing
+  table_set(1, 300, 64'h0123_4567_89AB_CDEF);
+  table_check(1, 300);
+  axi_write(REG_TABLE_LO, 32'h5555_5555);
+  axi_write(REG_TABLE_COMMAND, 32'd3);
+  axi_write(REG_TABLE_COMMAND, 32'd2);
+  expect_read(REG_TABLE_LO, 32'h89AB_CDEF);
+  expect_read(REG_TABLE_HI, 32'h0123_4567);
+  shadow_valid = 1'b0;
+
+  // a write and a read arriving together
+  write_and_read_together(REG_CTRL + 16'd8, 32'h0000_002A);
+  write_and_read_together(REG_TABLE_LO, 32'hA5A5_0F0F);
+  shadow_valid = 1'b0;
+
+  // traffic while tables are written and counters read
+  enable_ports();
+  configure_random_flows();
+  random_traffic = 1'b1;
+  previous = 0;
+  for (int i = 0; i < 30; i++) begin
+    table_set(i % PORTS, 128 + i, {32'(32'h1000 + i), 16'd1518, 16'd5000});
+    axi_read(REG_COUNTERS, low);
+    axi_read(REG_COUNTERS + 16'd4, data);
+    if (low < previous || data !== 32'd0) begin
+      fail($sformatf("pass counter read %h_%h after %h", data, low, previous));
+    end
+    previous = low;
+  end
+  for (int i = 0; i < 30; i++) begin
+    table_check(i % PORTS, 128 + i);
+  end
+
+  // a flow's word changed between its descriptors
+  random_traffic = 1'b0;
+  wait_cycles(50);
+  for (int k = 0; k < 6; k++) begin
+    send(2, queue_index(3, 3), 77, 200);
+  end
+  wait_cycles(30);
+  table_set(2, 77, {32'h0002_0000, 16'd64, 16'd40});
+  for (int k = 0; k < 6; k++) begin
+    send(2, queue_index(3, 3), 77, 200);
+  end
+
+  // CTRL enable against the descriptors after its response
+  wait_cycles(100);
+  set_ctrl(1, 8'h00);
+  for (int k = 0; k < 4; k++) begin
+    send(1, queue_index(1, 1), 64, 100);
+  end
+  wait_cycles(60);
+  set_ctrl(1, 8'h01);
+  for (int k = 0; k < 4; k++) begin
+    send(1, queue_index(1, 1), 64, 100);
+  end
+  drain(3000);
+  if (drop_count[1] < 4) begin
+    fail("descriptors of a disabled port were not dropped");
+  end
+  check_counters();
+endtask
+
+// ---------------------------------------------------------------------------
+// Meetings on one resource that no other run forces
+
+task automatic test_collisions();
+  int previous;
+  int dropped;
+  int q_full;
+  start(48'h0000_0800_0000_0000);
+  enable_ports();
+
+  // configuration accesses meeting lookups of the same table
+  configure_random_flows();
+  random_traffic = 1'b1;
+  for (int i = 0; i < 40; i++) begin
+    table_set(i % PORTS, 200 + i, {32'(32'h2000 + 7 * i), 16'd3000, 16'd9000});
+  end
+  random_traffic = 1'b0;
+  drain(3000);
+
+  // one flow in two queues: every frame leaves once, other flows keep their rate
+  table_set(2, 10, {32'h0001_47AF, 16'd64, 16'hFFFF});
+  table_set(2, 11, {32'h0001_47AF, 16'd64, 16'hFFFF});
+  flow_shared[2][10] = 1'b1;
+  for (int k = 0; k < 12; k++) begin
+    send(2, queue_index(2, 0), 10, 64 + k);
+    send(2, queue_index(3, 1), 10, 64 + k);
+    send(2, queue_index(4, 2), 11, 64 + k);
+  end
+  drain(1500);
+
+  // credits returned to a full counter are lost: 15 releases, then none
+  credit_hold[3][2] = 1'b1;
+  credit_extra[3][2] = 10;
+  credit_limit[3][2] = 15;
+  wait_cycles(30);
+  for (int i = 0; i < 10; i++) begin
+    table_set(3, 20 + i, FAST_FLOW);
+  end
+  previous = release_count[3];
+  for (int k = 0; k < 2; k++) begin
+    for (int i = 0; i < 10; i++) begin
+      send(3, queue_index(2, i), 20 + i, 64);
+    end
+  end
+  wait_cycles(200);
+  if (release_count[3] - previous != 15) begin
+    fail($sformatf("%0d releases on a saturated credit counter", release_count[3] - previous));
+  end
+  drain(600);
+  credit_limit[3][2] = RELEASE_CREDITS;
+
+  // an arrival meeting the release of the head of a full queue, or of its only entry
+  table_set(1, 20, FAST_FLOW);
+  q_full = queue_index(4, 2);
+  for (int depth = 1; depth <= QUEUE_DEPTH; depth += QUEUE_DEPTH - 1) begin
+    dropped = 0;
+    for (int offset = 0; offset < 14; offset++) begin
+      use_up_credits(1, 4, 40);
+      for (int k = 0; k < depth; k++) begin
+        send(1, q_full, 20, 64);
+      end
+      wait_cycles(40);
+      previous = drop_count[1];
+      fork
+        begin
+          wait_cycles(6);
+          credit_hold[1][4] = 1'b0;
+        end
+        begin
+          wait_cycles(offset);
+          send(1, q_full, 20, 64);
+        end
+      join
+      drain(400);
+      dropped += drop_count[1] - previous;
+    end
+    $display("INFO arrivals meeting the head of a queue of %0d: %0d of 14 dropped", depth,
+             dropped);
+    if (depth == 1 && dropped != 0) begin
+      fail("an arrival meeting the release of a queue's only entry was dropped");
+    end
+    if (depth == QUEUE_DEPTH && (dropped == 0 || dropped == 14)) begin
+      fail("the sweep did not reach the release of a full queue");
+    end
+  end
+  check_counters();
+endtask
