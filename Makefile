@@ -1,7 +1,7 @@
-# Dryden-ATS build: synthesis, floorplan and placement of each level
+# Dryden-ATS build: synthesis, layout and hand-off views of each level
 #
-#   make LEVEL=ats_slice synth | floorplan | place | clock | views
-#   make all-placed
+#   make LEVEL=ats_slice synth | floorplan | scan | place | clock | groute | route | views | gds
+#   make all-placed | all-routed
 #   make check-scripts
 
 LEVEL ?= ats_slice
@@ -14,6 +14,7 @@ PYTHON ?= python3
 include tools/tools.mk
 
 BUILD_DIR := build/$(LEVEL)
+STAMPS := $(BUILD_DIR)/stamps
 
 # kit
 FLOW_HOME ?= /opt/orfs/flow
@@ -35,6 +36,9 @@ MACRO_LIBS := $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
 TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 CELL_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 MACRO_LEFS := $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+LAYER_MAP := $(PLATFORM_DIR)/KLayout/asap7.lyt
+GDS_CMD := klayout -zz
 
 # DFFHQx4 has no scan twin, scan flops come in after the floorplan, and the barred
 # weak and delay cells follow the kit's own list.
@@ -46,9 +50,11 @@ RTL_FILES ?= $(PACKAGE) $(filter-out $(PACKAGE),$(sort $(wildcard rtl/*.sv)))
 BLACKBOX_MODULES := $(if $(filter ats_top,$(LEVEL)),$(PARTITIONS),)
 SDC_FUNC := constraints/$(LEVEL).func.sdc
 
-# partitions as abstracts, for the top
+# routed partitions as abstracts, for the top
 PARTITION_LEFS := $(foreach part,$(PARTITIONS),build/$(part)/views/$(part).lef)
-PARTITION_LIBS := $(foreach part,$(PARTITIONS),build/$(part)/views/$(part)_slow.lib)
+PARTITION_LIBS := $(foreach part,$(PARTITIONS),$(foreach corner,slow typical fast,build/$(part)/views/$(part)_$(corner).lib))
+PARTITION_GDS := $(foreach part,$(PARTITIONS),build/$(part)/8_final.gds)
+IS_TOP := $(filter ats_top,$(LEVEL))
 
 export LEVEL BUILD_DIR THREADS PLATFORM_DIR SLOW_LIBS TYPICAL_LIBS FAST_LIBS MACRO_LIBS
 export TECH_LEF CELL_LEFS MACRO_LEFS DONT_USE_CELLS RTL_FILES BLACKBOX_MODULES SDC_FUNC
@@ -56,50 +62,165 @@ export PARTITION_LEFS
 
 NETLIST := $(BUILD_DIR)/1_synth.v
 FLOORPLAN := $(BUILD_DIR)/2_floorplan.odb
+SCANNED := $(BUILD_DIR)/3_scan.odb
 PLACED := $(BUILD_DIR)/4_place.odb
 CLOCKED := $(BUILD_DIR)/5_clock.odb
+GROUTED := $(BUILD_DIR)/6_groute.odb
+ROUTED := $(BUILD_DIR)/7_route.odb
+FINAL := $(BUILD_DIR)/8_final.odb
+GDS := $(BUILD_DIR)/8_final.gds
 VIEWS := $(BUILD_DIR)/views/$(LEVEL).lef $(foreach corner,slow typical fast,$(BUILD_DIR)/views/$(LEVEL)_$(corner).lib)
 
-.PHONY: synth floorplan place clock views all-placed check-floorplan check-vt check-scripts clean-level run-script
+.PHONY: synth floorplan scan place clock groute route views gds all-placed all-routed \
+        check-floorplan check-vt check-scripts clean-level run-script FORCE
 .DELETE_ON_ERROR:
 
 synth: $(NETLIST)
 floorplan: $(FLOORPLAN)
+scan: $(SCANNED)
 place: $(PLACED)
 clock: $(CLOCKED)
+groute: $(GROUTED)
+route: $(FINAL)
 views: $(VIEWS)
+gds: $(GDS)
+
+# Content stamps. Each stage depends on a stamp that lists the hashes of its input files
+# and its settings. The stamp is written again only when that list changes, so a stage
+# is redone when an input's content changes and never for a new date alone.
+define write_stamp
+	@mkdir -p $(@D)
+	@{ echo "settings: $(strip $(2))"; sha256sum $(1); } > $@.next
+	@if cmp -s $@.next $@; then rm -f $@.next; else mv -f $@.next $@; echo "$(notdir $@): inputs changed"; fi
+endef
+
+# A stage's scripts: the level's settings and the shared procedures that they source.
+# The fast-corner report writes no database and is left out.
+COMMON_TCL := $(addprefix flow/common/,kit.tcl floorplan.tcl place.tcl scan.tcl)
+LEVEL_TCL = flow/$(LEVEL)/setup.tcl flow/$(LEVEL)/$(1).tcl $(COMMON_TCL) $(2)
+LAYOUT_SETTINGS := $(LEVEL) $(DONT_USE_CELLS) $(MACROS) $(VTS)
+TOP_LEFS := $(if $(IS_TOP),$(PARTITION_LEFS))
+TOP_VIEWS := $(if $(IS_TOP),$(PARTITION_LEFS) $(PARTITION_LIBS))
+
+SYNTH_INPUTS := $(RTL_FILES) $(SDC_FUNC) $(SYNTH_SCRIPT) tools/tools.mk
+FLOORPLAN_INPUTS = $(NETLIST) $(SDC_FUNC) $(call LEVEL_TCL,floorplan) $(TOP_VIEWS)
+SCAN_INPUTS = $(FLOORPLAN) $(call LEVEL_TCL,scan) $(TOP_VIEWS)
+PLACE_INPUTS = $(SCANNED) $(SDC_FUNC) $(call LEVEL_TCL,place) $(TOP_VIEWS)
+CLOCK_INPUTS = $(PLACED) $(SDC_FUNC) $(call LEVEL_TCL,clock,flow/common/clock.tcl) $(TOP_VIEWS)
+GROUTE_INPUTS = $(CLOCKED) $(SDC_FUNC) $(call LEVEL_TCL,groute,flow/common/route.tcl) $(TOP_VIEWS)
+ROUTE_INPUTS = $(GROUTED) $(SDC_FUNC) $(call LEVEL_TCL,route,flow/common/route.tcl) $(TOP_VIEWS)
+FINAL_INPUTS = $(ROUTED) $(SDC_FUNC) $(call LEVEL_TCL,final,flow/common/route.tcl) $(TOP_VIEWS)
+VIEW_INPUTS = $(FINAL) $(SDC_FUNC) flow/$(LEVEL)/views.tcl flow/common/kit.tcl flow/common/views.tcl
+GDS_INPUTS = $(FINAL) scripts/merge_gds.py $(if $(IS_TOP),$(PARTITION_GDS))
+
+$(STAMPS)/synth.hash: $(SYNTH_INPUTS) FORCE
+	$(call write_stamp,$(SYNTH_INPUTS),$(LEVEL) $(DONT_USE_CELLS) $(BLACKBOX_MODULES))
+$(STAMPS)/floorplan.hash: $(FLOORPLAN_INPUTS) FORCE
+	$(call write_stamp,$(FLOORPLAN_INPUTS),$(LAYOUT_SETTINGS))
+$(STAMPS)/scan.hash: $(SCAN_INPUTS) FORCE
+	$(call write_stamp,$(SCAN_INPUTS),$(LAYOUT_SETTINGS))
+$(STAMPS)/place.hash: $(PLACE_INPUTS) FORCE
+	$(call write_stamp,$(PLACE_INPUTS),$(LAYOUT_SETTINGS))
+$(STAMPS)/clock.hash: $(CLOCK_INPUTS) FORCE
+	$(call write_stamp,$(CLOCK_INPUTS),$(LAYOUT_SETTINGS))
+$(STAMPS)/groute.hash: $(GROUTE_INPUTS) FORCE
+	$(call write_stamp,$(GROUTE_INPUTS),$(LAYOUT_SETTINGS))
+$(STAMPS)/route.hash: $(ROUTE_INPUTS) FORCE
+	$(call write_stamp,$(ROUTE_INPUTS),$(LAYOUT_SETTINGS))
+$(STAMPS)/final.hash: $(FINAL_INPUTS) FORCE
+	$(call write_stamp,$(FINAL_INPUTS),$(LAYOUT_SETTINGS))
+$(STAMPS)/views.hash: $(VIEW_INPUTS) FORCE
+	$(call write_stamp,$(VIEW_INPUTS),$(LAYOUT_SETTINGS))
+$(STAMPS)/gds.hash: $(GDS_INPUTS) FORCE
+	$(call write_stamp,$(GDS_INPUTS),$(LEVEL) $(CELL_GDS) $(LAYER_MAP))
+
+# The top is laid out on its partitions' routed views and merged with their GDS. The
+# partitions' own makes run every time and redo only what changed.
+.PHONY: $(addprefix partition-views-,$(PARTITIONS)) $(addprefix partition-gds-,$(PARTITIONS))
+ifneq ($(IS_TOP),)
+$(foreach part,$(PARTITIONS),$(eval build/$(part)/views/%: partition-views-$(part) ; @true))
+$(foreach part,$(PARTITIONS),$(eval build/$(part)/8_final.gds: partition-gds-$(part) ; @true))
+endif
+partition-views-%:
+	$(MAKE) LEVEL=$* THREADS=$(THREADS) views
+partition-gds-%:
+	$(MAKE) LEVEL=$* THREADS=$(THREADS) gds
 
 # synthesis
-$(NETLIST): $(RTL_FILES) $(SDC_FUNC) $(SYNTH_SCRIPT)
+$(NETLIST): $(STAMPS)/synth.hash
 	mkdir -p $(BUILD_DIR)/logs
 	NETLIST=$@ $(SYNTH_CMD) $(SYNTH_SCRIPT) 2>&1 | tee $(BUILD_DIR)/logs/1_synth.log
 
-# floorplan, power grid, pins and scan flops
-$(FLOORPLAN): $(NETLIST) flow/$(LEVEL)/setup.tcl flow/$(LEVEL)/floorplan.tcl $(wildcard flow/common/*.tcl) \
-              $(if $(filter ats_top,$(LEVEL)),$(PARTITION_LEFS) $(PARTITION_LIBS))
+# floorplan, power grid and pins
+$(FLOORPLAN): $(STAMPS)/floorplan.hash
 	$(LAYOUT_CMD) -log $(BUILD_DIR)/logs/2_floorplan.log flow/$(LEVEL)/floorplan.tcl
 
-# global and detailed placement with timing repair
-$(PLACED): $(FLOORPLAN) flow/$(LEVEL)/place.tcl flow/common/place.tcl
+# scan flops in place of the plain ones
+$(SCANNED): $(STAMPS)/scan.hash
+	$(LAYOUT_CMD) -log $(BUILD_DIR)/logs/3_scan.log flow/$(LEVEL)/scan.tcl
+
+# global placement, chains stitched by location, legalization and timing repair
+$(PLACED): $(STAMPS)/place.hash
 	$(LAYOUT_CMD) -log $(BUILD_DIR)/logs/4_place.log flow/$(LEVEL)/place.tcl
+	$(call corner_report,4_place)
 
-# clock tree, a first look ahead of routing
-$(CLOCKED): $(PLACED) flow/$(LEVEL)/clock.tcl flow/common/clock.tcl
+# clock tree, then setup and hold repair on the constraints read again
+$(CLOCKED): $(STAMPS)/clock.hash
 	$(LAYOUT_CMD) -log $(BUILD_DIR)/logs/5_clock.log flow/$(LEVEL)/clock.tcl
+	$(call corner_report,5_clock)
 
-# Abstracts of a placed partition, one corner a session, from the SDC without its
+# global route, repair on its wires, overflow check
+$(GROUTED): $(STAMPS)/groute.hash
+	$(LAYOUT_CMD) -log $(BUILD_DIR)/logs/6_groute.log flow/$(LEVEL)/groute.tcl
+	$(call corner_report,6_groute)
+
+# detailed route
+$(ROUTED): $(STAMPS)/route.hash
+	$(LAYOUT_CMD) -log $(BUILD_DIR)/logs/7_route.log flow/$(LEVEL)/route.tcl
+
+# fill, final database and DEF, router checks
+$(FINAL): $(STAMPS)/final.hash
+	$(LAYOUT_CMD) -log $(BUILD_DIR)/logs/8_final.log flow/$(LEVEL)/final.tcl
+	$(call corner_report,8_final)
+
+# Timing of a saved stage at one corner, the fast one unless named, in a session of its own
+define corner_report
+	REPORT_STAGE=$(1) REPORT_CORNER=$(or $(2),fast) $(LAYOUT_CMD) -log $(BUILD_DIR)/logs/$(1)_$(or $(2),fast).log flow/common/report.tcl
+endef
+
+# Abstracts of a routed partition, one corner a session, from the SDC without its
 # driving cells: the clock port's driver would otherwise count into every arc.
-$(BUILD_DIR)/views/$(LEVEL).lef: $(PLACED) $(SDC_FUNC)
+$(BUILD_DIR)/views/$(LEVEL).lef: $(STAMPS)/views.hash
 	mkdir -p $(BUILD_DIR)/views
 	grep -v set_driving_cell $(SDC_FUNC) > $(BUILD_DIR)/views/abstract.sdc
-	VIEW_CORNER=none $(LAYOUT_CMD) -log $(BUILD_DIR)/logs/5_view_lef.log flow/$(LEVEL)/views.tcl
+	VIEW_CORNER=none $(LAYOUT_CMD) -log $(BUILD_DIR)/logs/9_view_lef.log flow/$(LEVEL)/views.tcl
 $(BUILD_DIR)/views/$(LEVEL)_%.lib: $(BUILD_DIR)/views/$(LEVEL).lef
-	VIEW_CORNER=$* $(LAYOUT_CMD) -log $(BUILD_DIR)/logs/5_view_$*.log flow/$(LEVEL)/views.tcl
+	VIEW_CORNER=$* $(LAYOUT_CMD) -log $(BUILD_DIR)/logs/9_view_$*.log flow/$(LEVEL)/views.tcl
+
+# GDS: the final DEF streamed with the kit's cells and, at the top, the partitions' GDS
+$(GDS): $(STAMPS)/gds.hash
+	$(GDS_CMD) -rd def_file=$(BUILD_DIR)/8_final.def -rd out=$@ -rd layer_map=$(LAYER_MAP) \
+	    -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(TOP_LEFS)" \
+	    -rd gds="$(CELL_GDS) $(if $(IS_TOP),$(PARTITION_GDS))" \
+	    -rd allow_empty="fakeram_256x64 fakeregfile_128x64" \
+	    -r scripts/merge_gds.py 2>&1 | tee $(BUILD_DIR)/logs/10_gds.log
 
 all-placed:
-	$(MAKE) LEVEL=ats_slice place views THREADS=$(THREADS)
-	$(MAKE) LEVEL=ats_arrival place views THREADS=$(THREADS)
+	$(MAKE) LEVEL=ats_slice place THREADS=$(THREADS)
+	$(MAKE) LEVEL=ats_arrival place THREADS=$(THREADS)
 	$(MAKE) LEVEL=ats_top place THREADS=$(THREADS)
+
+# The partitions route side by side, the slice on twice the threads, then the top.
+SLICE_THREADS ?= 8
+ARRIVAL_THREADS ?= 4
+all-routed:
+	$(MAKE) -j2 partition-routed-ats_slice partition-routed-ats_arrival
+	$(MAKE) LEVEL=ats_top THREADS=$(THREADS) route
+partition-routed-ats_slice:
+	$(MAKE) LEVEL=ats_slice THREADS=$(SLICE_THREADS) route views
+partition-routed-ats_arrival:
+	$(MAKE) LEVEL=ats_arrival THREADS=$(ARRIVAL_THREADS) route views
+.PHONY: partition-routed-ats_slice partition-routed-ats_arrival
 
 # floorplan and threshold targets on the placed design
 check-floorplan: $(PLACED)
@@ -130,3 +251,11 @@ clean-level:
 # any layout script of one's own, with this level's settings
 run-script:
 	$(LAYOUT_CMD) $(SCRIPT)
+
+FORCE:
+
+# equivalence, own checks and CI
+include tools/equiv.mk
+include tools/checks.mk
+include scripts/checks.mk
+include ci.mk

@@ -1,4 +1,4 @@
-# Arrival partition: floorplan, power grid, pins and scan flops
+# Arrival partition: floorplan, power grid and pins
 
 source flow/ats_arrival/setup.tcl
 read_physical_views
@@ -18,17 +18,20 @@ source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 lassign [macro_size $macro_master] macro_width macro_height
 set core_left $core_margin
 set core_right [expr {$die_width - $core_margin}]
-set core_top [expr {$die_height - $core_margin}]
+# The rows end a little below the margin, so the columns hang from the core's real top,
+# one track pitch lower, since place_macro may move a macro by up to a pitch.
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set core_top [expr {double([[[ord::get_db_block] getCoreArea] yMax]) / $dbu - 0.048}]
 set center [snap [expr {$die_width / 2.0}] 0.054]
 set srams [macros_of $macro_master]
 set row 0
 foreach west $west_tables east $east_tables {
-    set y [expr {$core_top - (4 - $row) * $macro_height}]
+    set y [expr {$core_top - (4 - $row) * $macro_height - (3 - $row) * $macro_gap}]
     place_macro_at [pick_instance $srams [format $table_pattern {*}$west]] $core_left $y MY
     place_macro_at [pick_instance $srams [format $table_pattern {*}$east]] [expr {$core_right - $macro_width}] $y R0
     incr row
 }
-set strip_top [expr {$core_top - 4 * $macro_height - $macro_halo}]
+set strip_top [expr {$core_top - 4 * $macro_height - 3 * $macro_gap - $macro_halo}]
 
 # rows, halos and taps
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
@@ -65,8 +68,6 @@ set north [bus_list {core_clk core_rst_n scan_en scan_in scan_out
 place_pin_row $south south [expr {$core_left + 0.5}] [expr {$core_right - 0.5}] {M5 M3}
 place_pin_row $north north [expr {$core_left + 0.5}] [expr {$core_right - 0.5}] {M5 M3}
 
-set swapped [swap_scan_flops]
-puts "scan: $swapped flops swapped to their scan twins"
 report_utilization
 
 write_floorplan_settings $::env(BUILD_DIR)/floorplan_settings.json [dict create \

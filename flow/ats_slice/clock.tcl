@@ -1,5 +1,6 @@
-# Regulator slice: clock tree on the placed design
+# Regulator slice: clock tree, then setup and hold repair on the constraints read again
 
+set flow_corners {slow fast}
 source flow/ats_slice/setup.tcl
 source flow/common/clock.tcl
 read_db [stage_file 4_place.odb]
@@ -7,7 +8,8 @@ read_sdc $::env(SDC_FUNC)
 set_layer_values
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-build_clock_tree {fakeregfile_128x64} {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} BUFx12_ASAP7_75t_R
-time_after_tree $::env(SDC_FUNC)
+set hung [build_clock_tree fakeregfile_128x64 $clock_buffers $clock_root_buffer $clock_max_skew]
+puts "clock: $hung SRAM clock pins hung on the nearest leaf buffers"
+time_after_tree $::env(SDC_FUNC) $setup_margin $hold_margin
 report_stage_timing 5_clock
 save_stage 5_clock

@@ -1,4 +1,4 @@
-# Regulator slice: floorplan, power grid, pins and scan flops
+# Regulator slice: floorplan, power grid and pins
 
 source flow/ats_slice/setup.tcl
 read_physical_views
@@ -18,7 +18,10 @@ source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 lassign [macro_size $macro_master] macro_width macro_height
 set core_left $core_margin
 set core_right [expr {$die_width - $core_margin}]
-set core_top [expr {$die_height - $core_margin}]
+# The rows end a little below the margin, so the columns hang from the core's real top,
+# one track pitch lower, since place_macro may move a macro by up to a pitch.
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set core_top [expr {double([[[ord::get_db_block] getCoreArea] yMax]) / $dbu - 0.048}]
 set center [snap [expr {$die_width / 2.0}] 0.054]
 set columns [list \
     [list $core_left MY] \
@@ -27,7 +30,7 @@ set columns [list \
     [list [expr {$core_right - $macro_width}] R0]]
 set row_y {}
 for {set row 0} {$row < 5} {incr row} {
-    lappend row_y [expr {$core_top - (5 - $row) * $macro_height}]
+    lappend row_y [expr {$core_top - (5 - $row) * $macro_height - (4 - $row) * $macro_gap}]
 }
 
 set srams [macros_of $macro_master]
@@ -61,12 +64,6 @@ for {set index 0} {$index < $reserve_count} {incr index} {
     lappend reserves [join [reserve_sites $x $y [expr {$x + $reserve_width}] [expr {$y + $reserve_height}]]]
 }
 
-# The selector, the recompute engine and the queue pointers stay in the south strip
-# and the bottom of the bays, next to the lane pins and the flow-state row.
-set south_logic [keep_in_region south_logic \
-    [list $core_left $core_margin $core_right [expr {$strip_top + $south_logic_height}]] \
-    {u_selector u_pending u_recompute u_queues}]
-puts "floorplan: $south_logic cells kept in the south strip"
 
 # power grid: rails on M1 and M2, straps on M5 and M6, M6 straps as the partition's pins
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
@@ -94,8 +91,6 @@ set north [bus_list {core_clk core_rst_n scan_en scan_in scan_out ctrl evt_pass 
 place_pin_row $south south [expr {$core_left + 1.0}] [expr {$core_right - 1.0}] {M5 M3}
 place_pin_row $north north [expr {$center - 20.0}] [expr {$center + 20.0}] {M5 M3}
 
-set swapped [swap_scan_flops]
-puts "scan: $swapped flops swapped to their scan twins"
 report_utilization
 
 write_floorplan_settings $::env(BUILD_DIR)/floorplan_settings.json [dict create \

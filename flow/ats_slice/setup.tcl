@@ -3,6 +3,7 @@
 source flow/common/kit.tcl
 source flow/common/floorplan.tcl
 source flow/common/place.tcl
+source flow/common/scan.tcl
 set_thread_count $::env(THREADS)
 
 # outline: the height holds columns of five register files and the south strip
@@ -18,6 +19,9 @@ set clock_layers M4-M6
 # line, flow state in the bottom row next to the recompute engine
 set macro_master fakeregfile_128x64
 set macro_halo 2.0
+# Stacked SRAMs stand 0.48 um apart: flush, a wire on a pin at the top edge of one breaks
+# the spacing to the obstruction of the one above.
+set macro_gap 0.48
 set queue_pattern {g_bank\[%d\]\.u_%s\.}
 set flow_state_pattern {g_state\[%d\]\.}
 set queue_halves {low high}
@@ -27,8 +31,27 @@ set queue_halves {low high}
 set reserve_count 12
 set reserve_width 4.32
 set reserve_height 3.24
-set south_logic_height 40.0
 
 set place_density 0.68
 
-read_timing_views slow
+# scan: chains in bands of equal count, each a U of 2.16 um stripes from the north pins
+set scan_ports {{scan_in[0] scan_out[0]} {scan_in[1] scan_out[1]} {scan_in[2] scan_out[2]}}
+set scan_stripe 2.16
+set scan_enable_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R}
+set scan_enable_fanout 24
+
+# clock tree on M5 in LVT buffers, and the repair margins after it
+set clock_buffers {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_max_skew 25
+set setup_margin 10
+set hold_margin 12
+
+# global routing keeps a quarter of each layer's tracks in hand
+set routing_adjustment 0.25
+
+if {![info exists flow_corners]} {
+    set flow_corners slow
+}
+read_timing_views $flow_corners
+set_dont_use $::env(DONT_USE_CELLS)

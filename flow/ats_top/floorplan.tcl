@@ -97,8 +97,6 @@ set north [bus_list {core_clk axi_clk core_rst_n axi_rst_n scan_en scan_in scan_
 set middle [expr {$die_width / 2.0}]
 place_pin_row $north north [expr {$middle - 60.0}] [expr {$middle + 60.0}] {M5 M7 M3}
 
-set swapped [swap_scan_flops]
-puts "scan: $swapped flops swapped to their scan twins"
 set cell_area [scan_cell_area]
 report_utilization
 

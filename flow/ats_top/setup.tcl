@@ -3,6 +3,7 @@
 source flow/common/kit.tcl
 source flow/common/floorplan.tcl
 source flow/common/place.tcl
+source flow/common/scan.tcl
 set_thread_count $::env(THREADS)
 
 # partitions in one row between a south band for the edge registers and the lanes
@@ -24,4 +25,38 @@ set clock_layers M4-M7
 
 set place_density 0.60
 
-read_timing_views slow
+# scan: one chain a clock, and the partitions' chains passed through to the pins
+set scan_stripe 2.16
+set scan_enable_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R}
+set scan_enable_fanout 24
+set sync_first_stage {*.u_sync.stage1*}
+set partition_chains {
+    {u_slice0 0 0} {u_slice0 1 1} {u_slice0 2 2}
+    {u_slice1 0 3} {u_slice1 1 4} {u_slice1 2 5}
+    {u_slice2 0 6} {u_slice2 1 7} {u_slice2 2 8}
+    {u_slice3 0 9} {u_slice3 1 10} {u_slice3 2 11}
+    {u_arrival 0 12} {u_arrival 1 13}
+}
+set scan_chains {{scan_in[14] core_clk} {scan_in[15] axi_clk}}
+set scan_blocks [lmap item $partition_chains {
+    lassign $item instance chain bit
+    list "scan_in\[$bit\]" "scan_out\[$bit\]" $instance $chain
+}]
+
+# clock tree on M5 in LVT buffers, and the repair margins after it
+set clock_buffers {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_max_skew 25
+set setup_margin 10
+set hold_margin 12
+set clock_balance_buffer BUFx4_ASAP7_75t_L
+set clock_balance_tolerance 10
+
+# global routing keeps a quarter of each layer's tracks in hand
+set routing_adjustment 0.25
+
+if {![info exists flow_corners]} {
+    set flow_corners slow
+}
+read_timing_views $flow_corners
+set_dont_use $::env(DONT_USE_CELLS)

@@ -2,52 +2,140 @@
 
 # The tree runs on M5 with strong buffers. The SRAMs come off the clock net while the
 # tree is built and go back on the register tree after, so that they do not get a
-# macro tree of their own that arrives long before the flops. Each joins the net of
-# the nearest leaf buffer.
-proc build_clock_tree {macro_masters buffers root_buffer} {
+# macro tree of their own that arrives long before the flops. Their clock pins load
+# 25 fF each, too much to add to a leaf, so each SRAM gets a buffer of its own next to
+# its clock pins. The buffer hangs one level above the nearest leaf buffer, which makes
+# up for its heavier load, and the SRAM's slow read starts no later than the flops.
+proc build_clock_tree {macro_masters buffers root_buffer max_skew} {
     set block [ord::get_db_block]
     set clock_net [[$block findBTerm core_clk] getNet]
     set macro_pins {}
     foreach iterm [$clock_net getITerms] {
-        if {[[[$iterm getInst] getMaster] getName] in $macro_masters} {
-            lappend macro_pins $iterm
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] getName] in $macro_masters} {
+            dict lappend macro_pins $inst $iterm
             $iterm disconnect
         }
     }
-    clock_tree_synthesis -buf_list $buffers -root_buf $root_buffer -sink_clustering_enable
-    set leaves {}
-    foreach inst [$block getInsts] {
-        if {[string match clkbuf_leaf_* [$inst getName]]} {
-            lappend leaves $inst
-        }
-    }
-    foreach iterm $macro_pins {
-        lassign [$iterm getAvgXY] found x y
+    clock_tree_synthesis -buf_list $buffers -root_buf $root_buffer -sink_clustering_enable -max_skew $max_skew
+    set leaves [clock_leaf_buffers $clock_net]
+    set master [[ord::get_db] findMaster $root_buffer]
+    dict for {inst iterms} $macro_pins {
+        lassign [[lindex $iterms 0] getAvgXY] found x y
         set nearest ""
         set best 0
         foreach leaf $leaves {
-            lassign [$leaf getLocation] leaf_x leaf_y
+            lassign [inst_center $leaf] leaf_x leaf_y
             set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
             if {$nearest eq "" || $distance < $best} {
                 set nearest $leaf
                 set best $distance
             }
         }
-        $iterm connect [[$nearest getFirstOutput] getNet]
+        set source [[$nearest findITerm A] getNet]
+        set driver [net_driver $source]
+        if {$driver ne ""} {
+            set source [[[$driver getInst] findITerm A] getNet]
+        }
+        set name "clkbuf_macro_[regsub -all {[^A-Za-z0-9]+} [$inst getName] _]"
+        set buffer [odb::dbInst_create $block $master $name]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $source
+        set net [odb::dbNet_create $block "${name}_net"]
+        $net setSigType CLOCK
+        [$buffer findITerm Y] connect $net
+        foreach iterm $iterms {
+            $iterm connect $net
+        }
     }
+    global_connect
+    detailed_placement
     set_propagated_clock [all_clocks]
-    return [llength $macro_pins]
+    return [dict size $macro_pins]
+}
+
+# Buffers of a clock tree that drive register clock pins
+proc clock_leaf_buffers {root_net} {
+    set leaves {}
+    set frontier [list $root_net]
+    set seen {}
+    while {[llength $frontier]} {
+        set net [lindex $frontier 0]
+        set frontier [lrange $frontier 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[dict exists $seen [$inst getName]]} continue
+            dict set seen [$inst getName] 1
+            set master [[$inst getMaster] getName]
+            if {[regexp {^(BUF|CKBUF|INV|CKINV)} $master]} {
+                set output [[$inst getFirstOutput] getNet]
+                set drives_registers 0
+                foreach load [$output getITerms] {
+                    if {[[$load getMTerm] getName] eq "CLK" && [string match SDFH* [[[$load getInst] getMaster] getName]]} {
+                        set drives_registers 1
+                        break
+                    }
+                }
+                if {$drives_registers} {
+                    lappend leaves $inst
+                }
+                lappend frontier $output
+            }
+        }
+    }
+    return $leaves
 }
 
 # Port budgets follow the tree, so the constraints are read again once it stands.
-proc time_after_tree {sdc} {
+# Hold is repaired with a margin for the wires to come; the SRAMs' own 50 ps of hold
+# comes from their Liberty.
+proc time_after_tree {sdc setup_margin hold_margin} {
     set ::clock_tree_built 1
     read_sdc $sdc
     set_propagated_clock [all_clocks]
     estimate_parasitics -placement
-    repair_timing -setup
-    repair_timing -hold -hold_margin 5
+    repair_timing -setup -setup_margin $setup_margin
+    repair_timing -hold -hold_margin $hold_margin
     detailed_placement
     check_placement
     estimate_parasitics -placement
+}
+
+# A clock whose registers talk to another clock's is delayed at its root until its
+# mean arrival at the registers comes within `tolerance` of the other's, at the slow
+# corner. Each step adds one buffer right after the port.
+proc balance_clock {clock reference buffer tolerance} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $buffer]
+    set port [$block findBTerm $clock]
+    set added 0
+    for {set step 0} {$step < 20} {incr step} {
+        estimate_parasitics -placement
+        set late [mean_clock_arrival $reference slow]
+        set early [mean_clock_arrival $clock slow]
+        puts [format "clock: %s at %.1f ps, %s at %.1f ps" $clock $early $reference $late]
+        if {$late - $early <= $tolerance} break
+        set root [$port getNet]
+        set name "clkbuf_balance_${clock}_$step"
+        set inst [odb::dbInst_create $block $master $name]
+        set box [$port getBBox]
+        $inst setLocation [$box xMin] [expr {[$box yMin] - 2000}]
+        $inst setPlacementStatus PLACED
+        set net [odb::dbNet_create $block "${name}_net"]
+        $net setSigType CLOCK
+        foreach iterm [$root getITerms] {
+            if {[$iterm isInputSignal]} {
+                $iterm disconnect
+                $iterm connect $net
+            }
+        }
+        [$inst findITerm A] connect $root
+        [$inst findITerm Y] connect $net
+        incr added
+        detailed_placement
+    }
+    global_connect
+    return $added
 }

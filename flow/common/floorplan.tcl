@@ -66,11 +66,10 @@ proc pick_instance {instances pattern} {
     return [lindex $found 0]
 }
 
-# Lower left corner and orientation in microns; the macro is then fixed.
+# Lower left corner and orientation in microns; place_macro moves the macro by less
+# than a track pitch so that its pins sit on the routing tracks. The macro is then fixed.
 proc place_macro_at {inst x y orientation} {
-    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-    $inst setOrient $orientation
-    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
     $inst setPlacementStatus FIRM
 }
 
@@ -179,33 +178,6 @@ proc scan_twin {master} {
         return [[ord::get_db] findMaster SDFHx${drive}_ASAP7_75t_$vt]
     }
     return ""
-}
-
-# The twins have SE and SI besides the flop's own pins, so each flop is rebuilt under
-# its own name with its clock, data and output nets. Scan enable and scan input stay
-# open until the chains are stitched by location.
-proc swap_scan_flops {} {
-    set block [ord::get_db_block]
-    set swapped 0
-    foreach inst [$block getInsts] {
-        set scan [scan_twin [$inst getMaster]]
-        if {$scan eq ""} continue
-        set name [$inst getName]
-        set nets {}
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL"} {
-                dict set nets [[$iterm getMTerm] getName] $net
-            }
-        }
-        odb::dbInst_destroy $inst
-        set twin [odb::dbInst_create $block $scan $name]
-        dict for {pin net} $nets {
-            [$twin findITerm $pin] connect $net
-        }
-        incr swapped
-    }
-    return $swapped
 }
 
 # Die and core from the cell area, a utilization over the core less macros, and a height

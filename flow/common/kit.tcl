@@ -12,15 +12,25 @@ proc read_physical_views {} {
     }
 }
 
-# One corner a session: slow, typical or fast
-proc read_timing_views {corner} {
+# Slow, typical or fast. Several corners share a session only for repair, which then
+# sees setup at the slow corner and hold at the fast one; views and reports take one.
+proc read_timing_views {corners} {
     set names [dict create slow SLOW_LIBS typical TYPICAL_LIBS fast FAST_LIBS]
-    foreach lib [concat $::env([dict get $names $corner]) $::env(MACRO_LIBS)] {
-        read_liberty $lib
+    set option {}
+    if {[llength $corners] > 1} {
+        define_corners {*}$corners
     }
-    if {$::env(LEVEL) eq "ats_top"} {
-        foreach part {ats_slice ats_arrival} {
-            read_liberty build/$part/views/${part}_$corner.lib
+    foreach corner $corners {
+        if {[llength $corners] > 1} {
+            set option [list -corner $corner]
+        }
+        foreach lib [concat $::env([dict get $names $corner]) $::env(MACRO_LIBS)] {
+            read_liberty {*}$option $lib
+        }
+        if {$::env(LEVEL) eq "ats_top"} {
+            foreach part {ats_slice ats_arrival} {
+                read_liberty {*}$option build/$part/views/${part}_$corner.lib
+            }
         }
     }
 }
@@ -29,6 +39,9 @@ proc set_layer_values {} {
     source $::env(PLATFORM_DIR)/setRC.tcl
     # The kit's clock wire value is an M1-like 51 ohm/um, and the tree runs on M5 (19 ohm/um).
     set_wire_rc -clock -layer M5
+    # The kit gives the power layers no resistance, which stops the grid analysis.
+    set_layer_rc -layer M8 -resistance 8.4e-3
+    set_layer_rc -layer M9 -resistance 8.9e-3
 }
 
 proc stage_file {name} {

@@ -1,10 +1,12 @@
 # Placement procedures shared by the levels
 
-# Timing-driven global placement, design repair and legalization, against the
-# functional constraints with ideal clocks
-proc place_level {density} {
-    set_dont_use $::env(DONT_USE_CELLS)
+# Timing-driven global placement against the functional constraints with ideal clocks
+proc place_globally {density} {
     global_placement -timing_driven -density $density
+}
+
+# Design repair and legalization once the scan nets stand
+proc finish_placement {} {
     estimate_parasitics -placement
     repair_design
     detailed_placement
@@ -18,17 +20,39 @@ proc place_level {density} {
     estimate_parasitics -placement
 }
 
+# Slack, cell area and, once the tree stands, clock figures of a stage, at the corners
+# that the session has loaded
 proc report_stage_timing {stage} {
     set reports $::env(BUILD_DIR)/reports
     file mkdir $reports
+    set corners [join $::flow_corners -]
     set wns [worst_slack -max]
     set tns [total_negative_slack -max]
     set hold [worst_slack -min]
-    puts [format "%s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps at the slow corner" $stage $wns $tns $hold]
-    set channel [open $reports/${stage}_timing.txt w]
-    puts $channel [format "wns_ps %.1f\ntns_ps %.1f\nhold_wns_ps %.1f" $wns $tns $hold]
+    set hold_tns [total_negative_slack -min]
+    set area [cell_area]
+    puts [format "%s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps, cell area %.0f um2 (%s)" \
+        $stage $wns $tns $hold $hold_tns $area $corners]
+    set channel [open $reports/${stage}_${corners}_timing.txt w]
+    puts $channel [format "wns_ps %.1f\ntns_ps %.1f\nhold_wns_ps %.1f\nhold_tns_ps %.1f\ncell_area_um2 %.0f" \
+        $wns $tns $hold $hold_tns $area]
     close $channel
-    report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $reports/${stage}_setup_paths.txt
-    report_checks -path_delay min -group_path_count 2 -digits 1 > $reports/${stage}_hold_paths.txt
+    report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $reports/${stage}_${corners}_setup_paths.txt
+    report_checks -path_delay min -group_path_count 5 -digits 1 > $reports/${stage}_${corners}_hold_paths.txt
+    if {[info exists ::clock_tree_built]} {
+        report_clock_latency -digits 1 > $reports/${stage}_${corners}_clock.txt
+        report_clock_skew -digits 1 >> $reports/${stage}_${corners}_clock.txt
+    }
     report_utilization
+}
+
+# Standard cells without fill and taps
+proc cell_area {} {
+    set area 0.0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getType] ne "CORE"} continue
+        set area [expr {$area + [master_area $master]}]
+    }
+    return $area
 }

@@ -1,0 +1,10 @@
+# Regulator slice: fill, final database and parasitics
+
+source flow/ats_slice/setup.tcl
+source flow/common/route.tcl
+read_db [stage_file 7_route.odb]
+read_routing_constraints
+
+fill_rows
+save_final [lmap pair $scan_ports {list [lindex $pair 0] core_clk}] {}
+report_stage_timing 8_final
