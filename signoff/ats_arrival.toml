@@ -4,7 +4,8 @@ design = "designs/ats_arrival.json"
 
 [files]
 synth = "build/ats_arrival/1_synth.v"
-def = "build/ats_arrival/4_place.def"
+def = "build/ats_arrival/8_final.def"
+gds = "build/ats_arrival/8_final.gds"
 
 [[mode]]
 name = "func"
@@ -42,3 +43,9 @@ input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
+
+# activity for power: the steady window of the sustained workload
+[power]
+workload = "test=workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"

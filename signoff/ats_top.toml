@@ -5,7 +5,8 @@ related_clocks = [["core_clk", "axi_clk"]]
 
 [files]
 synth = "build/ats_top/1_synth.v"
-def = "build/ats_top/4_place.def"
+def = "build/ats_top/8_final.def"
+gds = "build/ats_top/8_final.gds"
 
 [[mode]]
 name = "func"
@@ -26,11 +27,13 @@ model = ["tb/models/fakeram_256x64.sv"]
 [[macro]]
 name = "ats_slice"
 lef = "build/ats_slice/views/ats_slice.lef"
+gds = "build/ats_slice/8_final.gds"
 lib = { slow = "build/ats_slice/views/ats_slice_slow.lib", fast = "build/ats_slice/views/ats_slice_fast.lib", typical = "build/ats_slice/views/ats_slice_typical.lib" }
 
 [[macro]]
 name = "ats_arrival"
 lef = "build/ats_arrival/views/ats_arrival.lef"
+gds = "build/ats_arrival/8_final.gds"
 lib = { slow = "build/ats_arrival/views/ats_arrival_slow.lib", fast = "build/ats_arrival/views/ats_arrival_fast.lib", typical = "build/ats_arrival/views/ats_arrival_typical.lib" }
 
 [[crossing]]
@@ -44,3 +47,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+# activity for power: the steady window of the sustained workload
+[power]
+workload = "test=workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
