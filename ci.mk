@@ -1,0 +1,73 @@
+# Continuous integration: the test command that the README gives (make ci)
+
+CI_OUT := build/ci
+CI_LEVELS := ats_slice ats_arrival ats_top
+# last stage that CI builds at each level
+CI_STAGE_ats_slice ?= 8_final
+CI_STAGE_ats_arrival ?= 8_final
+CI_STAGE_ats_top ?= 8_final
+
+.PHONY: ci ci-function ci-mutants ci-flow ci-gates ci-early ci-equiv ci-checks ci-gate-selftest
+
+ci: ci-function ci-flow
+	$(MAKE) ci-gates ci-early ci-equiv ci-checks
+	$(MAKE) ci-mutants
+
+# sign-off's lock, design and bench checks at every level
+ci-function:
+	mkdir -p $(CI_OUT)
+	for level in $(CI_LEVELS); do \
+	    signoff run signoff/$$level.toml --only lock,design,bench --out $(CI_OUT)/function-$$level || exit 1; \
+	done
+
+ci-mutants:
+	signoff run signoff/ats_top.toml --only mutants --out $(CI_OUT)/mutants
+
+# the flow at full size, partitions first
+ci-flow:
+	$(MAKE) -j2 ci-flow-ats_slice ci-flow-ats_arrival
+	$(MAKE) ci-flow-ats_top
+ci-flow-%:
+	$(MAKE) LEVEL=$* THREADS=$(if $(filter ats_slice,$*),8,4) build/$*/$(CI_STAGE_$*).odb \
+	    $(if $(filter ats_top,$*),,views)
+.PHONY: ci-flow-ats_slice ci-flow-ats_arrival ci-flow-ats_top
+
+# what CI holds the last database of each level to
+ci-gates: $(foreach level,$(CI_LEVELS),ci-gate-$(level))
+ci-gate-%:
+	mkdir -p $(CI_OUT)
+	$(MAKE) -s LEVEL=$* run-script GATE_STAGE=$(CI_STAGE_$*) GATE_OUT=$(CI_OUT)/gate-$*.txt \
+	    SCRIPT="-log $(CI_OUT)/gate-$*.log scripts/flow_gate.tcl"
+	$(PYTHON) scripts/flow_gate.py --level $* --stage $(CI_STAGE_$*) --build build/$* \
+	    --gate $(CI_OUT)/gate-$*.txt --log $(CI_OUT)/gate-$*.log
+
+# The gate must reject a constraint file that leaves outputs free and names a missing port.
+ci-gate-selftest:
+	mkdir -p $(CI_OUT)/gate-bad
+	grep -v set_output_delay constraints/ats_arrival.func.sdc > $(CI_OUT)/gate-bad/bad.sdc
+	echo 'set_false_path -from [get_ports no_such_port]' >> $(CI_OUT)/gate-bad/bad.sdc
+	$(MAKE) -s LEVEL=ats_arrival run-script SDC_FUNC=$(CI_OUT)/gate-bad/bad.sdc GATE_STAGE=$(CI_STAGE_ats_arrival) \
+	    GATE_OUT=$(CI_OUT)/gate-bad/gate.txt SCRIPT="-log $(CI_OUT)/gate-bad/gate.log scripts/flow_gate.tcl"
+	$(PYTHON) scripts/flow_gate.py --level ats_arrival --stage $(CI_STAGE_ats_arrival) --build build/ats_arrival \
+	    --gate $(CI_OUT)/gate-bad/gate.txt --log $(CI_OUT)/gate-bad/gate.log > $(CI_OUT)/gate-bad/result.txt; \
+	    test $$? -eq 1 && grep -q "FAIL: check_setup" $(CI_OUT)/gate-bad/result.txt \
+	    && grep -q "FAIL: sdc_matches" $(CI_OUT)/gate-bad/result.txt
+	@echo "ci-gate-selftest: the bad constraints were rejected"
+
+# sign-off's early checks on each level's placed layout
+ci-early:
+	for level in $(CI_LEVELS); do \
+	    signoff run signoff/$$level.toml --early build/$$level/4_place.def --out $(CI_OUT)/early-$$level || exit 1; \
+	done
+
+# the last netlist of each level against the RTL
+ci-equiv:
+	for level in $(CI_LEVELS); do \
+	    $(MAKE) equiv-$$level EQUIV_NETLIST=build/$$level/$(CI_STAGE_$$level).odb || exit 1; \
+	done
+
+# own checks: floorplan, threshold share, and their rejected bad inputs
+ci-checks: ci-gate-selftest check-scripts
+	for level in $(CI_LEVELS); do \
+	    $(MAKE) LEVEL=$$level check-floorplan check-vt || exit 1; \
+	done
