@@ -337,7 +337,9 @@ The time of day for the slices
 register. It is one bus for all four slices, and each slice registers it at its boundary. Inside a
 slice ``now`` is therefore the time of day that stood on the pins four cycles earlier. A descriptor
 reaches R3 no earlier than cycle 12, so ``now`` is not older than any stamp that reaches R3, which
-the arrival-time rebuild below needs.
+the arrival-time rebuild below needs. ``now`` is copied into one register per class for the 16
+eligibility compares of that class, so that no register drives all 128 compares. F therefore
+compares against a time of day one cycle older than the one that the recompute engine uses.
 
 Regulator slice
 ---------------
@@ -348,11 +350,12 @@ Queues and head state
 Queue storage is eight banks, one per class. A bank is a pair of 128x64 two-port SRAMs and holds
 sixteen queues of eight slots at address ``{ingress_port, slot}``. Per queue, flops hold the read
 and write pointers, the count (0 to 8), the head's eligibility time (48 bits), the group eligibility
-time ``GET`` (48 bits), the head's 41-bit descriptor, a head-valid bit, the sticky eligible bit and
-two age bits. That is about 19,300 flops, most of the slice. The count includes the head. Per-flow
-bucket-empty times ``BET`` (64 bits in F16 units) sit in four 128x64 two-port SRAMs, SRAM
-``flow[8:7]`` at address ``flow[6:0]``, and every flow has two age bits in flops. The SRAM wrappers
-forward a write to a read of the same address in the same cycle.
+time ``GET`` (48 bits), the head's 41-bit descriptor, a head-valid bit, the sticky eligible bit, two
+age bits and the load-select bit that enables the clock gate of the head registers. That is about
+19,500 flops, most of the slice. The count includes the head. Per-flow bucket-empty times ``BET``
+(64 bits in F16 units) sit in four 128x64 two-port SRAMs, SRAM ``flow[8:7]`` at address
+``flow[6:0]``, and every flow has two age bits in flops. The SRAM wrappers forward a write to a read
+of the same address in the same cycle.
 
 Enqueue
 ~~~~~~~
@@ -393,9 +396,11 @@ pending list, so no queue slot is read and written in the same cycle.
    * - R2
      - entry from the SRAM, flow-state read issued, ``GET`` and its age bits selected
    * - R3
-     - ``BET`` back, durations decoded, ``BET + LRD`` and ``arr + MRT``
+     - ``BET`` back, durations decoded, ``BET + LRD`` and ``arr + MRT``, the queue's load-select bit
+       set
    * - R4
-     - ``ET`` and the discard decision, head registers and ``GET`` loaded for a passing head
+     - ``ET`` and the discard decision, head registers and ``GET`` loaded (a discarded head writes
+       the old ``GET`` back), head-valid and age bits set for a passing head
    * - R5
      - ``BET`` and the flow's age bits written, and a discarded head retired and sent to the
        residence drop lane
@@ -409,6 +414,13 @@ cycle 6. Successive releases of one queue are therefore six cycles apart against
 and the spare stage is kept for whichever stage fails timing last. R3 is expected to be the
 tightest. R5 is outside this loop, because the next read of the same flow state comes in R2 of the
 queue's next head, three cycles after the write.
+
+The clock gate of a queue's head registers opens for every evaluation of the queue in R4, pass or
+discard, and its enable is the load-select bit, with no logic between. This is needed because the
+gates sit near the root of the clock tree, so their clock arrives up to 180 ps before that of the
+registers that would otherwise compute the enable from the R4 decision. A discard loads the ``GET``
+that R2 read for the evaluation, which is still the register's value because no other evaluation
+of the same queue is in flight, so the decision only reaches the head-valid and age bits.
 
 A new head follows the same stages from its R1 slot. In an idle slice, a frame that is eligible on
 arrival is in R1 in cycle 10, granted in cycle 15 and on the release pins in cycle 19.
@@ -499,7 +511,10 @@ after it was written, well inside the 2^47 units of modular comparison. A stale 
 36 minutes old, while the longest LRD (16,383 bytes at the slowest rate) is 67 ms and the longest
 ETF is 268 ms, so leaving it out gives the same result as using it.
 
-The flag in F is ``eligible <= head_valid & (eligible | head_time <= now)``, and a grant clears it.
+The flag in F is ``eligible <= head_valid & (eligible | head_time <= now_class)``, and a grant
+clears it. Here ``now_class`` is the class's copy of ``now``, which holds ``now`` of the cycle
+before. A flag can therefore be set up to one cycle later than with ``now`` itself, but never
+earlier.
 A head time is at most one MRT (4.19 ms) ahead of ``now`` when it is written, so the comparison is
 sound, and the sticky bit keeps a head eligible while it waits hours for credits. The time of day
 must advance by less than one epoch a cycle so that no change of bit 45 is missed.

@@ -2,7 +2,8 @@
 // R2 decodes the head entry, rebuilds its arrival time from now and issues the flow-state read. R3 adds the
 // bucket-empty time to the length-recovery duration and builds every other candidate that R4 may pick, so
 // that R4 is left with modular compares and muxes: eligibility time, the discard decision and the new
-// bucket-empty time. R4 loads the head registers; the flow-state write and any discard follow in R5.
+// bucket-empty time. R4 loads the head registers of the queue that R3 selected, and the flow-state write
+// and any discard follow in R5.
 module ats_recompute
   import ats_pkg::*;
 (
@@ -18,8 +19,9 @@ module ats_recompute
   input  logic [TIME_BITS-1:0]          group_time,
   input  logic                          group_valid,
 
-  output logic                          load_valid,
-  output logic [QUEUE_BITS-1:0]         load_queue,
+  output logic                          select_valid,
+  output logic [QUEUE_BITS-1:0]         select_queue,
+  output logic                          load_pass,
   output logic [TIME_BITS-1:0]          load_time,
   output logic [HEAD_DESC_BITS-1:0]     load_desc,
 
@@ -259,11 +261,12 @@ module ats_recompute
   logic          late;
   logic [XB-1:0] bucket_next;
 
+  // The head registers load on a discard too, so a late head writes the group time back unchanged.
   always_comb begin
     use_scheduler = r4_bucket_valid && (r4_use_group ? scheduler_after_group : scheduler_after_arrival);
 
     if (use_scheduler) begin
-      load_time = scheduler_ceiling;
+      load_time = scheduler_late ? r4_group : scheduler_ceiling;
       late = scheduler_late;
     end else if (r4_use_group) begin
       load_time = r4_group;
@@ -284,8 +287,9 @@ module ats_recompute
     end
   end
 
-  assign load_valid = r4_valid && !late;
-  assign load_queue = r4_queue;
+  assign select_valid = r3_valid;
+  assign select_queue = r3_queue;
+  assign load_pass = r4_valid && !late;
   assign load_desc = r4_desc;
 
   // R5 registers

@@ -66,6 +66,18 @@ module ats_slice
     now <= lane_now;
   end
 
+  // One copy of now for each class's 16 eligibility compares, so that no register drives all 128
+  // compares. The copies are taken from now rather than from the pins, to keep lane_now at one
+  // register a pin, so F compares against the time of day of the cycle before. That can delay a
+  // flag by one cycle but never sets it early.
+  logic [TIME_BITS-1:0] now_class [CLASSES];
+
+  always_ff @(posedge core_clk) begin
+    for (int c = 0; c < CLASSES; c++) begin
+      now_class[c] <= now;
+    end
+  end
+
   // age-bit epoch, a change of time-of-day bit EPOCH_BIT
   logic epoch_bit;
   logic epoch;
@@ -206,8 +218,9 @@ module ats_slice
   end
 
   // head state and F
-  logic                      load_valid;
-  logic [QUEUE_BITS-1:0]     load_queue;
+  logic                      select_valid;
+  logic [QUEUE_BITS-1:0]     select_queue;
+  logic                      load_pass;
   logic [TIME_BITS-1:0]      load_time;
   logic [HEAD_DESC_BITS-1:0] load_desc;
   logic [HEAD_DESC_BITS-1:0] release_desc;
@@ -218,10 +231,11 @@ module ats_slice
     .clk(core_clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
-    .now(now),
+    .now_class(now_class),
     .epoch(epoch),
-    .load_valid(load_valid),
-    .load_queue(load_queue),
+    .select_valid(select_valid),
+    .select_queue(select_queue),
+    .load_pass(load_pass),
     .load_time(load_time),
     .load_desc(load_desc),
     .grant(grant),
@@ -245,8 +259,9 @@ module ats_slice
     .fetch_entry(fetch_entry),
     .group_time(group_time),
     .group_valid(group_valid),
-    .load_valid(load_valid),
-    .load_queue(load_queue),
+    .select_valid(select_valid),
+    .select_queue(select_queue),
+    .load_pass(load_pass),
     .load_time(load_time),
     .load_desc(load_desc),
     .discard_valid(discard_valid),
