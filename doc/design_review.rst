@@ -3,8 +3,9 @@ Dryden-ATS design review
 
 The plan was reviewed against the requirements before design work started, and each finding was
 shown with a failing case (DR-1 to DR-10). A second review then read the revised plan against the
-requirements, without simulation, and found five more cases (SR-1 to SR-5). The specification
-carries every fix below, and the last column names the bench run or check that covers it.
+requirements, without simulation, and found five more cases (SR-1 to SR-5). Rows P-1 onwards are faults
+that the project found later. The specification carries every fix below, and the last column names
+the bench run or check that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -131,3 +132,11 @@ carries every fix below, and the last column names the bench run or check that c
      - degrades regulation
      - The covers bit. When the burst is at least the frame length, R3 uses ``max(ETF, LRD)``.
      - ``test=rates``, a one-frame burst at 1 Gb/s
+   * - P-1
+     - A flow at 799.98 Gb/s with 12,885-byte frames runs 0.0108% slower than committed, beyond
+       the 0.01% that the plan promises, because rounding the reciprocal up to 16 fraction bits
+       costs up to 0.0095% near 800 Gb/s. Found by working the formats through, not by a test.
+     - degrades regulation
+     - None in this revision. More fraction bits for the reciprocal would change the flow-table
+       word that software writes. The case stays open.
+     - the reference model's accuracy check, row ``worst``

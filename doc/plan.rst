@@ -247,9 +247,15 @@ its figures include the reciprocal's rounding.
      - 1518
      - 1518
      - 0 (0.922% without the covers bit)
+   * - 799.98 Gb/s
+     - 12,885
+     - 12,885
+     - 0.01084% (listed miss)
 
-None of its cases is served faster than committed. Its cases do not include the worst case above
-(0.011%), which lies just beyond the 0.01% that its check allows.
+None of its cases is served faster than committed. The last row is the worst case above. It misses
+the 0.01% bound by 0.0008%, because the reciprocal's 16 fraction bits alone cost up to 0.0095% near
+800 Gb/s. The check prints it as a listed miss, and it stays open until the flow-table format gives
+the reciprocal more fraction bits.
 
 Without the covers bit, a flow whose burst is one frame would run slow. At 1 Gb/s with 1518-byte
 frames, ETF is 1792 units short of LRD, so every frame that arrives on time waits those 112 ns, and
