@@ -27,13 +27,17 @@ ci-mutants:
 ci-flow:
 	$(MAKE) -j2 ci-flow-ats_slice ci-flow-ats_arrival
 	$(MAKE) ci-flow-ats_top
-ci-flow-%:
-	$(MAKE) LEVEL=$* THREADS=$(if $(filter ats_slice,$*),8,4) build/$*/$(CI_STAGE_$*).odb \
-	    $(if $(filter ats_top,$*),,views)
+ci-flow-ats_slice:
+	$(MAKE) LEVEL=ats_slice THREADS=8 build/ats_slice/$(CI_STAGE_ats_slice).odb views
+ci-flow-ats_arrival:
+	$(MAKE) LEVEL=ats_arrival THREADS=4 build/ats_arrival/$(CI_STAGE_ats_arrival).odb views
+ci-flow-ats_top:
+	$(MAKE) LEVEL=ats_top THREADS=4 build/ats_top/$(CI_STAGE_ats_top).odb
 .PHONY: ci-flow-ats_slice ci-flow-ats_arrival ci-flow-ats_top
 
 # what CI holds the last database of each level to
-ci-gates: $(foreach level,$(CI_LEVELS),ci-gate-$(level))
+ci-gates:
+	for level in $(CI_LEVELS); do $(MAKE) ci-gate-$$level || exit 1; done
 ci-gate-%:
 	mkdir -p $(CI_OUT)
 	$(MAKE) -s LEVEL=$* run-script GATE_STAGE=$(CI_STAGE_$*) GATE_OUT=$(CI_OUT)/gate-$*.txt \
