@@ -1,6 +1,6 @@
 # Dryden-ATS build: synthesis, layout and hand-off views of each level
 #
-#   make LEVEL=ats_slice synth | floorplan | scan | place | clock | groute | route | views | gds
+#   make LEVEL=ats_slice synth | floorplan | scan | place | clock | groute | route | repair | views | gds
 #   make all-placed | all-routed
 #   make check-scripts
 
@@ -49,6 +49,7 @@ PACKAGE := rtl/ats_pkg.sv
 RTL_FILES ?= $(PACKAGE) $(filter-out $(PACKAGE),$(sort $(wildcard rtl/*.sv)))
 BLACKBOX_MODULES := $(if $(filter ats_top,$(LEVEL)),$(PARTITIONS),)
 SDC_FUNC := constraints/$(LEVEL).func.sdc
+SDC_SHIFT := constraints/$(LEVEL).shift.sdc
 
 # routed partitions as abstracts, for the top
 PARTITION_LEFS := $(foreach part,$(PARTITIONS),build/$(part)/views/$(part).lef)
@@ -67,11 +68,12 @@ PLACED := $(BUILD_DIR)/4_place.odb
 CLOCKED := $(BUILD_DIR)/5_clock.odb
 GROUTED := $(BUILD_DIR)/6_groute.odb
 ROUTED := $(BUILD_DIR)/7_route.odb
+REPAIRED := $(BUILD_DIR)/7_repair.odb
 FINAL := $(BUILD_DIR)/8_final.odb
 GDS := $(BUILD_DIR)/8_final.gds
 VIEWS := $(BUILD_DIR)/views/$(LEVEL).lef $(foreach corner,slow typical fast,$(BUILD_DIR)/views/$(LEVEL)_$(corner).lib)
 
-.PHONY: synth floorplan scan place clock groute route views gds all-placed all-routed \
+.PHONY: synth floorplan scan place clock groute route repair views gds all-placed all-routed \
         check-floorplan check-vt check-scripts clean-level run-script FORCE
 .DELETE_ON_ERROR:
 
@@ -82,6 +84,7 @@ place: $(PLACED)
 clock: $(CLOCKED)
 groute: $(GROUTED)
 route: $(FINAL)
+repair: $(REPAIRED)
 views: $(VIEWS)
 gds: $(GDS)
 
@@ -96,7 +99,7 @@ endef
 
 # A stage's scripts: the level's settings and the shared procedures that they source.
 # The fast-corner report writes no database and is left out.
-COMMON_TCL := $(addprefix flow/common/,kit.tcl floorplan.tcl place.tcl scan.tcl)
+COMMON_TCL := $(addprefix flow/common/,kit.tcl floorplan.tcl place.tcl scan.tcl) $(LAYOUT_HOOKS)
 LEVEL_TCL = flow/$(LEVEL)/setup.tcl flow/$(LEVEL)/$(1).tcl $(COMMON_TCL) $(2)
 LAYOUT_SETTINGS := $(LEVEL) $(DONT_USE_CELLS) $(MACROS) $(VTS)
 TOP_LEFS := $(if $(IS_TOP),$(PARTITION_LEFS))
@@ -109,7 +112,9 @@ PLACE_INPUTS = $(SCANNED) $(SDC_FUNC) $(call LEVEL_TCL,place) $(TOP_VIEWS)
 CLOCK_INPUTS = $(PLACED) $(SDC_FUNC) $(call LEVEL_TCL,clock,flow/common/clock.tcl) $(TOP_VIEWS)
 GROUTE_INPUTS = $(CLOCKED) $(SDC_FUNC) $(call LEVEL_TCL,groute,flow/common/route.tcl) $(TOP_VIEWS)
 ROUTE_INPUTS = $(GROUTED) $(SDC_FUNC) $(call LEVEL_TCL,route,flow/common/route.tcl) $(TOP_VIEWS)
-FINAL_INPUTS = $(ROUTED) $(SDC_FUNC) $(call LEVEL_TCL,final,flow/common/route.tcl) $(TOP_VIEWS)
+REPAIR_INPUTS = $(ROUTED) $(SDC_FUNC) $(SDC_SHIFT) flow/$(LEVEL)/setup.tcl flow/common/routed_repair.tcl flow/common/route.tcl \
+    $(COMMON_TCL) $(TOP_VIEWS)
+FINAL_INPUTS = $(REPAIRED) $(SDC_FUNC) $(call LEVEL_TCL,final,flow/common/route.tcl) $(TOP_VIEWS)
 VIEW_INPUTS = $(FINAL) $(SDC_FUNC) flow/$(LEVEL)/views.tcl flow/common/kit.tcl flow/common/views.tcl
 GDS_INPUTS = $(FINAL) scripts/merge_gds.py $(if $(IS_TOP),$(PARTITION_GDS))
 
@@ -127,6 +132,8 @@ $(STAMPS)/groute.hash: $(GROUTE_INPUTS) FORCE
 	$(call write_stamp,$(GROUTE_INPUTS),$(LAYOUT_SETTINGS))
 $(STAMPS)/route.hash: $(ROUTE_INPUTS) FORCE
 	$(call write_stamp,$(ROUTE_INPUTS),$(LAYOUT_SETTINGS))
+$(STAMPS)/repair.hash: $(REPAIR_INPUTS) FORCE
+	$(call write_stamp,$(REPAIR_INPUTS),$(LAYOUT_SETTINGS))
 $(STAMPS)/final.hash: $(FINAL_INPUTS) FORCE
 	$(call write_stamp,$(FINAL_INPUTS),$(LAYOUT_SETTINGS))
 $(STAMPS)/views.hash: $(VIEW_INPUTS) FORCE
@@ -177,6 +184,25 @@ $(GROUTED): $(STAMPS)/groute.hash
 # detailed route
 $(ROUTED): $(STAMPS)/route.hash
 	$(LAYOUT_CMD) -log $(BUILD_DIR)/logs/7_route.log flow/$(LEVEL)/route.tcl
+
+# Repair on the routed database, one corner a session: slew, setup and hold at the
+# slow corner and hold at the fast one, then touch-ups of what each broke at the other.
+# Shift mode times the ports against core_clk alone, so its hold gets touch-ups too.
+$(REPAIRED): $(STAMPS)/repair.hash
+	REPAIR_CORNER=slow REPAIR_SDC=$(SDC_FUNC) REPAIR_STEPS="design unbuffer setup hold" REPAIR_FROM=7_route \
+	    REPAIR_TO=7_repair_1 $(LAYOUT_CMD) -log $(BUILD_DIR)/logs/7_repair_1_slow.log flow/common/routed_repair.tcl
+	REPAIR_CORNER=fast REPAIR_SDC=$(SDC_FUNC) REPAIR_STEPS=hold REPAIR_FROM=7_repair_1 \
+	    REPAIR_TO=7_repair_2 $(LAYOUT_CMD) -log $(BUILD_DIR)/logs/7_repair_2_fast.log flow/common/routed_repair.tcl
+	REPAIR_CORNER=slow REPAIR_SDC=$(SDC_FUNC) REPAIR_STEPS=setup_misses REPAIR_FROM=7_repair_2 \
+	    REPAIR_TO=7_repair_3 $(LAYOUT_CMD) -log $(BUILD_DIR)/logs/7_repair_3_slow.log flow/common/routed_repair.tcl
+	REPAIR_CORNER=fast REPAIR_SDC=$(SDC_FUNC) REPAIR_STEPS=hold_misses REPAIR_FROM=7_repair_3 \
+	    REPAIR_TO=7_repair_4 $(LAYOUT_CMD) -log $(BUILD_DIR)/logs/7_repair_4_fast.log flow/common/routed_repair.tcl
+	REPAIR_CORNER=slow REPAIR_SDC=$(SDC_SHIFT) REPAIR_STEPS=hold_misses REPAIR_FROM=7_repair_4 \
+	    REPAIR_TO=7_repair_5 $(LAYOUT_CMD) -log $(BUILD_DIR)/logs/7_repair_5_shift_slow.log flow/common/routed_repair.tcl
+	REPAIR_CORNER=fast REPAIR_SDC=$(SDC_SHIFT) REPAIR_STEPS=hold_misses REPAIR_FROM=7_repair_5 \
+	    REPAIR_TO=7_repair $(LAYOUT_CMD) -log $(BUILD_DIR)/logs/7_repair_6_shift_fast.log flow/common/routed_repair.tcl
+	$(call corner_report,7_repair,slow)
+	$(call corner_report,7_repair)
 
 # fill, final database and DEF, router checks
 $(FINAL): $(STAMPS)/final.hash

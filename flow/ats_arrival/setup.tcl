@@ -31,8 +31,10 @@ set place_density 0.76
 # scan: chains in bands of equal count, each a U of 2.16 um stripes from the north pins
 set scan_ports {{scan_in[0] scan_out[0]} {scan_in[1] scan_out[1]}}
 set scan_stripe 2.16
-set scan_enable_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R}
-set scan_enable_fanout 24
+# The scan_en tree is built strong enough on its own, since repair does not see its
+# slew: a leaf of 24 loads on BUFx4 reached 365 ps at the slow corner, over the 320 ps limit.
+set scan_enable_buffers {BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+set scan_enable_fanout 16
 
 # clock tree on M5 in LVT buffers, and the repair margins after it
 set clock_buffers {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
@@ -40,6 +42,10 @@ set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_max_skew 25
 set setup_margin 10
 set hold_margin 12
+# Repair on the routed database works on extracted wires, so it keeps only a small
+# margin for the difference to sign-off's own extraction.
+set routed_setup_margin 8
+set routed_hold_margin 4
 
 # global routing keeps a quarter of each layer's tracks in hand
 set routing_adjustment 0.25

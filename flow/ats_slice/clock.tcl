@@ -8,7 +8,7 @@ read_sdc $::env(SDC_FUNC)
 set_layer_values
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-set hung [build_clock_tree fakeregfile_128x64 $clock_buffers $clock_root_buffer $clock_max_skew]
+set hung [build_clock_tree fakeregfile_128x64 $clock_buffers $clock_root_buffer $clock_max_skew $clock_cluster_diameter]
 puts "clock: $hung SRAM clock pins hung on the nearest leaf buffers"
 time_after_tree $::env(SDC_FUNC) $setup_margin $hold_margin
 report_stage_timing 5_clock

@@ -37,7 +37,8 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_
 
 # Power grid: rails and M5 and M6 straps in the bands, M7 straps that also meet the
 # partitions' M6 straps, and the M8 and M9 mesh. The cut pitches keep the stacked vias
-# of M6 to M7 and M8 to M9 at the deck's spacing.
+# of M6 to M7 and M8 to M9 at the deck's spacing, and straps of 1.6 um on M8 and M9
+# need 1.0 um between them by the wide-metal rule.
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
@@ -48,8 +49,8 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 1.5
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 3.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 3.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 3.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 3.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -90,12 +91,34 @@ foreach port {2 3} name {u_slice2 u_slice3} {
     place_pin_row $pins south [expr {$from + $edge_inset}] [expr {$to - $edge_inset}] {M5 M7 M3}
     lappend south {*}$pins
 }
-set north [bus_list {core_clk axi_clk core_rst_n axi_rst_n scan_en scan_in scan_out
+# The partitions' scan chains get their pins above their own partition. From the
+# middle, the idle chains of the outer slices missed the functional mode's 420 ps
+# budget for the scan ports by 12 ps on the wire alone.
+set partition_scan {}
+dict for {name span} $spans {
+    set pins {}
+    foreach item $partition_chains {
+        lassign $item instance chain bit
+        if {$instance eq $name} {
+            lappend pins "scan_in\[$bit\]" "scan_out\[$bit\]"
+        }
+    }
+    lassign $span from to
+    place_pin_row $pins north [expr {$from + $edge_inset}] [expr {$to - $edge_inset}] {M5 M7 M3}
+    lappend partition_scan {*}$pins
+}
+set north {}
+foreach pin [bus_list {core_clk axi_clk core_rst_n axi_rst_n scan_en scan_in scan_out
     s_axi_awvalid s_axi_awready s_axi_awaddr s_axi_wvalid s_axi_wready s_axi_wdata s_axi_wstrb
     s_axi_bvalid s_axi_bready s_axi_bresp s_axi_arvalid s_axi_arready s_axi_araddr
-    s_axi_rvalid s_axi_rready s_axi_rdata s_axi_rresp}]
+    s_axi_rvalid s_axi_rready s_axi_rdata s_axi_rresp}] {
+    if {$pin ni $partition_scan} {
+        lappend north $pin
+    }
+}
 set middle [expr {$die_width / 2.0}]
 place_pin_row $north north [expr {$middle - 60.0}] [expr {$middle + 60.0}] {M5 M7 M3}
+lappend north {*}$partition_scan
 
 set cell_area [scan_cell_area]
 report_utilization

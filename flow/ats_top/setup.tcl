@@ -27,8 +27,10 @@ set place_density 0.60
 
 # scan: one chain a clock, and the partitions' chains passed through to the pins
 set scan_stripe 2.16
-set scan_enable_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R}
-set scan_enable_fanout 24
+# The scan_en tree is built strong enough on its own, since repair does not see its
+# slew: a leaf of 24 loads on BUFx4 reached 365 ps at the slow corner, over the 320 ps limit.
+set scan_enable_buffers {BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+set scan_enable_fanout 16
 set sync_first_stage {*.u_sync.stage1*}
 set partition_chains {
     {u_slice0 0 0} {u_slice0 1 1} {u_slice0 2 2}
@@ -49,7 +51,12 @@ set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_max_skew 25
 set setup_margin 10
 set hold_margin 12
+# Repair on the routed database works on extracted wires, so it keeps only a small
+# margin for the difference to sign-off's own extraction.
+set routed_setup_margin 8
+set routed_hold_margin 4
 set clock_balance_buffer BUFx4_ASAP7_75t_L
+set axi_partners {u_register_bank.* u_axi_slave.*}
 set clock_balance_tolerance 10
 
 # global routing keeps a quarter of each layer's tracks in hand

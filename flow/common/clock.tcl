@@ -6,7 +6,7 @@
 # 25 fF each, too much to add to a leaf, so each SRAM gets a buffer of its own next to
 # its clock pins. The buffer hangs one level above the nearest leaf buffer, which makes
 # up for its heavier load, and the SRAM's slow read starts no later than the flops.
-proc build_clock_tree {macro_masters buffers root_buffer max_skew} {
+proc build_clock_tree {macro_masters buffers root_buffer max_skew {cluster_diameter {}}} {
     set block [ord::get_db_block]
     set clock_net [[$block findBTerm core_clk] getNet]
     set macro_pins {}
@@ -17,7 +17,12 @@ proc build_clock_tree {macro_masters buffers root_buffer max_skew} {
             $iterm disconnect
         }
     }
-    clock_tree_synthesis -buf_list $buffers -root_buf $root_buffer -sink_clustering_enable -max_skew $max_skew
+    set options {}
+    if {$cluster_diameter ne ""} {
+        lappend options -sink_clustering_max_diameter $cluster_diameter
+    }
+    clock_tree_synthesis -buf_list $buffers -root_buf $root_buffer -sink_clustering_enable -max_skew $max_skew \
+        {*}$options
     set leaves [clock_leaf_buffers $clock_net]
     set master [[ord::get_db] findMaster $root_buffer]
     dict for {inst iterms} $macro_pins {
@@ -103,20 +108,78 @@ proc time_after_tree {sdc setup_margin hold_margin} {
     estimate_parasitics -placement
 }
 
-# A clock whose registers talk to another clock's is delayed at its root until its
-# mean arrival at the registers comes within `tolerance` of the other's, at the slow
-# corner. Each step adds one buffer right after the port.
-proc balance_clock {clock reference buffer tolerance} {
+# Arrival of a clock's rising edge at a pin, midway between early and late, at one
+# corner of the session; empty where the clock does not reach the pin
+proc pin_clock_arrival {pin clock corner} {
+    with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
+    if {[regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+        return [expr {($early + $late) / 2.0}]
+    }
+    return ""
+}
+
+# Mean arrival of a clock's rising edge at the clock pins of the registers whose
+# instance names match one of the patterns
+proc mean_register_arrival {clock corner patterns} {
+    set total 0.0
+    set count 0
+    foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+        set name [get_full_name $pin]
+        set matched 0
+        foreach pattern $patterns {
+            if {[string match $pattern $name]} {
+                set matched 1
+                break
+            }
+        }
+        if {!$matched} continue
+        set arrival [pin_clock_arrival $pin $clock $corner]
+        if {$arrival ne ""} {
+            set total [expr {$total + $arrival}]
+            incr count
+        }
+    }
+    if {$count == 0} {
+        error "no register of $clock matches $patterns"
+    }
+    return [expr {$total / $count}]
+}
+
+# Clock arrival at the partitions' clock pins and its spread, at each corner
+proc report_partition_clock_pins {partitions clock corners} {
+    foreach corner $corners {
+        set arrivals {}
+        foreach name $partitions {
+            set arrival [pin_clock_arrival [get_pins $name/$clock] $clock $corner]
+            lappend arrivals $arrival
+            puts [format "clock: %s at %s/%s %.1f ps (%s)" $clock $name $clock $arrival $corner]
+        }
+        set spread [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
+        puts [format "clock: %s spread over the partition pins %.1f ps (%s)" $clock $spread $corner]
+    }
+}
+
+# A clock whose registers talk to registers of another clock is delayed at its root
+# until its mean arrival comes within `tolerance` of theirs at both corners. Only the
+# registers that the two clocks share paths with count on the other side, since the
+# other clock's mean over all its registers can lie far from them. Each step adds one
+# buffer right after the port.
+proc balance_clock {clock reference reference_patterns buffer tolerance} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster $buffer]
     set port [$block findBTerm $clock]
     set added 0
     for {set step 0} {$step < 20} {incr step} {
         estimate_parasitics -placement
-        set late [mean_clock_arrival $reference slow]
-        set early [mean_clock_arrival $clock slow]
-        puts [format "clock: %s at %.1f ps, %s at %.1f ps" $clock $early $reference $late]
-        if {$late - $early <= $tolerance} break
+        set gaps {}
+        foreach corner {slow fast} {
+            set late [mean_register_arrival $reference $corner $reference_patterns]
+            set early [mean_register_arrival $clock $corner *]
+            puts [format "clock: %s at %.1f ps, %s of %s at %.1f ps (%s)" $clock $early $reference \
+                $reference_patterns $late $corner]
+            lappend gaps [expr {$late - $early}]
+        }
+        if {[tcl::mathfunc::min {*}$gaps] <= $tolerance} break
         set root [$port getNet]
         set name "clkbuf_balance_${clock}_$step"
         set inst [odb::dbInst_create $block $master $name]

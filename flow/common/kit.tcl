@@ -1,5 +1,11 @@
 # Reading the kit, the netlist and the constraints
 
+# Options that the layout tool offers beyond OpenROAD's come from its hooks.
+set hold_repair_options {}
+if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
+    source $::env(LAYOUT_HOOKS)
+}
+
 proc read_physical_views {} {
     read_lef $::env(TECH_LEF)
     foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {

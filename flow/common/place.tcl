@@ -7,6 +7,19 @@ proc place_globally {density} {
 
 # Design repair and legalization once the scan nets stand
 proc finish_placement {} {
+    # Sign-off wants a buffer between every port that switches and its logic. Later
+    # setup repair took some of them out again, so they are marked dont_touch.
+    set block [ord::get_db_block]
+    set before [dict create]
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] 1
+    }
+    buffer_ports -inputs -outputs
+    foreach inst [$block getInsts] {
+        if {![dict exists $before [$inst getName]]} {
+            $inst setDoNotTouch 1
+        }
+    }
     estimate_parasitics -placement
     repair_design
     detailed_placement

@@ -65,6 +65,25 @@ proc save_final {chains blocks} {
     save_stage 8_final
     write_scan_chains $::env(BUILD_DIR)/scan_chains.json $chains $blocks
     write_verilog [stage_file 8_final.v]
+    read_extracted_wires [stage_file 8_final.spef]
+}
+
+# Extracted wires for the timer, through a SPEF file as in sign-off
+proc read_extracted_wires {spef} {
     extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-    write_spef [stage_file 8_final.spef]
+    write_spef $spef
+    read_spef $spef
+}
+
+# Signal nets on the pins of the given instances
+proc instance_nets {instances} {
+    set nets {}
+    foreach inst $instances {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+            dict set nets [$net getName] $net
+        }
+    }
+    return [dict values $nets]
 }

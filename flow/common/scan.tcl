@@ -242,7 +242,9 @@ proc connect_scan_enable {} {
 
 # A buffer tree on a high-fanout net: the loads are gathered by place into groups of at
 # most `fanout`, one buffer at the middle of each, and so on up to the driver. The
-# timer keeps its hands off scan_en, which case analysis holds constant in both modes.
+# timer keeps its hands off scan_en, which case analysis holds constant in both modes,
+# so repair reads no slew on it and sized leaf buffers down until sign-off saw 330 ps at
+# the slow corner. The tree's buffers are therefore marked dont_touch.
 proc build_fanout_tree {net_name leaf_buffer trunk_buffer fanout} {
     set block [ord::get_db_block]
     set net [$block findNet $net_name]
@@ -253,6 +255,7 @@ proc build_fanout_tree {net_name leaf_buffer trunk_buffer fanout} {
         }
     }
     set buffers 0
+    set created {}
     set level 0
     while {[llength $loads] > $fanout} {
         set master [[ord::get_db] findMaster [expr {$level == 0 ? $leaf_buffer : $trunk_buffer}]]
@@ -270,6 +273,7 @@ proc build_fanout_tree {net_name leaf_buffer trunk_buffer fanout} {
             set buffer [odb::dbInst_create $block $master $name]
             $buffer setLocation [expr {$xs / [llength $group]}] [expr {$ys / [llength $group]}]
             $buffer setPlacementStatus PLACED
+            lappend created $buffer
             set branch [odb::dbNet_create $block "${name}_net"]
             foreach iterm $group {
                 $iterm disconnect
@@ -281,6 +285,9 @@ proc build_fanout_tree {net_name leaf_buffer trunk_buffer fanout} {
             incr buffers
         }
         incr level
+    }
+    foreach buffer $created {
+        $buffer setDoNotTouch 1
     }
     return $buffers
 }

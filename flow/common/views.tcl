@@ -11,10 +11,10 @@ proc write_partition_views {corner} {
     # One corner a session: with several loaded, every view gets the slow clock-to-output.
     read_timing_views $corner
     read_db [stage_file 8_final.odb]
+    set_layer_values
+    read_spef [stage_file 8_final.spef]
     set ::clock_tree_built 1
     read_sdc $views/abstract.sdc
     set_propagated_clock [all_clocks]
-    set_layer_values
-    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
     write_timing_model -library_name ${level}_$corner -cell_name $level $views/${level}_$corner.lib
 }
