@@ -89,8 +89,11 @@ def main():
         if not drc.exists():
             failures.append(f"missing {drc}")
         else:
-            count = router_violations(drc)
-            judge("drc", count != 0, f"{count} router violations")
+            # the routed repair stage reroutes its own nets and writes a report per session
+            reports = [drc] + sorted((build / "reports").glob("7_repair*_drc.rpt"))
+            counts = [router_violations(report) for report in reports]
+            judge("drc", sum(counts) != 0,
+                  f"{sum(counts)} router violations in {len(reports)} reports")
 
     for corner in ("slow", "fast"):
         report = build / "reports" / f"{args.stage}_{corner}_timing.txt"
