@@ -49,3 +49,10 @@ load_ff = 10
 workload = "test=workload"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
+
+# Control bits 6:1 are reserved, and bit 7 is the spare that a later change uses; the base
+# revision keeps them in the register bank only.
+[[allow]]
+what = "unread_input"
+names = ["ctrl[1]", "ctrl[2]", "ctrl[3]", "ctrl[4]", "ctrl[5]", "ctrl[6]", "ctrl[7]"]
+reason = "reserved control bits and the spare bit, which the base revision of the slice does not read"
