@@ -4,6 +4,8 @@ Runs
 One row per level and run. Slack is at the slow corner (SS, 0.63 V, 100 C) with 5% derates and
 25 ps setup uncertainty, in ps. Hold is the worst hold slack at the same corner. Area is the
 standard-cell area without macros. Placement rows have ideal clocks, no routing and no DRC count.
+Routed rows come from the flow's own extracted timing of the final database (hold at the fast
+corner where marked), with overflow after global routing and the router's violation count.
 
 .. list-table::
    :header-rows: 1
@@ -48,3 +50,43 @@ standard-cell area without macros. Placement rows have ideal clocks, no routing 
      - not routed
      - not routed
      - 1,230
+   * - slice-timing
+     - e10e041
+     - ats_slice
+     - placement
+     - +41.7
+     - 0
+     - +20.3
+     - not routed
+     - not routed
+     - 11,639
+   * - routed-closure
+     - 8d5cd18
+     - ats_slice
+     - routed, filled, GDS
+     - +9.0
+     - 0
+     - +4.4 (FF)
+     - 0
+     - 0
+     - 13,028
+   * - routed-closure
+     - 8d5cd18
+     - ats_arrival
+     - routed, filled, GDS
+     - +8.4
+     - 0
+     - +8.4 (FF)
+     - 0
+     - 0
+     - 6,299
+   * - routed-closure
+     - 8d5cd18
+     - ats_top
+     - routed, filled, GDS
+     - +10.2
+     - 0
+     - +3.7 (FF)
+     - 0
+     - 0
+     - 1,805

@@ -17,8 +17,8 @@ PYTHON ?= python3
 
 # Final netlist and parasitics of each level. FINAL_NETLIST_<level> and
 # FINAL_SPEF_<level>_<corner> point elsewhere where the layout flow names them otherwise.
-final_netlist = $(or $(FINAL_NETLIST_$(1)),build/$(1)/6_final.v)
-final_spef = $(or $(FINAL_SPEF_$(1)_$(2)),build/$(1)/6_final_$(2).spef)
+final_netlist = $(or $(FINAL_NETLIST_$(1)),build/$(1)/8_final.v)
+final_spef = $(or $(FINAL_SPEF_$(1)_$(2)),build/$(1)/8_final.spef)
 
 FLAT_LEVELS := ats_top ats_slice ats_arrival
 FLAT_INSTANCES_ats_slice := u_slice0 u_slice1 u_slice2 u_slice3

@@ -71,9 +71,35 @@ if {![regexp {Found (\d+) unannotated drivers} $text -> unannotated] ||
     ![regexp {Found (\d+) partially unannotated drivers} $text -> partial]} {
     error "flat design: no count in the parasitic annotation report:\n$text"
 }
+# A cell output that drives no load (the spare carry of an adder, say) has no wire to
+# annotate, so only drivers with loads count.
+if {$unannotated > 0} {
+    report_parasitic_annotation -report_unannotated > $::env(FLAT_OUT)/${session}_unannotated.txt
+    set loaded 0
+    set channel [open $::env(FLAT_OUT)/${session}_unannotated.txt]
+    while {[gets $channel line] >= 0} {
+        set name [string trim $line]
+        if {$name eq "" || [string match "Found *" $name]} continue
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} {
+            set pin [get_ports -quiet $name]
+        }
+        if {$pin eq ""} {
+            close $channel
+            error "flat design: unannotated driver $name not found"
+        }
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction==input"]] > 0} {
+            incr loaded
+        }
+    }
+    close $channel
+    puts "flat design: $unannotated unannotated drivers, $loaded of them with loads"
+    set unannotated $loaded
+}
 set parasitics_note ""
 if {$unannotated + $partial > 0} {
-    set parasitics_note "$unannotated drivers without parasitics, $partial in part"
+    set parasitics_note "$unannotated drivers with loads but without parasitics, $partial in part"
     if {![info exists ::env(FLAT_PARTIAL_PARASITICS)] || $::env(FLAT_PARTIAL_PARASITICS) ne "1"} {
         report_parasitic_annotation -report_unannotated > $::env(FLAT_OUT)/${session}_unannotated.txt
         error "flat design: $parasitics_note (see ${session}_unannotated.txt)"
