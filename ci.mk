@@ -75,3 +75,10 @@ ci-checks: ci-gate-selftest check-scripts
 	for level in $(CI_LEVELS); do \
 	    $(MAKE) LEVEL=$$level check-floorplan check-vt || exit 1; \
 	done
+
+# The README's picture, doc/layout.png, is made here from the top's final layout.
+picture:
+	PICTURE_LEFS="$(PARTITION_LEFS)" PICTURE_DEF=build/ats_top/8_final.def PICTURE_WIDTH=900 \
+	    PICTURE_PNG=$(CURDIR)/doc/layout.png QT_QPA_PLATFORM=offscreen \
+	    $(VIEW_CMD) scripts/layout_picture.tcl
+.PHONY: picture
