@@ -232,6 +232,14 @@ module ats_tb;
     tod_full <= tod_full + {16'd0, advance};
   end
 
+  // The value that tod takes at this edge, which the block samples together with a
+  // descriptor driven at the same edge
+  function automatic logic [47:0] tod_next();
+    int unsigned total;
+    total = tod_remainder + tod_numerator;
+    return tod_base + 48'(total / tod_denominator) + tod_offset;
+  endfunction
+
   // Adds a step to the time of day; steps must stay below an epoch a cycle
   task automatic tod_step(input logic [47:0] amount);
     @(posedge core_clk);
@@ -353,6 +361,12 @@ module ats_tb;
   bit measure_successor = 1'b0;
   bit check_lateness [PORTS];
 
+  // what each queue has been through, for the sweeps
+  int reached_full [PORTS][QUEUES];
+  int reached_successor [PORTS][QUEUES];
+  int reached_alone [PORTS][QUEUES];
+  int reached_discard [PORTS][QUEUES];
+
   // per-queue release statistics for the rate runs
   int          rate_count [PORTS];
   logic [47:0] rate_first [PORTS];
@@ -380,6 +394,12 @@ module ats_tb;
       late_cycles_max[p] = 0;
       check_lateness[p] = 1'b0;
       rate_count[p] = 0;
+      for (int q = 0; q < QUEUES; q++) begin
+        reached_full[p][q] = 0;
+        reached_successor[p][q] = 0;
+        reached_alone[p][q] = 0;
+        reached_discard[p][q] = 0;
+      end
     end
     clear_scoreboard();
   end
@@ -437,8 +457,21 @@ module ats_tb;
       fail($sformatf("port %0d queue %0d: descriptor %h dropped with %0d ahead", p, q, desc,
                      ahead));
     end
+    if (ctrl_enabled[p]) begin
+      reached_full[p][q]++;
+    end
     drop_count[p]++;
   endtask
+
+  // a later descriptor of the queue that must have been enqueued by now
+  function automatic bit behind_in_queue(input int p, input int q);
+    for (int i = 0; i < pending[p][q].size(); i++) begin
+      if (!pending[p][q][i].dropped && pending[p][q][i].send_cycle + 14 < cycle) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
 
   // A descriptor released or discarded for residence: check order and fate
   task automatic retire(input int p, input logic [47:0] desc, input bit released);
@@ -482,6 +515,15 @@ module ats_tb;
       return;
     end
     void'(pending[p][q].pop_front());
+    if (behind_in_queue(p, q)) begin
+      if (released) begin
+        reached_successor[p][q]++;
+      end else begin
+        reached_discard[p][q]++;
+      end
+    end else if (released) begin
+      reached_alone[p][q]++;
+    end
 
     // when the frame became the head
     if (frame.send_cycle >= last_exit_cycle[p][q]) begin
@@ -507,10 +549,11 @@ module ats_tb;
                       bucket_valid && bucket_known[p][flow]);
 
     if (!unknown && result.discard == released) begin
-      fail($sformatf("port %0d queue %0d: %h %s, the model %s it (ET %h, arrival %h)", p, q,
-                     desc, released ? "released" : "discarded",
+      fail($sformatf("port %0d queue %0d: %h %s, the model %s it (ET %h, arrival %h, word %h, group %h %b, bucket %h %b)",
+                     p, q, desc, released ? "released" : "discarded",
                      result.discard ? "discards" : "releases", result.eligibility,
-                     result.arrival));
+                     result.arrival, frame.word, group[p][q], group_valid,
+                     bucket[p][flow], bucket_valid));
     end
 
     // eligibility time on the bench's unwrapped time line: a sticky head may leave
@@ -670,8 +713,8 @@ module ats_tb;
       if (go) begin
         frame_t frame;
         frame.desc = desc;
-        frame.stamp = tod;
-        frame.stamp_full = tod_full;
+        frame.stamp = tod_next();
+        frame.stamp_full = tod_full + {16'd0, frame.stamp - tod};
         frame.word = table_word[p][int'(desc[15:7])];
         frame.send_cycle = cycle;
         frame.send_epoch = epoch;
@@ -1100,7 +1143,10 @@ module ats_tb;
       int left;
       left = 0;
       for (int p = 0; p < PORTS; p++) begin
-        left += outstanding(p) + send_queue[p].size();
+        left += send_queue[p].size();
+        for (int q = 0; q < QUEUES; q++) begin
+          left += live_in_queue(p, q);
+        end
       end
       if (left == 0) begin
         break;

@@ -45,6 +45,216 @@ task automatic use_up_credits(input int p, input int class_number, input int fir
 endtask
 
 // ---------------------------------------------------------------------------
+// Queue sweep. Without flows, every queue of every port discards for residence with a
+// successor, fills past full, and releases with and without a successor. Each queue has a
+// flow of its own whose maximum residence time is 0 and whose length-recovery duration is
+// a fraction of a unit, so a frame passes when its flow was idle for a unit and is
+// discarded behind a frame of the same unit, and with credits held a block of them fills
+// the queue. With flows, the queues of ingress ports 0 to 3 take frames of a second flow
+// instead, with length-recovery products from 2^6 to 2^46 and bursts below, at and
+// above the frame length, so that both encoders run through their exponents. Queue q uses
+// flows {q[0], 1, 1, q[6:1]} and {q[0], 1, 0, q[6:1]}, so each lane reads both of its
+// tables at the same addresses. Each round runs the time of day at another speed, from
+// 1/64 to 2^18 units a cycle, which moves the flows that are held for tens to hundreds of
+// cycles.
+
+localparam int SWEEP_BLOCK = 11;
+localparam logic [63:0] DISCARD_WORD = {32'd1, 16'd0, 16'd0};
+
+int sweep_length [PORTS][QUEUES];
+
+function automatic int discard_flow(input int q);
+  return (q % 2) * 256 + 192 + q / 2;
+endfunction
+
+function automatic int sweep_flow(input int q);
+  return (q % 2) * 256 + 128 + q / 2;
+endfunction
+
+function automatic bit sweep_queue(input int q);
+  return q % INGRESS_PORTS < 4;
+endfunction
+
+// Flows of ingress ports 0 and 1 hold their frames rather than discard them: their
+// bursts stay within two frames and their maximum residence time is the longest.
+function automatic logic [63:0] sweep_word(input int p, input int q);
+  bit held;
+  int length;
+  int shift;
+  int burst;
+  int mrt;
+  logic [63:0] product;
+  logic [63:0] reciprocal;
+
+  length = random_next() % 2 == 0 ? random_range(64, 1518) : random_range(1519, 16383);
+  sweep_length[p][q] = length;
+  held = q % INGRESS_PORTS < 2;
+  shift = random_range(6, held ? 38 : 45);
+  product = (64'd1 << shift) | (64'(random_next()) & ((64'd1 << shift) - 64'd1));
+  reciprocal = product / 64'(length);
+  if (reciprocal == 0) begin
+    reciprocal = 1;
+  end
+  if (reciprocal > 64'hFFFF_FFFF) begin
+    reciprocal = 64'hFFFF_FFFF;
+  end
+  case (random_next() % 4)
+    0: burst = random_range(0, 63);
+    1: burst = random_range(64, length - 1);
+    2: burst = length;
+    default: burst = random_range(length, held ? 2 * length : 65535);
+  endcase
+  if (burst > 65535) begin
+    burst = 65535;
+  end
+  shift = random_range(0, 16);
+  mrt = (1 << shift) - 1 + random_range(0, (1 << shift) - 1);
+  if (mrt > 65535 || held) begin
+    mrt = 65535;
+  end
+  return {reciprocal[31:0], 16'(burst), 16'(mrt)};
+endfunction
+
+task automatic sweep_tables(input bit with_flows);
+  for (int p = 0; p < PORTS; p++) begin
+    set_ctrl(p, 8'h01);
+    for (int q = 0; q < QUEUES && !with_flows; q++) begin
+      table_set(p, discard_flow(q), DISCARD_WORD);
+    end
+  end
+  for (int p = 0; p < PORTS && with_flows; p++) begin
+    for (int q = 0; q < QUEUES; q++) begin
+      if (sweep_queue(q)) begin
+        table_set(p, sweep_flow(q), sweep_word(p, q));
+      end
+    end
+  end
+endtask
+
+// one frame into each queue of the given ingress ports, which leaves alone
+task automatic sweep_lone(input int first, input int last);
+  for (int c = 0; c < CLASSES; c++) begin
+    for (int i = first; i <= last; i++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        send(p, queue_index(c, i), discard_flow(queue_index(c, i)), 64);
+      end
+    end
+  end
+endtask
+
+// Rounds at 2^(4 r - 6) units a cycle for each r in the list
+task automatic sweep_queues(input int rounds [$], input bit with_flows);
+  int order [QUEUES];
+  int missing;
+  int numerator;
+  int denominator;
+
+  for (int p = 0; p < PORTS; p++) begin
+    for (int q = 0; q < QUEUES; q++) begin
+      reached_full[p][q] = 0;
+      reached_successor[p][q] = 0;
+      reached_alone[p][q] = 0;
+      reached_discard[p][q] = 0;
+    end
+  end
+
+  foreach (rounds[r]) begin
+    if (rounds[r] < 2) begin
+      numerator = 1;
+      denominator = 64 >> (4 * rounds[r]);
+    end else begin
+      numerator = 4 << (4 * (rounds[r] - 2));
+      denominator = 1;
+    end
+    // Each round starts on an epoch boundary, so that the upper bits of a held head's
+    // eligibility time equal those of the time of day until it is due.
+    tod_step({tod[47:45] + 3'd1, 45'd0} - tod);
+    wait_cycles(tolerance_cycles + 8);
+    $display("INFO sweep at %0d/%0d units a cycle from cycle %0d", numerator, denominator, cycle);
+    tod_rate(numerator, denominator);
+
+    // the credits of every class go to lone frames of ingress ports 0 to 7
+    for (int p = 0; p < PORTS && !with_flows; p++) begin
+      for (int c = 0; c < CLASSES; c++) begin
+        credit_hold[p][c] = 1'b1;
+      end
+    end
+    if (!with_flows) begin
+      sweep_lone(0, RELEASE_CREDITS - 1);
+      wait_cycles(120);
+    end
+
+    // blocks fill every queue behind its held head
+    for (int q = 0; q < QUEUES; q++) begin
+      order[q] = q;
+    end
+    for (int q = QUEUES - 1; q > 0; q--) begin
+      int other;
+      int swap;
+      other = random_range(0, q);
+      swap = order[q];
+      order[q] = order[other];
+      order[other] = swap;
+    end
+    for (int i = 0; i < QUEUES; i++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        int q;
+        q = order[(i + 37 * p) % QUEUES];
+        if (with_flows && !sweep_queue(q)) begin
+          continue;
+        end
+        for (int k = 0; k < (with_flows ? QUEUE_DEPTH : SWEEP_BLOCK); k++) begin
+          if (with_flows) begin
+            send(p, q, sweep_flow(q), sweep_length[p][q]);
+          end else begin
+            send(p, q, discard_flow(q), 64 + k);
+          end
+        end
+      end
+    end
+    wait_cycles((with_flows ? QUEUES / 4 * QUEUE_DEPTH : QUEUES * SWEEP_BLOCK) + 40);
+    for (int p = 0; p < PORTS; p++) begin
+      for (int c = 0; c < CLASSES; c++) begin
+        credit_hold[p][c] = 1'b0;
+      end
+    end
+    wait_cycles(with_flows ? 800 : 100);
+
+    // held heads become eligible, and the queues drain
+    tod_rate(336, 25);
+    tod_step(48'h0000_4000_0000);
+    drain(3000);
+
+    // lone frames for the other ingress ports
+    wait_cycles(20);
+    if (!with_flows) begin
+      sweep_lone(RELEASE_CREDITS, INGRESS_PORTS - 1);
+      drain(600);
+    end
+  end
+
+  missing = 0;
+  for (int p = 0; p < PORTS && !with_flows; p++) begin
+    for (int q = 0; q < QUEUES; q++) begin
+      if (reached_full[p][q] == 0 || reached_successor[p][q] == 0 ||
+          reached_alone[p][q] == 0 || reached_discard[p][q] == 0) begin
+        if (missing < 8) begin
+          $display("INFO port %0d queue %0d: %0d full drops, %0d releases with a successor, %0d without, %0d residence drops with a successor",
+                   p, q, reached_full[p][q], reached_successor[p][q], reached_alone[p][q],
+                   reached_discard[p][q]);
+        end
+        missing++;
+      end
+    end
+  end
+  $display("INFO queue sweep: %0d queues missed a state", missing);
+  if (missing > 0) begin
+    fail($sformatf("queue sweep: %0d queues missed a state", missing));
+  end
+  check_counters();
+endtask
+
+// ---------------------------------------------------------------------------
 // Sustained workload: throughput and activity
 
 task automatic test_workload();
@@ -87,6 +297,10 @@ task automatic test_workload();
   drain(2000);
   check_counters();
   table_check(3, workload_flow(127));
+
+  credit_delay = 0;
+  sweep_tables(1'b1);
+  sweep_queues('{0, 2, 4, 6}, 1'b1);
 endtask
 
 // ---------------------------------------------------------------------------
@@ -231,10 +445,90 @@ endtask
 // Drops: flood into a full queue with residence discards (DR-2, DR-8, SR-1), and a
 // disabled port
 
-task automatic test_drops();
+// Line-rate flood into a full queue of each listed port, while held releases go and
+// chains of over-residence heads discard
+task automatic flood(input int ports [$]);
   int queue_full;
-  int released_before;
+  int released_before [PORTS];
   int released_during;
+  int dropped_before [PORTS];
+  int discarded_before [PORTS];
+
+  // slow flow that keeps its queue full, residence chains, conforming flows
+  queue_full = queue_index(1, 0);
+  foreach (ports[n]) begin
+    int p;
+    p = ports[n];
+    table_set(p, 1, {RECIPROCAL_10M, 16'd64, 16'hFFFF});
+    for (int i = 0; i < 8; i++) begin
+      table_set(p, 16 + i, {RECIPROCAL_10M, 16'd64, 16'd1});
+    end
+    for (int i = 0; i < 8; i++) begin
+      table_set(p, 32 + i, FAST_FLOW);
+    end
+  end
+  foreach (ports[n]) begin
+    int p;
+    p = ports[n];
+    dropped_before[p] = drop_count[p];
+    discarded_before[p] = residence_count[p];
+    credit_hold[p][3] = 1'b1;
+    for (int i = 0; i < 9; i++) begin
+      send(p, queue_full, 1, 64);
+    end
+    for (int k = 0; k < 6; k++) begin
+      for (int i = 0; i < 8; i++) begin
+        send(p, queue_index(3, i), 32 + i, 64 + i);
+      end
+    end
+    for (int k = 0; k < 6; k++) begin
+      for (int i = 0; i < 8; i++) begin
+        send(p, queue_index(2, i), 16 + i, 64);
+      end
+    end
+  end
+  wait_cycles(150);
+
+  foreach (ports[n]) begin
+    int p;
+    p = ports[n];
+    released_before[p] = release_count[p];
+    both_drops_count[p] = 0;
+    credit_hold[p][3] = 1'b0;
+    for (int i = 0; i < 200; i++) begin
+      send(p, queue_full, 1, 64);
+      if (i % 4 == 3) begin
+        send(p, queue_index(2, (i / 4) % 8), 16 + (i / 4) % 8, 64);
+      end
+    end
+  end
+  wait_cycles(300);
+  foreach (ports[n]) begin
+    int p;
+    p = ports[n];
+    released_during = release_count[p] - released_before[p];
+    $display("INFO port %0d: %0d releases, %0d drops, %0d residence drops, %0d cycles with both drops",
+             p, released_during, drop_count[p] - dropped_before[p],
+             residence_count[p] - discarded_before[p], both_drops_count[p]);
+    if (released_during < 30) begin
+      fail($sformatf("port %0d: only %0d releases during the flood", p, released_during));
+    end
+    if (drop_count[p] - dropped_before[p] < 150 || residence_count[p] - discarded_before[p] < 60) begin
+      fail($sformatf("port %0d: the flood or the residence chains did not drop", p));
+    end
+    if (both_drops_count[p] == 0) begin
+      fail($sformatf("port %0d: no cycle had both drop lanes", p));
+    end
+  end
+  check_counters();
+
+  // the full queues drain once time moves past their eligibility times
+  tod_step(48'h0010_0000_0000);
+  drain(600);
+  check_counters();
+endtask
+
+task automatic test_drops();
   start(48'h0000_0400_0000_0000);
   for (int p = 0; p < 3; p++) begin
     set_ctrl(p, 8'h01);
@@ -242,153 +536,137 @@ task automatic test_drops();
   set_ctrl(3, 8'h7E);
   expect_read(REG_CTRL + 16'd12, 32'h0000_007E);
 
-  // slow flow that keeps its queue full, residence chains, conforming flows
-  table_set(0, 1, {RECIPROCAL_10M, 16'd64, 16'hFFFF});
-  for (int i = 0; i < 8; i++) begin
-    table_set(0, 16 + i, {RECIPROCAL_10M, 16'd64, 16'd1});
-  end
-  for (int i = 0; i < 16; i++) begin
-    table_set(0, 32 + i, FAST_FLOW);
-  end
+  // a disabled port drops everything, beside the flood of the others
   table_set(3, 0, FAST_FLOW);
-
-  queue_full = queue_index(1, 0);
-  credit_hold[0][3] = 1'b1;
-  for (int i = 0; i < 9; i++) begin
-    send(0, queue_full, 1, 64);
-  end
-  for (int k = 0; k < 3; k++) begin
-    for (int i = 0; i < 16; i++) begin
-      send(0, queue_index(3, i), 32 + i, 64 + i);
-    end
-  end
-  for (int k = 0; k < 6; k++) begin
-    for (int i = 0; i < 8; i++) begin
-      send(0, queue_index(2, i), 16 + i, 64);
-    end
-  end
   for (int i = 0; i < 20; i++) begin
     send(3, queue_index(0, 0), 0, 64);
   end
-  wait_cycles(150);
-
-  // line-rate flood while the held releases go and the chains discard
-  released_before = release_count[0];
-  credit_hold[0][3] = 1'b0;
-  for (int i = 0; i < 200; i++) begin
-    send(0, queue_full, 1, 64);
-    if (i % 4 == 3) begin
-      send(0, queue_index(2, (i / 4) % 8), 16 + (i / 4) % 8, 64);
-    end
-  end
-  wait_cycles(300);
-  released_during = release_count[0] - released_before;
-  $display("INFO port 0: %0d releases, %0d drops, %0d residence drops, %0d cycles with both drops",
-           released_during, drop_count[0], residence_count[0], both_drops_count[0]);
-  if (released_during < 30) begin
-    fail($sformatf("only %0d releases during the flood", released_during));
-  end
-  if (drop_count[0] < 150 || residence_count[0] < 60) begin
-    fail("the flood or the residence chains did not drop");
-  end
-  if (both_drops_count[0] == 0) begin
-    fail("no cycle had both drop lanes");
-  end
+  flood('{0, 1, 2});
   if (drop_count[3] != 20 || release_count[3] != 0) begin
     fail($sformatf("disabled port: %0d drops, %0d releases", drop_count[3], release_count[3]));
   end
-  check_counters();
+  set_ctrl(3, 8'h01);
+  flood('{3});
 
-  // the full queue drains once time moves past its eligibility times
-  tod_step(48'h0010_0000_0000);
-  drain(600);
-  check_counters();
+  // every queue of every port through full, residence and release
+  sweep_tables(1'b0);
+  sweep_queues('{1}, 1'b0);
 endtask
 
 // ---------------------------------------------------------------------------
 // New heads under a saturating class-0 load (DR-3, SR-2)
 
 task automatic test_pending();
-  int gaps;
-  int last_gap;
-  int close_gaps;
-  int latency_max;
-  int waiting [int];
+  int gaps [PORTS];
+  int last_gap [PORTS];
+  int close_gaps [PORTS];
+  int latency_max [PORTS];
+  int waiting [PORTS][int];
   int sent7;
   start(48'h0000_0500_0000_0000);
   enable_ports();
-  for (int i = 0; i < 16; i++) begin
-    table_set(0, i, FAST_FLOW);
-    table_set(0, 100 + i, FAST_FLOW);
+  for (int p = 0; p < PORTS; p++) begin
+    for (int i = 0; i < 16; i++) begin
+      table_set(p, i, FAST_FLOW);
+      table_set(p, 100 + i, FAST_FLOW);
+    end
   end
 
   // class-0 queues filled behind held credits, so that every grant has a successor
-  credit_hold[0][0] = 1'b1;
+  for (int p = 0; p < PORTS; p++) begin
+    credit_hold[p][0] = 1'b1;
+  end
   repeat (200) begin
     @(posedge core_clk);
-    for (int i = 0; i < 16; i++) begin
-      top_up(0, queue_index(0, i), i, 64, 7);
+    for (int p = 0; p < PORTS; p++) begin
+      for (int i = 0; i < 16; i++) begin
+        top_up(p, queue_index(0, i), i, 64, 7);
+      end
     end
   end
-  credit_hold[0][0] = 1'b0;
+  for (int p = 0; p < PORTS; p++) begin
+    credit_hold[p][0] = 1'b0;
+  end
   repeat (100) begin
     @(posedge core_clk);
-    for (int i = 0; i < 16; i++) begin
-      top_up(0, queue_index(0, i), i, 64, 7);
+    for (int p = 0; p < PORTS; p++) begin
+      for (int i = 0; i < 16; i++) begin
+        top_up(p, queue_index(0, i), i, 64, 7);
+      end
     end
   end
 
-  lone_releases[0] = 0;
-  gaps = 0;
-  close_gaps = 0;
-  last_gap = -1000;
-  latency_max = 0;
+  // class-7 heads arrive in groups of three and faster than withholds come, so that the
+  // pending list holds several entries whenever it takes a push, and wraps around
+  for (int p = 0; p < PORTS; p++) begin
+    lone_releases[p] = 0;
+    gaps[p] = 0;
+    close_gaps[p] = 0;
+    last_gap[p] = -1000;
+    latency_max[p] = 0;
+  end
   sent7 = 0;
   for (int t = 0; t < 3000; t++) begin
     @(posedge core_clk);
-    if (rel_valid[0] !== 1'b1) begin
-      gaps++;
-      if (cycle - last_gap < 128) begin
-        close_gaps++;
-      end
-      last_gap = cycle;
-    end else if (rel_desc[0][2:0] == 3'd7) begin
-      int buffer;
-      buffer = int'(rel_desc[0][47:30]);
-      if (waiting.exists(buffer)) begin
-        if (cycle - waiting[buffer] > latency_max) begin
-          latency_max = cycle - waiting[buffer];
+    for (int p = 0; p < PORTS; p++) begin
+      if (rel_valid[p] !== 1'b1) begin
+        gaps[p]++;
+        if (cycle - last_gap[p] < 128) begin
+          close_gaps[p]++;
         end
-        waiting.delete(buffer);
+        last_gap[p] = cycle;
+      end else if (rel_desc[p][2:0] == 3'd7) begin
+        int buffer;
+        buffer = int'(rel_desc[p][47:30]);
+        if (waiting[p].exists(buffer)) begin
+          if (cycle - waiting[p][buffer] > latency_max[p]) begin
+            latency_max[p] = cycle - waiting[p][buffer];
+          end
+          waiting[p].delete(buffer);
+        end
       end
     end
-    if (t % 40 == 0) begin
-      logic [47:0] desc;
-      send_t item;
-      desc = make_desc(0, queue_index(7, sent7 % 16), 100 + sent7 % 16, 64);
-      item.desc = desc;
-      send_queue[0].push_front(item);
-      waiting[int'(desc[47:30])] = cycle;
-      sent7++;
+    if (t % 60 == 0) begin
+      for (int k = 0; k < 3; k++) begin
+        for (int p = 0; p < PORTS; p++) begin
+          logic [47:0] desc;
+          send_t item;
+          desc = make_desc(p, queue_index(7, (sent7 + 5 * p) % 16), 100 + (sent7 + 5 * p) % 16,
+                           64);
+          item.desc = desc;
+          send_queue[p].push_front(item);
+          waiting[p][int'(desc[47:30])] = cycle;
+        end
+        sent7++;
+      end
     end else begin
-      for (int i = 0; i < 16; i++) begin
-        top_up(0, queue_index(0, i), i, 64, 7);
+      for (int p = 0; p < PORTS; p++) begin
+        for (int i = 0; i < 16; i++) begin
+          top_up(p, queue_index(0, i), i, 64, 7);
+        end
       end
     end
   end
-  $display("INFO %0d class-7 heads, longest wait %0d cycles; %0d cycles without a release, %0d of them within 128 cycles of another",
-           sent7, latency_max, gaps, close_gaps);
-  $display("FIGURE new_head_wait_cycles %0d", latency_max);
-  $display("INFO %0d releases without a successor", lone_releases[0]);
-  if (waiting.num() > 2) begin
-    fail($sformatf("%0d class-7 heads still waiting", waiting.num()));
+  for (int p = 0; p < PORTS; p++) begin
+    $display("INFO port %0d: %0d class-7 heads, longest wait %0d cycles; %0d cycles without a release, %0d of them within 128 cycles of another; %0d releases without a successor",
+             p, sent7, latency_max[p], gaps[p], close_gaps[p], lone_releases[p]);
+    foreach (waiting[p][buffer]) begin
+      if (cycle - waiting[p][buffer] > 128 + 16 + 64) begin
+        fail($sformatf("port %0d: a class-7 head still waits after %0d cycles", p,
+                       cycle - waiting[p][buffer]));
+      end
+    end
+    if (latency_max[p] > 128 + 16 + 64) begin
+      fail($sformatf("port %0d: a new head waited %0d cycles", p, latency_max[p]));
+    end
+    if (close_gaps[p] > 2 || gaps[p] > 3000 / 128 + 4) begin
+      fail($sformatf("port %0d: grants withheld more than once in 128 cycles", p));
+    end
+    if (gaps[p] < 3000 / 128 - 4) begin
+      fail($sformatf("port %0d: %0d grants withheld in 3000 cycles", p, gaps[p]));
+    end
   end
-  if (latency_max > 128 + 16 + 64) begin
-    fail($sformatf("a new head waited %0d cycles", latency_max));
-  end
-  if (close_gaps > 2 || gaps > 3000 / 128 + 4) begin
-    fail("grants withheld more than once in 128 cycles");
-  end
+  $display("FIGURE new_head_wait_cycles %0d", latency_max[0]);
   drain(400);
   check_counters();
 endtask
@@ -398,6 +676,8 @@ endtask
 // stall (SR-3), credits after reset (SR-4)
 
 task automatic test_epoch();
+  int passed [PORTS];
+  int released_at [PORTS];
   int credit_cycle;
   int first_release;
   int previous;
@@ -462,17 +742,19 @@ task automatic test_epoch();
   credit_hold[1][5] = 1'b0;
   wait_cycles(100);
 
-  // heads blocked on credits, an idle flow, and a 20 s stall, previous the steps
-  use_up_credits(2, 6, 200);
-  for (int i = 0; i < 4; i++) begin
-    table_set(2, 220 + i, FAST_FLOW);
-    for (int k = 0; k < 3; k++) begin
-      send(2, queue_index(6, i), 220 + i, 64);
+  // heads blocked on credits, an idle flow, and a 20 s stall, before the steps
+  for (int p = 0; p < PORTS; p++) begin
+    use_up_credits(p, 6, 200);
+    for (int i = 0; i < 4; i++) begin
+      table_set(p, 220 + i, FAST_FLOW);
+      for (int k = 0; k < 3; k++) begin
+        send(p, queue_index(6, i), 220 + i, 64);
+      end
     end
+    table_set(p, 300, {RECIPROCAL_10M, 16'd64, 16'd100});
+    send(p, queue_index(5, 3), 300, 64);
+    send(p, queue_index(5, 3), 300, 64);
   end
-  table_set(3, 300, {RECIPROCAL_10M, 16'd64, 16'd100});
-  send(3, queue_index(5, 3), 300, 64);
-  send(3, queue_index(5, 3), 300, 64);
   wait_cycles(100);
 
   // steps of 2^44 units under full load, past 2^47 + 2^45
@@ -491,28 +773,44 @@ task automatic test_epoch();
   wait_cycles(700);
   tolerance_cycles = 64;
 
-  // the idle flow passes
-  previous = release_count[3];
-  send(3, queue_index(5, 3), 300, 64);
+  // the idle flows pass
+  for (int p = 0; p < PORTS; p++) begin
+    passed[p] = release_count[p];
+    send(p, queue_index(5, 3), 300, 64);
+  end
   wait_cycles(100);
-  if (release_count[3] != previous + 1) begin
-    fail("the idle flow's frame did not pass after the steps");
+  for (int p = 0; p < PORTS; p++) begin
+    if (release_count[p] != passed[p] + 1) begin
+      fail($sformatf("port %0d: the idle flow's frame did not pass after the steps", p));
+    end
   end
 
   // the blocked heads go within a few cycles of the first credit
-  previous = release_count[2];
   @(posedge core_clk);
-  credit_hold[2][6] = 1'b0;
+  for (int p = 0; p < PORTS; p++) begin
+    credit_hold[p][6] = 1'b0;
+    released_at[p] = -1;
+  end
   credit_cycle = cycle + 1;
-  first_release = -1;
   repeat (60) begin
     @(posedge core_clk);
-    if (first_release < 0 && rel_valid[2] === 1'b1 && rel_desc[2][2:0] == 3'd6) begin
-      first_release = cycle - credit_cycle;
+    for (int p = 0; p < PORTS; p++) begin
+      if (released_at[p] < 0 && rel_valid[p] === 1'b1 && rel_desc[p][2:0] == 3'd6) begin
+        released_at[p] = cycle - credit_cycle;
+      end
+    end
+  end
+  // the slowest port, or 1000 when one port released nothing
+  first_release = 0;
+  for (int p = 0; p < PORTS; p++) begin
+    if (released_at[p] < 0) begin
+      first_release = 1000;
+    end else if (released_at[p] > first_release) begin
+      first_release = released_at[p];
     end
   end
   $display("FIGURE credit_to_release_cycles %0d", first_release);
-  if (first_release < 0 || first_release > 12) begin
+  if (first_release > 12) begin
     fail($sformatf("blocked head released %0d cycles after its credit", first_release));
   end
   drain(400);
@@ -544,6 +842,32 @@ task automatic test_epoch();
     fail($sformatf("successor after a 20 s stall released %0d cycles after its head", gap));
   end
   drain(400);
+
+  // a bucket-empty time written just before an epoch change still holds the next frame
+  // of its flow after the change
+  for (int p = 0; p < PORTS; p++) begin
+    table_set(p, 310, {32'h4000_0000, 16'd64, 16'hFFFF});
+  end
+  tod_step({tod[47:45] + 3'd1, 45'd0} - tod - 48'd13440);
+  wait_cycles(600);
+  for (int p = 0; p < PORTS; p++) begin
+    passed[p] = release_count[p];
+    send(p, queue_index(4, 5), 310, 64);
+  end
+  wait_cycles(500);
+  for (int p = 0; p < PORTS; p++) begin
+    send(p, queue_index(4, 5), 310, 64);
+  end
+  wait_cycles(200);
+  for (int p = 0; p < PORTS; p++) begin
+    if (release_count[p] != passed[p] + 1) begin
+      fail($sformatf("port %0d: %0d releases of a flow held across an epoch change", p,
+                     release_count[p] - passed[p]));
+    end
+  end
+  tod_step(48'h0000_1000_0000);
+  drain(400);
+
   check_counters();
 endtask
 
