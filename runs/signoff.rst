@@ -1,0 +1,104 @@
+Sign-off runs
+=============
+
+Whole runs
+----------
+
+**ats_arrival, at 11:00 on the layout of commit 65b0503.** The first whole run of any level. It
+ended SIGNOFF FAIL with 19 checks passed. Lines from its report::
+
+    PASS  placement    4 of 4 items passed
+    PASS  grid         7 of 7 items passed
+    PASS  macros       7 of 7 items passed
+    PASS  structure    6 of 6 items passed
+    PASS  crossings    2 of 2 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  lvs          7 of 7 items passed
+    FAIL  bench        12 of 13 items passed
+            fail run/test=workload: BENCH FAIL cycle 43848: port 2 queue 42: ... released, the model discards it
+    FAIL  electrical   12 of 13 items passed
+            fail port_buffers: 5 ports meet logic with no buffer or pad between: arr0_valid, ...
+    FAIL  slack        35 of 36 items passed
+            fail setup/func/SS: -0.000997 ns (at least 0), cfg_write_data[26] to cfg_write_data_in[26]$_DFF_P_/D
+    PASS  routing      6 of 6 items passed
+    PASS  rtl          7 of 7 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  clocks       10 of 10 items passed
+    PASS  sdc          20 of 20 items passed
+    ERROR record       0 of 1 items passed
+    SIGNOFF FAIL ats_arrival (not signed off): 19 passed; failed: bench, coverage, mutants, gatesim, power, ir, slack, electrical, record
+
+The workload run failed because the testbench was being changed in the same working tree while
+the run read it (a workload that used flows with a zero maximum residence time), and bench,
+coverage, mutants, gatesim, power and ir all rest on that run. The port buffers and the 1 ps setup
+miss were fixed in commit 8d5cd18 (below). The run has not been repeated since.
+
+**ats_slice, at 12:57 on the layout of commit 8d5cd18.** The run's main process was stopped by the
+machine's out-of-memory killer four minutes in, while other runs held most of the memory, so it
+left no verdict. The checks that finished before that::
+
+    PASS  placement    4 of 4 items passed, 30 s
+    PASS  size         2 of 2 items passed, 36 s
+            note: the design has 55958 of the 140000 cells planned
+    PASS  design       14 of 14 items passed, 41 s
+    FAIL  structure    5 of 6 items passed, 55 s
+            fail unread_input: 7 unread inputs not listed under [[allow]] what = "unread_input": ctrl[1], ...
+    PASS  grid         7 of 7 items passed, 65 s
+    PASS  crossings    2 of 2 items passed, 151 s
+    PASS  macros       7 of 7 items passed, 176 s
+    PASS  equiv        6 of 6 items passed, 210 s
+    PASS  bench        13 of 13 items passed, 234 s
+    PASS  coverage     3 of 3 items passed, 257 s
+
+The reserved control bits are now listed as unread inputs in the slice's configuration.
+
+No whole run of the top has been made.
+
+Timing runs of each routed level
+--------------------------------
+
+``--only slack,electrical,clocks`` on the final layouts of commit 8d5cd18, one level at a time:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - slack
+     - electrical
+     - clocks
+     - Setup / hold slack (ns)
+   * - ats_slice
+     - PASS, 36 of 36
+     - PASS, 13 of 13
+     - PASS, 10 of 10
+     - +0.006919 / +0.001523
+   * - ats_arrival
+     - PASS, 36 of 36
+     - PASS, 13 of 13
+     - PASS, 10 of 10
+     - +0.005271 / +0.008971
+   * - ats_top
+     - PASS, 36 of 36
+     - PASS, 13 of 13
+     - PASS, 16 of 16
+     - +0.031945 / +0.001942
+
+The top is timed here by the partitions' Liberty views, not flat.
+
+Flat timing
+-----------
+
+``make flat-timing`` on the same layouts (each level's final netlist and parasitics, one session a
+corner and mode)::
+
+    mode   corner  setup WNS ps  setup TNS ps  hold WNS ps  hold TNS ps  result
+    func   slow    -29.8         -115.5        -16.2        -21.4        fail
+    func   fast    183.5         0.0           -24.5        -1791.2      fail
+    shift  slow    7550.2        0.0           -35.0        -1523.4      fail
+    shift  fast    7763.5        0.0           -26.7        -2997.6      fail
+
+The setup misses are inside the slices (pending-list entries and queue counts), which pass alone,
+and the hold misses cross from the top into the partitions. The top's ``core_clk`` tree puts the
+slices' clock pins 151 to 183 ps after the root and the arrival partition's 322.8 ps, so the levels
+do not see the clock arrivals that their own runs assumed. A designed trunk, balanced against each
+partition's insertion delay, is the next step.
