@@ -97,8 +97,12 @@ corner and mode)::
     shift  slow    7550.2        0.0           -35.0        -1523.4      fail
     shift  fast    7763.5        0.0           -26.7        -2997.6      fail
 
-The setup misses are inside the slices (pending-list entries and queue counts), which pass alone,
-and the hold misses cross from the top into the partitions. The top's ``core_clk`` tree puts the
-slices' clock pins 151 to 183 ps after the root and the arrival partition's 322.8 ps, so the levels
-do not see the clock arrivals that their own runs assumed. A designed trunk, balanced against each
-partition's insertion delay, is the next step.
+Every miss is at a top-level port. The setup misses run from the last flop of a scan chain to its
+``scan_out`` pin in functional mode (for example ``u_slice0/u_pending.g_entry[100]`` to
+``scan_out[0]``, -27.1 ps, with 498.8 ps of clock latency at the launching flop), and the hold
+misses run from inputs (``s_axi_bready``, ``arr3_desc``, ``scan_in[15]``) into the top's first
+registers. In the flat session the port budgets count from the mean clock arrival over the
+registers of every level, and the partitions' registers sit later on the tree than the top's own,
+so the reference moves against the top-alone run, which passes. No path between two levels is among
+the misses. The chain outputs need a register of their own at the top, and the flat session needs
+the top's own reference; both stay open.
