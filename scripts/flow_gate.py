@@ -69,7 +69,7 @@ def main():
         failures.append("the gate's session did not finish")
 
     setup_lines = [line for line in pathlib.Path(gate["check_setup_file"]).read_text().splitlines()
-                   if line.startswith("Warning")]
+                   if line.strip()]
     judge("check_setup", bool(setup_lines), "; ".join(setup_lines) or "clean")
 
     unmatched = re.findall(r"\[WARNING STA-\d+\] .*(?:not found|does nothing).*", log)

@@ -22,7 +22,49 @@ set channel [open $out w]
 # unconstrained endpoints and other timing set-up faults
 set setup_report $out.check_setup
 check_setup -verbose > $setup_report
-puts $channel "check_setup_file $setup_report"
+
+# An asynchronous input is bounded by set_max_delay rather than an input delay, and an input
+# that drives nothing (the AXI address's byte bits) has no path; the timer lists both, so each
+# listed item is kept only when no timed path covers it.
+proc covered {name} {
+    set port [get_ports -quiet $name]
+    if {$port ne ""} {
+        set bterm [[ord::get_db_block] findBTerm $name]
+        if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"
+            && [llength [[$bterm getNet] getITerms]] == 0} {
+            return 1
+        }
+        if {[llength [find_timing_paths -from $port]] > 0 || [llength [find_timing_paths -to $port]] > 0} {
+            return 1
+        }
+        return 0
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin ne "" && [llength [find_timing_paths -to $pin]] > 0} {
+        return 1
+    }
+    return 0
+}
+set open_report $out.check_setup_open
+set input [open $setup_report]
+set output [open $open_report w]
+set heading ""
+while {[gets $input line] >= 0} {
+    if {[string match "Warning:*" $line]} {
+        set heading $line
+        continue
+    }
+    set name [string trim $line]
+    if {$name eq ""} continue
+    if {![covered $name]} {
+        puts $output "$heading $name"
+    } else {
+        puts "gate: $name is covered by a timed path or drives nothing"
+    }
+}
+close $input
+close $output
+puts $channel "check_setup_file $open_report"
 
 # placement legality
 if {[catch {check_placement} message]} {
