@@ -1273,16 +1273,18 @@ task automatic test_registers();
     table_check(i % PORTS, 128 + i);
   end
 
-  // a flow's word changed between its descriptors
+  // a flow's word changed between its descriptors; the flow is none of the random
+  // traffic's, which would put it in two queues
   random_traffic = 1'b0;
+  table_set(2, 170, {32'h0001_0000, 16'd3000, 16'd9000});
   wait_cycles(50);
   for (int k = 0; k < 6; k++) begin
-    send(2, queue_index(3, 3), 77, 200);
+    send(2, queue_index(3, 3), 170, 200);
   end
   wait_cycles(30);
-  table_set(2, 77, {32'h0002_0000, 16'd64, 16'd40});
+  table_set(2, 170, {32'h0002_0000, 16'd64, 16'd40});
   for (int k = 0; k < 6; k++) begin
-    send(2, queue_index(3, 3), 77, 200);
+    send(2, queue_index(3, 3), 170, 200);
   end
 
   // CTRL enable against the descriptors after its response
