@@ -66,9 +66,7 @@ ci-early:
 
 # the last netlist of each level against the RTL
 ci-equiv:
-	for level in $(CI_LEVELS); do \
-	    $(MAKE) equiv-$$level EQUIV_NETLIST=build/$$level/$(CI_STAGE_$$level).odb || exit 1; \
-	done
+	$(foreach level,$(CI_LEVELS),$(MAKE) equiv-$(level) EQUIV_NETLIST=build/$(level)/$(CI_STAGE_$(level)).odb && ) true
 
 # own checks: floorplan, threshold share, and their rejected bad inputs
 ci-checks: ci-gate-selftest check-scripts
