@@ -35,22 +35,40 @@ miss were fixed in commit 8d5cd18 (below). The run has not been repeated since.
 
 **ats_slice, at 12:57 on the layout of commit 8d5cd18.** The run's main process was stopped by the
 machine's out-of-memory killer four minutes in, while other runs held most of the memory, so it
-left no verdict. The checks that finished before that::
+left no verdict. The reserved control bits, which its structure check failed on, are now listed
+as unread inputs in the slice's configuration.
 
-    PASS  placement    4 of 4 items passed, 30 s
-    PASS  size         2 of 2 items passed, 36 s
-            note: the design has 55958 of the 140000 cells planned
-    PASS  design       14 of 14 items passed, 41 s
-    FAIL  structure    5 of 6 items passed, 55 s
-            fail unread_input: 7 unread inputs not listed under [[allow]] what = "unread_input": ctrl[1], ...
-    PASS  grid         7 of 7 items passed, 65 s
-    PASS  crossings    2 of 2 items passed, 151 s
-    PASS  macros       7 of 7 items passed, 176 s
-    PASS  equiv        6 of 6 items passed, 210 s
-    PASS  bench        13 of 13 items passed, 234 s
-    PASS  coverage     3 of 3 items passed, 257 s
+**ats_slice, at 13:49 on the same layout, with the bench of commit 7bc8999.** SIGNOFF FAIL with 23
+checks passed, written to ``runs/signoff.csv`` by ``--record``. Lines from its report::
 
-The reserved control bits are now listed as unread inputs in the slice's configuration.
+    PASS  placement    4 of 4 items passed
+    PASS  structure    6 of 6 items passed
+    PASS  crossings    2 of 2 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  bench        13 of 13 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        36 of 36 items passed
+    FAIL  lvs          6 of 7 items passed
+            fail wells: 36 n-wells reach no tap (fill every row): 81.756,7.29 um, 34.776,7.29 um, ...
+    PASS  rtl          6 of 6 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  gatesim      20 of 20 items passed
+    PASS  drc          3 of 3 items passed
+    FAIL  mutants      1 of 2 items passed
+            fail all: 63.333 % (at least 85), 19 of 30 caught
+    FAIL  ir           0 of 2 items passed
+            fail drop/VDD: 1.06 % (at most 0.5), 7.42 mV at g_bank[7].u_low.u_macro (72.652, 167.184)
+            fail drop/VSS: 1.1459 % (at most 0.5), 8.02 mV at rebuffer1354 (79.029, 90.72)
+    figures: ... power_mw=196.57 period_ns=0.84 setup_slack_ns=0.007306 hold_slack_ns=0.003013 ...
+    SIGNOFF FAIL ats_slice (not signed off): 23 passed; failed: mutants, ir, lvs
+
+The n-wells without a tap are the rows of the sites kept free for the two late changes, which had
+no filler. The final stage now fills them too, and a late change removes that filler first. The
+static drop is twice the slice's share of 0.5%: the slice's grid needs more M5 and M6 straps over
+the register-file columns, with the same pins at the top. The mutants drawn at the slice's level
+(19 of 30) are fewer than the 25 of 30 drawn over the whole design, because the slice's draw falls
+on per-queue and per-bit logic that the short runs reach only in part.
 
 No whole run of the top has been made.
 
