@@ -8,6 +8,7 @@ proc apply_eco {database change_script} {
     foreach blockage [$block getBlockages] {
         odb::dbBlockage_destroy $blockage
     }
+    remove_fillers
     set kept {}
     foreach inst [$block getInsts] {
         if {[$inst getPlacementStatus] eq "PLACED"} {

@@ -53,6 +53,11 @@ proc route_in_detail {bottom top stage} {
 # Fill every row with filler cells. Decaps would go in before routing, since one
 # added now can break spacing to the wires beside it.
 proc fill_rows {} {
+    # The sites kept for late changes get filler too, so that every row's n-well reaches a
+    # tap. A late change removes the filler before it places its cells.
+    foreach blockage [[ord::get_db_block] getBlockages] {
+        odb::dbBlockage_destroy $blockage
+    }
     filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
         FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
     global_connect
