@@ -4,34 +4,28 @@ Sign-off runs
 Whole runs
 ----------
 
-**ats_arrival, at 11:00 on the layout of commit 65b0503.** The first whole run of any level. It
-ended SIGNOFF FAIL with 19 checks passed. Lines from its report::
+**ats_arrival, at 14:27 on the layout of commit b7bc164, with the bench of commit 7bc8999.**
+SIGNOFF FAIL with 25 checks passed and only the static drop failing, recorded in
+``runs/signoff.csv``::
 
-    PASS  placement    4 of 4 items passed
-    PASS  grid         7 of 7 items passed
-    PASS  macros       7 of 7 items passed
-    PASS  structure    6 of 6 items passed
-    PASS  crossings    2 of 2 items passed
-    PASS  equiv        6 of 6 items passed
-    PASS  lvs          7 of 7 items passed
-    FAIL  bench        12 of 13 items passed
-            fail run/test=workload: BENCH FAIL cycle 43848: port 2 queue 42: ... released, the model discards it
-    FAIL  electrical   12 of 13 items passed
-            fail port_buffers: 5 ports meet logic with no buffer or pad between: arr0_valid, ...
-    FAIL  slack        35 of 36 items passed
-            fail setup/func/SS: -0.000997 ns (at least 0), cfg_write_data[26] to cfg_write_data_in[26]$_DFF_P_/D
-    PASS  routing      6 of 6 items passed
-    PASS  rtl          7 of 7 items passed
-    PASS  drc          3 of 3 items passed
-    PASS  clocks       10 of 10 items passed
-    PASS  sdc          20 of 20 items passed
-    ERROR record       0 of 1 items passed
-    SIGNOFF FAIL ats_arrival (not signed off): 19 passed; failed: bench, coverage, mutants, gatesim, power, ir, slack, electrical, record
+    PASS placement 4 of 4     PASS grid 7 of 7          PASS macros 7 of 7
+    PASS size 2 of 2          PASS structure 6 of 6     PASS design 14 of 14
+    PASS crossings 2 of 2     PASS equiv 6 of 6         PASS lvs 7 of 7
+    PASS electrical 13 of 13  PASS parasitics 3 of 3    PASS corners 11 of 11
+    PASS slack 36 of 36       PASS routing 6 of 6       PASS coverage 3 of 3
+    PASS bench 13 of 13       PASS gatesim 20 of 20     PASS drc 3 of 3
+    PASS exceptions 3 of 3    PASS constrained 19 of 19 PASS clocks 10 of 10
+    PASS sdc 20 of 20         PASS mutants 2 of 2       PASS power 3 of 3
+    PASS rtl 7 of 7
+    FAIL  ir           0 of 2 items passed
+            fail drop/VDD: 0.70629 % (at most 0.5), 4.94 mV at g_lane[3].u_lane.u_a5_gate.u_icg (59.13, 97.47)
+            fail drop/VSS: 0.83043 % (at most 0.5), 5.81 mV at clkbuf_macro_g_lane_2_u_lane_g_table_1_u_table_u_macro (59.994, 140.94)
+    figures: ... power_mw=66.585 period_ns=0.84 setup_slack_ns=0.005271 hold_slack_ns=0.008971 ...
 
-The workload run failed because the testbench was being changed in the same working tree while
-the run read it (a workload that used flows with a zero maximum residence time), and bench,
-coverage, mutants, gatesim, power and ir all rest on that run. The port buffers and the 1 ps setup
-miss were fixed in commit 8d5cd18 (below). The run has not been repeated since.
+Its first whole run, at 11:00 on the layout of commit 65b0503, had failed the bench (the testbench
+was being changed in the same working tree while the run read it, and bench, coverage, mutants,
+gatesim, power and ir all rest on the workload run), port buffers on five ports and setup by 1 ps.
+Commit 8d5cd18 fixed the last two.
 
 **ats_slice, at 12:57 on the layout of commit 8d5cd18.** The run's main process was stopped by the
 machine's out-of-memory killer four minutes in, while other runs held most of the memory, so it
