@@ -309,6 +309,10 @@ Access rules
 * An unmapped address gets SLVERR, with read data 0. A write to a read-only register is ignored
   with OKAY.
 * The response follows acceptance within 16 ``axi_clk`` cycles, table accesses included.
+* Registers are 32-bit words on word addresses. Address bits 1:0 are not read, so an access
+  reaches the word that holds its byte address.
+* The responses are OKAY and SLVERR only, so bit 0 of ``s_axi_bresp`` and ``s_axi_rresp`` is
+  always 0.
 
 Partition ports
 ---------------
