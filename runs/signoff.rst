@@ -65,7 +65,36 @@ the register-file columns, with the same pins at the top. The mutants drawn at t
 (19 of 30) are fewer than the 25 of 30 drawn over the whole design, because the slice's draw falls
 on per-queue and per-bit logic that the short runs reach only in part.
 
-No whole run of the top has been made.
+**ats_top, at 15:33 on the layouts of commit b7bc164, with the configuration of commit e613ac3.**
+SIGNOFF FAIL with 26 checks passed, in 49 minutes (drc alone 46 of them, on 309 of the die's 1,541
+windows). It ran from a copy of the final files, without ``--record``::
+
+    PASS lock 2 of 2          PASS slack 36 of 36       PASS gatesim 20 of 20
+    PASS size 2 of 2          PASS crossings 3 of 3     PASS power 4 of 4
+    FAIL structure 4 of 6     PASS corners 11 of 11     PASS ir 2 of 2
+    PASS equiv 6 of 6         PASS clocks 16 of 16      PASS lvs 7 of 7
+    PASS rtl 6 of 6           PASS constrained 19 of 19 PASS drc 3 of 3
+    PASS design 14 of 14      PASS exceptions 3 of 3    OPEN mutants 1 of 2
+    PASS placement 4 of 4     PASS sdc 21 of 21         FAIL levels 0 of 2
+    PASS parasitics 3 of 3    PASS grid 7 of 7          PASS goals 2 of 2
+    PASS electrical 13 of 13  PASS bench 14 of 14       ERROR record 0 of 1
+    PASS macros 11 of 11      PASS routing 6 of 6       PASS coverage 3 of 3
+            fail constant_output: ... s_axi_bresp[0], s_axi_rresp[0]
+            fail unread_input: ... s_axi_araddr[0], s_axi_araddr[1], s_axi_awaddr[0], s_axi_awaddr[1]
+            fail all: 83.333 % (at least 85), 25 of 30 caught
+            fail ats_slice: no run of its own has judged this GDS
+            fail ats_arrival: no run of its own has judged this GDS
+            error run: runs/signoff.csv has no row for ats_top
+    figures: ... power_mw=7.829 period_ns=0.84 setup_slack_ns=0.040706 hold_slack_ns=0.004239 ...
+
+The six structure items are the AXI4-Lite byte offset, which the slave does not read, and bit 0 of
+both responses, which is 0 because the slave answers OKAY or SLVERR only. The interface
+specification now says both, and the top's configuration lists them with that reason (commit
+a743079). The levels check needs a passing or open whole run of each partition on the same GDS,
+and the copy held none. Because of that, the partitions' power came from their Liberty views only,
+so this run's power (7.8 mW) and its static drop (fed over all 31 M9 pin shapes of each net, not
+from bumps) cover the top's own logic and say nothing about the partitions' current through the
+top's grid. The mutants are the same 25 of 30 as in the top's draw of the verification record.
 
 Timing runs of each routed level
 --------------------------------
