@@ -800,6 +800,45 @@ strip of 17 um for the lane input, pending list, selector, recompute engine and 
 The arrival partition has a column of four SRAMs against each side edge, lanes 0 and 1 on the west
 and 2 and 3 on the east, and 30.6 um of logic between them.
 
+Outline at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~
+
+The outline below is measured on the first routed run of every level (layouts of commit b7bc164),
+and it is fixed from RTL freeze on. It is smaller than the planned 684 by 225 um because the
+slices came out 5 um narrower than planned at the same 58% starting utilization, and the channels
+between partitions come to 8.2 and 9.5 um on the partitions' placement grid of 1.728 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline
+     - Width (um)
+     - Height (um)
+     - Origin (um)
+   * - die
+     - 667.872
+     - 225.180
+     - 0, 0
+   * - core (rows of the top)
+     - 663.552
+     - 220.860
+     - 2.160, 2.160
+   * - ``u_slice0``, ``u_slice1`` (``ats_slice``)
+     - 136.944
+     - 185.000
+     - 2.160 and 148.608, 25.920
+   * - ``u_arrival`` (``ats_arrival``)
+     - 80.352
+     - 185.000
+     - 293.760, 25.920
+   * - ``u_slice2``, ``u_slice3`` (``ats_slice``)
+     - 136.944
+     - 185.000
+     - 383.616 and 528.768, 25.920
+
+The die's aspect ratio is 2.97 to 1, with the long edge south. The core keeps 2.16 um to the die
+edge on every side. Each partition's die is its own core plus the same margin.
+
 Synthesized size
 ~~~~~~~~~~~~~~~~
 
