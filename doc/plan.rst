@@ -644,6 +644,65 @@ request and response change only while the other side is not looking at them, so
 seen exactly once. Either reset clears all four toggle and copy flops on both sides, which is safe
 because the clocks are synchronous.
 
+Core clock trunk
+~~~~~~~~~~~~~~~~
+
+The top builds its own ``core_clk`` trunk, so that its registers are clocked at the same time as
+the registers inside the partitions. A partition's registers sit far behind its clock pin (at the
+slow corner about 340 ps in a slice and 265 ps in the arrival partition), so the trunk reaches the
+partition pins early and holds the top's own registers back by the same amount.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cell
+     - Place
+   * - root
+     - BUFx16f (LVT)
+     - north band, at the ``core_clk`` pin
+   * - column buffer
+     - BUFx16f (LVT)
+     - north band, above each partition's clock pin; the root drives the columns within 170 um,
+       and ``u_slice0`` and ``u_slice3`` hang on their neighbours
+   * - branch
+     - BUFx16f (LVT)
+     - one in the south band for each column, at the middle of that column's edge registers, and
+       one in the north band for the register bank and the slave's ``core_clk`` side
+   * - tap
+     - BUFx8 (LVT)
+     - one at each partition's clock pin, and one for the ungated registers of each branch
+
+The top's ungated registers are grouped by branch, each group on its own tap. Every clock gate
+(the release and drop lanes' edge registers, the counter snapshots) is a group of its own, with
+the gate as its tap, because the tree builder does not balance the trees behind gates against
+each other. ``axi_clk`` gets one tap for its registers, and its request gate is a group too. The
+tree builder then grows local trees behind the taps and the gates, and leaves the trunk as it is.
+
+Balance is set by delay buffers. Each group has a mean arrival at its registers, which for a
+partition is its pin arrival plus the mean insertion delay behind the pin. That insertion delay
+is read at run time from each partition's routed database and parasitics, with the partition's
+own constraints, so the trunk follows any change in the partitions. Every group is delayed to the
+latest group's mean at both corners. The delay that all groups of a branch need goes ahead of the
+branch buffer, less a 30 ps margin, and each group's own chain makes up the rest. A tap's chain
+sits ahead of the tap, and a clock gate's chain after the gate. The gate then keeps an early
+clock, which its enable needs for hold because the edge registers' enables come straight from
+input pins.
+
+Buffers, wires and the three thresholds scale differently between the corners (a buffer slows
+down by about 1.5 from fast to slow in SLVT and 2.0 in RVT), so one kind of buffer would meet the
+target at one corner and miss it by up to 30 ps at the other. Each chain is therefore a mix of
+LVT BUFx4, RVT BUFx2 and SLVT BUFx4 whose delays fit both corners best, and a few rounds on
+global routes then add or take out buffers where the chain missed. For example, a group that is
+69 ps early at the slow corner but 62 ps early at the fast one needs mostly SLVT buffers, whose
+delay changes least. The groups then lie within about 25 ps of each other at either corner.
+``axi_clk`` is balanced in the same step to the same target, because the AXI4-Lite handshake
+times it against the register bank.
+
+The top's port budgets count from the mean arrival over its own registers, as its sign-off does
+with the partitions as macros, and flat timing counts from the same mean. With the trunk
+balanced, the mean over every register of the flat design lies within about 15 ps of it.
+
 Resets
 ------
 

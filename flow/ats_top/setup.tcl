@@ -55,9 +55,6 @@ set hold_margin 12
 # margin for the difference to sign-off's own extraction.
 set routed_setup_margin 8
 set routed_hold_margin 4
-set clock_balance_buffer BUFx4_ASAP7_75t_L
-set axi_partners {u_register_bank.* u_axi_slave.*}
-set clock_balance_tolerance 10
 
 # global routing keeps a quarter of each layer's tracks in hand
 set routing_adjustment 0.25
