@@ -55,6 +55,8 @@ SDC_SHIFT := constraints/$(LEVEL).shift.sdc
 PARTITION_LEFS := $(foreach part,$(PARTITIONS),build/$(part)/views/$(part).lef)
 PARTITION_LIBS := $(foreach part,$(PARTITIONS),$(foreach corner,slow typical fast,build/$(part)/views/$(part)_$(corner).lib))
 PARTITION_GDS := $(foreach part,$(PARTITIONS),build/$(part)/8_final.gds)
+# the top's trunk reads each partition's insertion delay off its routed database
+PARTITION_FINALS := $(foreach part,$(PARTITIONS),build/$(part)/8_final.odb build/$(part)/8_final.spef constraints/$(part).func.sdc)
 IS_TOP := $(filter ats_top,$(LEVEL))
 
 export LEVEL BUILD_DIR THREADS PLATFORM_DIR SLOW_LIBS TYPICAL_LIBS FAST_LIBS MACRO_LIBS
@@ -109,7 +111,7 @@ SYNTH_INPUTS := $(RTL_FILES) $(SDC_FUNC) $(SYNTH_SCRIPT) tools/tools.mk
 FLOORPLAN_INPUTS = $(NETLIST) $(SDC_FUNC) $(call LEVEL_TCL,floorplan) $(TOP_VIEWS)
 SCAN_INPUTS = $(FLOORPLAN) $(call LEVEL_TCL,scan) $(TOP_VIEWS)
 PLACE_INPUTS = $(SCANNED) $(SDC_FUNC) $(call LEVEL_TCL,place) $(TOP_VIEWS)
-CLOCK_INPUTS = $(PLACED) $(SDC_FUNC) $(call LEVEL_TCL,clock,flow/common/clock.tcl) $(TOP_VIEWS)
+CLOCK_INPUTS = $(PLACED) $(SDC_FUNC) $(call LEVEL_TCL,clock,flow/common/clock.tcl) $(TOP_VIEWS) $(if $(IS_TOP),$(PARTITION_FINALS))
 GROUTE_INPUTS = $(CLOCKED) $(SDC_FUNC) $(call LEVEL_TCL,groute,flow/common/route.tcl) $(TOP_VIEWS)
 ROUTE_INPUTS = $(GROUTED) $(SDC_FUNC) $(call LEVEL_TCL,route,flow/common/route.tcl) $(TOP_VIEWS)
 REPAIR_INPUTS = $(ROUTED) $(SDC_FUNC) $(SDC_SHIFT) flow/$(LEVEL)/setup.tcl flow/common/routed_repair.tcl flow/common/route.tcl \
@@ -147,6 +149,7 @@ $(STAMPS)/gds.hash: $(GDS_INPUTS) FORCE
 ifneq ($(IS_TOP),)
 $(foreach part,$(PARTITIONS),$(eval build/$(part)/views/%: partition-views-$(part) ; @true))
 $(foreach part,$(PARTITIONS),$(eval build/$(part)/8_final.gds: partition-gds-$(part) ; @true))
+$(foreach part,$(PARTITIONS),$(eval build/$(part)/8_final.odb build/$(part)/8_final.spef: partition-views-$(part) ; @true))
 endif
 partition-views-%:
 	$(MAKE) LEVEL=$* THREADS=$(THREADS) views
