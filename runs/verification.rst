@@ -4,52 +4,256 @@ Verification: bench, coverage and mutants
 The testbench has ten runs (``design.json``), written from the specification and checked against
 the reference model's case vectors. At commit 7bc8999 all ten pass on the RTL in the sign-off
 command's bench check (14 of 14 items), with 100% throughput in the workload's steady window and a
-successor latency of 6 cycles.
+successor latency of 6 cycles. The bench of this record keeps the same ten runs and adds its new
+checks to the successor, epoch and collisions runs.
 
 Coverage of the whole design from all ten runs (``--only coverage`` at the top, commit 7bc8999):
 99.3% of lines (594 of 598) and 97.4% of branches (187 of 192), with no exclusion. What stays
 uncovered: the AXI slave's ``default`` state arm, which no input reaches; the arrival-time rebuild
 when the stamp's low 39 bits wrap; the forwarding mux of the queue memories; TABLE_INDEX writes
 with strobe byte 0 or 1 clear.
+With the new checks (``--only coverage`` at the top) the figures are the same, 594 of 598 lines
+and 187 of 192 branches, with the same places uncovered.
 
 The bench's faults found on the way, none of them in the RTL: the arrival stamp was taken one cycle
 early (frames with a zero residence time showed false mismatches), the drain waited for dropped
 entries, and the register test's flow word was also used by the random traffic, which put one flow
-in two queues. The ten runs take 39.2 s together under the sign-off command on a loaded machine,
-against the 40 s that the command allows them.
+in two queues.
 
-Mutants, drawn over the whole design at the top (``signoff run signoff/ats_top.toml --only
-mutants``):
+Stored times against the time of day
+------------------------------------
+
+The mutants that survived the earlier bench sat in logic that only a stored time close to a
+boundary of the time of day can reach, so the epoch run now ends with two probes.
+
+The compare probe puts a head into every queue of ports 0 to 2 whose eligibility time is
+``H = T + 2^14 - 1``, with ``T = 5 * 2^45`` an epoch boundary. Each queue's workload flow is set
+to one unit a byte with no burst, so two frames of 64 and ``L`` bytes into an idle flow give the
+second frame ``H`` exactly ``64 + L`` units after the first frame's arrival. Port 3 is left out
+because its 128 table words would cost about 2,600 cycles. The time of day then holds
+still at a few chosen values, each long enough for the flags to settle. The first frames, due at
+the held time itself, must leave before any of this.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Time of day
+     - First bit in which it differs from ``H``
+     - Expected
+   * - ``T - 8``
+     - 45
+     - no release
+   * - ``H - 2^k``, k from 13 down to 0
+     - k (the only one)
+     - no release
+   * - ``H + 1``
+     - 14, with every lower bit of ``H`` set
+     - every head released
+   * - ``H + 1``, a third frame of each flow
+     - none (bucket written before the epoch change at ``T``)
+     - no release until ``H + 64 + L``
+
+So every queue's compare tree sees a head that is later than now in each of the bits 0 to 13 and
+45 alone, and one that is earlier with all lower bits in its favour. The third frame checks that a
+bucket-empty time written in the epoch before still counts.
+
+The stale-state probe uses the workload's flows of port 0 and two more flows for every queue
+``q``, ``4q + 1`` and ``4q + 2``, which reach every bit of the flow index. Once their
+bucket-empty times are written, the time of day moves on by about ``3 * 2^46`` units in steps
+below an epoch. A stale value, if the slice still used it, would then lie ``2^46`` units ahead of
+the next frame and discard it, where the model releases it. The probe runs twice, with the frames one
+cycle later in the second round, because a fault can make an age bit change every cycle.
+
+The epoch run writes the probe's word into its own load's flows from the start, so the compare
+probe needs no tables of its own on ports 0 and 1.
+
+The successor run now also checks the round-robin order of the specification's example in every
+class of every port. Eight grants of ingress port 3 leave the class's pointer at 4 and its credits
+used up, and of two eligible heads at ports 3 and 9 one credit must release port 9 and the next
+port 3. The collisions run checks the saturated credit counter on every port, in classes 0, 5, 7
+and 2, where it checked port 3 alone.
+
+Bench time
+----------
+
+Table writes cost most of the bench's time, at about 20 core cycles a word. The new checks add 384
+words to the epoch run, so we took time out of the other runs.
+
+* A word that the run has already written is not written again. The collision run's repeated
+  credit set-ups wrote the same eight words 28 times.
+* The workload's 128 flows a port are written one rate at a time, so that the upper data register
+  changes three times a port, not every flow.
+* The random flows of the resets, registers and collisions runs use one word for each flow index
+  on all ports.
+
+We ran the bench before and after these changes side by side, both builds on one machine at a
+load average of about 10, each run twice, and kept the shorter time of each run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Core cycles before
+     - Core cycles after
+     - Seconds before
+     - Seconds after
+   * - workload
+     - 31,085
+     - 26,085
+     - 5.93
+     - 5.11
+   * - successor
+     - 2,689
+     - 4,507
+     - 0.60
+     - 0.86
+   * - rates
+     - 12,829
+     - 12,829
+     - 2.44
+     - 2.33
+   * - drops
+     - 18,801
+     - 18,801
+     - 3.61
+     - 3.53
+   * - pending
+     - 6,755
+     - 6,755
+     - 1.47
+     - 1.34
+   * - epoch
+     - 15,611
+     - 23,243
+     - 3.02
+     - 4.24
+   * - resets, seed 1
+     - 11,637
+     - 10,603
+     - 2.27
+     - 1.97
+   * - resets, seed 2
+     - 11,527
+     - 10,919
+     - 2.24
+     - 2.21
+   * - registers
+     - 7,259
+     - 6,321
+     - 1.42
+     - 1.23
+   * - collisions
+     - 15,983
+     - 10,125
+     - 3.03
+     - 1.91
+   * - all ten
+     - 134,176
+     - 130,188
+     - 26.0
+     - 24.7
+
+The bench is 3% shorter in cycles and 5% shorter in time. Scaled from the 39.2 s that the
+earlier bench took under the sign-off command on a loaded machine, that is about 37.2 s against
+the 40 s allowed, a margin of about 7%. In the sign-off command's own bench check at a load
+average of about 8 the ten runs took 30.4 s together. With one of our mutant draws running beside
+it, the same check took 40 s and warned, so the margin depends on the load. A further check should
+bring its own savings.
+
+Mutants
+-------
+
+Drawn over the whole design at the top (``signoff run signoff/ats_top.toml --only mutants``) and
+in the slice's own draw (``signoff run signoff/ats_slice.toml --only mutants``):
 
 .. list-table::
    :header-rows: 1
 
    * - Bench
-     - All modules (bar 26 of 30)
-     - Control logic (bar 14 of 20)
+     - Top, all modules (bar 26 of 30)
+     - Top, control logic (bar 14 of 20)
+     - Slice's own draw (bar 26 of 30)
    * - first bench (commit 8a29a57)
      - 19
      - 13
+     -
    * - every queue, table and encoder range driven (commit 7bc8999)
      - 25
      - 19
+     - 19
+   * - stored-time probes, round-robin order, saturation on every port (this record)
+     - 27
+     - 19
+     - 27
 
-The survivors of the second run, and why each stands:
+The slice's own draw also catches all 20 of its control mutants (19 before). In that draw the
+mutated slice stands in for all four slices. The mutants that the new checks catch are these.
 
-* ``ats_regfile_128x64`` forwarding stuck off in a queue bank of slice 1. A queue bank never reads
-  and writes one slot in the same cycle (a new head is read one cycle after its write at the
-  earliest), so no input sequence shows this mutant. The forwarding serves the flow-state memories.
-* ``s_axi_rdata`` bit 26 of its reset value. Read data means nothing while ``s_axi_rvalid`` is low,
-  and the interface specification gives it no reset value, so no test of the specification sees
-  it.
-* Two mutants of the eligibility compare in ``ats_slice_heads`` (one bit of one class's copy of
-  ``now``, and one bit of the difference). They need a head time that differs from ``now`` in
-  exactly that bit when the flag is computed, which the short runs don't reach.
-* The epoch shift of the flow age bits in slice 1. The epoch run checks one flow a port across an
-  epoch change and passes, so the mutant sits on another flow index. Checking all 512 flows of
-  every port took the run from 2.5 s to 13 s, beyond the time the runs may take together.
-* The register bank's guard against a second table command while one is in flight. A request can
-  meet a running table access only after an AXI reset, and the 8-cycle minimum reset outlasts the
-  6-cycle access, so no input within the specification reaches it.
+.. list-table::
+   :header-rows: 1
 
-Each of these is a missing test, not a design change, and stays listed in ``signoff/pending``.
+   * - Draw
+     - Mutant
+     - Caught by
+   * - slice
+     - queue 87, bit 45 of the ``greater`` leaf stuck at 0
+     - compare probe at ``T - 8``
+   * - slice
+     - queue 52, the ``greater`` leaf of bit 3 inverted in its pair
+     - compare probe, first frame due at the held time never leaves
+   * - slice
+     - queue 108, ``equal & greater`` of bits 11 and 10 stuck at 0
+     - compare probe at ``H - 2^10``
+   * - slice
+     - queue 109, ``equal`` leaf of bit 14 stuck at 1
+     - compare probe at ``H + 1``
+   * - slice
+     - round-robin pointer of class 2 held at 0
+     - round-robin order
+   * - slice
+     - "this epoch" bit of flow 413 always set
+     - stale-state probe
+   * - slice
+     - "last epoch" bit of flow 285 or 430 changing every cycle
+     - stale-state probe, in one of its two rounds
+   * - slice, control
+     - class 0's credit counter wrapping at 15
+     - saturation on port 0
+   * - top
+     - slice 2, queue 50, ``equal`` leaf of bit 29 stuck
+     - compare probe on port 2
+   * - top
+     - slice 1, queue 85, ``equal`` leaf of bit 12 stuck at 0
+     - compare probe on port 1
+
+The survivors of the last runs, and why each stands:
+
+* The forwarding of a queue memory, ``ats_regfile_128x64`` in queue bank 4 of slice 1 (top) and
+  bank 3 of slice 0 (slice). No input sequence shows it, because a queue bank never reads and
+  writes one slot in the same cycle. R1 reads either a successor, in a queue that held at least
+  two entries at the start of the cycle, or a pending head, at least one cycle after its push. An
+  enqueue in that cycle writes slot ``rd_ptr + count`` with a count below 8, which is never the
+  slot read. The forwarding serves the flow-state memories.
+* ``s_axi_rdata`` bit 26 of its reset value (top). Read data means nothing while ``s_axi_rvalid``
+  is low, and the interface specification gives it no reset value, so no test of the
+  specification sees it.
+* The register bank's guard against a second table command while one is in flight (top, control).
+  A request can meet a running table access only after an AXI reset, and the 8-cycle minimum
+  reset outlasts the 6-cycle access, so no input within the specification reaches it.
+* The reset value of the withhold spacing counter (slice), which starts at 64 instead of 0. It
+  only delays a withhold that falls in the first 64 cycles after the slice leaves reset. The
+  first descriptors reach the slice about 21 cycles after that, and the pending list can starve
+  only after 16 more cycles in which every R1 slot goes to a successor, so a withhold can just
+  fall in the window. Telling the two apart needs a check of the exact cycle of that withhold,
+  which the bench does not have.
+* The "this epoch" bit of flow 286 (slice), whose update in the cycle of an epoch change never
+  matches. It shows only when a write of flow 286 falls in exactly the cycle of an epoch change
+  and a later frame of the flow depends on it. The bench puts writes on epoch cycles only under
+  full load across steps of the time of day, where the reference is tolerant, and a check of
+  that meeting reaches one flow for each epoch change.
+* The epoch shift of the "last epoch" bit of flow 421 in slice 1 (top). The compare probe's third
+  frames check this shift on the workload's 128 flows of ports 0 to 2, and flow 421 is not one of
+  them. Each further flow costs about 20 cycles of table writes.
+
+The first three are equivalent for every input that the specification allows. The last three
+are missing tests. Both draws now pass their bars.

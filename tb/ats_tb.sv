@@ -210,6 +210,7 @@ module ats_tb;
   logic [47:0] tod_offset = '0;
   logic [63:0] tod_full = '0;
   int epoch = 0;
+  localparam logic [47:0] STEP_LIMIT = 48'h1F00_0000_0000;
   int step_cycle [$];
   logic [63:0] tod_history [16];
 
@@ -254,6 +255,22 @@ module ats_tb;
     tod_remainder <= 0;
   endtask
 
+  // Holds the time of day still, then moves it forward to the given value in steps below
+  // an epoch
+  task automatic tod_hold_at(input logic [47:0] value);
+    logic [47:0] distance;
+    tod_rate(0, 1);
+    repeat (2) @(posedge core_clk);
+    distance = value - tod;
+    while (distance != 0) begin
+      logic [47:0] amount;
+      amount = distance > STEP_LIMIT ? STEP_LIMIT : distance;
+      tod_step(amount);
+      distance = distance - amount;
+    end
+    @(posedge core_clk);
+  endtask
+
   task automatic tod_set(input logic [47:0] value);
     @(posedge core_clk);
     tod_offset <= value - tod_base;
@@ -290,6 +307,7 @@ module ats_tb;
   // Flow tables and the regulator's reference state
 
   logic [63:0] table_word [PORTS][FLOWS];
+  bit          table_written [PORTS][FLOWS];
   logic [63:0] bucket [PORTS][FLOWS];
   int          bucket_epoch [PORTS][FLOWS];
   bit          bucket_known [PORTS][FLOWS];
@@ -317,6 +335,7 @@ module ats_tb;
     for (int p = 0; p < PORTS; p++) begin
       for (int f = 0; f < FLOWS; f++) begin
         table_word[p][f] = 64'hFFFF_FFFF_FFFF_FFFF;
+        table_written[p][f] = 1'b0;
         bucket[p][f] = '0;
       end
       for (int q = 0; q < QUEUES; q++) begin
@@ -1031,8 +1050,12 @@ module ats_tb;
     ctrl_enabled[p] = value[0];
   endtask
 
+  // Reset clears no table, so a word that this run already wrote is not written again
   task automatic table_set(input int p, input int flow, input logic [63:0] word);
     logic [15:0] index;
+    if (table_written[p][flow] && table_word[p][flow] == word) begin
+      return;
+    end
     index = {5'd0, 2'(p), 9'(flow)};
     if (!shadow_valid || shadow_index != index) begin
       axi_write(REG_TABLE_INDEX, {16'd0, index});
@@ -1049,6 +1072,7 @@ module ats_tb;
     shadow_high = word[63:32];
     shadow_valid = 1'b1;
     table_word[p][flow] = word;
+    table_written[p][flow] = 1'b1;
   endtask
 
   task automatic table_check(input int p, input int flow);

@@ -12,9 +12,12 @@ function automatic int workload_flow(input int q);
   return q < QUEUES / 2 ? q : 256 + q;
 endfunction
 
+// Written one rate at a time, so that consecutive words share their upper half
 task automatic configure_all_queues(input int p);
-  for (int q = 0; q < QUEUES; q++) begin
-    table_set(p, workload_flow(q), {32'h0000_28F6 << (q % 3), 16'd4096, 16'hFFFF});
+  for (int rate = 0; rate < 3; rate++) begin
+    for (int q = rate; q < QUEUES; q += 3) begin
+      table_set(p, workload_flow(q), {32'h0000_28F6 << rate, 16'd4096, 16'hFFFF});
+    end
   end
 endtask
 
@@ -348,7 +351,78 @@ task automatic test_successor();
     end
   end
   drain(200);
+  round_robin_order();
   check_counters();
+endtask
+
+// Round-robin order inside each class. Eight grants of ingress port 3 leave the class's
+// pointer at 4 and its credits used up. Of two eligible heads at ports 3 and 9, one credit
+// then releases port 9, and the next credit port 3.
+function automatic int order_flow(input int class_number, input int ingress);
+  return 100 + 2 * class_number + (ingress == 3 ? 0 : 1);
+endfunction
+
+task automatic credit_pulse_all();
+  @(negedge core_clk);
+  for (int p = 0; p < PORTS; p++) begin
+    for (int c = 0; c < CLASSES; c++) begin
+      credit_hold[p][c] = 1'b0;
+    end
+  end
+  @(negedge core_clk);
+  for (int p = 0; p < PORTS; p++) begin
+    for (int c = 0; c < CLASSES; c++) begin
+      credit_hold[p][c] = 1'b1;
+    end
+  end
+endtask
+
+task automatic round_robin_order();
+  int order [PORTS][CLASSES][$];
+
+  for (int p = 0; p < PORTS; p++) begin
+    for (int c = 0; c < CLASSES; c++) begin
+      table_set(p, order_flow(c, 3), FAST_FLOW);
+      table_set(p, order_flow(c, 9), FAST_FLOW);
+      credit_hold[p][c] = 1'b1;
+    end
+  end
+  for (int k = 0; k < RELEASE_CREDITS; k++) begin
+    for (int c = 0; c < CLASSES; c++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        send(p, queue_index(c, 3), order_flow(c, 3), 64);
+      end
+    end
+  end
+  wait_cycles(160);
+  for (int c = 0; c < CLASSES; c++) begin
+    for (int p = 0; p < PORTS; p++) begin
+      send(p, queue_index(c, 9), order_flow(c, 9), 64);
+      send(p, queue_index(c, 3), order_flow(c, 3), 64);
+    end
+  end
+  wait_cycles(60);
+
+  for (int pulse = 0; pulse < 2; pulse++) begin
+    credit_pulse_all();
+    repeat (30) begin
+      @(posedge core_clk);
+      for (int p = 0; p < PORTS; p++) begin
+        if (rel_valid[p] === 1'b1) begin
+          order[p][int'(rel_desc[p][2:0])].push_back(int'(rel_desc[p][6:3]));
+        end
+      end
+    end
+  end
+  for (int p = 0; p < PORTS; p++) begin
+    for (int c = 0; c < CLASSES; c++) begin
+      if (order[p][c].size() != 2 || order[p][c][0] != 9 || order[p][c][1] != 3) begin
+        fail($sformatf("port %0d class %0d: released ingress ports %p on two credits, expected 9 then 3",
+                       p, c, order[p][c]));
+      end
+    end
+  end
+  drain(200);
 endtask
 
 // ---------------------------------------------------------------------------
@@ -684,12 +758,11 @@ task automatic test_epoch();
   int queue_stall;
   int gap;
 
-  // write flow state and group times while time is near 0xE000_0000_0000
+  // write flow state and group times while time is near 0xE000_0000_0000, on the flows
+  // and words that the probes at the end use
   start(48'hE000_0000_0000);
   enable_ports();
-  for (int p = 0; p < 2; p++) begin
-    configure_all_queues(p);
-  end
+  probe_tables('{0, 1, 2}, 0);
   for (int p = 0; p < 2; p++) begin
     workload[p] = 1'b1;
   end
@@ -868,7 +941,156 @@ task automatic test_epoch();
   tod_step(48'h0000_1000_0000);
   drain(400);
 
+  compare_probe('{0, 1, 2}, 45);
+  stale_state_probe('{0});
+  tod_rate(336, 25);
   check_counters();
+endtask
+
+// ---------------------------------------------------------------------------
+// Stored times against the time of day, bit by bit
+
+// One unit a byte, no burst and the longest residence, so that two frames of 64 and L bytes
+// into an idle flow give the second an eligibility time exactly 64 + L units after the first
+// frame's arrival. Set 0 is the workload's flows; sets 1 and 2 give each queue q the flows
+// 4q + 1 and 4q + 2 as well, which reach every bit of the flow index.
+localparam logic [63:0] PROBE_WORD = {32'h0001_0000, 16'd0, 16'hFFFF};
+localparam int PROBE_ONES = 14;
+
+function automatic int probe_flow(input int q, input int flow_set);
+  if (flow_set == 0) begin
+    return workload_flow(q);
+  end
+  return 4 * q + flow_set;
+endfunction
+
+task automatic probe_tables(input int ports [$], input int flow_set);
+  foreach (ports[n]) begin
+    for (int q = 0; q < QUEUES; q++) begin
+      table_set(ports[n], probe_flow(q, flow_set), PROBE_WORD);
+    end
+  end
+endtask
+
+// Every queue holds a head whose eligibility time is H = T + 2^14 - 1, with T an odd
+// multiple of 2^b. The time of day then holds still at T - 8, which differs from H first in
+// bit b, and at H - 2^k for k from 13 down to 0, which differ from H in bit k alone. No flag
+// may be set at any of these. At H + 1, which differs from H first in bit 14 with every
+// lower bit of H set, every flag must be set and every head released. A third frame of each
+// flow then checks that the bucket written before the epoch change at T still counts.
+task automatic compare_probe(input int ports [$], input int bit_number);
+  logic [47:0] boundary;
+  logic [47:0] head;
+  logic [47:0] setup;
+  int passed_before [PORTS];
+
+  probe_tables(ports, 0);
+  boundary = ((tod >> bit_number) + 48'd1) << bit_number;
+  if (!boundary[bit_number]) begin
+    boundary = boundary + (48'd1 << bit_number);
+  end
+  head = boundary + 48'((1 << PROBE_ONES) - 1);
+  setup = boundary - 48'd40;
+  $display("INFO compare probe: heads at %h, time held from %h", head, setup);
+
+  // first frames pass at once and leave the flows' buckets 64 units ahead of setup
+  tod_hold_at(setup);
+  wait_cycles(20);
+  for (int q = 0; q < QUEUES; q++) begin
+    foreach (ports[n]) begin
+      send(ports[n], q, probe_flow(q, 0), 64);
+    end
+  end
+  drain(600);
+
+  // second frames, held until head
+  foreach (ports[n]) begin
+    passed_before[ports[n]] = release_count[ports[n]];
+  end
+  for (int q = 0; q < QUEUES; q++) begin
+    foreach (ports[n]) begin
+      send(ports[n], q, probe_flow(q, 0), int'(head - setup) - 64);
+    end
+  end
+  wait_cycles(QUEUES + 40);
+  tod_hold_at(boundary - 48'd8);
+  wait_cycles(10);
+  for (int k = PROBE_ONES - 1; k >= 0; k--) begin
+    tod_hold_at(head - (48'd1 << k));
+    wait_cycles(10);
+  end
+  wait_cycles(20);
+  check_probe_releases(ports, passed_before, 0, "with the time of day below their eligibility time");
+  tod_hold_at(head + 48'd1);
+  wait_cycles(QUEUES + 80);
+  check_probe_releases(ports, passed_before, QUEUES, "one unit past their eligibility time");
+
+  // third frames, after the epoch change at T, held by the bucket that the second frames
+  // wrote in the epoch before
+  wait_cycles(20);
+  foreach (ports[n]) begin
+    passed_before[ports[n]] = release_count[ports[n]];
+  end
+  for (int q = 0; q < QUEUES; q++) begin
+    foreach (ports[n]) begin
+      send(ports[n], q, probe_flow(q, 0), 64);
+    end
+  end
+  wait_cycles(QUEUES + 40);
+  check_probe_releases(ports, passed_before, 0, "before their flow's bucket allows");
+  tod_hold_at(head + (head - setup));
+  wait_cycles(QUEUES + 80);
+  check_probe_releases(ports, passed_before, QUEUES, "when their flow's bucket allows");
+  tod_rate(336, 25);
+  drain(400);
+endtask
+
+task automatic check_probe_releases(input int ports [$], input int first [PORTS],
+                                    input int expected, input string when);
+  foreach (ports[n]) begin
+    int p;
+    p = ports[n];
+    if (release_count[p] - first[p] != expected) begin
+      fail($sformatf("port %0d: %0d of %0d heads released %s", p, release_count[p] - first[p],
+                     QUEUES, when));
+    end
+  end
+endtask
+
+// Flow state that has gone stale must be left out. Every probe flow's bucket-empty time was
+// written, and the time of day then moves on by about 3 * 2^46 units, so that a stale value
+// that were still used would lie 2^46 units ahead of the next frame and discard it. The time
+// crosses its last epoch boundary a fixed number of cycles before the frames, and the second
+// round comes one cycle later, so that each flow is evaluated once on either side.
+task automatic stale_state_probe(input int ports [$]);
+  for (int flow_set = 1; flow_set < 3; flow_set++) begin
+    probe_tables(ports, flow_set);
+    for (int q = 0; q < QUEUES; q++) begin
+      foreach (ports[n]) begin
+        send(ports[n], q, probe_flow(q, flow_set), 64);
+      end
+    end
+    drain(400);
+  end
+
+  for (int round = 0; round < 2; round++) begin
+    logic [47:0] target;
+    target = tod + 48'hC000_0000_0000;
+    target = {target[47:EPOCH_BIT], 45'd0};
+    tod_hold_at(target - 48'd100);
+    wait_cycles(4);
+    tod_hold_at(target + 48'd100);
+    tod_rate(336, 25);
+    wait_cycles(20 + round);
+    for (int flow_set = 0; flow_set < 3; flow_set++) begin
+      for (int q = 0; q < QUEUES; q++) begin
+        foreach (ports[n]) begin
+          send(ports[n], q, probe_flow(q, flow_set), 64);
+        end
+      end
+      drain(400);
+    end
+  end
 endtask
 
 // ---------------------------------------------------------------------------
@@ -896,12 +1118,16 @@ initial begin
   end
 end
 
+// One random word a flow index, the same on every port, so that only the first port's write
+// changes the data registers
 task automatic configure_random_flows();
-  for (int p = 0; p < PORTS; p++) begin
-    for (int i = 0; i < 16; i++) begin
-      logic [31:0] recip;
-      recip = 32'(random_range(32'h28F6, 32'h1_0000));
-      table_set(p, 64 + i, {recip, 16'(random_range(64, 9000)), 16'(random_range(20, 65535))});
+  for (int i = 0; i < 16; i++) begin
+    logic [31:0] recip;
+    logic [63:0] word;
+    recip = 32'(random_range(32'h28F6, 32'h1_0000));
+    word = {recip, 16'(random_range(64, 9000)), 16'(random_range(20, 65535))};
+    for (int p = 0; p < PORTS; p++) begin
+      table_set(p, 64 + i, word);
     end
   end
 endtask
@@ -1312,6 +1538,8 @@ task automatic test_collisions();
   int previous;
   int dropped;
   int q_full;
+  int released [PORTS];
+  int saturated [PORTS] = '{0, 5, 7, 2};
   start(48'h0000_0800_0000_0000);
   enable_ports();
 
@@ -1335,26 +1563,35 @@ task automatic test_collisions();
   end
   drain(1500);
 
-  // credits returned to a full counter are lost: 15 releases, then none
-  credit_hold[3][2] = 1'b1;
-  credit_extra[3][2] = 10;
-  credit_limit[3][2] = 15;
-  wait_cycles(30);
-  for (int i = 0; i < 10; i++) begin
-    table_set(3, 20 + i, FAST_FLOW);
+  // credits returned to a full counter are lost: 15 releases, then none, in another class
+  // on each port; the counter holds 15 credits from then on
+  for (int p = 0; p < PORTS; p++) begin
+    credit_hold[p][saturated[p]] = 1'b1;
+    credit_extra[p][saturated[p]] = 10;
+    credit_limit[p][saturated[p]] = 15;
   end
-  previous = release_count[3];
-  for (int k = 0; k < 2; k++) begin
+  wait_cycles(30);
+  for (int p = 0; p < PORTS; p++) begin
     for (int i = 0; i < 10; i++) begin
-      send(3, queue_index(2, i), 20 + i, 64);
+      table_set(p, 20 + i, FAST_FLOW);
+    end
+  end
+  for (int p = 0; p < PORTS; p++) begin
+    released[p] = release_count[p];
+    for (int k = 0; k < 2; k++) begin
+      for (int i = 0; i < 10; i++) begin
+        send(p, queue_index(saturated[p], i), 20 + i, 64);
+      end
     end
   end
   wait_cycles(200);
-  if (release_count[3] - previous != 15) begin
-    fail($sformatf("%0d releases on a saturated credit counter", release_count[3] - previous));
+  for (int p = 0; p < PORTS; p++) begin
+    if (release_count[p] - released[p] != 15) begin
+      fail($sformatf("port %0d: %0d releases on a saturated credit counter", p,
+                     release_count[p] - released[p]));
+    end
   end
   drain(600);
-  credit_limit[3][2] = RELEASE_CREDITS;
 
   // an arrival meeting the release of the head of a full queue, or of its only entry
   table_set(1, 20, FAST_FLOW);
