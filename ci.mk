@@ -69,7 +69,7 @@ ci-equiv:
 	$(foreach level,$(CI_LEVELS),$(MAKE) equiv-$(level) EQUIV_NETLIST=build/$(level)/$(CI_STAGE_$(level)).odb && ) true
 
 # own checks: floorplan, threshold share, and their rejected bad inputs
-ci-checks: ci-gate-selftest check-scripts
+ci-checks: ci-gate-selftest check-scripts check-bumps
 	for level in $(CI_LEVELS); do \
 	    $(MAKE) LEVEL=$$level check-floorplan check-vt || exit 1; \
 	done

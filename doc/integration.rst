@@ -126,5 +126,44 @@ north edge. The block uses every layer up to M9, with M8 and M9 for its power me
 feeds from the bump array above it. The block keeps its static drop within 2% per rail measured from
 the bumps.
 
+Power bumps
+-----------
+
+The chip feeds ``VDD`` and ``VSS`` through a flip-chip bump array placed directly over the block. The
+block draws about 0.86 W at the typical corner in the sustained workload (four slices of 197 mW, the
+arrival partition's 67 mW and 8 mW in the top's own logic), which is 1.23 A on each rail at 0.7 V.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - bump pitch
+     - 43.2 um in both directions
+   * - pad
+     - round, 25 um across, 18 um between neighbouring pads
+   * - array
+     - 5 rows of 15, first bump at (31.536, 26.19) um from the block's lower left corner
+   * - rails
+     - ``VDD`` where row plus column is even, ``VSS`` on the others (38 and 37 bumps)
+   * - current
+     - about 33 mA per bump
+
+A die of 668 by 225 um is too small for the usual 130 to 150 um pitch of C4 or copper-pillar bumps,
+which would leave it a single row of five bumps for both rails, about half an ampere each. We use a
+micro-bump pitch instead, as on a silicon interposer, and take 43.2 um because it is exactly eight
+pitches of the M8 and M9 mesh, so every bump sits over the same pattern of straps. The
+checkerboard gives each ``VDD`` bump four ``VSS`` neighbours, which keeps the loop inductance low and
+spreads each rail's current evenly over the block.
+
+The M8 and M9 straps are 1.6 um wide and run in pairs every 5.4 um. On both layers the first ``VSS``
+strap is centred 5.16 um and the first ``VDD`` strap 7.76 um from the block's lower left corner. A
+pad covers four or five straps of each layer, and its vias land only on the straps of its own rail.
+For example, the first ``VDD`` bump at (31.54, 26.19) um lands on the ``VDD`` M9 straps at x =
+23.96, 29.36, 34.76 and 40.16 um where they cross the ``VDD`` M8 straps beneath it. The sign-off
+configuration feeds each rail at exactly these crossings, as ``scripts/bump_sources.py`` lists them
+from the top's floorplan. With this array the top level's own static drop, from the bumps to the
+partitions' pins and the top's cells, must stay within 1.5% of the supply.
+
 Both revisions are handed over as GDS, LEF, Liberty, netlist, SPEF and SDC by mode, with the ECO
 scripts, each ECO's instance count and the measured successor release latency.

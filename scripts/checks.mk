@@ -59,3 +59,14 @@ clock-report:
 	mkdir -p $(CLOCK_REPORT_DIR)
 	$(call flat_sessions,scripts/clock_report.tcl,$(CLOCK_REPORT_DIR))
 	$(call flat_summary,clock,$(CLOCK_REPORT_DIR))
+
+# The top's bump feed points in its sign-off configuration must match its M8 and M9
+# straps, and a configuration with one point dropped must be rejected.
+BUMP_CHECK_DIR := build/checks/bumps
+.PHONY: check-bumps
+check-bumps: build/ats_top/2_floorplan.def
+	mkdir -p $(BUMP_CHECK_DIR)
+	$(PYTHON) scripts/bump_sources.py --def $< --config signoff/ats_top.toml --check
+	sed '0,/\["M9", [0-9.]*, [0-9.]*\], /s///' signoff/ats_top.toml > $(BUMP_CHECK_DIR)/bad.toml
+	! $(PYTHON) scripts/bump_sources.py --def $< --config $(BUMP_CHECK_DIR)/bad.toml --check
+	@echo "check-bumps: the configuration with a point dropped was rejected"

@@ -38,6 +38,19 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_
     -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # power grid: rails on M1 and M2, straps on M5 and M6, M6 straps as the partition's pins
+# The 18 nm rails and their via stacks up to M5 hold most of the drop, so the M5 pairs stand
+# about 2.7 um apart. One pair is centred on the centre line and the pitch is stretched so that
+# a pair also stands just inside the halo of each table column, since the rows that end at a
+# column carry the clock buffers of its tables.
+set m5_width 0.12
+set m5_spacing 0.072
+set m5_pair [expr {2 * $m5_width + $m5_spacing}]
+set side_rows_start [expr {$core_left + $macro_width + $macro_halo}]
+set m5_reach [expr {$center - $side_rows_start - $m5_pair / 2.0 - 0.1}]
+set m5_pitch [snap_down [expr {$m5_reach / round($m5_reach / 2.7)}] 0.002]
+set m5_offset [expr {fmod($center - $core_left - ($m5_width + $m5_spacing) / 2.0, $m5_pitch)}]
+puts [format "power grid: M5 pairs of %.3f um at %.3f um pitch, offset %.3f um" $m5_width $m5_pitch $m5_offset]
+
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
@@ -45,7 +58,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch -offset $m5_offset
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

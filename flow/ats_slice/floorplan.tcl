@@ -66,6 +66,19 @@ for {set index 0} {$index < $reserve_count} {incr index} {
 
 
 # power grid: rails on M1 and M2, straps on M5 and M6, M6 straps as the partition's pins
+# The 18 nm rails and their via stacks up to M5 hold most of the drop, so the M5 pairs stand
+# about 2.7 um apart. One pair is centred on the centre line and the pitch is stretched so that
+# a pair also stands just inside the halo of each side column, since the rows that end at a
+# column carry the clock buffers of its register files.
+set m5_width 0.12
+set m5_spacing 0.072
+set m5_pair [expr {2 * $m5_width + $m5_spacing}]
+set side_rows_start [expr {$core_left + $macro_width + $macro_halo}]
+set m5_reach [expr {$center - $side_rows_start - $m5_pair / 2.0 - 0.1}]
+set m5_pitch [snap_down [expr {$m5_reach / round($m5_reach / 2.7)}] 0.002]
+set m5_offset [expr {fmod($center - $core_left - ($m5_width + $m5_spacing) / 2.0, $m5_pitch)}]
+puts [format "power grid: M5 pairs of %.3f um at %.3f um pitch, offset %.3f um" $m5_width $m5_pitch $m5_offset]
+
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
@@ -73,14 +86,18 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch -offset $m5_offset
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells $macro_master \
     -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+# Each register file draws its current from its M4 pins through the M5 straps above it, so
+# these stand twice as dense as in the rows, where they would cost routing.
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing $m5_spacing -pitch 1.35 -offset 0.3
 add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
 pdngen
 
 # South pins west to east: release lane, lane from the arrival partition, drop lanes.

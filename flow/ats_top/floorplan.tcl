@@ -35,10 +35,10 @@ dict for {name span} $spans {
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
     -halo_width_x [expr {$partition_step_x + $least_channel / 2.0}] -halo_width_y 1.08
 
-# Power grid: rails and M5 and M6 straps in the bands, M7 straps that also meet the
-# partitions' M6 straps, and the M8 and M9 mesh. The cut pitches keep the stacked vias
-# of M6 to M7 and M8 to M9 at the deck's spacing, and straps of 1.6 um on M8 and M9
-# need 1.0 um between them by the wide-metal rule.
+# Power grid: rails and M5 and M6 straps in the bands, M7 straps, and the M8 and M9 mesh
+# under the bumps. The cut pitches keep the stacked vias of M6 to M7 and M8 to M9 at the
+# deck's spacing, and straps of 1.6 um on M8 and M9 need 1.0 um between them by the
+# wide-metal rule, so 5.4 um is the densest pitch for a pair.
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
@@ -49,17 +49,29 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 1.5
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 3.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 3.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 5.4 -offset 3.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 5.4 -offset 3.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
-define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {ats_slice ats_arrival} \
-    -halo {1.0 1.0 1.0 1.0}
-add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
+
+# Over each partition the M7 straps land on its supply pins, which are the parts of its M6
+# straps under pairs every 2.7 um, one pair centred on the partition's centre line with VSS
+# to the west. The top routes almost no signal over the partitions, so M7 is free there.
+# The grid keeps 1 um from the partitions' sides only: with a halo above and below as well,
+# the M5 straps stopped short of the rail of the row next to a partition, which was then fed
+# from the channels alone.
+foreach master {ats_slice ats_arrival} {
+    set center [snap [expr {[lindex [macro_size $master] 0] / 2.0}] 0.054]
+    define_pdn_grid -name $master -voltage_domains CORE -macro -cells $master -halo {1.0 0.0 1.0 0.0}
+    add_pdn_stripe -grid $master -layer M7 -width 0.544 -spacing 0.096 -pitch 2.7 \
+        -offset [expr {fmod($center - 0.32, 2.7)}]
+    add_pdn_connect -grid $master -layers {M6 M7} -cut_pitch 0.078
+    add_pdn_connect -grid $master -layers {M7 M8}
+}
 pdngen
 
 # South pins: each release lane under its slice, and the buffer manager's group in port
