@@ -76,9 +76,7 @@ ci-checks: ci-gate-selftest check-scripts check-bumps
 
 # The README's picture, doc/layout.png, is made here from the top's final layout.
 picture:
-	PICTURE_LEFS="$(PARTITION_LEFS)" PICTURE_DEF=build/ats_top/8_final.def PICTURE_WIDTH=900 \
-	    PICTURE_PNG=$(CURDIR)/doc/layout.png QT_QPA_PLATFORM=offscreen \
-	    $(VIEW_CMD) scripts/layout_picture.tcl
+	$${PYTHON_EXE:-python3} scripts/layout_picture.py build/ats_top/8_final.gds doc/layout.png 900 310
 .PHONY: picture
 
 # Sign-off: every level rebuilt to GDS, the sign-off command at each level in turn (partitions
