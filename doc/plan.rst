@@ -971,8 +971,8 @@ Power plan
 
 Partitions route signals and supplies up to M6, and the top routes signals up to M7. M8 and M9 carry
 only power. Partitions have M1 and M2 rails, M5 straps and M6 straps, and bring ``VDD`` and ``VSS``
-out on M6. The top's M8 straps lie directly above partition M6 straps and drop to them through M7
-via stacks, and the M9 straps join the M8 straps to the bump array. The static drop limit of 2% per
+out on M6. The top's M7 straps land on the partitions' M6 pins, and its M8 and M9 mesh joins them
+to the bump array. The static drop limit of 2% per
 rail is split as 0.5% inside a partition and 1.5% in the top, because the drops add.
 
 .. list-table::
@@ -1005,6 +1005,28 @@ gives activity. A slice draws about 108 mA at 0.63 V, 4.1 uA per um2. Its M5 str
 M8 straps, and so fed M6 straps, every 21.6 um per net, the worst drop along an M5 strap is 2.0 mV,
 0.32% of 0.63 V against the partition's 0.5%. The rails add below 0.05 mV. The top's share of 1.5%
 (9.5 mV) is checked by the IR analysis of the mesh.
+
+As built, the workload's window gives 196.6 mW a slice, 66.7 mW for the arrival partition and
+about 8 mW in the top, 0.86 W in all or 1.23 A a rail at 0.7 V. Most of a slice's power is its
+register files' own (171 mW), far above the 2.0 mW a macro of the plan, so the estimate above was
+low by a factor of three, and it also left out the via stacks from M2 to M5, which carry most of
+the drop. The first routed slice dropped 1.06%. The grids now stand as follows, and the sign-off
+run record "Power grids and static drop" gives the analysis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Grid
+   * - partitions
+     - M1 and M2 rails; M5 pairs of 0.12 um about every 2.7 um, one pair just inside each macro
+       column's halo; in the slice, M5 straps every 1.35 um over the register files; M6 pairs
+       every 5.4 um. The supply pins are the pieces of the M6 straps where the top's M7 pairs
+       land, every 2.7 um.
+   * - top
+     - rails, M5 and M6 straps in the bands; M7 pairs every 10.8 um in the bands and every 2.7 um
+       over each partition on its pins; M8 and M9 pairs of 1.6 um every 5.4 um, fed from the
+       bump array that the integration notes give (Power bumps).
 
 Planned changes
 ---------------
