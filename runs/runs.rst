@@ -90,3 +90,33 @@ corner where marked), with overflow after global routing and the router's violat
      - 0
      - 0
      - 1,805
+   * - grids-and-trunk
+     - b2967ca
+     - ats_slice
+     - routed, filled, GDS
+     - +1.0
+     - 0
+     - +4.6 (FF)
+     - 1,520 edges over the adjusted capacity, none over the tracks
+     - 0
+     - 13,006
+   * - grids-and-trunk
+     - b2967ca
+     - ats_arrival
+     - routed, filled, GDS
+     - +7.9
+     - 0
+     - +8.5 (FF)
+     - 1 edge over the adjusted capacity, none over the tracks
+     - 0
+     - 6,327
+   * - grids-and-trunk
+     - b2967ca
+     - ats_top
+     - routed, filled, GDS
+     - +30.1
+     - 0
+     - +10.0 (FF)
+     - 1 edge over the adjusted capacity, none over the tracks
+     - 0
+     - 1,861

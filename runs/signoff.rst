@@ -4,6 +4,56 @@ Sign-off runs
 Whole runs
 ----------
 
+The layouts of commit b2967ca (new power grids, the top's clock trunk) with the bench of commit
+b15f506 and the configuration of commit 0f2da82 are the current ones. The earlier runs follow.
+
+**ats_slice, at 17:57, with --record.** SIGNOFF PASS, 27 checks passed in 22 minutes::
+
+    PASS lock, placement, size, structure, design, crossings, macros, grid, equiv, bench,
+         coverage, electrical, parasitics, slack, corners, lvs, routing, rtl, gatesim, drc,
+         mutants, power, ir, exceptions, clocks, constrained, sdc
+            mutants all 90 % (at least 85), 27 of 30 caught
+            mutants control 100 % (at least 70), 20 of 20 caught
+            ir drop/VDD 0.43643 % (at most 0.5), 3.05 mV at g_bank[3].u_low.u_macro
+            ir drop/VSS 0.44486 % (at most 0.5), 3.11 mV at g_bank[3].u_low.u_macro
+            clocks slew/func/TT 46.946 ps (at most 60); port_skew/func/SS 0.030166 ns (at most 0.042)
+    figures: ... power_mw=196.62 setup_slack_ns=0.001674 hold_slack_ns=0.004756 ...
+    SIGNOFF PASS ats_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+**ats_arrival, at 18:25, with --record.** SIGNOFF PASS, 27 checks passed in 10 minutes, with
+static drop 0.239% on VDD and 0.279% on VSS, mutants 28 of 30, setup slack +9.9 ps, hold slack
++8.1 ps and 66.7 mW in the workload's window.
+
+**ats_top, at 18:35, with --record.** SIGNOFF PASS, 29 checks passed in 28 minutes, the levels
+check reading the two runs above::
+
+    PASS lock 2 of 2          PASS slack 36 of 36       PASS macros 11 of 11
+    PASS size 2 of 2          PASS corners 11 of 11     PASS coverage 3 of 3
+    PASS structure 7 of 7     PASS bench 14 of 14       PASS routing 6 of 6
+    PASS equiv 6 of 6         PASS gatesim 20 of 20     PASS ir 2 of 2
+    PASS design 14 of 14      PASS grid 7 of 7          PASS lvs 7 of 7
+    PASS rtl 6 of 6           PASS clocks 16 of 16      PASS drc 3 of 3
+    PASS placement 4 of 4     PASS constrained 19 of 19 PASS mutants 2 of 2
+    PASS crossings 3 of 3     PASS exceptions 3 of 3    PASS levels 2 of 2
+    PASS electrical 13 of 13  PASS sdc 21 of 21         PASS goals 2 of 2
+    PASS parasitics 3 of 3    PASS power 4 of 4
+            ir drop/VDD 0.52643 % (at most 1.5), 3.68 mV at clkbuf_0__03197_ (324.486, 20.79)
+            ir drop/VSS 0.45529 % (at most 1.5), 3.19 mV at clkbuf_0__03198_ (317.898, 21.06)
+            note: VDD at the 608 points of power.sources; VSS at the 703 points of power.sources
+            note: each ats_slice counts with the 196.6 mW of its own run
+            mutants all 90 % (at least 85), 27 of 30 caught; control 95 %, 19 of 20 caught
+            levels ats_slice build/signoff/ats_slice/report.json says PASS
+            levels ats_arrival build/signoff/ats_arrival/report.json says PASS
+    figures: ... power_mw=861.1 setup_slack_ns=0.034242 hold_slack_ns=0.010121 clock_slew_ps=28.053 ...
+    SIGNOFF PASS ats_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The top is timed with the partitions as their Liberty views. Flat timing on the same layouts
+(``make flat-timing``) passes: setup +8.0 ps (functional mode, slow corner) and hold +7.2 ps (both
+modes, fast corner). The scan shift passes at every level, and the four-state check passes.
+
+The drc check of each ran the deck on a sample of the die's windows (54 of 266 in the slice, 36
+of 171 in the arrival partition and 309 of 1,541 at the top), as the command does by default.
+
 **ats_arrival, at 14:27 on the layout of commit b7bc164, with the bench of commit 7bc8999.**
 SIGNOFF FAIL with 25 checks passed and only the static drop failing, recorded in
 ``runs/signoff.csv``::
@@ -148,3 +198,6 @@ registers of every level, and the partitions' registers sit later on the tree th
 so the reference moves against the top-alone run, which passes. No path between two levels is among
 the misses. The chain outputs need a register of their own at the top, and the flat session needs
 the top's own reference; both stay open.
+
+The top's designed clock trunk and the flat script's reference fixed these misses since (run record
+"Top clock trunk and flat timing").
