@@ -51,6 +51,9 @@ The top is timed with the partitions as their Liberty views. Flat timing on the 
 (``make flat-timing``) passes: setup +8.0 ps (functional mode, slow corner) and hold +7.2 ps (both
 modes, fast corner). The scan shift passes at every level, and the four-state check passes.
 
+The test command on a clean clone of commit 016afd2 (``.ci/run``, 29 minutes, exit 0) rebuilt the
+same final DEF at every level, byte for byte, as the layouts these runs judged.
+
 The drc check of each ran the deck on a sample of the die's windows (54 of 266 in the slice, 36
 of 171 in the arrival partition and 309 of 1,541 at the top), as the command does by default.
 
