@@ -24,3 +24,8 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.025]
+
+# Outline fixed at RTL freeze: 136.944 x 185.000 um
+[[goal]]
+figure = "die_area_um2"
+max = 25340

@@ -93,3 +93,14 @@ min = 99.0
 [[goal]]
 figure = "bench_max_successor_latency_cycles"
 max = 7
+
+# Outline fixed at RTL freeze: die 667.872 x 225.180 um, about 3:1 with the long edge south
+[[goal]]
+figure = "die_area_um2"
+max = 150400
+
+[[goal]]
+figure = "die_aspect_ratio"
+value = "die_width_um / die_height_um"
+min = 2.8
+max = 3.2
