@@ -81,18 +81,21 @@ picture:
 
 # Sign-off: every level rebuilt to GDS, the sign-off command at each level in turn (partitions
 # first, one whole run at a time), then the project's own checks. It runs outside CI.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures.
 SIGNOFF_OUT := build/signoff
+SIGNOFF_FLAGS ?=
 signoff: ci-flow
 	$(MAKE) LEVEL=ats_slice gds
 	$(MAKE) LEVEL=ats_arrival gds
 	$(MAKE) LEVEL=ats_top gds
 	status=0; \
 	for level in $(CI_LEVELS); do \
-	    signoff run signoff/$$level.toml --out $(SIGNOFF_OUT)/$$level || status=1; \
+	    signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$$level || status=1; \
 	done; \
 	for level in $(CI_LEVELS); do \
 	    $(MAKE) scan-shift LEVEL=$$level || status=1; \
+	    $(MAKE) LEVEL=$$level check-floorplan check-vt || status=1; \
 	done; \
-	$(MAKE) xcheck flat-timing clock-report || status=1; \
+	$(MAKE) xcheck flat-timing clock-report check-bumps || status=1; \
 	exit $$status
 .PHONY: signoff
