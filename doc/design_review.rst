@@ -70,8 +70,9 @@ the bench run or check that covers it.
        Gb/s with 64-byte frames), a 100 Gb/s flow sending at its committed rate overflows its queue
        after about 32,000 frames.
      - degrades regulation, blocks it at high rates
-     - A 32-bit reciprocal with 16 fraction bits, 16 fraction bits in the bucket-empty time, and
-       a length-recovery duration of 17 significant bits rounded up.
+     - A 32-bit reciprocal with 16 fraction bits (since P-1 a 28-bit mantissa and a 4-bit
+       exponent), 16 fraction bits in the bucket-empty time, and a length-recovery duration of 17
+       significant bits rounded up.
      - ``test=rates``, with the time of day slowed so that 800 Gb/s with 64-byte frames can be
        offered above its rate
    * - DR-8
@@ -137,6 +138,9 @@ the bench run or check that covers it.
        the 0.01% that the plan promises, because rounding the reciprocal up to 16 fraction bits
        costs up to 0.0095% near 800 Gb/s. Found by working the formats through, not by a test.
      - degrades regulation
-     - None in this revision. More fraction bits for the reciprocal would change the flow-table
-       word that software writes. The case stays open.
-     - the reference model's accuracy check, row ``worst``
+     - The reciprocal in the same 32 bits becomes a 28-bit mantissa with 27 fraction bits and a
+       4-bit exponent, rounded up by software with the smallest exponent that fits. Its rounding
+       costs less than 0.0000047% up to 800 Gb/s, and the slowest rate stays 1.95 Mb/s. The case
+       now runs 0.00023% slow, and the worst row of the check 0.00153%.
+     - the reference model's accuracy check, rows ``P-1`` and ``worst``, and ``test=rates``, a
+       flow at 799.98 Gb/s with 12,885-byte frames

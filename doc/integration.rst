@@ -101,8 +101,10 @@ Flow-table programming
 Software writes a flow's word with TABLE_INDEX, TABLE_DATA_LO, TABLE_DATA_HI and then
 TABLE_COMMAND = 1, and the write response comes once the table holds the word.
 
-* The reciprocal rate is ``ceil(2^23 * 10^9 / R)`` for R bit/s, rounded up by software so that no
-  flow is served faster than its rate. At 800 Gb/s it is 10,486. Rates down to 1.95 Mb/s fit.
+* The reciprocal rate is a 4-bit exponent ``e`` and a 28-bit mantissa ``M``. For R bit/s,
+  ``M = ceil(2^(34 - e) * 10^9 / R)`` with the smallest ``e`` that keeps ``M`` below 2^28, rounded
+  up so that no flow is served faster than its rate. At 800 Gb/s the upper word is 0x0147_AE15.
+  Rates from 1.953126 Mb/s to 800 Gb/s fit.
 * The burst is in bytes and should be at least the flow's largest frame. A smaller burst holds the
   flow below its rate.
 * The maximum residence time is in units of 64 ns, at most 65,535 (4.19 ms).

@@ -298,6 +298,44 @@ Table access goes through TABLE_INDEX, the two data registers and TABLE_COMMAND.
 after the table access has completed, so a descriptor put on ``arrP_desc`` after that response uses
 the new word. Writes of other values to TABLE_COMMAND are ignored.
 
+Flow-table word
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Register
+     - Field
+   * - 63:60
+     - TABLE_DATA_HI 31:28
+     - reciprocal exponent ``e``, 0 to 15
+   * - 59:32
+     - TABLE_DATA_HI 27:0
+     - reciprocal mantissa ``M``
+   * - 31:16
+     - TABLE_DATA_LO 31:16
+     - committed burst in bytes
+   * - 15:0
+     - TABLE_DATA_LO 15:0
+     - maximum residence time in units of 64 ns
+
+The reciprocal stands for ``M * 2^(e - 27)`` time units (1/16 ns) per byte. For a committed rate
+of R bit/s, software writes the smallest ``e`` for which ``M = ceil(2^(34 - e) * 10^9 / R)`` is
+below 2^28. Rounding up means that no flow is served faster than its rate. Rates from 1.953126 Mb/s
+to 800 Gb/s are supported. With the block's own rounding of the durations added, a backlogged flow
+runs less than 0.0016% slower than R.
+
+A flow of 100 Gb/s with a 3000-byte burst and a residence limit of 1 ms has ``e = 0`` and
+``M = ceil(2^34 * 10^9 / 10^11) = 171,798,692`` (0x0A3D_70A4), and the limit is 15,625 units of
+64 ns (0x3D09). Software writes TABLE_DATA_LO = 0x0BB8_3D09 and TABLE_DATA_HI = 0x0A3D_70A4. Each
+1000-byte frame of it then occupies 1280.0156 units (80.001 ns) of the flow's rate.
+
+A flow of 10 Gb/s needs ``M`` of 1,717,986,918.4 at ``e = 0``, which does not fit 28 bits, and the
+first exponent that fits is 3, with ``M = ceil(2^31 * 10^9 / 10^10) = 214,748,365``. With a
+1518-byte burst and the longest residence limit, TABLE_DATA_LO = 0x05EE_FFFF and
+TABLE_DATA_HI = 0x3CCC_CCCD.
+
 Access rules
 ~~~~~~~~~~~~
 

@@ -112,9 +112,12 @@ Each lane owns two 256x64 tables. Table ``2P + flow[8]`` holds the flow at addre
    * - Field
      - Bits
      - Meaning
-   * - reciprocal rate
-     - 63:32
-     - time units per byte with 16 fraction bits, rounded up by software
+   * - reciprocal exponent ``e``
+     - 63:60
+     - 0 to 15
+   * - reciprocal mantissa ``M``
+     - 59:32
+     - time units per byte are ``M * 2^(e - 27)``, rounded up by software
    * - burst
      - 31:16
      - committed burst in bytes
@@ -122,8 +125,53 @@ Each lane owns two 256x64 tables. Table ``2P + flow[8]`` holds the flow at addre
      - 15:0
      - units of 64 ns (1024 time units), so at most 4.19 ms
 
-For a rate of R bit/s the reciprocal is ``ceil(2^23 * 10^9 / R)``. At 100 Gb/s it is 83,887
-(1.28 units a byte), and at 800 Gb/s it is 10,486. The slowest rate that fits 32 bits is 1.95 Mb/s.
+The reciprocal is a small floating-point number, a 28-bit mantissa with 27 fraction bits and a
+4-bit exponent that shifts it left. For a rate of R bit/s, software takes the smallest exponent for
+which ``M = ceil(2^(34 - e) * 10^9 / R)`` is below 2^28. Every rate above 64 Gb/s has exponent 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rate
+     - ``e``
+     - ``M``
+     - Bits 63:32
+     - Units a byte
+   * - 800 Gb/s
+     - 0
+     - 21,474,837
+     - ``0x0147_AE15``
+     - 0.16
+   * - 100 Gb/s
+     - 0
+     - 171,798,692
+     - ``0x0A3D_70A4``
+     - 1.28
+   * - 10 Gb/s
+     - 3
+     - 214,748,365
+     - ``0x3CCC_CCCD``
+     - 12.8
+   * - 1 Gb/s
+     - 7
+     - 134,217,728
+     - ``0x7800_0000``
+     - 128
+   * - 1.953126 Mb/s
+     - 15
+     - 268,435,319
+     - ``0xFFFF_FF77``
+     - 65,535.97
+
+The fastest rate the specification supports is 800 Gb/s, the port's rate, and the slowest is
+1.953126 Mb/s, where the mantissa and exponent are nearly all ones (65,536 units a byte). Rounding
+``M`` up makes a flow slower by less than one part in ``M``. From exponent 1 on, ``M`` is at least
+2^27, so the error is below 2^-27 (0.0000008%). At exponent 0 it is below ``1 / M``, at most
+0.0000047% at 800 Gb/s. We chose the exponent over a fixed point because the reciprocal spans
+18.6 binary orders between these two rates. A fixed point in 32 bits that still reaches 1.95 Mb/s
+has 16 fraction bits and only 14 significant bits at 800 Gb/s, which cost up to 0.0095% there.
+The largest reciprocal is the same as with that format, so both products keep the widths they had
+and no duration overflows the entry.
 
 Queue entry
 ~~~~~~~~~~~
@@ -165,32 +213,43 @@ The queue implies the ingress port and class, so they are not stored.
 Duration formats and their accuracy
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The arrival partition computes both durations exactly in F16 units and then rounds them into the
-entry. Let ``P`` be the exact product and ``V`` the value that the slice decodes.
+The arrival partition computes both durations exactly and then rounds them into the entry. Let
+``P`` be the exact product in F16 units and ``V`` the value that the slice decodes.
 
-**Length-recovery duration (LRD).** ``P = length * reciprocal`` has 46 bits. If ``P < 2^16`` the
-exponent is 0 and the fraction is ``P``. Otherwise, with ``m`` the index of the most significant bit
-of ``P``, the exponent is ``m - 15`` and the fraction is ``P[m-1:m-16]``, and any set bit below those
-rounds the 17-bit mantissa up by one (a carry out raises the exponent and clears the fraction). The
-slice decodes ``V = f`` for exponent 0 and ``V = {1, f} << (e - 1)`` otherwise. The value is at
-least ``P``, and the worst-case relative error is
+Both products are first formed exactly with 27 fraction bits, as ``(length * M) << e`` (57 bits)
+and ``(burst * M) << e`` (59 bits). In F16 units they are ``P = ((length * M) << e) / 2^11`` and
+``P = ((burst * M) << e) / 2^11``, which are below 2^46 and 2^48.
 
-   ``0 <= (V - P) / P < 2^-16`` (0.0015%), and ``V = P`` exactly while ``P < 2^17``.
+**Length-recovery duration (LRD).** Let ``N = floor(P)``. If ``N < 2^16`` the exponent is 0 and the
+fraction is ``N``. Otherwise, with ``m`` the index of the most significant bit of ``N``, the exponent
+is ``m - 15`` and the fraction is ``N[m-1:m-16]``. Any set bit below those, including the 11 bits
+below F16, rounds the mantissa up by one (a carry out raises the exponent and clears the fraction,
+and ``0xFFFF`` at exponent 0 becomes exponent 1 with fraction 0). The slice decodes ``V = f`` for
+exponent 0 and ``V = {1, f} << (e - 1)`` otherwise. The value is the smallest of the format that is
+not below ``P``, and
 
-For the 1000-byte frame at 100 Gb/s, ``P = 1000 * 83,887 = 83,887,000``. The top bit is 26, so the
-exponent is 11 and the step is 1024. ``P / 1024 = 81,920.9`` rounds up to 81,921, and ``V`` is
-83,887,104 F16 units (1280.0156 time units), 1.2 parts per million above ``P``.
+   ``0 <= (V - P) / P < 2^-16`` (0.0015%) for ``P >= 2^16``, and ``V - P < 1`` (2^-16 unit) below that.
 
-**Empty-to-full duration (ETF).** ``P = burst * reciprocal`` has 48 bits, and ``Q = P >> 12``. If
-``Q < 32`` the exponent is 0 and the fraction is ``Q``. Otherwise the exponent is ``m - 4`` and the
-fraction is ``Q[m-1:m-5]``, truncated, with ``m`` the top bit of ``Q``. The slice decodes
+The largest LRD, 16,383 bytes at the slowest rate, has exponent 30, so the 5-bit exponent never
+saturates.
+
+For the 1000-byte frame at 100 Gb/s, ``length * M = 171,798,692,000``, so ``P`` is 83,886,080.08
+F16 units. The top bit is 26, so the exponent is 11 and the step is 1024. ``P / 1024 = 81,920.0001``
+rounds up to 81,921, and ``V`` is 83,887,104 F16 units (1280.0156 time units), 12 parts per million
+above the exact 1280 units.
+
+**Empty-to-full duration (ETF).** ``Q = floor(P / 2^12)``, which drops all 23 bits below bit 12 of
+F16. If ``Q < 32`` the exponent is 0 and the fraction is ``Q``. Otherwise the exponent is ``m - 4``
+and the fraction is ``Q[m-1:m-5]``, truncated, with ``m`` the top bit of ``Q``. The slice decodes
 ``V = (e == 0 ? f : {1, f} << (e - 1)) << 12``. The value is at most ``P``, and
 
    ``0 <= (P - V) / P < 2^-5`` (3.1%) for ``P >= 2^17``, and ``P - V < 2^12`` (1/16 unit) below that.
 
-For a 3000-byte burst at 100 Gb/s, ``P = 251,661,000`` and ``V = 60 * 2^22 = 251,658,240`` (3840.0
-units), 11 parts per million short. For a 1518-byte burst at 1 Gb/s, ``P`` is 194,304 units and ``V``
-is 192,512 units, 0.92% short.
+The largest ETF, 65,535 bytes at the slowest rate, has exponent 31.
+
+For a 3000-byte burst at 100 Gb/s, ``P = 251,658,240.2`` and ``V = 60 * 2^22 = 251,658,240``
+(3840.0 units), one part in 10^9 short. For a 1518-byte burst at 1 Gb/s, ``P`` is 194,304 units and
+``V`` is 192,512 units, 0.92% short.
 
 **Maximum residence time.** The 16-bit field is used exactly, shifted left by 10 into time units. The
 software chooses its rounding to 64 ns.
@@ -201,12 +260,12 @@ the slice uses ``ETF_eff = max(ETF, LRD)``, otherwise ``ETF_eff = ETF``.
 What the formats do to a flow follows from the arithmetic below. The sustained rate depends only on
 LRD as long as ``ETF_eff >= LRD``, because a frame that arrives exactly on time then finds its bucket
 full. LRD is rounded up, so a flow is never served faster than its reciprocal allows, and the block
-adds less than 0.0015% of slowness. The software's rounding of the reciprocal adds less than one
-part in the reciprocal (below 0.0095% for rates up to 800 Gb/s, and 0.0023% at exactly 800 or
-400 Gb/s). The worst case of both together is 0.011%, at 799.98 Gb/s with 12,885-byte frames. ETF
-is rounded down, so the bucket is not deeper than the committed burst, except that with
-``burst == length`` the covers bit lets it hold ``LRD``, which exceeds the burst by less than
-``length * 2^-16`` bytes (under a quarter byte).
+adds less than 0.0015% of slowness. The software's rounding of the reciprocal adds less than
+0.0000047% up to 800 Gb/s. Both roundings only slow a flow, and together they stay below 0.00154%,
+with the largest seen at 799.98 Gb/s with 12,803-byte frames (0.00153%). ETF is rounded down, so
+the bucket is not deeper than the committed burst, except that with ``burst == length`` the
+covers bit lets it hold ``LRD``, which exceeds the burst by less than ``length * 2^-16`` bytes
+(under a quarter byte).
 
 The reference model encodes and decodes exactly as here. Its accuracy check runs a backlogged flow
 through the arithmetic and measures the mean release spacing against the exact committed rate, so
@@ -230,19 +289,31 @@ its figures include the reciprocal's rounding.
    * - 400 Gb/s
      - 64
      - 64
-     - 0.00229%
+     - 0.00110%
    * - 780 Gb/s
      - 64
      - 64
-     - 0.00348%
+     - 0.00116%
+   * - 800 Gb/s
+     - 64
+     - 64
+     - 0.00110%
    * - 800 Gb/s
      - 1518
      - 1518
-     - 0.00277%
+     - 0.00035%
    * - 800 Gb/s
      - 16,383
      - 65,535
-     - 0.00243%
+     - 0.00005%
+   * - 64 Gb/s
+     - 1518
+     - 1518
+     - 0
+   * - 1.953126 Mb/s
+     - 64
+     - 64
+     - 0.00005%
    * - 1 Gb/s
      - 1518
      - 1518
@@ -250,12 +321,15 @@ its figures include the reciprocal's rounding.
    * - 799.98 Gb/s
      - 12,885
      - 12,885
-     - 0.01084% (listed miss)
+     - 0.00023%
+   * - 799.98 Gb/s
+     - 12,803
+     - 12,803
+     - 0.00153%
 
-None of its cases is served faster than committed. The last row is the worst case above. It misses
-the 0.01% bound by 0.0008%, because the reciprocal's 16 fraction bits alone cost up to 0.0095% near
-800 Gb/s. The check prints it as a listed miss, and it stays open until the flow-table format gives
-the reciprocal more fraction bits.
+None of its cases is served faster than committed, and the largest error is less than a sixth of
+the bound. The 12,885-byte row was 0.0108% slow with the earlier 16.16 reciprocal. The last row is
+the worst case of the LRD rounding, whose product lies just above a power of two.
 
 Without the covers bit, a flow whose burst is one frame would run slow. At 1 Gb/s with 1518-byte
 frames, ETF is 1792 units short of LRD, so every frame that arrives on time waits those 112 ns, and
@@ -291,7 +365,7 @@ stands on the block's pins, for a lane whose FIFO was empty and whose table is f
      - the table word is registered
    * - 5, 6
      - A3, A4
-     - ``length * reciprocal`` and ``burst * reciprocal`` in two-stage multipliers
+     - ``length * M`` and ``burst * M`` in two-stage multipliers, whose sums A4 shifts left by ``e``
    * - 7
      - A5
      - both durations rounded, covers computed, entry into the lane output register
@@ -1080,7 +1154,9 @@ eligibility time.
      - flows at exactly their committed rate with 64-byte frames, with the time of day advanced more
        slowly than real time so that even 800 Gb/s can be offered above its rate. No drops, and mean
        release spacing within 0.01% of the rate that the programmed reciprocal gives. Then a
-       one-frame burst at 1 Gb/s with 1518-byte frames, which must keep its rate.
+       one-frame burst at 1 Gb/s with 1518-byte frames, which must keep its rate, and a flow at
+       799.98 Gb/s with 12,885-byte frames, whose spacing must lie within 0.01% of the committed
+       rate.
    * - ``test=drops``
      - a line-rate flood into a full queue while other queues release and chains of over-residence
        heads are discarded, and a disabled port. Every descriptor leaves once, releases go on, and

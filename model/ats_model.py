@@ -23,18 +23,44 @@ MRT_SCALE = 10
 QUEUE_DEPTH = 8
 UNITS_PER_NS = 16
 
-# time units per byte at one bit per second, in F16
-F16_BYTE_SECONDS = 8 * 10**9 * UNITS_PER_NS * (1 << FRACTION_BITS)
+# reciprocal: mantissa times 2^exponent in time units per byte with 27 fraction bits
+RECIPROCAL_FRACTION_BITS = 27
+MANTISSA_BITS = 28
+MANTISSA_MASK = (1 << MANTISSA_BITS) - 1
+EXPONENT_MAX = 15
+# the products keep this many fraction bits below F16 until they are rounded
+EXTRA_BITS = RECIPROCAL_FRACTION_BITS - FRACTION_BITS
+
+# time units per byte at one bit per second, with the reciprocal's fraction bits
+BYTE_SECONDS = 8 * 10**9 * UNITS_PER_NS * (1 << RECIPROCAL_FRACTION_BITS)
 
 
 # Flow-table values
 
+def encode_reciprocal(numerator, denominator=1):
+    """Table field for numerator / denominator units per byte (27 fraction bits), rounded up.
+
+    The exponent is the smallest for which the rounded mantissa fits 28 bits.
+    """
+    for exponent in range(EXPONENT_MAX + 1):
+        mantissa = -(-numerator // (denominator << exponent))
+        if mantissa <= MANTISSA_MASK:
+            return (exponent << MANTISSA_BITS) | mantissa
+    raise ValueError("reciprocal above the table's range")
+
+
 def reciprocal(rate_bps):
-    """Reciprocal rate in time units per byte with 16 fraction bits, rounded up."""
-    value = -(-F16_BYTE_SECONDS // rate_bps)
-    if value >= 1 << 32:
-        raise ValueError(f"rate {rate_bps} b/s is below the table's range")
-    return value
+    """Reciprocal rate of the flow-table word, rounded up."""
+    try:
+        return encode_reciprocal(BYTE_SECONDS, rate_bps)
+    except ValueError:
+        raise ValueError(f"rate {rate_bps} b/s is below the table's range") from None
+
+
+def reciprocal_value(recip):
+    """Units per byte that a table field stands for, with 27 fraction bits."""
+    exponent = recip >> MANTISSA_BITS
+    return (recip & MANTISSA_MASK) << exponent
 
 
 def table_word(recip, burst, mrt):
@@ -48,13 +74,19 @@ def unpack_table_word(word):
 # Durations
 
 def encode_lrd(length, recip):
-    product = length * recip
+    """Smallest value of the entry's LRD format that is not below length times the reciprocal."""
+    exact = length * reciprocal_value(recip)
+    product = exact >> EXTRA_BITS
+    below = (exact & ((1 << EXTRA_BITS) - 1)) != 0
     if product < 1 << 16:
+        product += below
+        if product >> 16:
+            return 1, 0
         return 0, product
     msb = product.bit_length() - 1
     exponent = msb - 15
     fraction = (product >> (msb - 16)) & 0xFFFF
-    if product & ((1 << (msb - 16)) - 1):
+    if below or product & ((1 << (msb - 16)) - 1):
         mantissa = (1 << 16 | fraction) + 1
         if mantissa >> 17:
             exponent += 1
@@ -71,7 +103,7 @@ def decode_lrd(exponent, fraction):
 
 
 def encode_etf(burst, recip):
-    scaled = (burst * recip) >> ETF_SCALE
+    scaled = (burst * reciprocal_value(recip)) >> (EXTRA_BITS + ETF_SCALE)
     if scaled < 32:
         return 0, scaled
     msb = scaled.bit_length() - 1
@@ -300,8 +332,11 @@ def accuracy_rows():
         ("sweep", 25 * 10**9, 1518, 1518, 2000),
         ("sweep", 800 * 10**9, 1518, 1518, 2000),
         ("sweep", 800 * 10**9, 16383, 65535, 2000),
+        ("sweep", 64 * 10**9, 1518, 1518, 2000),
+        ("sweep", 1953126, 64, 64, 2000),
         ("SR-5", 1 * 10**9, 1518, 1518, 2000),
-        ("worst", 79998 * 10**7, 12885, 12885, 2000),
+        ("P-1", 79998 * 10**7, 12885, 12885, 2000),
+        ("worst", 79998 * 10**7, 12803, 12803, 2000),
     ]
     for name, rate, length, burst, frames in cases:
         exact = committed_spacing(length, rate)
@@ -323,21 +358,14 @@ def check():
     failed = False
     print(f"{'case':6} {'rate Gb/s':>10} {'length':>6} {'burst':>6} {'covers':>6} "
           f"{'committed':>14} {'measured':>14} {'slower %':>10} {'verdict':>8}")
-    misses = 0
     for name, rate, length, burst, use_covers, exact, measured, error, fast in rows:
         verdict = "ok"
         if use_covers and (fast or error < 0 or error > 1e-4):
             verdict = "FAIL"
             failed = True
-        # The reciprocal's 16 fraction bits alone cost up to 0.0095% near 800 Gb/s, so this
-        # case misses the 0.01% bound; it stays in the table as the specification's listed miss.
-        if verdict == "FAIL" and name == "worst" and not fast and error > 0:
-            verdict = "MISS"
-            failed = False
-            misses += 1
         if not use_covers:
             verdict = "(no covers)"
-        print(f"{name:6} {rate / 1e9:10.3f} {length:6d} {burst:6d} {int(use_covers):6d} "
+        print(f"{name:6} {rate / 1e9:10.6f} {length:6d} {burst:6d} {int(use_covers):6d} "
               f"{exact:14.4f} {measured:14.4f} {error * 100:10.5f} {verdict:>8}")
 
     print()
@@ -350,8 +378,6 @@ def check():
         print(f"{rate:10d} {backlog:15d} {late:18d} {verdict:>8}")
 
     print()
-    if misses:
-        print(f"{misses} listed miss: the reciprocal format's rounding exceeds the 0.01% bound")
     print("MODEL FAIL" if failed else "MODEL PASS")
     return 1 if failed else 0
 

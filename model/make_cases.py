@@ -19,25 +19,39 @@ def header(handle, title, layout):
         handle.write(f"// {line}\n")
 
 
+def random_reciprocal(generator):
+    mantissa = generator.randrange(1, 1 << generator.randrange(1, model.MANTISSA_BITS + 1))
+    return (generator.randrange(model.EXPONENT_MAX + 1) << model.MANTISSA_BITS) | mantissa
+
+
 def duration_cases(generator):
     cases = []
+    fast = model.reciprocal(800 * 10**9)
+    one_unit = 1 << model.RECIPROCAL_FRACTION_BITS
     edges = [
-        (0, 0, 0), (1, 1, 1), (10486, 64, 64), (10486, 1518, 1518), (128000, 1518, 1518),
-        (0xFFFFFFFF, 16383, 65535), (0xFFFFFFFF, 1, 1), (65535, 1, 1), (65536, 1, 1),
-        (65537, 1, 0), (32767, 2, 2), (1, 16383, 65535), (4096, 1, 8), (4095, 1, 7),
+        (0, 0, 0), (1, 1, 1), (fast, 64, 64), (fast, 1518, 1518),
+        (model.reciprocal(10**9), 1518, 1518), (0xFFFFFFFF, 16383, 65535), (0xFFFFFFFF, 1, 1),
+        (one_unit - 1, 1, 1), (one_unit, 1, 1), (one_unit + 1, 1, 0), (2047, 1, 1),
+        (2048, 1, 1), (2049, 1, 1), (0xF000_0001, 1, 1), (0x0FFF_FFFF, 2, 2),
+        (1, 16383, 65535), (1 << 23, 1, 8), ((1 << 23) - 1, 1, 7),
     ]
     cases.extend(edges)
 
-    # products just below and above a power of two, and mantissas of all ones
+    # products just below and above a power of two at every exponent that reaches them
     for bit in range(15, 46):
         for delta in (-1, 0, 1):
-            product = (1 << bit) + delta
+            target = (1 << (bit + model.EXTRA_BITS)) + delta
             for length in (1, 3, 64, 16383):
-                recip = product // length
-                if 0 < recip < 1 << 32 and recip * length < 1 << 46:
-                    cases.append((recip, length, generator.randrange(1 << 16)))
+                for exponent in range(model.EXPONENT_MAX + 1):
+                    mantissa = target // (length << exponent)
+                    if 0 < mantissa <= model.MANTISSA_MASK:
+                        for step in (0, 1):
+                            if mantissa + step <= model.MANTISSA_MASK:
+                                recip = (exponent << model.MANTISSA_BITS) | (mantissa + step)
+                                cases.append((recip, length, generator.randrange(1 << 16)))
+                        break
     for _ in range(300):
-        recip = generator.randrange(1, 1 << generator.randrange(1, 33))
+        recip = random_reciprocal(generator)
         length = generator.randrange(1 << 14)
         burst = generator.randrange(1 << 16) if generator.random() < 0.7 else length
         cases.append((recip, length, burst))
@@ -82,7 +96,7 @@ def eligibility_cases(generator):
         arrival = (now - wait) % (1 << 48)
         stamp = arrival & model.STAMP_MASK
 
-        recip = generator.randrange(1, 1 << generator.randrange(1, 32))
+        recip = random_reciprocal(generator)
         length = generator.randrange(1, 1 << 14)
         burst = generator.randrange(1 << 16) if generator.random() < 0.6 else length
         mrt = generator.randrange(1 << 16)
@@ -133,6 +147,7 @@ RATE_CASES = [
     (400 * 10**9, 64, 64, 0xFFFF),
     (800 * 10**9, 64, 64, 0xFFFF),
     (1 * 10**9, 1518, 1518, 0xFFFF),
+    (79998 * 10**7, 12885, 12885, 0xFFFF),
 ]
 
 

@@ -1,8 +1,9 @@
 // One arrival lane: input FIFO, flow-table lookup and duration precompute.
 // The FIFO head is looked up in one of the lane's two tables (flow bit 8) in the
 // cycle it leaves, unless a configuration access holds that table, and each
-// departure returns a credit. The table word then feeds two multipliers split
-// over A3 and A4, and A5 encodes the products into the queue entry's formats.
+// departure returns a credit. The reciprocal's mantissa then feeds two multipliers
+// split over A3 and A4, A4 also shifts the sums by the reciprocal's exponent, and A5
+// encodes the products into the queue entry's formats.
 module ats_arrival_lane
   import ats_pkg::*;
 (
@@ -33,8 +34,13 @@ module ats_arrival_lane
   localparam int LENGTH_BITS = DESC_BUFFER_LSB - DESC_LENGTH_LSB;
   localparam int LENGTH_SPLIT = LENGTH_BITS / 2;
   localparam int BURST_SPLIT = 8;
-  localparam int LRD_BITS = LENGTH_BITS + 32;
-  localparam int ETF_BITS = 16 + 32;
+  localparam int MANTISSA_BITS = RECIPROCAL_MANTISSA_BITS;
+  localparam int EXTRA_BITS = RECIPROCAL_FRACTION_BITS - FRACTION_BITS;
+  localparam int SHIFT_MAX = (1 << RECIPROCAL_EXPONENT_BITS) - 1;
+  localparam int LRD_SUM_BITS = LENGTH_BITS + MANTISSA_BITS;
+  localparam int ETF_SUM_BITS = 16 + MANTISSA_BITS;
+  localparam int LRD_BITS = LRD_SUM_BITS + SHIFT_MAX - EXTRA_BITS;
+  localparam int ETF_BITS = ETF_SUM_BITS + SHIFT_MAX - EXTRA_BITS;
 
   // A0 input FIFO
   logic                   head_ready;
@@ -125,25 +131,30 @@ module ats_arrival_lane
     a3_word <= a2_desc[DESC_FLOW_LSB + 8] ? table_read_data[1] : table_read_data[0];
   end
 
-  logic [31:0]            reciprocal;
-  logic [15:0]            burst;
-  logic [LENGTH_BITS-1:0] length;
+  logic [MANTISSA_BITS-1:0]            mantissa;
+  logic [RECIPROCAL_EXPONENT_BITS-1:0] exponent;
+  logic [15:0]                         burst;
+  logic [LENGTH_BITS-1:0]              length;
 
-  assign reciprocal = a3_word[TABLE_RECIPROCAL_LSB +: 32];
+  // The reciprocal has an exponent of its own, so it keeps 24 significant bits at
+  // 800 Gb/s. A fixed 16.16 reciprocal kept 14 there and ran flows up to 0.0095% slow.
+  assign mantissa = a3_word[TABLE_RECIPROCAL_LSB +: MANTISSA_BITS];
+  assign exponent = a3_word[TABLE_RECIPROCAL_LSB + MANTISSA_BITS +: RECIPROCAL_EXPONENT_BITS];
   assign burst = a3_word[TABLE_BURST_LSB +: 16];
   assign length = a3_desc[DESC_LENGTH_LSB +: LENGTH_BITS];
 
   // A3 partial products, each by one half of the short operand
-  logic                                  a4_valid;
-  logic [DESC_BITS-1:0]                  a4_desc;
-  logic [STAMP_BITS-1:0]                 a4_stamp;
-  logic [15:0]                           a4_mrt;
-  logic                                  a4_covers;
-  logic [LENGTH_SPLIT+31:0]              a4_lrd_low;
-  logic [LENGTH_BITS-LENGTH_SPLIT+31:0]  a4_lrd_high;
-  logic [BURST_SPLIT+31:0]               a4_etf_low;
-  logic [16-BURST_SPLIT+31:0]            a4_etf_high;
-  logic                                  a4_clk;
+  logic                                              a4_valid;
+  logic [DESC_BITS-1:0]                              a4_desc;
+  logic [STAMP_BITS-1:0]                             a4_stamp;
+  logic [15:0]                                       a4_mrt;
+  logic                                              a4_covers;
+  logic [RECIPROCAL_EXPONENT_BITS-1:0]               a4_exponent;
+  logic [LENGTH_SPLIT+MANTISSA_BITS-1:0]             a4_lrd_low;
+  logic [LENGTH_BITS-LENGTH_SPLIT+MANTISSA_BITS-1:0] a4_lrd_high;
+  logic [BURST_SPLIT+MANTISSA_BITS-1:0]              a4_etf_low;
+  logic [16-BURST_SPLIT+MANTISSA_BITS-1:0]           a4_etf_high;
+  logic                                              a4_clk;
 
   ats_clock_gate u_a4_gate (
     .clk(clk),
@@ -157,19 +168,33 @@ module ats_arrival_lane
     a4_stamp <= a3_stamp;
     a4_mrt <= a3_word[TABLE_MRT_LSB +: 16];
     a4_covers <= (burst >= 16'(length));
-    a4_lrd_low <= reciprocal * length[LENGTH_SPLIT-1:0];
-    a4_lrd_high <= reciprocal * length[LENGTH_BITS-1:LENGTH_SPLIT];
-    a4_etf_low <= reciprocal * burst[BURST_SPLIT-1:0];
-    a4_etf_high <= reciprocal * burst[15:BURST_SPLIT];
+    a4_exponent <= exponent;
+    a4_lrd_low <= mantissa * length[LENGTH_SPLIT-1:0];
+    a4_lrd_high <= mantissa * length[LENGTH_BITS-1:LENGTH_SPLIT];
+    a4_etf_low <= mantissa * burst[BURST_SPLIT-1:0];
+    a4_etf_high <= mantissa * burst[15:BURST_SPLIT];
   end
 
-  // A4 products summed; the empty-to-full product keeps only its bits above the scale
+  // A4 products summed and shifted by the exponent
+  logic [LRD_SUM_BITS-1:0]                     lrd_sum;
+  logic [ETF_SUM_BITS-1:0]                     etf_sum;
+  logic [LRD_SUM_BITS+SHIFT_MAX-1:0]           lrd_shifted;
+  logic [ETF_SUM_BITS+SHIFT_MAX-1:0]           etf_shifted;
+
+  assign lrd_sum = LRD_SUM_BITS'(a4_lrd_low) + (LRD_SUM_BITS'(a4_lrd_high) << LENGTH_SPLIT);
+  assign etf_sum = ETF_SUM_BITS'(a4_etf_low) + (ETF_SUM_BITS'(a4_etf_high) << BURST_SPLIT);
+  assign lrd_shifted = (LRD_SUM_BITS+SHIFT_MAX)'(lrd_sum) << a4_exponent;
+  assign etf_shifted = (ETF_SUM_BITS+SHIFT_MAX)'(etf_sum) << a4_exponent;
+
+  // The products carry 11 fraction bits below F16. LRD keeps their OR to round up in
+  // A5, and ETF drops them with its scale, since it is rounded down.
   logic                            a5_valid;
   logic [DESC_BITS-1:0]            a5_desc;
   logic [STAMP_BITS-1:0]           a5_stamp;
   logic [15:0]                     a5_mrt;
   logic                            a5_covers;
   logic [LRD_BITS-1:0]             a5_lrd_product;
+  logic                            a5_lrd_below;
   logic [ETF_BITS-ETF_SCALE-1:0]   a5_etf_scaled;
   logic                            a5_clk;
 
@@ -185,8 +210,9 @@ module ats_arrival_lane
     a5_stamp <= a4_stamp;
     a5_mrt <= a4_mrt;
     a5_covers <= a4_covers;
-    a5_lrd_product <= LRD_BITS'(a4_lrd_low) + (LRD_BITS'(a4_lrd_high) << LENGTH_SPLIT);
-    a5_etf_scaled <= (ETF_BITS-ETF_SCALE)'((ETF_BITS'(a4_etf_low) + (ETF_BITS'(a4_etf_high) << BURST_SPLIT)) >> ETF_SCALE);
+    a5_lrd_product <= lrd_shifted[EXTRA_BITS +: LRD_BITS];
+    a5_lrd_below <= |lrd_shifted[EXTRA_BITS-1:0];
+    a5_etf_scaled <= etf_shifted[EXTRA_BITS + ETF_SCALE +: ETF_BITS - ETF_SCALE];
   end
 
   // A5 duration formats
@@ -201,6 +227,7 @@ module ats_arrival_lane
     .ROUND_UP(1'b1)
   ) u_lrd_encode (
     .value(a5_lrd_product),
+    .below(a5_lrd_below),
     .exponent(lrd_exponent),
     .fraction(lrd_fraction)
   );
@@ -211,6 +238,7 @@ module ats_arrival_lane
     .ROUND_UP(1'b0)
   ) u_etf_encode (
     .value(a5_etf_scaled),
+    .below(1'b0),
     .exponent(etf_exponent),
     .fraction(etf_fraction)
   );

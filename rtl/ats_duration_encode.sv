@@ -2,14 +2,16 @@
 // A value below 2^FRACTION_BITS is kept exactly with exponent 0. A larger value
 // is normalized by its leading one, which becomes the hidden bit, and the next
 // FRACTION_BITS bits are kept with exponent = MSB index - FRACTION_BITS + 1. With
-// ROUND_UP set, any dropped bit rounds the fraction up, and a carry out of the
-// fraction moves to the exponent, so the decoded value is never below the input.
+// ROUND_UP set, any dropped bit, or a set `below` flag for bits already cut off
+// beneath the value, rounds the fraction up, and a carry out of the fraction moves
+// to the exponent, so the decoded value is never below the input.
 module ats_duration_encode #(
   parameter int VALUE_BITS = 46,
   parameter int FRACTION_BITS = 16,
   parameter bit ROUND_UP = 1'b1
 ) (
   input  logic [VALUE_BITS-1:0]    value,
+  input  logic                     below,
   output logic [4:0]               exponent,
   output logic [FRACTION_BITS-1:0] fraction
 );
@@ -44,10 +46,13 @@ module ats_duration_encode #(
 
   // round
   always_comb begin
-    if (below_normal) begin
+    if (below_normal && ROUND_UP && below) begin
+      exponent = 5'(&value[FRACTION_BITS-1:0]);
+      fraction = value[FRACTION_BITS-1:0] + 1'b1;
+    end else if (below_normal) begin
       exponent = '0;
       fraction = value[FRACTION_BITS-1:0];
-    end else if (ROUND_UP && sticky) begin
+    end else if (ROUND_UP && (sticky || below)) begin
       exponent = exponent_normal + 5'(&mantissa);
       fraction = mantissa + 1'b1;
     end else begin

@@ -36,10 +36,13 @@ package ats_pkg;
   localparam int DESC_LENGTH_LSB = 16;
   localparam int DESC_BUFFER_LSB = 30;
 
-  // flow-table word {reciprocal rate 16.16, burst, maximum residence}
+  // flow-table word {reciprocal exponent, mantissa, burst, maximum residence}
   localparam int TABLE_MRT_LSB = 0;
   localparam int TABLE_BURST_LSB = 16;
   localparam int TABLE_RECIPROCAL_LSB = 32;
+  localparam int RECIPROCAL_MANTISSA_BITS = 28;
+  localparam int RECIPROCAL_EXPONENT_BITS = 4;
+  localparam int RECIPROCAL_FRACTION_BITS = 27;
 
   // queue entry, 128 bits; word 0 is bits 63:0 and word 1 bits 127:64
   localparam int ENTRY_BITS = 128;

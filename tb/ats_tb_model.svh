@@ -28,30 +28,56 @@ function automatic int msb_index(input logic [63:0] value);
   return index;
 endfunction
 
+// Flow-table reciprocal for a number of units per byte with the given fraction bits (at
+// most 27), rounded up, with the smallest exponent whose mantissa fits 28 bits
+function automatic logic [31:0] reciprocal_word(input logic [63:0] per_byte, input int fraction_bits);
+  logic [63:0] value;
+  logic [63:0] mantissa;
+  value = per_byte << (27 - fraction_bits);
+  for (int shift = 0; shift < 16; shift++) begin
+    mantissa = (value + (64'd1 << shift) - 64'd1) >> shift;
+    if (mantissa < 64'h1000_0000) begin
+      return {4'(shift), mantissa[27:0]};
+    end
+  end
+  return 32'hFFFF_FFFF;
+endfunction
+
 function automatic durations_t encode(input logic [13:0] length, input logic [63:0] word);
   durations_t result;
-  logic [31:0] recip;
+  logic [3:0]  shift;
+  logic [63:0] reciprocal;
   logic [15:0] burst;
+  logic [63:0] exact;
   logic [63:0] product;
+  logic        below;
   logic [63:0] scaled;
   logic [17:0] mantissa;
   int msb;
 
-  recip = word[63:32];
+  // units per byte with 27 fraction bits
+  shift = word[63:60];
+  reciprocal = 64'(word[59:32]) << shift;
   burst = word[31:16];
   result.mrt = word[15:0];
   result.covers = (burst >= {2'b00, length});
 
   // length-recovery duration, rounded up to 17 significant bits
-  product = 64'(length) * 64'(recip);
+  exact = 64'(length) * reciprocal;
+  product = exact >> 11;
+  below = (exact[10:0] != 0);
   if (product < 64'h1_0000) begin
     result.lrd_exponent = 0;
     result.lrd_fraction = product[15:0];
+    if (below) begin
+      result.lrd_exponent = 5'(&product[15:0]);
+      result.lrd_fraction = product[15:0] + 16'd1;
+    end
   end else begin
     msb = msb_index(product);
     result.lrd_exponent = 5'(msb - 15);
     result.lrd_fraction = 16'(product >> (msb - 16));
-    if ((product & ((64'd1 << (msb - 16)) - 1)) != 0) begin
+    if (below || (product & ((64'd1 << (msb - 16)) - 1)) != 0) begin
       mantissa = {2'b01, result.lrd_fraction} + 18'd1;
       if (mantissa[17]) begin
         result.lrd_exponent = result.lrd_exponent + 5'd1;
@@ -63,7 +89,7 @@ function automatic durations_t encode(input logic [13:0] length, input logic [63
   end
 
   // empty-to-full duration, rounded down to 6 significant bits
-  scaled = (64'(burst) * 64'(recip)) >> ETF_SCALE;
+  scaled = (64'(burst) * reciprocal) >> (11 + ETF_SCALE);
   if (scaled < 64'd32) begin
     result.etf_exponent = 0;
     result.etf_fraction = scaled[4:0];

@@ -1,7 +1,11 @@
 // Test sequences of the ATS testbench
 
-localparam logic [63:0] FAST_FLOW = {32'h0000_28F6, 16'hFFFF, 16'hFFFF};
-localparam logic [31:0] RECIPROCAL_10M = 32'h3200_0000;
+// reciprocals of 800 Gb/s, 100 Gb/s, 10 Mb/s and one unit a byte
+localparam logic [31:0] RECIPROCAL_800G = 32'h0147_AE15;
+localparam logic [31:0] RECIPROCAL_100G = 32'h0A3D_70A4;
+localparam logic [31:0] RECIPROCAL_10M = 32'hDC80_0000;
+localparam logic [31:0] RECIPROCAL_UNIT = 32'h0800_0000;
+localparam logic [63:0] FAST_FLOW = {RECIPROCAL_800G, 16'hFFFF, 16'hFFFF};
 
 function automatic int queue_index(input int class_number, input int ingress);
   return class_number * 16 + ingress;
@@ -16,7 +20,7 @@ endfunction
 task automatic configure_all_queues(input int p);
   for (int rate = 0; rate < 3; rate++) begin
     for (int q = rate; q < QUEUES; q += 3) begin
-      table_set(p, workload_flow(q), {32'h0000_28F6 << rate, 16'd4096, 16'hFFFF});
+      table_set(p, workload_flow(q), {RECIPROCAL_800G << rate, 16'd4096, 16'hFFFF});
     end
   end
 endtask
@@ -62,7 +66,7 @@ endtask
 // cycles.
 
 localparam int SWEEP_BLOCK = 11;
-localparam logic [63:0] DISCARD_WORD = {32'd1, 16'd0, 16'd0};
+localparam logic [63:0] DISCARD_WORD = {32'h0000_0800, 16'd0, 16'd0};
 
 int sweep_length [PORTS][QUEUES];
 
@@ -115,7 +119,7 @@ function automatic logic [63:0] sweep_word(input int p, input int q);
   if (mrt > 65535 || held) begin
     mrt = 65535;
   end
-  return {reciprocal[31:0], 16'(burst), 16'(mrt)};
+  return {reciprocal_word(reciprocal, 16), 16'(burst), 16'(mrt)};
 endfunction
 
 task automatic sweep_tables(input bit with_flows);
@@ -426,7 +430,7 @@ task automatic round_robin_order();
 endtask
 
 // ---------------------------------------------------------------------------
-// Rate accuracy: DR-7 and the one-frame burst (SR-5)
+// Rate accuracy: DR-7, the one-frame burst (SR-5) and the reciprocal's worst case (P-1)
 
 task automatic measure_rate(input int p, input int index, input real units_per_cycle);
   real measured;
@@ -510,6 +514,25 @@ task automatic test_rates();
   end
   check_lateness[0] = 1'b0;
   measure_rate(0, 4, 1024.0);
+  drain(1000);
+
+  // the reciprocal's worst case: 799.98 Gb/s, 12,885 B frames, time at 32 units a cycle
+  tod_rate(32, 1);
+  table_set(1, 6, rate_word(5, 16'hFFFF));
+  q = queue_index(5, 1);
+  repeat (400) begin
+    @(posedge core_clk);
+    top_up(1, q, 6, 12885, 3);
+  end
+  rate_count[1] = 0;
+  late_cycles_max[1] = 0;
+  check_lateness[1] = 1'b1;
+  repeat (8000) begin
+    @(posedge core_clk);
+    top_up(1, q, 6, 12885, 3);
+  end
+  check_lateness[1] = 1'b0;
+  measure_rate(1, 5, 32.0);
   drain(1000);
   tod_rate(336, 25);
   check_counters();
@@ -890,7 +913,7 @@ task automatic test_epoch();
 
   // a 20 s stall of one class: the successor goes right after its head
   use_up_credits(3, 4, 400);
-  table_set(3, 420, {32'h0001_47AF, 16'd2048, 16'hFFFF});
+  table_set(3, 420, {RECIPROCAL_100G, 16'd2048, 16'hFFFF});
   queue_stall = queue_index(4, 7);
   for (int k = 0; k < 3; k++) begin
     send(3, queue_stall, 420, 64);
@@ -919,7 +942,7 @@ task automatic test_epoch();
   // a bucket-empty time written just before an epoch change still holds the next frame
   // of its flow after the change
   for (int p = 0; p < PORTS; p++) begin
-    table_set(p, 310, {32'h4000_0000, 16'd64, 16'hFFFF});
+    table_set(p, 310, {reciprocal_word(64'h4000_0000, 16), 16'd64, 16'hFFFF});
   end
   tod_step({tod[47:45] + 3'd1, 45'd0} - tod - 48'd13440);
   wait_cycles(600);
@@ -954,7 +977,7 @@ endtask
 // into an idle flow give the second an eligibility time exactly 64 + L units after the first
 // frame's arrival. Set 0 is the workload's flows; sets 1 and 2 give each queue q the flows
 // 4q + 1 and 4q + 2 as well, which reach every bit of the flow index.
-localparam logic [63:0] PROBE_WORD = {32'h0001_0000, 16'd0, 16'hFFFF};
+localparam logic [63:0] PROBE_WORD = {RECIPROCAL_UNIT, 16'd0, 16'hFFFF};
 localparam int PROBE_ONES = 14;
 
 function automatic int probe_flow(input int q, input int flow_set);
@@ -1124,7 +1147,7 @@ task automatic configure_random_flows();
   for (int i = 0; i < 16; i++) begin
     logic [31:0] recip;
     logic [63:0] word;
-    recip = 32'(random_range(32'h28F6, 32'h1_0000));
+    recip = reciprocal_word(64'(random_range(32'h28F6, 32'h1_0000)), 16);
     word = {recip, 16'(random_range(64, 9000)), 16'(random_range(20, 65535))};
     for (int p = 0; p < PORTS; p++) begin
       table_set(p, 64 + i, word);
@@ -1487,7 +1510,7 @@ task automatic test_registers();
   random_traffic = 1'b1;
   previous = 0;
   for (int i = 0; i < 30; i++) begin
-    table_set(i % PORTS, 128 + i, {32'(32'h1000 + i), 16'd1518, 16'd5000});
+    table_set(i % PORTS, 128 + i, {reciprocal_word(64'(32'h1000 + i), 16), 16'd1518, 16'd5000});
     axi_read(REG_COUNTERS, low);
     axi_read(REG_COUNTERS + 16'd4, data);
     if (low < previous || data !== 32'd0) begin
@@ -1502,13 +1525,13 @@ task automatic test_registers();
   // a flow's word changed between its descriptors; the flow is none of the random
   // traffic's, which would put it in two queues
   random_traffic = 1'b0;
-  table_set(2, 170, {32'h0001_0000, 16'd3000, 16'd9000});
+  table_set(2, 170, {RECIPROCAL_UNIT, 16'd3000, 16'd9000});
   wait_cycles(50);
   for (int k = 0; k < 6; k++) begin
     send(2, queue_index(3, 3), 170, 200);
   end
   wait_cycles(30);
-  table_set(2, 170, {32'h0002_0000, 16'd64, 16'd40});
+  table_set(2, 170, {reciprocal_word(64'h0002_0000, 16), 16'd64, 16'd40});
   for (int k = 0; k < 6; k++) begin
     send(2, queue_index(3, 3), 170, 200);
   end
@@ -1547,14 +1570,14 @@ task automatic test_collisions();
   configure_random_flows();
   random_traffic = 1'b1;
   for (int i = 0; i < 40; i++) begin
-    table_set(i % PORTS, 200 + i, {32'(32'h2000 + 7 * i), 16'd3000, 16'd9000});
+    table_set(i % PORTS, 200 + i, {reciprocal_word(64'(32'h2000 + 7 * i), 16), 16'd3000, 16'd9000});
   end
   random_traffic = 1'b0;
   drain(3000);
 
   // one flow in two queues: every frame leaves once, other flows keep their rate
-  table_set(2, 10, {32'h0001_47AF, 16'd64, 16'hFFFF});
-  table_set(2, 11, {32'h0001_47AF, 16'd64, 16'hFFFF});
+  table_set(2, 10, {RECIPROCAL_100G, 16'd64, 16'hFFFF});
+  table_set(2, 11, {RECIPROCAL_100G, 16'd64, 16'hFFFF});
   flow_shared[2][10] = 1'b1;
   for (int k = 0; k < 12; k++) begin
     send(2, queue_index(2, 0), 10, 64 + k);
