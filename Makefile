@@ -270,6 +270,12 @@ check-scripts:
 	$(PYTHON) scripts/check_floorplan.py --level ats_top --def $(CHECK_CASES)/floorplan_bad_top.def \
 	    --lef $(CHECK_CASES)/floorplan_bad.lef --settings $(CHECK_CASES)/floorplan_bad_top.json > $(CHECK_OUT)/top.out; \
 	    test $$? -eq 1 && grep "FAIL: " $(CHECK_OUT)/top.out
+	$(PYTHON) scripts/check_floorplan.py --level ats_slice --def $(CHECK_CASES)/floorplan_bad_outline.def \
+	    --lef $(CHECK_CASES)/floorplan_bad_outline.lef --settings $(CHECK_CASES)/floorplan_bad_outline.json > $(CHECK_OUT)/outline.out; \
+	    test $$? -eq 1 && grep "FAIL: die" $(CHECK_OUT)/outline.out && test $$(grep -c "FAIL: " $(CHECK_OUT)/outline.out) -eq 2
+	$(PYTHON) scripts/check_floorplan.py --level ats_slice --def $(CHECK_CASES)/floorplan_bad_core.def \
+	    --lef $(CHECK_CASES)/floorplan_bad_outline.lef --settings $(CHECK_CASES)/floorplan_bad_outline.json > $(CHECK_OUT)/core.out; \
+	    test $$? -eq 1 && grep "FAIL: core" $(CHECK_OUT)/core.out && test $$(grep -c "FAIL: " $(CHECK_OUT)/core.out) -eq 1
 	$(PYTHON) scripts/check_vt.py $(CHECK_CASES)/vt_bad.def > $(CHECK_OUT)/vt.out; \
 	    test $$? -eq 1 && grep "FAIL: " $(CHECK_OUT)/vt.out
 	@echo "check-scripts: every bad case was rejected"

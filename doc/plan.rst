@@ -894,6 +894,15 @@ The sizes are the first guesses from typical ASAP7 cell areas. The plan's utiliz
 cells over the area less the macros. The sign-off command counts cells plus macros over the whole
 area, so the floorplan script prints both and holds the design to the plan's.
 
+Since RTL freeze the outline is fixed, so the starting utilization is measured rather than set. It
+is the synthesized cell area with scan flops over the core's rows less the macros, and the
+floorplan check holds it within 2% of the target's value, between 56.84% and 59.16% in the slices
+and between 60.76% and 63.24% in the arrival partition. The band comes from the late changes. Each may add, change or
+move at most 1% of a partition's instances, so together they can add about 2% to its cell area. A
+netlist that has drifted further than that from the one the outline was frozen on is no longer the
+frozen design, and its outline must be decided again instead of quietly following it. The frozen
+netlists measure 58.00% and 61.89%.
+
 .. list-table::
    :header-rows: 1
 
@@ -969,8 +978,21 @@ between partitions come to 8.2 and 9.5 um on the partitions' placement grid of 1
      - 185.000
      - 383.616 and 528.768, 25.920
 
-The die's aspect ratio is 2.97 to 1, with the long edge south. The core keeps 2.16 um to the die
-edge on every side. Each partition's die is its own core plus the same margin.
+The die's aspect ratio is 2.97 to 1, with the long edge south. The top's core keeps 2.16 um to the
+die edge on every side, and each partition's core keeps 1.08 um, so the slice's core is 134.784 by
+182.840 um and the arrival partition's 78.192 by 182.840 um.
+
+Each level's setup holds its die and core as numbers. The top's floorplan reads the partitions'
+widths from their abstracts and stands ``u_slice0`` and ``u_slice3`` against the core's west and
+east edges. The width left over, 663.552 - 4 x 136.944 - 80.352 = 35.424 um, is shared equally by
+the four channels (8.856 um each), and each inner partition's corner is then rounded to the 1.728
+um step. That gives the channels of 9.504, 8.208, 9.504 and 8.208 um. The row stands at 25.920 um,
+which is the core's bottom plus the 24 um south band rounded to the 8.64 um step. The floorplan
+stops with an error when a channel would come out below 8 um or the north band below 12 um.
+
+The floorplan check fails when a level's die differs from these numbers, or when its rows do not
+start at the core's lower left corner and fill the core with whole sites and rows. A partition's
+rows therefore end at 183.870 um, since 182.840 um holds 677 rows of 0.27 um.
 
 Synthesized size
 ~~~~~~~~~~~~~~~~

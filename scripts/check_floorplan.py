@@ -3,12 +3,19 @@
 
 import argparse
 import json
+import math
 import re
 import sys
 
 # the specification's targets
 UTILIZATION_TARGET_PCT = {"ats_slice": 58.0, "ats_arrival": 62.0}
-UTILIZATION_TOLERANCE_PCT = 1.0
+UTILIZATION_TOLERANCE = 0.02  # of the target
+# outline fixed at RTL freeze: die width and height, core corners, in um
+FIXED_OUTLINE = {
+    "ats_slice": ((136.944, 185.0), (1.08, 1.08, 135.864, 183.92)),
+    "ats_arrival": ((80.352, 185.0), (1.08, 1.08, 79.272, 183.92)),
+    "ats_top": ((667.872, 225.18), (2.16, 2.16, 665.712, 223.02)),
+}
 TOP_LAYER = {"ats_slice": "M6", "ats_arrival": "M6", "ats_top": "M7"}
 MAX_CHANNEL_UM = 12.0
 PARTITION_ORDER = ["u_slice0", "u_slice1", "u_arrival", "u_slice2", "u_slice3"]
@@ -38,10 +45,12 @@ class Box:
 
 
 def read_lefs(paths):
-    """Masters: size, class and the edge that holds most signal pins."""
+    """Sites and masters: size, class and the edge that holds most signal pins."""
     masters = {}
+    sites = {}
     for path in paths:
         name = None
+        site = None
         pin_use = None
         pin_rects = []
         with open(path) as text:
@@ -49,7 +58,14 @@ def read_lefs(paths):
                 words = line.replace(";", " ").split()
                 if not words:
                     continue
-                if words[0] == "MACRO":
+                if words[0] == "SITE" and name is None:
+                    site = words[1]
+                elif site is not None:
+                    if words[0] == "SIZE":
+                        sites[site] = (float(words[1]), float(words[3]))
+                    elif words[0] == "END":
+                        site = None
+                elif words[0] == "MACRO":
                     name = words[1]
                     masters[name] = {"width": 0.0, "height": 0.0, "class": "", "pins": []}
                     pin_rects = []
@@ -77,7 +93,7 @@ def read_lefs(paths):
                         name = None
     for master in masters.values():
         master["pin_side"] = pin_side(master)
-    return masters
+    return masters, sites
 
 
 def pin_side(master):
@@ -124,7 +140,7 @@ def read_def(path):
                     x, y = float(words[3]), float(words[4])
                     count_x, count_y = int(words[7]), int(words[9])
                     step_x = float(words[11])
-                    design["rows"].append((x, y, count_x, count_y, step_x))
+                    design["rows"].append((words[2], x, y, count_x, count_y, step_x))
                 elif words[0] in ("COMPONENTS", "PINS", "BLOCKAGES", "NETS", "SPECIALNETS"):
                     section = words[0]
                     statement = ""
@@ -192,7 +208,7 @@ def main():
     parser.add_argument("--settings", required=True)
     args = parser.parse_args()
 
-    masters = read_lefs(args.lef)
+    masters, sites = read_lefs(args.lef)
     design = read_def(args.def_file)
     with open(args.settings) as text:
         settings = json.load(text)
@@ -201,16 +217,28 @@ def main():
     die = design["die"]
 
     # core: the rows' extent
-    if not design["rows"]:
-        report.check("rows", False, "the DEF has no rows")
+    unknown_sites = sorted({row[0] for row in design["rows"]} - set(sites))
+    if not design["rows"] or unknown_sites:
+        report.check("rows", False, f"the DEF has no rows or rows of unknown sites {unknown_sites}")
         return 1
-    site_height = None
     row_boxes = []
-    for x, y, count_x, count_y, step_x in design["rows"]:
-        site = next((m for m in masters.values() if m["class"] == "CORE" and m["height"] > 0), None)
-        site_height = site["height"] if site else 0.27
-        row_boxes.append(Box(x / scale, y / scale, (x + count_x * step_x) / scale, y / scale + site_height))
+    for site, x, y, count_x, count_y, step_x in design["rows"]:
+        row_boxes.append(Box(x / scale, y / scale, (x + count_x * step_x) / scale, y / scale + sites[site][1]))
     core = Box(min(b.x0 for b in row_boxes), min(b.y0 for b in row_boxes), max(b.x1 for b in row_boxes), max(b.y1 for b in row_boxes))
+
+    # The DEF keeps no core box, so the rows must start at the fixed core's corner and
+    # fill it with whole sites and rows.
+    (die_width, die_height), fixed_core = FIXED_OUTLINE[args.level]
+    report.check("die", die.x0 == 0 and die.y0 == 0 and abs(die.x1 - die_width) < 0.5 / scale and abs(die.y1 - die_height) < 0.5 / scale,
+                 f"{die.x1 - die.x0:.3f} x {die.y1 - die.y0:.3f} um, fixed at {die_width:.3f} x {die_height:.3f} um")
+    site_width, site_height = sites[design["rows"][0][0]]
+    expected = Box(fixed_core[0], fixed_core[1],
+                   fixed_core[0] + math.floor((fixed_core[2] - fixed_core[0]) / site_width + 1e-6) * site_width,
+                   fixed_core[1] + math.floor((fixed_core[3] - fixed_core[1]) / site_height + 1e-6) * site_height)
+    corners = ((core.x0, expected.x0), (core.y0, expected.y0), (core.x1, expected.x1), (core.y1, expected.y1))
+    report.check("core", all(abs(found - wanted) < 0.5 / scale for found, wanted in corners),
+                 f"rows from ({core.x0:.3f}, {core.y0:.3f}) to ({core.x1:.3f}, {core.y1:.3f}) um, "
+                 f"the fixed core holds them from ({expected.x0:.3f}, {expected.y0:.3f}) to ({expected.x1:.3f}, {expected.y1:.3f}) um")
 
     # placed instances
     macros = []
@@ -255,8 +283,9 @@ def main():
           f"core {core.x1 - core.x0:.2f} x {core.y1 - core.y0:.2f} um in a die of {die.x1 - die.x0:.2f} x {die.y1 - die.y0:.2f} um")
     target = UTILIZATION_TARGET_PCT.get(args.level)
     if target is not None:
-        report.check("utilization", abs(start_pct - target) <= UTILIZATION_TOLERANCE_PCT,
-                     f"start {start_pct:.1f}% against {target:.0f}% +- {UTILIZATION_TOLERANCE_PCT:.0f}")
+        tolerance = UTILIZATION_TOLERANCE * target
+        report.check("utilization", abs(start_pct - target) <= tolerance,
+                     f"start {start_pct:.2f}% against {target:.0f}% +- {tolerance:.2f}")
         report.check("utilization basis", start_area > 0 and logic_area >= start_area,
                      f"placed cells {logic_area:.0f} um2, synthesized with scan {start_area:.0f} um2")
 

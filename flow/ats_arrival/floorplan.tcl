@@ -6,18 +6,17 @@ read_verilog $::env(BUILD_DIR)/1_synth.v
 link_design $::env(LEVEL)
 read_sdc $::env(SDC_FUNC)
 
-# outline from the synthesized area with scan flops
+# cell area with scan flops, for the utilization check, taken before the taps come in
 set cell_area [scan_cell_area]
-lassign [size_outline $cell_area $utilization $die_height $core_margin] die_width die_height
-initialize_floorplan -site asap7sc7p5t \
-    -die_area [list 0 0 $die_width $die_height] \
-    -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
+
+# fixed outline
+initialize_floorplan -site asap7sc7p5t -die_area $die_area -core_area $core_area
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+lassign $die_area - - die_width
+lassign $core_area core_left - core_right
 
 # table columns, flush with the core's top and side edges, pins toward the middle
 lassign [macro_size $macro_master] macro_width macro_height
-set core_left $core_margin
-set core_right [expr {$die_width - $core_margin}]
 # The rows end a little below the margin, so the columns hang from the core's real top,
 # one track pitch lower, since place_macro may move a macro by up to a pitch.
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -86,7 +85,6 @@ report_utilization
 write_floorplan_settings $::env(BUILD_DIR)/floorplan_settings.json [dict create \
     level $::env(LEVEL) \
     start_cell_area_um2 [format %.2f $cell_area] \
-    utilization_target [expr {100 * $utilization}] \
     signal_layers $signal_layers \
     macro_halo_um $macro_halo \
     south_pins $south \

@@ -6,10 +6,10 @@ source flow/common/place.tcl
 source flow/common/scan.tcl
 set_thread_count $::env(THREADS)
 
-# outline: the slices' height, so that the partitions stand in one row
-set utilization 0.62
-set die_height 185.0
-set core_margin 1.08
+# Outline fixed at RTL freeze, in um, at the slices' height so that the partitions stand
+# in one row. The core keeps 1.08 um to every die edge.
+set die_area {0 0 80.352 185.0}
+set core_area {1.08 1.08 79.272 183.92}
 
 # layers
 set signal_layers M2-M6

@@ -6,10 +6,10 @@ source flow/common/place.tcl
 source flow/common/scan.tcl
 set_thread_count $::env(THREADS)
 
-# outline: the height holds columns of five register files and the south strip
-set utilization 0.58
-set die_height 185.0
-set core_margin 1.08
+# Outline fixed at RTL freeze, in um. The height holds columns of five register files and
+# the south strip, and the core keeps 1.08 um to every die edge.
+set die_area {0 0 136.944 185.0}
+set core_area {1.08 1.08 135.864 183.92}
 
 # layers
 set signal_layers M2-M6

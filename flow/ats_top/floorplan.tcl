@@ -6,29 +6,55 @@ read_verilog $::env(BUILD_DIR)/1_synth.v
 link_design $::env(LEVEL)
 read_sdc $::env(SDC_FUNC)
 
-# partitions west to east with plain channels
-set block [ord::get_db_block]
-set partition_y [snap [expr {$core_margin + $south_band}] $partition_step_y]
-set x $core_margin
-set spans {}
-set width 0
-foreach name $partitions {
-    set inst [$block findInst $name]
-    lassign [macro_size [[$inst getMaster] getName]] width height
-    dict set spans $name [list $x [expr {$x + $width}]]
-    set next [expr {$x + $width + $least_channel}]
-    set x [expr {ceil($next / $partition_step_x - 1e-9) * $partition_step_x}]
-}
-set core_right [lindex [dict get $spans u_slice3] 1]
-set die_width [expr {$core_right + $core_margin}]
-set partition_top [expr {$partition_y + $height}]
-set die_height [expr {[snap [expr {$partition_top + $north_band}] 0.27] + $core_margin}]
-initialize_floorplan -site asap7sc7p5t \
-    -die_area [list 0 0 $die_width $die_height] \
-    -core_area [list $core_margin $core_margin $core_right [expr {$die_height - $core_margin}]]
+# fixed outline
+initialize_floorplan -site asap7sc7p5t -die_area $die_area -core_area $core_area
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+lassign $die_area - - die_width
+lassign $core_area core_left core_bottom core_right core_top
+
+# partition sizes from their abstracts
+set block [ord::get_db_block]
+set widths {}
+set height 0.0
+foreach name $partitions {
+    lassign [macro_size [[[$block findInst $name] getMaster] getName]] width part_height
+    lappend widths $width
+    set height [expr {max($height, $part_height)}]
+}
+
+# Partitions west to east, the outer two flush with the core's sides. The width left over
+# is shared equally by the channels, and each inner corner is rounded to the step.
+set channel [expr {($core_right - $core_left - [tcl::mathop::+ {*}$widths]) / ([llength $partitions] - 1)}]
+if {$channel < $least_channel} {
+    error [format "channels of %.3f um, below the least of %.1f um" $channel $least_channel]
+}
+set last [expr {[llength $partitions] - 1}]
+set spans {}
+set west_widths 0.0
+set index 0
+foreach name $partitions width $widths {
+    if {$index == 0} {
+        set x $core_left
+    } elseif {$index == $last} {
+        set x [expr {$core_right - $width}]
+    } else {
+        set x [snap [expr {$core_left + $west_widths + $index * $channel}] $partition_step_x]
+    }
+    dict set spans $name [list $x [expr {$x + $width}]]
+    set west_widths [expr {$west_widths + $width}]
+    incr index
+}
+set partition_y [snap [expr {$core_bottom + $south_band}] $partition_step_y]
+if {$partition_y + $height + $north_band > $core_top} {
+    error [format "partitions reach %.3f um, closer than the north band to the core top at %.3f um" \
+        [expr {$partition_y + $height}] $core_top]
+}
+set east_edge $core_left
 dict for {name span} $spans {
-    place_macro_at [$block findInst $name] [lindex $span 0] $partition_y R0
+    lassign $span west east
+    place_macro_at [$block findInst $name] $west $partition_y R0
+    puts [format "%s at x %.3f um, %.3f um east of the edge before it" $name $west [expr {$west - $east_edge}]]
+    set east_edge $east
 }
 
 # Rows stop short of each partition by half a channel, so no cell lands in a channel.

@@ -6,10 +6,13 @@ source flow/common/place.tcl
 source flow/common/scan.tcl
 set_thread_count $::env(THREADS)
 
+# Outline fixed at RTL freeze, in um. The core keeps 2.16 um to every die edge.
+set die_area {0 0 667.872 225.18}
+set core_area {2.16 2.16 665.712 223.02}
+
 # partitions in one row between a south band for the edge registers and the lanes
 # and a north band for the register bank and counters
 set partitions {u_slice0 u_slice1 u_arrival u_slice2 u_slice3}
-set core_margin 2.16
 set south_band 24.0
 set north_band 12.0
 set least_channel 8.0

@@ -180,14 +180,6 @@ proc scan_twin {master} {
     return ""
 }
 
-# Die and core from the cell area, a utilization over the core less macros, and a height
-proc size_outline {cell_area utilization height margin} {
-    set core_height [expr {$height - 2 * $margin}]
-    set core_width [expr {($cell_area / $utilization + [macro_area]) / $core_height}]
-    set width [expr {[snap [expr {$core_width + 2 * $margin}] 0.216]}]
-    return [list $width $height]
-}
-
 # Utilization on the project's basis (cells over the core less macros) and the sign-off
 # basis (cells, taps and macros over the core)
 proc report_utilization {} {
