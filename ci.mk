@@ -76,7 +76,8 @@ ci-checks: ci-gate-selftest check-scripts check-bumps
 
 # The README's picture, doc/layout.png, is made here from the top's final layout.
 picture:
-	$${PYTHON_EXE:-python3} scripts/layout_picture.py build/ats_top/8_final.gds doc/layout.png 900 310
+	$${PYTHON_EXE:-python3} scripts/layout_picture.py --gds build/ats_top/8_final.gds --def build/ats_top/8_final.def \
+	    --lef $(MACRO_LEFS) --out doc/layout.png --width 1200
 .PHONY: picture
 
 # Sign-off: every level rebuilt to GDS, the sign-off command at each level in turn (partitions
