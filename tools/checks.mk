@@ -4,12 +4,14 @@
 #   make xcheck-bad                  the same with one reset left out, which must fail
 #   make scan-shift LEVEL=ats_slice  shift through every chain of a level's final netlist
 #   make scan-shift-selftest         a small stitched block, whole and broken
+#   make bench                       the testbench's runs on rtl/ and tb/, or on RTL_DIR
+#                                    and TB_DIR, with BENCH_EXTRA runs added
 
 SIM_CMD = poppy sim --threads $(THREADS) --build-threads $(THREADS)
 CHECK_TIMEOUT ?= 1800
 PYTHON ?= python3
 
-.PHONY: xcheck xcheck-bad scan-shift scan-shift-selftest
+.PHONY: xcheck xcheck-bad scan-shift scan-shift-selftest bench
 
 # four-state reset check
 XCHECK_DIR := build/checks/xcheck
@@ -73,3 +75,18 @@ scan-shift-selftest:
 	! ( $(call scan_run,scanchk_top,scanchk_top,$(SCANCHK_DIR)/broken/scanchk_top.json,$(SCANCHK_DIR)/broken/scanchk_top.v $(SCANCHK_DIR)/broken/scanchk_block.v,--block-chains scanchk_block=$(SCANCHK_DIR)/broken/scanchk_block.json,$(SCANCHK_DIR)/run/broken_top) )
 	grep -q "^SCAN MISMATCH" $(SCANCHK_DIR)/run/broken_top/run.log
 	@echo "scan-shift-selftest: the whole chains passed and the broken one failed"
+
+# testbench runs, three simulations at a time, from the project's root for the case files
+RTL_DIR ?= rtl
+TB_DIR ?= tb
+BENCH_OUT ?= build/bench
+BENCH_EXTRA ?=
+BENCH_JOBS ?= 3
+
+bench:
+	rm -rf $(BENCH_OUT)
+	$(PYTHON) scripts/bench_runs.py prepare --rtl $(RTL_DIR) --tb $(TB_DIR) --extra "$(BENCH_EXTRA)" --out $(BENCH_OUT)
+	xargs -P $(BENCH_JOBS) -L 1 sh -c 'name=$$0; \
+	  timeout $(CHECK_TIMEOUT) poppy sim --threads 2 --build-threads 2 -f $(BENCH_OUT)/files.f --top ats_tb --seed 1 "$$@" \
+	    > $(BENCH_OUT)/$$name.log 2>&1; echo $$? > $(BENCH_OUT)/$$name.status' < $(BENCH_OUT)/runs.txt
+	$(PYTHON) scripts/bench_runs.py verdict --out $(BENCH_OUT)
