@@ -289,6 +289,30 @@ run-script:
 
 FORCE:
 
+# Late changes. Each ECO's patches to rtl/ and tb/ are applied in order to a copy in
+# build/eco_bench/ECO, and the bench runs there with the runs that the ECO adds.
+#
+#   make eco-bench ECO=eco1 | eco2
+ECO ?= eco1
+ECO_CHAIN_eco1 := eco1
+ECO_CHAIN_eco2 := eco1 eco2
+ECO_RUNS_eco1 := test=threshold
+ECO_RUNS_eco2 := test=threshold test=pass_late
+ECO_OUT = build/eco_bench/$(ECO)
+
+eco-bench:
+	test -n "$(ECO_CHAIN_$(ECO))"
+	rm -rf $(ECO_OUT)
+	mkdir -p $(ECO_OUT)
+	cp -r rtl tb $(ECO_OUT)/
+	for change in $(ECO_CHAIN_$(ECO)); do \
+	    for part in rtl tb; do \
+	        patch -d $(ECO_OUT) -p1 --batch --forward --no-backup-if-mismatch < eco/$$change/$$part.patch || exit 1; \
+	    done; \
+	done
+	$(MAKE) bench RTL_DIR=$(ECO_OUT)/rtl TB_DIR=$(ECO_OUT)/tb BENCH_OUT=$(ECO_OUT)/bench BENCH_EXTRA="$(ECO_RUNS_$(ECO))"
+.PHONY: eco-bench
+
 # equivalence, own checks and CI
 include tools/equiv.mk
 include tools/checks.mk

@@ -75,7 +75,9 @@
       "+test=resets +seed=1",
       "+test=resets +seed=2",
       "+test=registers",
-      "+test=collisions"
+      "+test=collisions",
+      "+test=withhold",
+      "+test=epoch_write"
     ]
   },
   "spec": "doc/plan.rst",

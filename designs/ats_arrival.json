@@ -63,7 +63,9 @@
       "+test=resets +seed=1",
       "+test=resets +seed=2",
       "+test=registers",
-      "+test=collisions"
+      "+test=collisions",
+      "+test=withhold",
+      "+test=epoch_write"
     ],
     "instance": "dut.u_arrival"
   },

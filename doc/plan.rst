@@ -1202,9 +1202,20 @@ eligibility time.
    * - ``test=collisions``
      - every meeting in the interface specification, section Meetings on one resource, that no other
        run forces.
+   * - ``test=withhold``
+     - a class-7 head behind a stream of grants with successors in six classes of port 0, starting
+       as soon as the senders may send after a core reset. The head must leave at most 17 cycles
+       later than a lone frame does, so the first withhold after reset comes once it has waited
+       16 cycles.
+   * - ``test=epoch_write``
+     - a bucket-empty time written in exactly the cycle of an epoch change, once for each of the
+       flows 256 to 383 (a quarter on each port). The next frame of the flow must be held by it.
 
 Outside the bench, a four-state simulation checks that no control output is unknown after reset with
 unknown SRAM contents, a scan shift simulation passes a pattern through each of the 16 chains, a flat
 timing run checks the paths across the hierarchy, and a script in CI holds the placed design to the
-floorplan and scan targets. The ECO revisions run every bench run with their rule, and
-``test=drops`` runs its over-residence chains again with ``ctrl[7]`` set.
+floorplan and scan targets. The ECO revisions run every bench run with their rule. ECO 1 adds
+``test=threshold``, in which a class stops with two credits left and each returned credit then
+releases exactly one head. ECO 2 adds ``test=pass_late``, which runs over-residence chains on every
+port once with ``ctrl[7]`` set and once clear, and checks the release and drop lanes and both
+counters.

@@ -1,10 +1,10 @@
 Verification: bench, coverage and mutants
 =========================================
 
-The testbench has ten runs (``design.json``), written from the specification and checked against
-the reference model's case vectors. At commit 7bc8999 all ten pass on the RTL in the sign-off
-command's bench check (14 of 14 items), with 100% throughput in the workload's steady window and a
-successor latency of 6 cycles. The bench of this record keeps the same ten runs and adds its new
+The testbench had ten runs (``design.json``), written from the specification and checked against
+the reference model's case vectors. Two more came later, in the last section. At commit 7bc8999
+all ten pass on the RTL in the sign-off command's bench check (14 of 14 items), with 100%
+throughput in the workload's steady window and a successor latency of 6 cycles. The bench of this record keeps the same ten runs and adds its new
 checks to the successor, epoch and collisions runs.
 
 Coverage of the whole design from all ten runs (``--only coverage`` at the top, commit 7bc8999):
@@ -240,20 +240,128 @@ The survivors of the last runs, and why each stands:
 * The register bank's guard against a second table command while one is in flight (top, control).
   A request can meet a running table access only after an AXI reset, and the 8-cycle minimum
   reset outlasts the 6-cycle access, so no input within the specification reaches it.
-* The reset value of the withhold spacing counter (slice), which starts at 64 instead of 0. It
-  only delays a withhold that falls in the first 64 cycles after the slice leaves reset. The
-  first descriptors reach the slice about 21 cycles after that, and the pending list can starve
-  only after 16 more cycles in which every R1 slot goes to a successor, so a withhold can just
-  fall in the window. Telling the two apart needs a check of the exact cycle of that withhold,
-  which the bench does not have.
-* The "this epoch" bit of flow 286 (slice), whose update in the cycle of an epoch change never
-  matches. It shows only when a write of flow 286 falls in exactly the cycle of an epoch change
-  and a later frame of the flow depends on it. The bench puts writes on epoch cycles only under
-  full load across steps of the time of day, where the reference is tolerant, and a check of
-  that meeting reaches one flow for each epoch change.
+* The reset value of the withhold spacing counter (slice), which starts at 64 instead of 0, and
+  the "this epoch" bit of flow 286 (slice), whose update in the cycle of an epoch change never
+  matches. Both now have runs of their own (see below), which catch each of them applied by hand.
+  The draw itself has not been run again.
 * The epoch shift of the "last epoch" bit of flow 421 in slice 1 (top). The compare probe's third
   frames check this shift on the workload's 128 flows of ports 0 to 2, and flow 421 is not one of
   them. Each further flow costs about 20 cycles of table writes.
 
-The first three are equivalent for every input that the specification allows. The last three
-are missing tests. Both draws now pass their bars.
+The first three are equivalent for every input that the specification allows. The last one is a
+missing test. Both draws now pass their bars.
+
+The first withhold and writes in the epoch cycle
+------------------------------------------------
+
+Two runs now cover the slice's two survivors that had no test. Each was checked against its
+mutation applied by hand to a copy of the RTL outside the checkout, with the simulator, and then
+on the RTL itself.
+
+``test=withhold`` starts a stream of grants with successors on port 0 as soon as the senders may
+send after a core reset. Each of six queues in classes 0 to 5 gets two frames of a slow flow, whose
+second frame is held for 21 cycles while fast frames pile up behind it, and a class-7 head arrives
+just after the stream has started. The time of day runs at exactly 16 units a cycle, so that the
+held heads become eligible one cycle apart. The head then waits in the pending list until the first
+withhold, which comes about 58 cycles after the slice leaves reset. A lone frame into the idle
+slice is measured first on the same pins.
+
+``test=epoch_write`` holds the time of day 100 units before an epoch boundary, sends two 64-byte
+frames of a fresh flow (one unit a byte, no burst) on each port, and moves the time of day past
+the boundary so that the slice's ``now`` changes bit 45 in the first frame's R5 cycle. That cycle
+is taken as five cycles before a lone frame reaches the release pins, measured at the start of
+the run. The second frame must then wait for the bucket-empty time that the first wrote. 32 rounds
+cover flows 256 to 383, a quarter on each port. Flow 286 is among them, and that range was
+chosen for it. Every flow costs a table word and a round, about 65 cycles, so all 512 flows would
+add about 25,000 cycles to the bench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Core cycles
+     - Mutation applied by hand
+     - RTL
+     - Mutated copy
+   * - ``test=withhold``
+     - 855
+     - ``withhold_wait`` reset to 64
+     - head 37 cycles after arrival, a lone frame 20 (17 more)
+     - 43 cycles (23 more), fails
+   * - ``test=epoch_write``
+     - 5,891
+     - ``flow_this[286]`` not set by a write in the epoch cycle
+     - 128 flows, none early
+     - flow 286 on port 2 released early, fails
+   * - ``test=epoch_write``
+     - 5,891
+     - the same for every flow
+     - 128 flows, none early
+     - fails from the first round
+
+In the sign-off command's bench check of the slice all twelve runs pass (15 of 15 items). Run one
+after another from its Verilator build at a load average of about 10, ``test=withhold`` takes
+0.21 s and ``test=epoch_write`` 1.03 s, and the twelve runs 28.3 s together against the 40 s
+allowed. Twelve is also the most runs that the bench check takes, so a further run must join an
+existing one.
+
+A third mutation, which leaves flow 300's age bits neither shifted nor cleared at an epoch change,
+is not seen by ``test=epoch_write``, because a write then still sets the bit. ``test=epoch``
+catches it, since its idle flow 300 is discarded after the steps of the time of day.
+
+Limits of the two runs:
+
+* A reset value of the spacing counter below about 58 cannot be told apart, because the senders
+  wait 16 cycles after reset and the head must then wait 16 more.
+* ``test=withhold`` runs on port 0 alone, because one CTRL write is all that fits between the
+  reset and the senders' first cycle. A fault in one slice of the top's draw is seen only in slice 0.
+* The other 384 flows have no check of a write in the epoch cycle.
+
+What the specification leaves open:
+
+* The pending list section does not say from which cycle a head's wait counts. The RTL takes a
+  lone head into R1 in the first cycle in which it stands in the list, and a starved head 17
+  cycles after that, so the starved head leaves 17 cycles after a lone frame would, not 16.
+* The Recompute engine and release section says that a lone frame is in R1 in cycle 10 and on the
+  release pins in cycle 19. Both runs see it leave 20 cycles after it stood on the arrival pins, one
+  cycle later than that. No run checks the absolute latency.
+
+The ECO revisions
+-----------------
+
+``make eco-bench ECO=eco1`` and ``ECO=eco2`` apply the patches in ``eco/`` in order to a copy of
+``rtl/`` and ``tb/`` and run every bench run there with the simulator, plus ``test=threshold``
+(ECO 1) and ``test=pass_late`` (ECO 2). All 13 and 14 runs pass, and the successor latency is
+6 cycles on the base revision and on both ECOs. The bench takes the release threshold from one
+parameter, so that every run checks that a class never has more releases outstanding than its
+8 credits allow (8 at a threshold of 1, 6 at 3), and the pending run spreads its load over as many classes as it
+needs to release every cycle (two after ECO 1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - ``test=threshold``
+     - ``test=pass_late``
+   * - ECO 1 bench on the base RTL (threshold 1)
+     - fails, 8 releases on the credits of a reset where 6 are allowed
+     -
+   * - ECO 1
+     - passes
+     -
+   * - ECO 2 with ``ctrl[7]`` ignored in the slice
+     - passes
+     - fails, late heads discarded where the model releases them
+   * - ECO 2 counting late passes only as passes
+     -
+     - fails, discard counter +0 where 40 are expected
+   * - ECO 2
+     - passes
+     - passes, 48 releases and no residence drop with the bit set, 8 releases and 40 residence
+       drops with it clear, discard counter +40 either way
+
+With ECO 1's tree on the base RTL, the successor, drops, pending, epoch and collisions runs also
+fail, because they expect the new threshold. The ECO trees ran in the simulator only. Their
+threshold, pass_late and successor runs were also built and run once in Verilator for ECO 2, and
+passed.
+

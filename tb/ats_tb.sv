@@ -14,6 +14,11 @@ module ats_tb;
   localparam int RELEASE_DELAY = 9;
   localparam int LATE_CYCLES = 16;
 
+  // A class takes part in the selection only while it holds this many release credits, so
+  // at most USABLE_CREDITS of its releases can wait for their credits.
+  localparam int CREDIT_THRESHOLD = 1;
+  localparam int USABLE_CREDITS = RELEASE_CREDITS - CREDIT_THRESHOLD + 1;
+
   // Register map
   localparam logic [15:0] REG_ID = 16'h0000;
   localparam logic [15:0] REG_CONFIG = 16'h0004;
@@ -772,7 +777,7 @@ module ats_tb;
         credits_out[p][c] = 0;
         credit_hold[p][c] = 1'b0;
         credit_extra[p][c] = 0;
-        credit_limit[p][c] = RELEASE_CREDITS;
+        credit_limit[p][c] = USABLE_CREDITS;
       end
     end
   end
@@ -821,7 +826,7 @@ module ats_tb;
         for (int c = 0; c < CLASSES; c++) begin
           credits_out[p][c] = 0;
           credit_due[p][c].delete();
-          credit_limit[p][c] = RELEASE_CREDITS;
+          credit_limit[p][c] = USABLE_CREDITS;
           if (junk_during_reset) begin
             pulses[c] = random_next() % 2 == 0;
           end
@@ -1314,6 +1319,8 @@ module ats_tb;
       "resets": test_resets();
       "registers": test_registers();
       "collisions": test_collisions();
+      "withhold": test_withhold();
+      "epoch_write": test_epoch_write();
       default: fail($sformatf("no test %s", test_name));
     endcase
 

@@ -187,7 +187,7 @@ task automatic sweep_queues(input int rounds [$], input bit with_flows);
       end
     end
     if (!with_flows) begin
-      sweep_lone(0, RELEASE_CREDITS - 1);
+      sweep_lone(0, USABLE_CREDITS - 1);
       wait_cycles(120);
     end
 
@@ -235,7 +235,7 @@ task automatic sweep_queues(input int rounds [$], input bit with_flows);
     // lone frames for the other ingress ports
     wait_cycles(20);
     if (!with_flows) begin
-      sweep_lone(RELEASE_CREDITS, INGRESS_PORTS - 1);
+      sweep_lone(USABLE_CREDITS, INGRESS_PORTS - 1);
       drain(600);
     end
   end
@@ -651,7 +651,15 @@ task automatic test_drops();
 endtask
 
 // ---------------------------------------------------------------------------
-// New heads under a saturating class-0 load (DR-3, SR-2)
+// New heads under a saturating load in the lowest classes (DR-3, SR-2)
+
+// The load takes as many classes as it needs for its credits to cover the credit loop of
+// eight cycles, so that it releases every cycle.
+localparam int LOAD_CLASSES = (8 + USABLE_CREDITS - 1) / USABLE_CREDITS;
+
+function automatic int load_queue(input int ingress);
+  return queue_index(ingress % LOAD_CLASSES, ingress);
+endfunction
 
 task automatic test_pending();
   int gaps [PORTS];
@@ -669,26 +677,30 @@ task automatic test_pending();
     end
   end
 
-  // class-0 queues filled behind held credits, so that every grant has a successor
+  // load queues filled behind held credits, so that every grant has a successor
   for (int p = 0; p < PORTS; p++) begin
-    credit_hold[p][0] = 1'b1;
+    for (int c = 0; c < LOAD_CLASSES; c++) begin
+      credit_hold[p][c] = 1'b1;
+    end
   end
   repeat (200) begin
     @(posedge core_clk);
     for (int p = 0; p < PORTS; p++) begin
       for (int i = 0; i < 16; i++) begin
-        top_up(p, queue_index(0, i), i, 64, 7);
+        top_up(p, load_queue(i), i, 64, 7);
       end
     end
   end
   for (int p = 0; p < PORTS; p++) begin
-    credit_hold[p][0] = 1'b0;
+    for (int c = 0; c < LOAD_CLASSES; c++) begin
+      credit_hold[p][c] = 1'b0;
+    end
   end
   repeat (100) begin
     @(posedge core_clk);
     for (int p = 0; p < PORTS; p++) begin
       for (int i = 0; i < 16; i++) begin
-        top_up(p, queue_index(0, i), i, 64, 7);
+        top_up(p, load_queue(i), i, 64, 7);
       end
     end
   end
@@ -739,7 +751,7 @@ task automatic test_pending();
     end else begin
       for (int p = 0; p < PORTS; p++) begin
         for (int i = 0; i < 16; i++) begin
-          top_up(p, queue_index(0, i), i, 64, 7);
+          top_up(p, load_queue(i), i, 64, 7);
         end
       end
     end
@@ -817,8 +829,8 @@ task automatic test_epoch();
   wait_senders();
   enable_ports();
 
-  // one frame a queue from the first cycle; credits after reset: eight releases of
-  // the class left without credits, then no more until a credit
+  // one frame a queue from the first cycle; credits after reset: the usable credits of
+  // the class left without credits are released, then no more until a credit
   for (int q = 0; q < QUEUES; q++) begin
     send(0, q, workload_flow(q), 64);
   end
@@ -832,7 +844,7 @@ task automatic test_epoch();
   if (release_count[0] != QUEUES) begin
     fail($sformatf("%0d of %0d first frames released", release_count[0], QUEUES));
   end
-  if (release_count[1] != RELEASE_CREDITS) begin
+  if (release_count[1] != USABLE_CREDITS) begin
     fail($sformatf("%0d releases on the credits of a reset", release_count[1]));
   end
   credit_hold[1][5] = 1'b0;
@@ -1586,12 +1598,13 @@ task automatic test_collisions();
   end
   drain(1500);
 
-  // credits returned to a full counter are lost: 15 releases, then none, in another class
-  // on each port; the counter holds 15 credits from then on
+  // credits returned to a full counter are lost: 15 credits give 15 releases less the
+  // threshold's spare credits, then none, in another class on each port; the counter holds
+  // 15 credits from then on
   for (int p = 0; p < PORTS; p++) begin
     credit_hold[p][saturated[p]] = 1'b1;
     credit_extra[p][saturated[p]] = 10;
-    credit_limit[p][saturated[p]] = 15;
+    credit_limit[p][saturated[p]] = 15 - CREDIT_THRESHOLD + 1;
   end
   wait_cycles(30);
   for (int p = 0; p < PORTS; p++) begin
@@ -1609,7 +1622,7 @@ task automatic test_collisions();
   end
   wait_cycles(200);
   for (int p = 0; p < PORTS; p++) begin
-    if (release_count[p] - released[p] != 15) begin
+    if (release_count[p] - released[p] != 15 - CREDIT_THRESHOLD + 1) begin
       fail($sformatf("port %0d: %0d releases on a saturated credit counter", p,
                      release_count[p] - released[p]));
     end
@@ -1650,5 +1663,175 @@ task automatic test_collisions();
       fail("the sweep did not reach the release of a full queue");
     end
   end
+  check_counters();
+endtask
+
+// ---------------------------------------------------------------------------
+// The first withhold after a core reset
+
+// The time of day runs at exactly 16 units a cycle, so that the second frame of each slow
+// flow becomes eligible 21 cycles after its first and one cycle after the second frame of
+// the queue before. The fast frames then pile up behind those heads, and every grant of the
+// stream that follows has a successor.
+localparam logic [63:0] HOLD_WORD = {reciprocal_word(64'h0002_A000, 16), 16'd0, 16'hFFFF};
+localparam int STREAM_QUEUES = 6;
+localparam int NEW_HEAD_FLOW = 60;
+
+function automatic int stream_queue(input int i);
+  return queue_index(i, 2 * i + 1);
+endfunction
+
+// pin-to-pin latency of one descriptor of port 0
+task automatic watch_latency(input logic [47:0] desc, input int limit, output int latency);
+  int seen;
+  seen = -1;
+  latency = -1;
+  repeat (limit) begin
+    @(posedge core_clk);
+    if (arr_valid[0] === 1'b1 && arr_desc[0] == desc && seen < 0) begin
+      seen = cycle;
+    end
+    if (rel_valid[0] === 1'b1 && rel_desc[0] == desc && seen >= 0) begin
+      latency = cycle - seen;
+    end
+  end
+endtask
+
+// Reset clears the withhold history, so the first withhold can come as soon as the class-7
+// head has waited 16 cycles in the pending list, about 58 cycles after the slice leaves
+// reset. A lone frame takes its R1 slot in the first cycle in which it stands in the list,
+// and the starved head 17 cycles later, so it leaves at most 17 cycles after a lone frame
+// would. Only port 0 runs, because one CTRL write is all that fits before the senders'
+// first cycle.
+task automatic test_withhold();
+  logic [47:0] lone;
+  logic [47:0] new_head;
+  int idle_latency;
+  int withheld_latency;
+
+  start(48'h0000_0700_0000_0000);
+  set_ctrl(0, 8'h01);
+  for (int i = 0; i < STREAM_QUEUES; i++) begin
+    table_set(0, 40 + i, HOLD_WORD);
+  end
+  for (int i = 0; i < STREAM_QUEUES; i++) begin
+    table_set(0, 50 + i, FAST_FLOW);
+  end
+  table_set(0, NEW_HEAD_FLOW, FAST_FLOW);
+  tod_rate(16, 1);
+
+  // a lone frame into an idle slice
+  lone = make_desc(0, queue_index(7, 0), NEW_HEAD_FLOW, 64);
+  send_queue[0].push_back('{desc: lone});
+  watch_latency(lone, 40, idle_latency);
+  drain(100);
+
+  // after a core reset, from the senders' first cycle: the slow pairs, one fast frame a
+  // queue, the class-7 head, and fast frames that keep the stream going
+  core_reset(RESET_CORE_CYCLES);
+  set_ctrl(0, 8'h01);
+  for (int k = 0; k < 2 * STREAM_QUEUES; k++) begin
+    send(0, stream_queue(k % STREAM_QUEUES), 40 + k % STREAM_QUEUES, 64);
+  end
+  for (int k = 0; k < STREAM_QUEUES; k++) begin
+    send(0, stream_queue(k), 50 + k, 64);
+  end
+  new_head = make_desc(0, queue_index(7, 15), NEW_HEAD_FLOW, 64);
+  send_queue[0].push_back('{desc: new_head});
+  for (int k = 0; k < 5 * STREAM_QUEUES; k++) begin
+    send(0, stream_queue(k % STREAM_QUEUES), 50 + k % STREAM_QUEUES, 64);
+  end
+  if (senders_held()) begin
+    $display("INFO withhold: CTRL written %0d cycles after the reset", cycle - core_reset_rise);
+  end else begin
+    fail($sformatf("CTRL written %0d cycles after the reset, after the senders' first cycle",
+                   cycle - core_reset_rise));
+  end
+  watch_latency(new_head, 120, withheld_latency);
+  drain(200);
+  tod_rate(336, 25);
+
+  $display("INFO lone frame %0d cycles, class-7 head behind the stream %0d cycles", idle_latency,
+           withheld_latency);
+  $display("FIGURE first_withhold_delay_cycles %0d", withheld_latency - idle_latency);
+  if (idle_latency < 0 || withheld_latency < idle_latency + 16) begin
+    fail($sformatf("the class-7 head left %0d cycles after arrival, so it was not starved",
+                   withheld_latency));
+  end else if (withheld_latency > idle_latency + 17) begin
+    fail($sformatf("the class-7 head left %0d cycles after arrival, a lone frame %0d: no withhold when it had waited 16 cycles",
+                   withheld_latency, idle_latency));
+  end
+  check_counters();
+endtask
+
+// ---------------------------------------------------------------------------
+// Flow-state writes in the cycle of an epoch change
+
+// Each round holds the time of day 100 units before an epoch boundary B and sends two
+// 64-byte frames of a fresh probe flow on every port. The first frame writes its flow's
+// bucket-empty time in R5, five cycles before a lone frame reaches the release pins, and
+// the time of day moves to B + 8 so that the slice's now, four cycles behind the pins,
+// changes bit 45 in exactly that cycle. The write must count, so the second frame is held
+// until B + 28. The rounds reach flows 256 to 383, a quarter of them on each port.
+localparam int EPOCH_WRITE_ROUNDS = 32;
+localparam int EPOCH_WRITE_FIRST = 256;
+
+task automatic test_epoch_write();
+  logic [47:0] lone;
+  int lone_latency;
+  int released_before [PORTS];
+  int early;
+
+  start(48'h0000_0800_0000_0000);
+  enable_ports();
+  table_set(0, 0, FAST_FLOW);
+  for (int k = 0; k < EPOCH_WRITE_ROUNDS; k++) begin
+    for (int p = 0; p < PORTS; p++) begin
+      table_set(p, EPOCH_WRITE_FIRST + 4 * k + p, PROBE_WORD);
+    end
+  end
+
+  lone = make_desc(0, queue_index(3, 5), 0, 64);
+  send_queue[0].push_back('{desc: lone});
+  watch_latency(lone, 40, lone_latency);
+  $display("INFO epoch writes: a lone frame leaves %0d cycles after arrival", lone_latency);
+  if (lone_latency < 12) begin
+    fail("the lone frame was not released");
+    lone_latency = 19;
+  end
+
+  early = 0;
+  for (int k = 0; k < EPOCH_WRITE_ROUNDS; k++) begin
+    logic [47:0] boundary;
+    boundary = {tod[47:EPOCH_BIT] + 3'd1, 45'd0};
+    tod_hold_at(boundary - 48'd100);
+    wait_cycles(12);
+    for (int p = 0; p < PORTS; p++) begin
+      released_before[p] = release_count[p];
+    end
+
+    // pushed between edges, so the frames stand on the pins from the next edge on
+    @(negedge core_clk);
+    for (int p = 0; p < PORTS; p++) begin
+      for (int i = 0; i < 2; i++) begin
+        send(p, queue_index(3, 6 + k % 2), EPOCH_WRITE_FIRST + 4 * k + p, 64);
+      end
+    end
+    repeat (lone_latency - 10) @(negedge core_clk);
+    tod_step(boundary + 48'd8 - tod);
+    wait_cycles(30);
+
+    for (int p = 0; p < PORTS; p++) begin
+      if (release_count[p] - released_before[p] != 1) begin
+        early++;
+        fail($sformatf("port %0d flow %0d: %0d releases before the bucket written at the epoch change allows",
+                       p, EPOCH_WRITE_FIRST + 4 * k + p, release_count[p] - released_before[p]));
+      end
+    end
+  end
+  $display("INFO epoch writes: %0d flows, %0d second frames released early",
+           EPOCH_WRITE_ROUNDS * PORTS, early);
+  tod_rate(336, 25);
+  drain(400);
   check_counters();
 endtask
