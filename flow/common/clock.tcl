@@ -733,11 +733,13 @@ proc balance_trunk {groups insertion corners buffers margin} {
                 }
             }
             if {$best eq ""} continue
+            # One count over every kind, since a round can add two kinds to one chain
+            set number 0
             foreach master $buffers change $best {
-                for {set number 0} {$number < $change} {incr number} {
-                    lappend chain [add_tap_delay $groups $group $master round_${round}_$number]
+                for {set count 0} {$count < $change} {incr count} {
+                    lappend chain [add_tap_delay $groups $group $master round_${round}_[incr number]]
                 }
-                for {set number 0} {$number < -$change} {incr number} {
+                for {set count 0} {$count < -$change} {incr count} {
                     set position [lsearch [lmap delay $chain {[$delay getMaster] getName}] $master]
                     remove_chain_buffer [lindex $chain $position]
                     set chain [lreplace $chain $position $position]
