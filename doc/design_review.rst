@@ -4,8 +4,10 @@ Dryden-ATS design review
 The plan was reviewed against the requirements before design work started, and each finding was
 shown with a failing case (DR-1 to DR-10). A second review then read the revised plan against the
 requirements, without simulation, and found five more cases (SR-1 to SR-5). Rows P-1 onwards are faults
-that the project found later. The specification carries every fix below, and the last column names
-the bench run or check that covers it.
+that the project found later. The reciprocal format that fixed P-1 was reviewed by one reviewer
+who had no part in it and was given only the requirements and the changed plan, and rows P-1a to
+P-1f are that review's findings. The specification carries every fix below and states the one
+fault left open (P-1a), and the last column names the bench run or check that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -143,4 +145,64 @@ the bench run or check that covers it.
        costs less than 0.0000047% up to 800 Gb/s, and the slowest rate stays 1.95 Mb/s. The case
        now runs 0.00023% slow, and the worst row of the check 0.00153%.
      - the reference model's accuracy check, rows ``P-1`` and ``worst``, and ``test=rates``, a
-       flow at 799.98 Gb/s with 12,885-byte frames
+       flow at 799.98 Gb/s with 12,885-byte frames. The review of the change found no fault in the
+       format itself (P-1a to P-1f are faults elsewhere).
+   * - P-1a
+     - A 1 Gb/s flow with 1518-byte frames and a 65,535-byte burst gets an ETF of 8,257,536 units
+       against the exact 8,388,480 (1.56% short), because ETF keeps 5 fraction bits and is
+       truncated. Of 43 frames sent back to back 247 units apart, the last waits 87,162 units
+       (5.45 us) where the exact rule releases it on arrival, and it is discarded with an MRT of 85
+       (5.44 us) or less. The shortfall reaches 3.1% of burst / rate. It predates P-1.
+     - degrades regulation
+     - None in this revision. Two ETF fraction bits taken from the LRD fraction (16 to 14 and 5 to
+       7) would bring the shortfall below 0.78%, but they change the queue entry's split and the
+       slice's decode, and the slice's netlist is frozen for the two late changes. The
+       specification states the shortfall and that MRT must cover it.
+     - no bench run. The case was worked through the reference model's arithmetic.
+   * - P-1b
+     - The accuracy table lists 64-byte flows at 400, 780 and 800 Gb/s, but one queue releases at
+       most every six cycles (5.04 ns). 64-byte frames therefore reach at most 101.6 Gb/s in real
+       time, and 800 Gb/s needs frames of at least 504 bytes.
+     - minor
+     - The specification says at the table that these rows are the arithmetic of a backlogged flow
+       and that the bench offers them with the time of day slowed 10.5 times.
+     - ``test=rates``, 400 and 800 Gb/s with 64-byte frames at 1.28 units a cycle
+   * - P-1c
+     - The plan gave 2^-16 as 0.0015%, though it is 0.001526%, and said the block adds less than
+       0.0015%, which the 12,803-byte row's LRD rounding alone exceeds. The 0.01% bound that the
+       accuracy text referred to was stated only in the test plan.
+     - minor
+     - 0.00153% wherever the figure appears, and the accuracy bound stated once, where the accuracy
+       is discussed.
+     - the reference model's accuracy check, row ``worst`` (0.00153%)
+   * - P-1d
+     - The plan said that every rate above 64 Gb/s has exponent 0, but at 64,000,000,100 b/s
+       ``ceil(2^34 * 10^9 / R)`` is 2^28, so ``e = 1`` and ``M = 2^27`` (``0x1800_0000``). The same
+       holds up to 64.00000024 Gb/s.
+     - minor
+     - Exponent 0 is stated from 64,000,000,239 b/s up, with 64 Gb/s as an example of exponent 1.
+     - the duration vectors at 63.99, 64 and 64.000000239 Gb/s
+   * - P-1e
+     - At 1,953,125 b/s the mantissa at exponent 15 is exactly 2^28, so the software rule gives no
+       exponent, and the plan said nothing of slower rates. In double precision,
+       R = 799,956,844,095 b/s gives ``M = 21,475,995`` where the exact ceiling is 21,475,996, a
+       reciprocal faster than committed.
+     - minor
+     - The rule is written in integer arithmetic, which software must use. Rates below
+       1,953,126 b/s are not supported and must not be programmed, and the block takes any word as
+       written.
+     - the reference model's rule, which is integer and rejects slower rates. Software computes
+       the word, so no bench run covers it.
+   * - P-1f
+     - LRD and ETF at exponent 0 and both LRD carries were reached by no named test, and the plan
+       did not say whether lengths below 64 bytes are legal. A 6-byte frame at
+       768,011,032,262 b/s (``M = 22,369,301``, ``P = 65,535.06``) carries from ``0xFFFF`` at
+       exponent 0 into exponent 1, and 64-byte frames at 1,953,126 b/s carry from exponent 22 into
+       23.
+     - minor
+     - Every length from 0 to 16,383 bytes is legal and encoded exactly, and the specification says
+       which short frames reach these paths. The test plan names the rows that ``test=rates``, the
+       accuracy check and the duration vectors cover.
+     - the duration vectors of every bench run, which now hold these cases at real rates. In the
+       RTL, ``test=workload`` reaches exponent 0 of both durations, and no run aims a frame at
+       either carry.

@@ -103,11 +103,14 @@ TABLE_COMMAND = 1, and the write response comes once the table holds the word.
 
 * The reciprocal rate is a 4-bit exponent ``e`` and a 28-bit mantissa ``M``. For R bit/s,
   ``M = ceil(2^(34 - e) * 10^9 / R)`` with the smallest ``e`` that keeps ``M`` below 2^28, rounded
-  up so that no flow is served faster than its rate. At 800 Gb/s the upper word is 0x0147_AE15.
-  Rates from 1.953126 Mb/s to 800 Gb/s fit.
+  up so that no flow is served faster than its rate. It is computed in integer arithmetic, since
+  floating point can round it down. At 800 Gb/s the upper word is 0x0147_AE15. Rates from
+  1,953,126 b/s to 800 Gb/s fit, and slower rates must not be programmed.
 * The burst is in bytes and should be at least the flow's largest frame. A smaller burst holds the
   flow below its rate.
-* The maximum residence time is in units of 64 ns, at most 65,535 (4.19 ms).
+* The maximum residence time is in units of 64 ns, at most 65,535 (4.19 ms). It must allow for the
+  burst's rounding, because a frame at the end of a conforming burst can wait up to 3.1% of
+  burst / rate, as the specification derives in its section Duration formats and their accuracy.
 * The tables are not cleared by reset and hold random words after power-up, so every flow of a port
   is written before the port is enabled in CTRL.
 * A table write that was in flight when ``core_rst_n`` asserted is written again.

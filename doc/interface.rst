@@ -178,8 +178,9 @@ cycle each time a descriptor leaves its input FIFO, at the earliest in the fifth
 descriptor stood on the pins, and returns no credit that was not used. Every transfer is accepted.
 
 The descriptor is ``{buffer[17:0], length[13:0], flow[8:0], ingress_port[3:0], class[2:0]}`` from
-bit 47 down. The stamp of a descriptor is the value of ``tod`` in the cycle in which it stands on
-``arrP_desc``.
+bit 47 down. Every length from 0 to 16,383 bytes is legal, including those below the Ethernet
+minimum of 64 bytes. The stamp of a descriptor is the value of ``tod`` in the cycle in which it
+stands on ``arrP_desc``.
 
 Release lane
 ~~~~~~~~~~~~
@@ -321,10 +322,14 @@ Flow-table word
      - maximum residence time in units of 64 ns
 
 The reciprocal stands for ``M * 2^(e - 27)`` time units (1/16 ns) per byte. For a committed rate
-of R bit/s, software writes the smallest ``e`` for which ``M = ceil(2^(34 - e) * 10^9 / R)`` is
-below 2^28. Rounding up means that no flow is served faster than its rate. Rates from 1.953126 Mb/s
-to 800 Gb/s are supported. With the block's own rounding of the durations added, a backlogged flow
-runs less than 0.0016% slower than R.
+of R bit/s, a whole number, software writes the smallest ``e`` for which
+``M = (2^(34 - e) * 10^9 + R - 1) div R`` is below 2^28, so that ``M`` is
+``ceil(2^(34 - e) * 10^9 / R)``. It must compute this in integer arithmetic, because a
+double-precision quotient can round the ceiling down (21,475,995 instead of 21,475,996 at
+R = 799,956,844,095 b/s). Rounding up means that no flow is served faster than its rate. Rates
+from 1,953,126 b/s to 800 Gb/s are supported. For 1,953,125 b/s and below no exponent fits, so
+software must not program such a rate. The block takes every word as written. With the block's own
+rounding of the durations added, a backlogged flow runs less than 0.00154% slower than R.
 
 A flow of 100 Gb/s with a 3000-byte burst and a residence limit of 1 ms has ``e = 0`` and
 ``M = ceil(2^34 * 10^9 / 10^11) = 171,798,692`` (0x0A3D_70A4), and the limit is 15,625 units of

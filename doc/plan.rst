@@ -126,8 +126,16 @@ Each lane owns two 256x64 tables. Table ``2P + flow[8]`` holds the flow at addre
      - units of 64 ns (1024 time units), so at most 4.19 ms
 
 The reciprocal is a small floating-point number, a 28-bit mantissa with 27 fraction bits and a
-4-bit exponent that shifts it left. For a rate of R bit/s, software takes the smallest exponent for
-which ``M = ceil(2^(34 - e) * 10^9 / R)`` is below 2^28. Every rate above 64 Gb/s has exponent 0.
+4-bit exponent that shifts it left. For a rate of R bit/s, a whole number, software takes the
+smallest exponent from 0 to 15 for which
+
+   ``M = (2^(34 - e) * 10^9 + R - 1) div R``
+
+is below 2^28, which is ``ceil(2^(34 - e) * 10^9 / R)``. The rule must be computed in integer
+arithmetic. In double precision the quotient is rounded before the ceiling is taken, and at
+R = 799,956,844,095 b/s that gives 21,475,995 instead of 21,475,996, a reciprocal slightly faster
+than committed. Exponent 0 serves every rate from 64,000,000,239 b/s up. At exactly 64 Gb/s ``M``
+would be 2^28, so the exponent is 1 and ``M = 2^27`` (``0x1800_0000``).
 
 .. list-table::
    :header-rows: 1
@@ -164,10 +172,15 @@ which ``M = ceil(2^(34 - e) * 10^9 / R)`` is below 2^28. Every rate above 64 Gb/
      - 65,535.97
 
 The fastest rate the specification supports is 800 Gb/s, the port's rate, and the slowest is
-1.953126 Mb/s, where the mantissa and exponent are nearly all ones (65,536 units a byte). Rounding
-``M`` up makes a flow slower by less than one part in ``M``. From exponent 1 on, ``M`` is at least
-2^27, so the error is below 2^-27 (0.0000008%). At exponent 0 it is below ``1 / M``, at most
-0.0000047% at 800 Gb/s. We chose the exponent over a fixed point because the reciprocal spans
+1,953,126 b/s, where the mantissa and exponent are nearly all ones (65,536 units a byte). At
+1,953,125 b/s and below, ``M`` is 2^28 or more even at exponent 15, so the rule gives no exponent.
+Such rates are not supported, and software must not program a flow below 1,953,126 b/s. The block
+checks nothing here, because every word is a valid reciprocal. The slowest, ``0xFFFF_FFFF``, stands
+for 1,953,125.007 b/s.
+
+Rounding ``M`` up makes a flow slower by less than one part in ``M``. From exponent 1 on, ``M`` is
+at least 2^27, so the error is below 2^-27 (0.0000008%). At exponent 0 it is below ``1 / M``, at
+most 0.0000047% at 800 Gb/s. We chose the exponent over a fixed point because the reciprocal spans
 18.6 binary orders between these two rates. A fixed point in 32 bits that still reaches 1.95 Mb/s
 has 16 fraction bits and only 14 significant bits at 800 Gb/s, which cost up to 0.0095% there.
 The largest reciprocal is the same as with that format, so both products keep the widths they had
@@ -228,7 +241,8 @@ and ``0xFFFF`` at exponent 0 becomes exponent 1 with fraction 0). The slice deco
 exponent 0 and ``V = {1, f} << (e - 1)`` otherwise. The value is the smallest of the format that is
 not below ``P``, and
 
-   ``0 <= (V - P) / P < 2^-16`` (0.0015%) for ``P >= 2^16``, and ``V - P < 1`` (2^-16 unit) below that.
+   ``0 <= (V - P) / P < 2^-16`` (0.00153%) for ``P >= 2^16``, and ``V - P < 1`` (2^-16 unit) below
+   that.
 
 The largest LRD, 16,383 bytes at the slowest rate, has exponent 30, so the 5-bit exponent never
 saturates.
@@ -251,16 +265,26 @@ For a 3000-byte burst at 100 Gb/s, ``P = 251,658,240.2`` and ``V = 60 * 2^22 = 2
 (3840.0 units), one part in 10^9 short. For a 1518-byte burst at 1 Gb/s, ``P`` is 194,304 units and
 ``V`` is 192,512 units, 0.92% short.
 
+Every length from 0 to 16,383 bytes and every burst from 0 to 65,535 bytes is encoded exactly as
+above. The block does not hold lengths to the Ethernet minimum of 64 bytes, so short frames reach
+exponent 0 and both carries at supported rates. At 800 Gb/s, LRD has exponent 0 for frames of 6
+bytes or less (6 bytes give ``e = 0``, ``f = 62,915``) and ETF for bursts of 12 bytes or less. A
+6-byte frame at 768,011,032,262 b/s has ``M = 22,369,301`` and ``P = 65,535.06``, so LRD rounds up
+from ``0xFFFF`` at exponent 0 to exponent 1 with fraction 0. 64-byte frames at 1,953,126 b/s give
+fraction ``0xFFFF`` at exponent 22 with lower bits set, which carries into exponent 23 with
+fraction 0.
+
 **Maximum residence time.** The 16-bit field is used exactly, shifted left by 10 into time units. The
 software chooses its rounding to 64 ns.
 
 **Covers bit.** ``covers = (burst >= length)`` is computed from the exact values. When it is set,
 the slice uses ``ETF_eff = max(ETF, LRD)``, otherwise ``ETF_eff = ETF``.
 
-What the formats do to a flow follows from the arithmetic below. The sustained rate depends only on
-LRD as long as ``ETF_eff >= LRD``, because a frame that arrives exactly on time then finds its bucket
-full. LRD is rounded up, so a flow is never served faster than its reciprocal allows, and the block
-adds less than 0.0015% of slowness. The software's rounding of the reciprocal adds less than
+The accuracy bound of this specification is that a backlogged flow is never served faster than its
+committed rate and at most 0.01% slower. The sustained rate depends only on LRD as long as
+``ETF_eff >= LRD``, because a frame that arrives exactly on time then finds its bucket full. LRD is
+rounded up, so a flow is never served faster than its reciprocal allows, and the block adds less
+than 2^-16 (0.00153%) of slowness. The software's rounding of the reciprocal adds less than
 0.0000047% up to 800 Gb/s. Both roundings only slow a flow, and together they stay below 0.00154%,
 with the largest seen at 799.98 Gb/s with 12,803-byte frames (0.00153%). ETF is rounded down, so
 the bucket is not deeper than the committed burst, except that with ``burst == length`` the
@@ -270,6 +294,13 @@ covers bit lets it hold ``LRD``, which exceeds the burst by less than ``length *
 The reference model encodes and decodes exactly as here. Its accuracy check runs a backlogged flow
 through the arithmetic and measures the mean release spacing against the exact committed rate, so
 its figures include the reciprocal's rounding.
+
+The check counts no cycles, while the slice releases one queue at most every six cycles (5.04 ns).
+A flow of 64-byte frames is therefore limited to 101.6 Gb/s in real time, and an 800 Gb/s flow needs
+frames of at least 504 bytes. The 400, 780 and 800 Gb/s rows with 64-byte frames are the arithmetic
+of a backlogged flow and cannot be offered to the block at those rates. ``test=rates`` runs the 400
+and 800 Gb/s ones with the time of day advanced by 1.28 units a cycle instead of 13.44, 10.5 times
+slower than real time, so that 800 Gb/s gives a frame every eight cycles.
 
 .. list-table::
    :header-rows: 1
@@ -335,6 +366,21 @@ Without the covers bit, a flow whose burst is one frame would run slow. At 1 Gb/
 frames, ETF is 1792 units short of LRD, so every frame that arrives on time waits those 112 ns, and
 the flow runs 0.9% slow until its queue overflows. With the bit set, ``ETF_eff = LRD`` and the frame
 is eligible on arrival.
+
+The covers bit helps only where the burst is one frame. A larger burst meets the truncated ETF,
+which can be up to 2^-5 (3.1%) of burst / rate short. A frame at the end of a burst that conforms
+exactly then waits up to that shortfall, where the exact 802.1Qcr rule releases it on arrival. Take
+a 1 Gb/s flow with 1518-byte frames and a 65,535-byte burst. ETF is 8,257,536 units against the
+exact 8,388,480 (1.56% short). When 43 frames (65,274 bytes) arrive back to back, 247 units apart,
+the last one becomes eligible 87,162 units (5.45 us) after its arrival, so it is discarded whenever
+MRT is 85 (5.44 us) or less. Software must choose MRT above the wait that it allows for a conforming
+frame plus this shortfall, which it can take as 3.1% of burst / rate (16.4 us for this flow) or
+compute exactly from the encoded ETF.
+
+This revision keeps the shortfall. Two more ETF fraction bits, taken from the LRD fraction (16 to 14
+and 5 to 7), would bring it below 0.78% and keep the LRD error below 2^-14 (0.0061%), but they
+change the queue entry's field split and the slice's decode, and the slice's netlist is frozen for
+the two late changes.
 
 Arrival partition
 -----------------
@@ -503,7 +549,7 @@ that R2 read for the evaluation, which is still the register's value because no 
 of the same queue is in flight, so the decision only reaches the head-valid and age bits.
 
 A new head follows the same stages from its R1 slot. In an idle slice, a frame that is eligible on
-arrival is in R1 in cycle 10, granted in cycle 15 and on the release pins in cycle 19.
+arrival leaves on the release pins 20 cycles after it stood on the arrival pins.
 
 Eligibility arithmetic
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -635,8 +681,11 @@ the pending list move, S withholds its grant when all of these hold:
 * no grant was withheld in the last 128 cycles,
 * the grant would go to a queue with a successor (count of at least 2).
 
-A withheld grant leaves the queue's flag, the credit and the pointer as they were, and the pending
-list takes the R1 slot of the next cycle. A grant to a queue without a successor frees the slot
+A head stands in the pending list from the cycle after its enqueue. A lone head takes the R1 slot
+in that first cycle, and a starved one 17 cycles after it, once it has waited 16. Reset clears the
+withhold history, so the first withhold after reset can fall in any cycle in which the other two
+conditions hold. A withheld grant leaves the queue's flag, the credit and the pointer as they were,
+and the pending list takes the R1 slot of the next cycle. A grant to a queue without a successor frees the slot
 anyway, so it is not withheld.
 
 The bound on a new head's wait follows. At most 127 other queues can be ahead of it. In the worst
@@ -1159,6 +1208,16 @@ accepted descriptor leaves exactly once, on its own port, on the release lane or
 lanes, that each queue keeps its order, and that no frame is released before the reference model's
 eligibility time.
 
+Every run first checks the testbench's own duration and eligibility arithmetic against vectors that
+the reference model writes. The duration vectors hold edge values of every field, products just
+below and above each power of two at every exponent, random words, and flows at real rates: 6-byte
+frames at 800 Gb/s with 12- and 13-byte bursts (LRD and ETF at exponent 0), a 6-byte frame at
+768,011,032,262 b/s (the carry out of exponent 0), 64-byte frames at 1,953,126 b/s (the carry at
+exponent 22) and 1518-byte frames at 63.99, 64 and 64.000000239 Gb/s. The model's accuracy check
+covers every row of the accuracy table. In the RTL, the queue sweep of ``test=workload`` reaches
+exponent 0 of both durations with LRD products from 2^6 and bursts below 64 bytes. The two
+carries are checked in the testbench's arithmetic, and no run aims a frame at them in the RTL.
+
 .. list-table::
    :header-rows: 1
 
@@ -1173,12 +1232,11 @@ eligibility time.
        Reports the largest grant-to-successor-grant latency (at most 7). Then one eligible head
        with eight credits, which must leave exactly once.
    * - ``test=rates``
-     - flows at exactly their committed rate with 64-byte frames, with the time of day advanced more
-       slowly than real time so that even 800 Gb/s can be offered above its rate. No drops, and mean
-       release spacing within 0.01% of the rate that the programmed reciprocal gives. Then a
-       one-frame burst at 1 Gb/s with 1518-byte frames, which must keep its rate, and a flow at
-       799.98 Gb/s with 12,885-byte frames, whose spacing must lie within 0.01% of the committed
-       rate.
+     - backlogged flows of 64-byte frames at 10, 100, 400 and 800 Gb/s, one a port, with the time of
+       day advanced by 1.28 units a cycle so that even 800 Gb/s can be offered above its rate. Then
+       the one-frame burst at 1 Gb/s with 1518-byte frames, and 799.98 Gb/s with 12,885-byte
+       frames. These are six rows of the accuracy table. No drops, the mean release spacing matches
+       the model's, and the model's spacing is within the accuracy bound of the committed rate.
    * - ``test=drops``
      - a line-rate flood into a full queue while other queues release and chains of over-residence
        heads are discarded, and a disabled port. Every descriptor leaves once, releases go on, and

@@ -37,6 +37,16 @@ def duration_cases(generator):
     ]
     cases.extend(edges)
 
+    # short frames and rates at the exponent edges
+    cases.extend([
+        (fast, 6, 12), (fast, 6, 13),
+        (model.reciprocal(768_011_032_262), 6, 6),
+        (model.reciprocal(1_953_126), 64, 64),
+        (model.reciprocal(63_990_000_000), 1518, 1518),
+        (model.reciprocal(64 * 10**9), 1518, 1518),
+        (model.reciprocal(64_000_000_239), 1518, 1518),
+    ])
+
     # products just below and above a power of two at every exponent that reaches them
     for bit in range(15, 46):
         for delta in (-1, 0, 1):

@@ -317,14 +317,15 @@ Limits of the two runs:
   reset and the senders' first cycle. A fault in one slice of the top's draw is seen only in slice 0.
 * The other 384 flows have no check of a write in the epoch cycle.
 
-What the specification leaves open:
+What the specification left open, and now states:
 
-* The pending list section does not say from which cycle a head's wait counts. The RTL takes a
+* The pending list section did not say from which cycle a head's wait counts. The RTL takes a
   lone head into R1 in the first cycle in which it stands in the list, and a starved head 17
-  cycles after that, so the starved head leaves 17 cycles after a lone frame would, not 16.
-* The Recompute engine and release section says that a lone frame is in R1 in cycle 10 and on the
+  cycles after that, so the starved head leaves 17 cycles after a lone frame would, not 16. The
+  section now says so, and that reset clears the withhold history.
+* The Recompute engine and release section said that a lone frame is in R1 in cycle 10 and on the
   release pins in cycle 19. Both runs see it leave 20 cycles after it stood on the arrival pins, one
-  cycle later than that. No run checks the absolute latency.
+  cycle later, and the section now gives that figure. No run fails on the absolute latency.
 
 The ECO revisions
 -----------------
