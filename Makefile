@@ -117,7 +117,7 @@ ROUTE_INPUTS = $(GROUTED) $(SDC_FUNC) $(call LEVEL_TCL,route,flow/common/route.t
 REPAIR_INPUTS = $(ROUTED) $(SDC_FUNC) $(SDC_SHIFT) flow/$(LEVEL)/setup.tcl flow/common/routed_repair.tcl flow/common/route.tcl \
     $(COMMON_TCL) $(TOP_VIEWS)
 FINAL_INPUTS = $(REPAIRED) $(SDC_FUNC) $(call LEVEL_TCL,final,flow/common/route.tcl) $(TOP_VIEWS)
-VIEW_INPUTS = $(FINAL) $(SDC_FUNC) flow/$(LEVEL)/views.tcl flow/common/kit.tcl flow/common/views.tcl
+VIEW_INPUTS = $(FINAL) $(SDC_FUNC) flow/$(LEVEL)/views.tcl flow/common/kit.tcl flow/common/views.tcl $(TOP_VIEWS)
 GDS_INPUTS = $(FINAL) scripts/merge_gds.py $(if $(IS_TOP),$(PARTITION_GDS))
 
 $(STAMPS)/synth.hash: $(SYNTH_INPUTS) FORCE
@@ -217,7 +217,7 @@ define corner_report
 	REPORT_STAGE=$(1) REPORT_CORNER=$(or $(2),fast) $(LAYOUT_CMD) -log $(BUILD_DIR)/logs/$(1)_$(or $(2),fast).log flow/common/report.tcl
 endef
 
-# Abstracts of a routed partition, one corner a session, from the SDC without its
+# Abstracts of a routed level, one corner a session, from the SDC without its
 # driving cells: the clock port's driver would otherwise count into every arc.
 $(BUILD_DIR)/views/$(LEVEL).lef: $(STAMPS)/views.hash
 	mkdir -p $(BUILD_DIR)/views
@@ -318,3 +318,4 @@ include tools/equiv.mk
 include tools/checks.mk
 include scripts/checks.mk
 include ci.mk
+include handoff.mk

@@ -170,5 +170,188 @@ configuration feeds each rail at exactly these crossings, as ``scripts/bump_sour
 from the top's floorplan. With this array the top level's own static drop, from the bumps to the
 partitions' pins and the top's cells, must stay within 1.5% of the supply.
 
-Both revisions are handed over as GDS, LEF, Liberty, netlist, SPEF and SDC by mode, with the ECO
-scripts, each ECO's instance count and the measured successor release latency.
+Hand-off
+--------
+
+Each revision is handed over as one folder, which ``make handoff REVISION=base`` (or ``eco``) builds
+in ``build/handoff/REVISION`` once every level is built. The base revision is the frozen netlist.
+The eco revision carries both ECOs in the slice, which it takes from the ECO's own build folder
+(``build/ats_slice_eco2``), and the top and the arrival partition keep their base netlists and
+layouts. ``manifest.txt`` lists every file of the folder with its size in bytes and its SHA-256.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Folder
+     - Contents
+     - How it is made
+   * - ``gds``
+     - one GDS per level
+     - The final DEF is streamed with the kit's cell GDS. The top's GDS also holds both partitions,
+       so it is the whole block. In the eco revision the top is merged again with the changed
+       slice. Given the base slice, that merge gave the base top's GDS again, except for the dates
+       in its records.
+   * - ``lef``
+     - one abstract per level
+     - The routed database is written as an abstract with every layer that the level uses blocked
+       over its outline. ``VDD`` and ``VSS`` are the top's M9 straps and the partitions' M6 straps.
+   * - ``lib``
+     - one timing model per level and corner
+     - The routed level is read with its extracted wires and propagated clocks, one corner a
+       session, with the functional constraints less ``set_driving_cell``, since the driver of the
+       clock pin would otherwise count into every arc. The top's model reads the partitions' models
+       of the same revision.
+   * - ``netlist``
+     - Verilog per level
+     - written with the final database, after fill and with the scan chains stitched
+   * - ``spef``
+     - parasitics per level and corner
+     - the extraction of the final database
+   * - ``sdc``
+     - constraints per level, mode and corner
+     - the project's constraints with the port reference resolved
+   * - ``eco``, ``flow``
+     - ECO change scripts and RTL patches (eco revision only)
+     - copied from the repository with the flow's procedures that apply them to the routed
+       database
+
+A slice is placed four times as one cell, so its GDS, abstract and models serve all four.
+
+Corners and derates
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Cells
+     - Supply and temperature
+     - Checked for
+   * - slow
+     - SS
+     - 0.63 V, 100 C
+     - setup and hold
+   * - typical
+     - TT
+     - 0.70 V, 25 C
+     - power and clock-pin slew
+   * - fast
+     - FF
+     - 0.77 V, 0 C
+     - setup and hold
+
+Every SDC derates cells and wires by 5% early and late. The SRAMs (``fakeram_256x64`` and
+``fakeregfile_128x64``) have a typical view only, which every corner reads, and their cells get a
+10% derate instead. The extraction has one set of RC rules for ASAP7, so the RC model is the same at
+every corner. Each corner's SPEF is therefore the same file, handed as it is, and the manifest shows
+equal checksums. A chip flow that wants minimum and maximum RC has to extract again.
+
+Constraints
+~~~~~~~~~~~
+
+Our own SDC files count each port budget from the clock arrival at one register, the one whose
+latency lies nearest the mean over the level's registers, which a procedure of the sign-off command
+picks in the timing session. The handed files name that register with ``-reference_pin``, so a timer
+needs nothing else to read them. The nearest register changes with the corner, so each mode has one
+file per corner, and the files of a mode differ only in the reference pins and in a comment that
+gives the mean latency. The references were picked on the handed netlist and parasitics. With ideal
+clocks, as before the chip's clock tree is built, a reference adds no latency and the budgets count
+from the clock edge at the pin.
+
+At the top the mean latency from the clock pins to the top's own registers is as follows. The
+partitions' registers are clocked at the same time, because the trunk delays the top's registers to
+match them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Slow
+     - Typical
+     - Fast
+   * - ``core_clk``
+     - 531.6 ps
+     - 397.5 ps
+     - 319.7 ps
+   * - ``axi_clk``
+     - 533.7 ps
+     - 401.9 ps
+     - 327.2 ps
+
+We timed every level with its handed SDC and with our own, in the functional mode, for setup at the
+slow corner and hold at the fast one, on the handed netlist and parasitics (``make
+handoff-timing``). Every endpoint of a path from an input or to an output had the same slack under
+both, to the last digit of the report.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Setup, slow
+     - Hold, fast
+     - Port-path endpoints compared
+   * - ``ats_top``
+     - +30.100 ps
+     - +9.939 ps
+     - 1,003 and 1,001
+   * - ``ats_slice``
+     - +1.086 ps
+     - +5.253 ps
+     - 350 and 350
+   * - ``ats_arrival``
+     - +7.830 ps
+     - +8.464 ps
+     - 992 and 992
+
+These figures come from the handed SPEF. The sign-off command extracts the layout again and reads a
+few picoseconds more or less, for example +34.2 ps of setup slack at the top. The corner of the file
+matters. Timed with the slow corner's file at the fast corner, every port path of the top moved by
+about 1.7 ps of hold slack (57.777 ps became 59.450 ps at one arrival lane bit).
+
+Clock, reset and supply entry points
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``core_clk`` and ``axi_clk`` enter on the north edge. Each drives the top's own tree from its pin,
+and each partition has a single ``core_clk`` pin that the top's trunk drives, as the specification's
+section Core clock trunk describes. ``core_rst_n`` and ``axi_rst_n`` also enter on the north edge
+and go straight to a two-flop synchronizer on their own clock. The SDC bounds each by one period of
+that clock with ``set_max_delay -ignore_clock_latency`` and no hold check, so the chip must bring
+the reset edge to the pin within that time. The partitions take ``core_rst_n`` from the top's
+registered fan-out and time it like any other port. Supply pins and bumps are described under Power
+bumps above.
+
+Figures for each revision
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The successor release latency is measured by the testbench's ``test=successor`` run, and each ECO's
+instance count is the number of instances that its script adds, changes or moves in a slice. Both
+are held to the specification's limits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Successor release latency
+     - ECO 1 instances
+     - ECO 2 instances
+   * - base
+     - 6 cycles
+     - no ECO
+     - no ECO
+   * - eco
+     -
+     -
+     -
+
+What rests on estimates
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The SRAM views are abstracts. Every path into or out of an SRAM is timed at the slow and fast
+corners from the typical view with its 10% derate, so the partitions' internal slack is an estimate.
+The partitions' Liberty models are not affected at their pins, because every partition port has a
+register at the boundary and no boundary arc passes through an SRAM. The SRAM cells in the GDS are
+empty, since the kit has no layout for them, and their power counts the specification's fixed figure
+per macro. The sign-off drc check of the base revision ran the kit's deck on a sample of each die's
+windows (54 of 266 in the slice, 36 of 171 in the arrival partition and 309 of 1,541 at the top),
+and the other windows were not run against the deck. There only the router's own check covers the
+routing layers.
