@@ -62,3 +62,28 @@ equiv-selftest: $(if $(EQUIV_HINTS),,build/equiv/$(EQUIV_SELFTEST_LEVEL)/stages/
 	  echo "equiv-selftest: expected a difference, got exit $$status"; \
 	  exit 1; \
 	fi
+
+# The late changes of the slice against their patched copies of the RTL, with stages
+# synthesized from those copies
+EQUIV_ECOS := ats_slice_eco1 ats_slice_eco2
+EQUIV_ECO_LEVEL := ats_slice
+equiv_eco_rtl = $(abspath $(addprefix build/$(1)/,$(RTL_FILES)))
+equiv_eco_netlist = $(or $(EQUIV_NETLIST),build/$(1)/8_final.odb)
+
+.PHONY: $(addprefix equiv-,$(EQUIV_ECOS))
+
+define equiv_eco_rules
+equiv-$(1): build/equiv/$(1)/stages/hints.lec
+	$$(call equiv_env,$(EQUIV_ECO_LEVEL)) EQUIV_RTL="$$(call equiv_eco_rtl,$(1))" \
+	  EQUIV_HINTS=$$(abspath build/equiv/$(1)/stages) \
+	  $$(EQUIV_CMD) $(EQUIV_ECO_LEVEL) $$(call equiv_eco_netlist,$(1)) \
+	  build/equiv/$(1)/$$(notdir $$(basename $$(call equiv_eco_netlist,$(1))))
+
+build/equiv/$(1)/stages/hints.lec: build/$(1)/rtl/patched tools/equiv/stages.tcl
+	rm -rf $$(@D)
+	mkdir -p $$(dir $$(@D))
+	$$(call equiv_env,$(EQUIV_ECO_LEVEL)) EQUIV_RTL="$$(call equiv_eco_rtl,$(1))" EQUIV_STAGES=$$(abspath $$(@D)) \
+	  gatesyn tools/equiv/stages.tcl > $$(dir $$(@D))stages.log 2>&1 || { tail -n 20 $$(dir $$(@D))stages.log; exit 1; }
+endef
+
+$(foreach eco,$(EQUIV_ECOS),$(eval $(call equiv_eco_rules,$(eco))))
