@@ -318,4 +318,5 @@ include tools/equiv.mk
 include tools/checks.mk
 include scripts/checks.mk
 include ci.mk
+include eco.mk
 include handoff.mk

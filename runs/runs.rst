@@ -120,3 +120,23 @@ corner where marked), with overflow after global routing and the router's violat
      - 1 edge over the adjusted capacity, none over the tracks
      - 0
      - 1,861
+   * - eco1-trial
+     - a6f8143
+     - ats_slice
+     - ECO 1 on the routed database, filled, GDS
+     - +0.8
+     - 0
+     - +5.1 (FF)
+     - incremental route of 48 nets, no overflow reported
+     - 0
+     - 13,007
+   * - eco2-trial
+     - a6f8143
+     - ats_slice
+     - ECO 2 on the ECO 1 database, repaired, filled, GDS
+     - +1.3
+     - 0
+     - +4.4 (FF)
+     - incremental route of 29 nets, no overflow reported
+     - 0
+     - 13,009

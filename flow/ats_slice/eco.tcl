@@ -1,10 +1,14 @@
-# Regulator slice: a late change on a saved database, named by ECO_DATABASE and ECO_SCRIPT
+# Regulator slice: a late change on a routed database, named by ECO_DATABASE and ECO_SCRIPT,
+# with its nets routed again
 
 source flow/ats_slice/setup.tcl
+source flow/common/route.tcl
 source flow/common/eco.tcl
 apply_eco $::env(ECO_DATABASE) $::env(ECO_SCRIPT)
-read_sdc $::env(SDC_FUNC)
-set_layer_values
-estimate_parasitics -placement
-report_stage_timing 9_eco
-save_stage 9_eco
+
+lassign [split $signal_layers -] bottom top
+set violations [route_eco $bottom $top 8_eco]
+save_stage 8_eco
+if {$violations > 0} {
+    error "eco: $violations violations left by the router"
+}

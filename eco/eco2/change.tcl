@@ -1,0 +1,442 @@
+# ECO 2: with ctrl[7] set, a late head is loaded and released, and still counted
+
+set block [ord::get_db_block]
+
+proc vt_of {inst} {
+    return [lindex [split [[$inst getMaster] getName] _] end]
+}
+
+# The nets are found by random simulation against the RTL's R4 functions, which are worked
+# out here from the registers, a bit for each pattern.
+proc later_than {a b width} {
+    set difference [expr {($a - $b) & ((1 << $width) - 1)}]
+    return [expr {!($difference >> ($width - 1)) && $a != $b}]
+}
+
+set valid [register_word u_recompute.r4_valid]
+set use_group [register_word u_recompute.r4_use_group]
+set bucket_valid [register_word u_recompute.r4_bucket_valid]
+set scheduler [register_bus u_recompute.r4_scheduler 64]
+set arrival [register_bus u_recompute.r4_arrival 48]
+set group [register_bus u_recompute.r4_group 48]
+set deadline [register_bus u_recompute.r4_deadline 48]
+set running [register_word rst_n]
+
+set scheduler_late 0
+set scheduler_after_arrival 0
+set scheduler_after_group 0
+set group_late 0
+set ceiling {}
+for {set pattern 0} {$pattern < $::word_bits} {incr pattern} {
+    set s [pattern_value $scheduler $pattern]
+    set a [expr {[pattern_value $arrival $pattern] << 16}]
+    set g [pattern_value $group $pattern]
+    set d [pattern_value $deadline $pattern]
+    set scheduler_late [expr {$scheduler_late | ([later_than $s [expr {$d << 16}] 64] << $pattern)}]
+    set scheduler_after_arrival [expr {$scheduler_after_arrival | ([later_than $s $a 64] << $pattern)}]
+    set scheduler_after_group [expr {$scheduler_after_group | ([later_than $s [expr {$g << 16}] 64] << $pattern)}]
+    set group_late [expr {$group_late | ([later_than $g $d 48] << $pattern)}]
+    lappend ceiling [expr {(($s >> 16) + (($s & 0xffff) != 0)) & ((1 << 48) - 1)}]
+}
+set use_scheduler [expr {$bucket_valid & (($use_group & $scheduler_after_group) | (~$use_group & $scheduler_after_arrival)) & $::word_mask}]
+set late [expr {(($use_scheduler & $scheduler_late) | (~$use_scheduler & $use_group & $group_late)) & $::word_mask}]
+
+proc matches {net word} {
+    set value [net_word $net]
+    if {$value == $word} {
+        return 1
+    }
+    if {$value == (~$word & $::word_mask)} {
+        return 0
+    }
+    return -1
+}
+
+# R4 and R5 nets of the base
+set pass_flop [find_register u_recompute.r5_pass]
+set discard_flop [find_register u_recompute.r5_discard]
+set pass_input [[$pass_flop findITerm D] getNet]
+set discard_input [[$discard_flop findITerm D] getNet]
+set time_inputs {}
+for {set bit 0} {$bit < 48} {incr bit} {
+    lappend time_inputs [[[find_register "u_heads.g_head\[0\].time_register\[$bit\]"] findITerm D] getNet]
+}
+
+# every net of the cones of the R5 and head time registers
+set cone [dict create]
+set work [concat [list $pass_input $discard_input] $time_inputs]
+while {[llength $work]} {
+    set net [lindex $work end]
+    set work [lrange $work 0 end-1]
+    if {[dict exists $cone [$net getName]]} continue
+    dict set cone [$net getName] $net
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [is_register [$driver getInst]]} continue
+    foreach iterm [input_iterms [$driver getInst]] {
+        lappend work [$iterm getNet]
+    }
+}
+puts "eco2: [dict size $cone] nets in the R4 cones"
+
+# S where the compare logic makes it, the late decision, and the pass decision before R5
+set late_roots {}
+set late_net ""
+set valid_net ""
+set load_pass_net ""
+foreach net [dict values $cone] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set driver_master [[[$driver getInst] getMaster] getName]
+    set gate [expr {![regexp {^(BUF|INV)} $driver_master] && ![is_register [$driver getInst]]}]
+    set polarity [matches $net $scheduler_late]
+    if {$polarity >= 0 && $gate} {
+        lappend late_roots [list $net $polarity]
+    }
+    if {[matches $net $late] == 1 && $late_net eq ""} {
+        set late_net $net
+    }
+    if {[matches $net $valid] == 1 && $valid_net eq ""} {
+        set valid_net $net
+    }
+    if {[matches $net [expr {$valid & ~$late & $::word_mask}]] == 1 && $gate} {
+        if {$load_pass_net ne ""} {
+            error "eco2: two gates make r4_valid && !late"
+        }
+        set load_pass_net $net
+    }
+}
+foreach {name value} [list "scheduler_late" [llength $late_roots] "late" $late_net "r4_valid" $valid_net \
+        "r4_valid && !late" $load_pass_net] {
+    if {$value eq "" || $value eq "0"} {
+        error "eco2: no net found for $name"
+    }
+}
+puts "eco2: scheduler_late made at [join [lmap root $late_roots {plain_name [lindex $root 0]}] {, }],\
+    late at [plain_name $late_net], r4_valid && !late at [plain_name $load_pass_net]"
+
+# Words of the base at the registers that the change must keep or change
+set before_discard [net_word $discard_input]
+set evt_flops [lmap bit {0 1} {find_register "evt_discard\[$bit\]"}]
+set before_events [lmap flop $evt_flops {net_word [[$flop findITerm D] getNet]}]
+
+# pass_late, named and built as synthesis of the changed RTL has it, and scanned like the rest
+set netlist [open $::env(ECO_NETLIST)]
+set text [read $netlist]
+close $netlist
+if {![regexp {\n\s*(\w+)\s+\\?(pass_late\S*)\s*\(} $text -> synthesized_master flop_name]} {
+    error "eco2: no register pass_late in $::env(ECO_NETLIST)"
+}
+set flop_master [[scan_twin [[ord::get_db] findMaster $synthesized_master]] getName]
+set enable_flop [find_register enable]
+set enable_gate [[[$enable_flop findITerm D] getNet] getFirstOutput]
+while {[regexp {^BUF} [[[$enable_gate getInst] getMaster] getName]]} {
+    set enable_gate [[[lindex [input_iterms [$enable_gate getInst]] 0] getNet] getFirstOutput]
+}
+set enable_gate [$enable_gate getInst]
+set control_net [[$block findBTerm "ctrl\[0\]"] getNet]
+set spare_net [[$block findBTerm "ctrl\[7\]"] getNet]
+set reset_net ""
+foreach iterm [input_iterms $enable_gate] {
+    set net [$iterm getNet]
+    if {[matches $net $running] >= 0} {
+        set reset_net $net
+        set reset_pin [[$iterm getMTerm] getName]
+    } else {
+        set control_pin [[$iterm getMTerm] getName]
+    }
+}
+if {$reset_net eq ""} {
+    error "eco2: the enable register's input gate reads no reset"
+}
+
+# The flop goes next to the R4 pass logic, on the clock leaf and chain of its nearest
+# ungated neighbour whose output feeds the next flop's scan input directly.
+lassign [cell_location [[$load_pass_net getFirstOutput] getInst]] x y
+set best ""
+foreach inst [$block getInsts] {
+    if {![is_register $inst] || [[$inst getMaster] getName] ne $flop_master} continue
+    set clock_net [[$inst findITerm CLK] getNet]
+    set driver [$clock_net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} continue
+    set next ""
+    foreach load [signal_loads [[output_iterm $inst] getNet]] {
+        if {[[$load getMTerm] getName] eq "SI"} {
+            set next $load
+        }
+    }
+    if {$next eq ""} continue
+    lassign [cell_location $inst] fx fy
+    set distance [expr {hypot($fx - $x, $fy - $y)}]
+    if {$best eq "" || $distance < [lindex $best 1]} {
+        set best [list $inst $distance $next]
+    }
+}
+lassign $best neighbour distance next_scan_input
+
+# The leaf must come from core_clk through buffers alone, with no clock gate between.
+set net [[$neighbour findITerm CLK] getNet]
+set leaf_net $net
+while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+        if {[llength [$net getBTerms]] && [[lindex [$net getBTerms] 0] getName] eq "core_clk"} break
+        error "eco2: the clock of [plain_name $neighbour] has no driver"
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    if {![regexp {^(BUF|INV)} $master]} {
+        error "eco2: the clock of [plain_name $neighbour] passes $master"
+    }
+    set net [[lindex [input_iterms [$driver getInst]] 0] getNet]
+}
+set leaf_loads [llength [signal_loads $leaf_net]]
+set widest 0
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK" || [string match clknet_leaf_* [$net getName]]} {
+        set widest [expr {max($widest, [llength [signal_loads $net]])}]
+    }
+}
+if {$leaf_loads + 1 > $widest} {
+    error "eco2: leaf [plain_name $leaf_net] would drive [expr {$leaf_loads + 1}] pins, the widest leaf drives $widest"
+}
+
+set flop [add_cell $flop_master $flop_name $x $y]
+set flop_net [add_net pass_late]
+connect_pin $flop CLK $leaf_net
+connect_pin $flop SE [[$neighbour findITerm SE] getNet]
+connect_pin $flop SI [[output_iterm $neighbour] getNet]
+connect_pin $flop QN $flop_net
+connect_pin [$next_scan_input getInst] [[$next_scan_input getMTerm] getName] $flop_net
+set flop_input [add_net pass_late_next]
+set flop_gate [add_cell [[$enable_gate getMaster] getName] eco2_pass_late_reset $x $y]
+connect_pin $flop_gate $reset_pin $reset_net
+
+# Every input of the slice meets an input buffer first, so ctrl[7] gets one like ctrl[0]'s, at its pin.
+set control_loads [signal_loads $control_net]
+set control_buffer [[lindex $control_loads 0] getInst]
+if {[llength $control_loads] != 1 || ![regexp {^BUF} [[$control_buffer getMaster] getName]]} {
+    error "eco2: ctrl\[0\] has no input buffer to copy"
+}
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set pin_box [[lindex [[$block findBTerm "ctrl\[7\]"] getBPins] 0] getBBox]
+set input_buffer [add_cell [[$control_buffer getMaster] getName] eco2_ctrl7_input \
+    [expr {double([$pin_box xMin]) / $dbu}] [expr {double([$pin_box yMin]) / $dbu - 1.0}]]
+set input_net [add_net eco2_ctrl7_input_out]
+connect_pin $input_buffer A $spare_net
+connect_pin $input_buffer Y $input_net
+connect_pin $flop_gate $control_pin $input_net
+connect_pin $flop_gate Y $flop_input
+connect_pin $flop D $flop_input
+puts [format "eco2: %s (%s) on leaf %s, %d + 1 pins (widest leaf %d), after %s in its chain, %.1f um away" \
+    $flop_name $flop_master [plain_name $leaf_net] $leaf_loads $widest [plain_name $neighbour] $distance]
+
+# The flop's QN is !pass_late, and one inverter gives pass_late.
+set pass_true [add_net pass_late_true]
+set inverter [add_cell INVx2_ASAP7_75t_R eco2_pass_late_inverter $x $y]
+connect_pin $inverter A $flop_net
+connect_pin $inverter Y $pass_true
+
+# S & !pass_late, or its complement !S | pass_late, in place of S on every pin whose gate
+# reaches the head time registers. Where such a gate also feeds other registers, a copy of
+# it on the old S serves them.
+set gate_masters [dict create 11 AND2x2 10 NAND2x1 01 NOR2x1 00 OR2x2]
+set count 0
+foreach root $late_roots {
+    lassign $root root_net root_polarity
+    lassign [buffer_tree $root_net] tree leaves
+    set replacement [dict create]
+    foreach leaf $leaves {
+        lassign $leaf iterm polarity
+        set inst [$iterm getInst]
+        if {[is_register $inst]} continue
+        set reached [reached_registers $iterm]
+        set time [llength [lsearch -all $reached u_heads.g_head.time_register/D]]
+        if {$time == 0} continue
+        set sees_late [expr {$polarity == $root_polarity}]
+        if {![dict exists $replacement $sees_late]} {
+            set name eco2_late_select_[incr count]
+            set master [dict get $gate_masters $root_polarity$sees_late]_ASAP7_75t_[vt_of $inst]
+            set gate [add_cell $master $name {*}[cell_location $inst]]
+            connect_pin $gate A $root_net
+            connect_pin $gate B [expr {$root_polarity ? $flop_net : $pass_true}]
+            set net [add_net ${name}_out]
+            connect_pin $gate Y $net
+            dict set replacement $sees_late $net
+        }
+        set pin [[$iterm getMTerm] getName]
+        set old_net [$iterm getNet]
+        connect_pin $inst $pin [dict get $replacement $sees_late]
+        if {[llength $reached] == $time} continue
+
+        # Copies on the old S serve the other readers, a complement where a reader took
+        # the inverted value.
+        set copies [dict create]
+        lassign [buffer_tree [[output_iterm $inst] getNet]] output_tree readers
+        foreach reader $readers {
+            lassign $reader reader_iterm reader_polarity
+            if {[llength [lsearch -all [reached_registers $reader_iterm] u_heads.g_head.time_register/D]]} continue
+            if {![dict exists $copies $reader_polarity]} {
+                set name eco2_late_keep_[incr count]
+                set master [[$inst getMaster] getName]
+                if {!$reader_polarity} {
+                    set master [complement_master $master]
+                }
+                set copy [add_cell $master $name {*}[cell_location [$reader_iterm getInst]]]
+                foreach other [input_iterms $inst] {
+                    set other_pin [[$other getMTerm] getName]
+                    connect_pin $copy $other_pin [expr {$other_pin eq $pin ? $old_net : [$other getNet]}]
+                }
+                set copy_net [add_net ${name}_out]
+                connect_pin $copy [[[output_iterm $inst] getMTerm] getName] $copy_net
+                dict set copies $reader_polarity $copy_net
+            }
+            connect_pin [$reader_iterm getInst] [[$reader_iterm getMTerm] getName] [dict get $copies $reader_polarity]
+        }
+    }
+}
+
+# head load and r5_pass: r4_valid && !(late && !pass_late), the old term or a late head to pass
+set hold_gate [add_cell AO31x2_ASAP7_75t_[vt_of [[$load_pass_net getFirstOutput] getInst]] eco2_load_pass \
+    {*}[cell_location [[$load_pass_net getFirstOutput] getInst]]]
+set new_load_pass [add_net eco2_load_pass_out]
+foreach load [signal_loads $load_pass_net] {
+    connect_pin [$load getInst] [[$load getMTerm] getName] $new_load_pass
+}
+connect_pin $hold_gate A1 $pass_true
+connect_pin $hold_gate A2 $valid_net
+connect_pin $hold_gate A3 $late_net
+connect_pin $hold_gate B $load_pass_net
+connect_pin $hold_gate Y $new_load_pass
+
+# Queues, pending list and drop lane take r5_discard && !r5_pass, while evt_discard and the
+# scan chain keep r5_discard. The buffer tree of the flop is split where its readers part:
+# a branch or gate that serves only the others takes the new value, and a gate that serves
+# both gets a copy for evt_discard.
+proc reader_kind {iterm} {
+    if {[[$iterm getMTerm] getName] eq "SI"} {
+        return old
+    }
+    set reached [reached_registers $iterm]
+    set events [llength [lsearch -all $reached evt_discard/D]]
+    if {$events == 0} {
+        return new
+    }
+    return [expr {$events == [llength $reached] ? "old" : "both"}]
+}
+
+proc branch_kind {net} {
+    set kinds {}
+    foreach leaf [lindex [buffer_tree $net] 1] {
+        lappend kinds [reader_kind [lindex $leaf 0]]
+    }
+    set kinds [lsort -unique $kinds]
+    return [expr {[llength $kinds] == 1 ? $kinds : "mixed"}]
+}
+
+# Polarity 1 is that of the flop's QN, !r5_discard.
+proc split_discard {net polarity} {
+    foreach iterm [signal_loads $net] {
+        set inst [$iterm getInst]
+        set pin [[$iterm getMTerm] getName]
+        if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]] && ![is_register $inst]} {
+            set kind [branch_kind [[output_iterm $inst] getNet]]
+            if {$kind in {mixed both}} {
+                set inverted [string match INV* [[$inst getMaster] getName]]
+                split_discard [[output_iterm $inst] getNet] [expr {$inverted ? !$polarity : $polarity}]
+                continue
+            }
+        } else {
+            set kind [reader_kind $iterm]
+        }
+        if {$kind eq "old"} continue
+
+        # the new value at this node: r5_discard && !r5_pass, or its complement
+        if {![dict exists $::discard_split [$net getName]]} {
+            set name eco2_discard_valid_[dict size $::discard_split]
+            set pass_output [[output_iterm $::pass_flop] getNet]
+            if {$polarity} {
+                set gate [add_cell OR2x2_ASAP7_75t_R $name {*}[cell_location $inst]]
+                set pass_inverter [add_cell INVx1_ASAP7_75t_R ${name}_pass {*}[cell_location $inst]]
+                set pass_net [add_net ${name}_pass_out]
+                connect_pin $pass_inverter A $pass_output
+                connect_pin $pass_inverter Y $pass_net
+                connect_pin $gate A $net
+                connect_pin $gate B $pass_net
+            } else {
+                set gate [add_cell AND2x2_ASAP7_75t_R $name {*}[cell_location $inst]]
+                connect_pin $gate A $net
+                connect_pin $gate B $pass_output
+            }
+            set new_net [add_net ${name}_out]
+            connect_pin $gate Y $new_net
+            dict set ::discard_split [$net getName] $new_net
+        }
+        connect_pin $inst $pin [dict get $::discard_split [$net getName]]
+        if {$kind ne "both"} continue
+
+        # a copy on the old value for the evt_discard readers
+        set name eco2_event_[dict size $::discard_split]
+        set copy [add_cell [[$inst getMaster] getName] $name {*}[cell_location $inst]]
+        foreach other [input_iterms $inst] {
+            set other_pin [[$other getMTerm] getName]
+            connect_pin $copy $other_pin [expr {$other_pin eq $pin ? $net : [$other getNet]}]
+        }
+        set copy_net [add_net ${name}_out]
+        connect_pin $copy [[[output_iterm $inst] getMTerm] getName] $copy_net
+        foreach load [signal_loads [[output_iterm $inst] getNet]] {
+            if {[reader_kind $load] eq "old"} {
+                connect_pin [$load getInst] [[$load getMTerm] getName] $copy_net
+            }
+        }
+    }
+}
+
+if {[[[output_iterm $discard_flop] getMTerm] getName] ne "QN" || [[[output_iterm $pass_flop] getMTerm] getName] ne "QN"} {
+    error "eco2: r5_discard and r5_pass are expected to give QN"
+}
+set ::pass_flop $pass_flop
+set ::discard_split [dict create]
+split_discard [[output_iterm $discard_flop] getNet] 1
+
+# Check by random simulation, with pass_late free: the head time registers, r5_pass,
+# r5_discard, the drop lane, evt_discard and pass_late against the changed RTL.
+set ::words [dict create]
+set pass_late [free_word [plain_name $flop]]
+set rst $running
+set discard_valid_word [register_word u_recompute.r5_discard]
+set pass_valid_word [register_word u_recompute.r5_pass]
+set held [expr {$late & ~$pass_late & $::word_mask}]
+set checks [list \
+    r5_pass [net_word $pass_input] [expr {$rst & $valid & ~$held & $::word_mask}] \
+    r5_discard [net_word $discard_input] $before_discard \
+    pass_late [net_word $flop_input] [expr {$rst & [free_word port:[plain_name $spare_net]]}] \
+    drop_residence_valid [net_word [[[find_register drop_residence_valid] findITerm D] getNet]] \
+        [expr {$rst & $discard_valid_word & ~$pass_valid_word & $::word_mask}]]
+foreach flop $evt_flops word $before_events {
+    lappend checks [plain_name $flop] [net_word [[$flop findITerm D] getNet]] $word
+}
+set selected_late [expr {$scheduler_late & ~$pass_late & $::word_mask}]
+for {set bit 0} {$bit < 48} {incr bit} {
+    set wanted 0
+    for {set pattern 0} {$pattern < $::word_bits} {incr pattern} {
+        if {($use_scheduler >> $pattern) & 1} {
+            set value [expr {(($selected_late >> $pattern) & 1) ? [pattern_value $group $pattern] : [lindex $ceiling $pattern]}]
+        } elseif {($use_group >> $pattern) & 1} {
+            set value [pattern_value $group $pattern]
+        } else {
+            set value [pattern_value $arrival $pattern]
+        }
+        set wanted [expr {$wanted | ((($value >> $bit) & 1) << $pattern)}]
+    }
+    lappend checks "load_time\[$bit\]" [net_word [lindex $time_inputs $bit]] $wanted
+}
+set failed {}
+foreach {name got wanted} $checks {
+    if {$got != $wanted} {
+        lappend failed $name
+    }
+}
+if {[llength $failed]} {
+    error "eco2: random simulation differs from the changed RTL at [join $failed {, }]"
+}
+puts "eco2: [expr {[llength $checks] / 3}] register inputs agree with the changed RTL on $::word_bits random patterns"
+puts "eco2: [llength $::eco_added] cells added ([join $::eco_added {, }])"

@@ -1,0 +1,158 @@
+ECO trial: both late changes on the routed slice
+================================================
+
+Both late changes of the specification's section on planned changes were tried as scripts on the
+routed slice of commit a6f8143, before the netlist freezes, to see whether the floorplan, the
+spare sites and the clock tree that freeze with it leave room for them. ``make eco1`` patches a
+copy of the RTL with ``eco/eco1/rtl.patch``, synthesizes it with the slice's own script, runs
+``eco/eco1/change.tcl`` on ``build/ats_slice/8_final.odb``, routes the touched nets, repairs
+misses one corner a session, fills and extracts. ``make eco2`` does the same from the first
+revision's result with ``eco/eco2/rtl.patch`` on top, so the second revision holds both changes.
+The RTL, constraints and stage scripts of the base were not changed.
+
+How the changes are found
+-------------------------
+
+ECO 1 has no single net for "credit is not zero". Synthesis folded the test into one AND-OR gate
+per class (an AO33 for class 0 and AO32 gates for the others), where the four credit bits enter
+as a product of the flops' QN outputs. The script follows the logic that depends on the credit
+flops alone, takes every gate where other signals join it, and keeps the gates whose truth table
+over the 16 credit values and all other inputs depends on the count only through a test against
+zero. Exactly one such gate turned up per class. A new OA211 per class makes ``credit < 3`` from
+the QN outputs, the script tries it on one credit pin at a time until the gate's table equals
+the threshold's, and checks the table again on the rewired gate. The counter's own update logic
+keeps reading the flops.
+
+ECO 2 works on 128-bit random simulation of the netlist, with every register and input port as
+a free input, against the RTL's R4 functions computed in the script. That finds the three gates
+that make ``scheduler_late``, the late decision, and the gate that makes ``r4_valid && !late``.
+The script then gives ``scheduler_late && !pass_late`` to every gate under them that reaches
+only the head time registers, copies the one gate that also feeds the late decision, ORs a
+passed late head into the head load and ``r5_pass``, gives ``ctrl[7]`` an input buffer like every
+other port, and splits the buffer tree of ``r5_discard`` so that the queues, the pending list and
+the drop lane read ``r5_discard && !r5_pass`` while
+``evt_discard`` and the scan chain keep the flop itself. The register ``pass_late`` takes its name
+and cell from the synthesized changed RTL, swapped for its scan flop as in the scan stage. Before
+it returns, the script simulates again with ``pass_late`` free and compares the inputs of
+``r5_pass``, ``r5_discard``, ``pass_late``, ``drop_residence_valid``, both ``evt_discard`` bits and
+all 48 bits of the head time (54 in all) with the changed RTL.
+
+Both checks were seen to fail on a bad input. With one class-3 pin rewired to a single credit
+bit, ECO 1 stopped with ``class 3, no gate takes the credit count through a test against zero``.
+With one head-time mux gate of the first revision swapped for its OA twin, ECO 2 stopped with
+``random simulation differs from the changed RTL at load_time[2]``. The ECO 1 layout checked
+against the unchanged RTL gave ``Verdict: NOT-EQUIVALENT (exit 1)`` after 133 s.
+
+Results
+-------
+
+Slack of the changed paths is the worst slack through every added or rewired cell, read with
+the flow's timer on each database with its own extraction, one corner a session (``make
+eco1-paths``, ``make eco2-paths``). "Before" is the same cells, or the gates they replace, on
+the database that the change started from. The limit for each cell count is 700, the
+specification's 1% of a 70,000-cell slice (the base layout holds 76,434 instances without fill
+and taps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ECO 1
+     - ECO 2
+   * - cells added, removed, resized, moved (sign-off ``frozen``)
+     - 8, 0, 0, 0
+     - 12, 0, 7, 2
+   * - cells from the change script, then from repair
+     - 8 OA211, none
+     - 11, then 1 buffer and 10 resized
+   * - changed paths, setup at SS, before / after
+     - +54.4 / +54.2 ps
+     - +43.7 / +3.1 ps
+   * - changed paths, hold at FF, before / after
+     - +56.0 / +58.1 ps
+     - +35.0 / +32.7 ps
+   * - whole slice at SS, flow extraction, setup / hold at FF
+     - +0.8 / +5.1 ps
+     - +1.3 / +4.4 ps
+   * - sign-off ``slack``, setup / hold
+     - +1.4 / +5.4 ps (base +1.7 / +4.8)
+     - +2.7 / +5.2 ps, ``electrical`` pass
+   * - router violations after the change
+     - 12, 0 after three passes
+     - 12, 0 after five passes
+   * - equivalence to the changed RTL (own job, sign-off ``equiv`` and ``rtl``)
+     - equivalent (22 s), pass, pass
+     - equivalent (30 s), pass, pass
+   * - new cells from the gates they join
+     - 0.27 to 0.89 um
+     - 0.29 to 2.43 um, the input buffer at its pin
+   * - new cells in the reserved boxes
+     - none, 120 to 142 um away
+     - none, 29 to 176 um away
+
+The worst changed paths after the change, at SS:
+
+* ECO 1, +54.2 ps: credit flop of class 4 through the rewired AO32 ``_059775_`` and the grant to
+  ``u_heads.eligible[109]``. The new OA211 adds nothing to the slowest input of that gate.
+* ECO 2, +3.1 ps: R4 registers through the late decision ``remap10647`` and the new AO31
+  ``eco2_load_pass`` into the head load (``u_heads.head_valid[5]``). It was +43.7 ps before,
+  and -28.3 ps at 196 endpoints before the repair step resized ten cells.
+* ECO 2, +8.8 ps: ``r5_discard`` through the new AND2 ``eco2_discard_valid_0`` into the queue
+  counts. It was +88.3 ps before. The AND2 reads ``r5_pass``, whose flop stands 130 um away.
+* ECO 2, +13.7 ps: port ``ctrl[7]`` through its new input buffer and ``eco2_pass_late_reset`` to
+  ``pass_late``. The pin is on the north edge and the flop next to the R4 pass logic at
+  (41.8, 41.2) um, 150 um of wire that the buffer drives.
+
+The new flop ``pass_late$_SDFF_PP0_`` hangs on the existing leaf ``clknet_leaf_65_core_clk``, which
+now drives 26 clock pins (the widest leaf drives 29), with 36.4 ps of slew at SS and 26.3 ps at
+TT. It sits in its chain right after ``u_recompute.r4_arrival[33]``, 0.3 um away, and
+``build/ats_slice_eco2/scan_chains.json`` is traced again from the layout, so the chain count
+stays three (chain 0 now holds 6,165 flops with 6,363 inversions). The scan shift simulation of
+the ECO 2 netlist passed: 3 chains, 18,494 flops, 128 bits through each.
+
+A few lines from the logs::
+
+    eco1: class 4 enters at _059775_ (AO32x2_ASAP7_75t_SL), pins A2 now read eco1_class4_below_threshold
+    eco1: 8 entries rewired, 8 cells added, 0 removed ()
+    eco2: scheduler_late made at _044433_, net3999, net9673, late at net9590, r4_valid && !late at _044534_
+    eco2: pass_late$_SDFF_PP0_ (SDFHx1_ASAP7_75t_R) on leaf clknet_leaf_65_core_clk, 25 + 1 pins (widest leaf 29), ...
+    eco2: 54 register inputs agree with the changed RTL on 128 random patterns
+    [INFO RSZ-0051] Resized 10 instances: 5 up, 0 up match, 0 down, 5 VT
+    route: 0 violations left by the router
+
+What went wrong on the way
+--------------------------
+
+The first ECO 2 script wired ``evt_discard`` and the scan input straight to the QN of
+``r5_discard``. That put 130 um of wire on an x1 flop output, and the queue counts missed by
+503.5 ps. The script now splits the flop's existing buffer tree at the node where its readers
+part, so every reader keeps its buffers. A copy of a gate that must give the inverted value is
+now the complement cell (a NAND2 for the AND2x4) rather than a copy and an inverter, which took
+20 ps off the late decision. Both revisions first failed the sign-off netlist reader because a
+new cell and its output net had one name, so the procedures that add them now refuse a name that a cell or net
+already has. Sign-off's ``electrical`` check then failed ``port_buffers`` on ``ctrl[7]``, which met
+the new AND2 with no buffer between, and the script now copies the input buffer of ``ctrl[0]``
+to the pin of ``ctrl[7]``. That also took the port path from +1.4 to +13.7 ps.
+
+The reserved boxes were not used. The floorplan keeps its twelve boxes in a row at y 4.86 to
+8.1 um along the south edge, where the plan put the selector and the R4 stage, but the placement
+region of the south strip was dropped during closure, and the placer put the class-ready gates
+at y 128 to 150 um and the R4 pass logic near (40, 40) um. Legalization put every new cell in
+free sites next to its gate instead. That worked here at about 68% utilization, but it is not
+the margin that the plan promised. The base would keep it by placing the reserve boxes after
+global placement, next to the cells of ``u_selector`` and of R4 (``u_recompute.r4_*`` and their
+cones), rather than at a fixed height. The ECO 2 paths at +3.1 and +8.8 ps also leave little margin
+for the sign-off extraction. Taking ``r5_pass`` from a buffer of its own tree near the queues
+would give some back. The head-load path lost about 70 ps to the change before repair, so the
+base would need that much margin there, for example a synthesis path margin on the head-valid
+registers like the one that the eligibility flags already get.
+
+Not run or not checked
+----------------------
+
+* The bench on the changed RTL, since the testbench patches are not part of this trial, and
+  gate-level simulation, DRC, LVS, antenna, IR drop and the whole sign-off run. Sign-off ran only
+  ``frozen``, ``equiv``, ``rtl``, ``slack``, ``electrical`` and ``goals`` on each revision.
+* The scan shift simulation of the ECO 1 netlist, whose chains are unchanged.
+* The ``die_area_um2`` goal, which ``--only`` runs do not measure. The four cell-count goals pass.
+* Equivalence covers functional mode with ``scan_en`` held at 0, as for the base.
