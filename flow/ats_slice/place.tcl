@@ -8,6 +8,46 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 place_globally $place_density
 
+# Spare sites next to the logic that the planned late changes join: each class's credit
+# compare beside its credit counter, and the R4 decision beside the R4 time registers and
+# the R5 discard flag. They are kept as hard blockages from here on, so legalization moves
+# the cells that global placement put there.
+proc reserve_near {patterns width height} {
+    set block [ord::get_db_block]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set x 0.0
+    set y 0.0
+    set count 0
+    foreach inst [$block getInsts] {
+        set name [string map {\\ {}} [$inst getName]]
+        foreach pattern $patterns {
+            if {[string match $pattern $name]} {
+                lassign [$inst getLocation] left bottom
+                set x [expr {$x + double($left) / $dbu}]
+                set y [expr {$y + double($bottom) / $dbu}]
+                incr count
+                break
+            }
+        }
+    }
+    if {!$count} {
+        error "place: no cell matches $patterns"
+    }
+    set x0 [snap [expr {$x / $count - $width / 2.0}] 0.054]
+    set y0 [snap [expr {$y / $count - $height / 2.0}] 0.27]
+    return [reserve_sites $x0 $y0 [expr {$x0 + $width}] [expr {$y0 + $height}]]
+}
+
+set change_reserves {}
+for {set class 0} {$class < 8} {incr class} {
+    lappend change_reserves [reserve_near [list "u_selector.credit\\\[$class\\\]*"] 1.296 0.54]
+}
+lappend change_reserves [reserve_near {u_recompute.r4_arrival\\\[* u_recompute.r4_deadline\\\[* u_recompute.r4_group\\\[*} 3.24 1.08]
+lappend change_reserves [reserve_near {u_recompute.r5_discard*} 2.16 0.54]
+foreach box $change_reserves {
+    puts "place: spare sites at [format {%.3f %.3f %.3f %.3f} {*}$box] um"
+}
+
 # three chains on core_clk, by location after the first global placement
 stitch_clock_chains core_clk $scan_ports $scan_stripe {}
 # The placer's repair may have buffered scan_en by slew alone, eleven levels deep.
