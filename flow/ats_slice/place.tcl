@@ -48,6 +48,15 @@ foreach box $change_reserves {
     puts "place: spare sites at [format {%.3f %.3f %.3f %.3f} {*}$box] um"
 }
 
+# The final stage fills the spare sites, so their boxes go with the database for the changes.
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set spare_boxes {}
+foreach blockage [[ord::get_db_block] getBlockages] {
+    set box [$blockage getBBox]
+    lappend spare_boxes [join [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {format %.3f [expr {double($value) / $dbu}]}]]
+}
+odb::dbStringProperty_create [ord::get_db_block] spare_sites [join $spare_boxes ";"]
+
 # three chains on core_clk, by location after the first global placement
 stitch_clock_chains core_clk $scan_ports $scan_stripe {}
 # The placer's repair may have buffered scan_en by slew alone, eleven levels deep.

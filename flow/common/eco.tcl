@@ -15,6 +15,16 @@ proc apply_eco {database change_script} {
     if {[info exists ::signal_layers]} {
         set_routing_layers -signal $::signal_layers -clock $::clock_layers
     }
+    # The spare sites were blockages until the final stage filled them. Their boxes stay
+    # in the database as a property, which the next change reads again.
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set reserves {}
+    set property [odb::dbStringProperty_find $block spare_sites]
+    if {$property ne "NULL"} {
+        foreach text [split [$property getValue] ";"] {
+            lappend reserves [lmap value $text {expr {round($value * $dbu)}}]
+        }
+    }
     foreach blockage [$block getBlockages] {
         odb::dbBlockage_destroy $blockage
     }
@@ -28,12 +38,47 @@ proc apply_eco {database change_script} {
     }
     global_route -start_incremental
     source $change_script
+    move_to_spare_sites $reserves
     detailed_placement
     foreach inst $::eco_locked {
         $inst setPlacementStatus PLACED
     }
     check_placement
     global_connect
+}
+
+# Each added cell goes to the middle of the spare box nearest to where the change put it,
+# and legalization then finds it a free site there. An input buffer stays at its pin.
+proc move_to_spare_sites {reserves} {
+    set block [ord::get_db_block]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    foreach name $::eco_added {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} continue
+        set at_port 0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [llength [$net getBTerms]] > 0} {
+                set at_port 1
+            }
+        }
+        if {$at_port || ![llength $reserves]} continue
+        lassign [$inst getLocation] x y
+        set best ""
+        set best_distance 0
+        foreach box $reserves {
+            lassign $box left bottom right top
+            set distance [expr {max($left - $x, 0, $x - $right) + max($bottom - $y, 0, $y - $top)}]
+            if {$best eq "" || $distance < $best_distance} {
+                set best $box
+                set best_distance $distance
+            }
+        }
+        lassign $best left bottom right top
+        $inst setLocation [expr {($left + $right) / 2}] [expr {($bottom + $top) / 2}]
+        puts [format "eco: %s to the spare sites at (%.3f, %.3f), %.2f um from where the change put it" \
+            $name [expr {double($left) / $dbu}] [expr {double($bottom) / $dbu}] [expr {double($best_distance) / $dbu}]]
+    }
 }
 
 # Routes the touched nets again, first globally and then in detail, and returns the
