@@ -16,6 +16,10 @@ ECO_RTL_FROM_eco1 := rtl
 ECO_RTL_FROM_eco2 := build/$(ECO_LEVEL)_eco1/rtl
 ECO_RTL_READY_eco1 := $(RTL_FILES)
 ECO_RTL_READY_eco2 := build/$(ECO_LEVEL)_eco1/rtl/patched
+ECO_TB_FROM_eco1 := tb
+ECO_TB_FROM_eco2 := build/$(ECO_LEVEL)_eco1/tb
+ECO_TB_READY_eco1 := $(wildcard tb/*.sv tb/*.svh tb/models/*.sv)
+ECO_TB_READY_eco2 := build/$(ECO_LEVEL)_eco1/tb/patched
 
 eco_dir = build/$(ECO_LEVEL)_$(1)
 eco_rtl = $(addprefix $(call eco_dir,$(1))/,$(RTL_FILES))
@@ -34,7 +38,17 @@ ECO_VIEW_TCL := flow/$(ECO_LEVEL)/views.tcl flow/common/kit.tcl flow/common/view
 
 define eco_rules
 $(1): $(call eco_dir,$(1))/8_final.gds $(call eco_dir,$(1))/views/$(ECO_LEVEL)_slow.lib \
-    $(call eco_dir,$(1))/views/$(ECO_LEVEL)_typical.lib $(call eco_dir,$(1))/views/$(ECO_LEVEL)_fast.lib
+    $(call eco_dir,$(1))/views/$(ECO_LEVEL)_typical.lib $(call eco_dir,$(1))/views/$(ECO_LEVEL)_fast.lib \
+    $(call eco_dir,$(1))/tb/patched
+
+# patched copy of the testbench, which the revision's sign-off configuration runs
+$(call eco_dir,$(1))/tb/patched: $(ECO_TB_READY_$(1)) eco/$(1)/tb.patch
+	rm -rf $(call eco_dir,$(1))/tb
+	mkdir -p $(call eco_dir,$(1))
+	cp -r $(ECO_TB_FROM_$(1)) $(call eco_dir,$(1))/tb
+	rm -f $(call eco_dir,$(1))/tb/patched
+	cd $(call eco_dir,$(1)) && patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch < $(abspath eco/$(1)/tb.patch)
+	touch $$@
 
 # patched copy of the RTL
 $(call eco_dir,$(1))/stamps/rtl.hash: $(ECO_RTL_READY_$(1)) eco/$(1)/rtl.patch FORCE
@@ -104,3 +118,17 @@ $(1)-paths: $(call eco_dir,$(1))/8_final.odb
 endef
 
 $(foreach eco,$(ECOS),$(eval $(call eco_rules,$(eco))))
+
+# The top of the changed revision: its own final layout, unchanged, merged with the changed
+# slice's GDS and timed with the changed slice's views.
+ECO_TOP_GDS := build/ats_top_eco/8_final.gds
+eco-top: $(ECO_TOP_GDS)
+$(ECO_TOP_GDS): build/ats_top/8_final.def build/ats_slice_eco2/8_final.gds build/ats_arrival/8_final.gds \
+    build/ats_slice_eco2/views/ats_slice.lef build/ats_arrival/views/ats_arrival.lef scripts/merge_gds.py
+	mkdir -p $(@D)/logs
+	$(GDS_CMD) -rd def_file=build/ats_top/8_final.def -rd out=$@ -rd layer_map=$(LAYER_MAP) \
+	    -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) build/ats_slice_eco2/views/ats_slice.lef build/ats_arrival/views/ats_arrival.lef" \
+	    -rd gds="$(CELL_GDS) build/ats_slice_eco2/8_final.gds build/ats_arrival/8_final.gds" \
+	    -rd allow_empty="fakeram_256x64 fakeregfile_128x64" \
+	    -r scripts/merge_gds.py 2>&1 | tee $(@D)/logs/10_gds.log
+.PHONY: eco-top

@@ -42,10 +42,10 @@
       "tb/models/fakeregfile_128x64.sv",
       "tb/models/fakeram_256x64.sv",
       "tb/models/ICGx1_ASAP7_75t_R.sv",
-      "tb/ats_tb.sv"
+      "build/ats_slice_eco2/tb/ats_tb.sv"
     ],
     "inc": [
-      "tb"
+      "build/ats_slice_eco2/tb"
     ],
     "data": [
       "tests/cases/durations.hex",
@@ -63,7 +63,9 @@
       "+test=resets +seed=1",
       "+test=resets +seed=2",
       "+test=registers",
-      "+test=collisions"
+      "+test=collisions",
+      "+test=withhold",
+      "+test=epoch_write"
     ],
     "instance": "dut.u_slice0"
   },

@@ -1,0 +1,107 @@
+{
+  "top": "ats_top",
+  "files": [
+    "build/ats_slice_eco2/rtl/ats_pkg.sv",
+    "build/ats_slice_eco2/rtl/ats_clock_gate.sv",
+    "build/ats_slice_eco2/rtl/ats_sync2.sv",
+    "build/ats_slice_eco2/rtl/ats_reset_sync.sv",
+    "build/ats_slice_eco2/rtl/ats_edge_register.sv",
+    "build/ats_slice_eco2/rtl/ats_counter64.sv",
+    "build/ats_slice_eco2/rtl/ats_register_bank.sv",
+    "build/ats_slice_eco2/rtl/ats_axi_slave.sv",
+    "build/ats_slice_eco2/rtl/ats_ram_256x64.sv",
+    "build/ats_slice_eco2/rtl/ats_regfile_128x64.sv",
+    "build/ats_slice_eco2/rtl/ats_duration_encode.sv",
+    "build/ats_slice_eco2/rtl/ats_arrival_fifo.sv",
+    "build/ats_slice_eco2/rtl/ats_arrival_lane.sv",
+    "build/ats_slice_eco2/rtl/ats_arrival.sv",
+    "build/ats_slice_eco2/rtl/ats_selector.sv",
+    "build/ats_slice_eco2/rtl/ats_slice_queues.sv",
+    "build/ats_slice_eco2/rtl/ats_pending_list.sv",
+    "build/ats_slice_eco2/rtl/ats_slice_heads.sv",
+    "build/ats_slice_eco2/rtl/ats_recompute.sv",
+    "build/ats_slice_eco2/rtl/ats_slice.sv",
+    "build/ats_slice_eco2/rtl/ats_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.84,
+      "target_ns": 0.84
+    },
+    {
+      "port": "axi_clk",
+      "period_ns": 1.68,
+      "target_ns": 1.68
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "axi_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "ats_tb",
+    "files": [
+      "tb/models/fakeregfile_128x64.sv",
+      "tb/models/fakeram_256x64.sv",
+      "tb/models/ICGx1_ASAP7_75t_R.sv",
+      "build/ats_slice_eco2/tb/ats_tb.sv"
+    ],
+    "inc": [
+      "build/ats_slice_eco2/tb"
+    ],
+    "data": [
+      "tests/cases/durations.hex",
+      "tests/cases/eligibility.hex",
+      "tests/cases/rates.hex"
+    ],
+    "seconds": 20,
+    "plusargs": [
+      "+test=workload",
+      "+test=successor",
+      "+test=rates",
+      "+test=drops",
+      "+test=pending",
+      "+test=epoch",
+      "+test=resets +seed=1",
+      "+test=resets +seed=2",
+      "+test=registers",
+      "+test=collisions",
+      "+test=withhold",
+      "+test=epoch_write"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/ats_model.py",
+  "macros": [
+    "ats_arrival",
+    "ats_slice",
+    "fakeregfile_128x64",
+    "fakeram_256x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/ats_top/setup.tcl",
+    "sdc": [
+      "constraints/ats_top.func.sdc",
+      "constraints/ats_top.shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_throughput_pct",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
