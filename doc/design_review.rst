@@ -6,7 +6,8 @@ shown with a failing case (DR-1 to DR-10). A second review then read the revised
 requirements, without simulation, and found five more cases (SR-1 to SR-5). Rows P-1 onwards are faults
 that the project found later. The reciprocal format that fixed P-1 was reviewed by one reviewer
 who had no part in it and was given only the requirements and the changed plan, and rows P-1a to
-P-1f are that review's findings. The specification carries every fix below and states the one
+P-1f are that review's findings. Rows P-2 to P-4 are the findings of a review of the layouts
+before netlist freeze. The specification carries every fix below and states the one
 fault left open (P-1a), and the last column names the bench run or check that covers it.
 
 .. list-table::
@@ -206,3 +207,36 @@ fault left open (P-1a), and the last column names the bench run or check that co
      - the duration vectors of every bench run, which now hold these cases at real rates. In the
        RTL, ``test=workload`` reaches exponent 0 of both durations, and no run aims a frame at
        either carry.
+   * - P-2
+     - The outline was not fixed. The floorplan sized each partition from its synthesized area on
+       every run, so a resynthesis, a tool update or a late change's netlist would have moved a
+       die that the plan calls fixed at RTL freeze.
+     - blocks the freeze
+     - Each level's die and core are numbers in its setup (slice 136.944 x 185.000 um, arrival
+       80.352 x 185.000 um, top 667.872 x 225.180 um), the top derives its partition origins and
+       channels from them, and utilization is measured and held within 2% of its target.
+     - the floorplan check at every level in CI and its two bad cases (a die 0.432 um wider, a
+       core at the wrong margin), and the sign-off command's die-area and aspect-ratio goals
+   * - P-3
+     - Two mutants of the slice survived with no test: the withhold counter's reset value, and
+       the age bits of a single flow whose bucket-empty time is written in the cycle of an epoch
+       change.
+     - weak test
+     - Directed tests from the specification. The pending list section now says from which cycle
+       a head's wait counts and that reset clears the withhold history.
+     - ``test=withhold`` (a starved head leaves 17 cycles after a lone frame; a counter reset to
+       64 gives 23 and fails) and ``test=epoch_write`` (flow 286's write in the epoch cycle lost:
+       fails)
+   * - P-4
+     - Both late changes land in the slice's tightest logic, but the spare sites stood in a row
+       along the south edge, 29 to 176 um from the credit compares and the R4 decision, so the
+       first trial's new cells went into free sites elsewhere. ECO 2 also missed setup by 28 to
+       33 ps at the head-valid registers before repair.
+     - degrades the late changes
+     - The slice places spare sites right after global placement at the credit counter of each
+       class, the R4 time registers and the R5 discard flag, keeps their boxes in the database,
+       and the change moves each new cell into the nearest box. The repair step after a change
+       clears the setup miss with six resized cells.
+     - the second ECO trial: 17 of 18 new cells in the spare sites (the other is the input buffer
+       at the pin of ``ctrl[7]``), changed paths +69.6 ps (ECO 1) and +2.3 ps (ECO 2) at SS and
+       +69.6 and +28.4 ps at FF

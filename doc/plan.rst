@@ -1179,8 +1179,18 @@ Planned changes
 Two ECOs land after netlist freeze, and the base revision ships without them. Each is a script on
 the routed database, proved equivalent to the changed RTL and signed off again. Floorplan, pins,
 macros and clock tree stay frozen. Each changes at most 1% of any partition's instances (700 in a
-slice), new flops join existing clock leaves and scan chains, and the chain count stays 16. The
-floorplan leaves a few percent of free sites near the selector and the R4 stage for them.
+slice), new flops join existing clock leaves and scan chains, and the chain count stays 16.
+
+The slice keeps spare sites where the changes land. Right after global placement, a hard
+blockage is put at the centroid of each class's credit counter (1.296 x 0.54 um, room for two or
+three small gates), of the R4 time registers (3.24 x 1.08 um, about 240 sites) and of the R5
+discard flag (2.16 x 0.54 um), and legalization moves the cells that stood there. Twelve boxes of
+4.32 x 3.24 um along the south strip, from the floorplan, stay as spares for other late fixes. The
+final stage fills every box, so that each row's n-well reaches a tap, and keeps the boxes in the
+database as the property ``spare_sites``. A change removes the fillers and moves each new cell to
+the box nearest to where its change script put it, and legalization seats it there. An input
+buffer stays at its pin. The rest of the slice's free sites (about 38% of the core less macros
+after placement) take repair buffers.
 
 .. list-table::
    :header-rows: 1

@@ -147,6 +147,60 @@ would give some back. The head-load path lost about 70 ps to the change before r
 base would need that much margin there, for example a synthesis path margin on the head-valid
 registers like the one that the eligibility flags already get.
 
+Second trial, on the base with spare sites next to the logic
+------------------------------------------------------------
+
+The first trial led to two changes of the base. The slice's placement stage now puts spare sites
+where the changes land, right after global placement: a small hard blockage at the centroid of
+each class's credit counter, one at the R4 time registers and one at the R5 discard flag, which
+legalization clears. The final stage fills them as before, and keeps their boxes in the database
+as the property ``spare_sites``. ``apply_eco`` reads that property, removes the fillers and moves
+each added cell to the middle of the box nearest to where the change script put it before
+legalization, so a new cell lands in the spare sites unless it is an input buffer at its pin.
+The base slice came out better than before (flow setup +2.8 ps and hold +7.8 ps at FF, against
++1.0 and +4.6). Both changes were run again on it, at commit 8f41cf3, with the same scripts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ECO 1
+     - ECO 2
+   * - cells from the change script, then from repair
+     - 8 OA211, none
+     - 10, then 6 resized
+   * - new cells in the spare sites
+     - 8 of 8, each in the box of a class (classes 1 and 4 share the box of class 4)
+     - 9 of 10: seven in the R4 box, two in the box of class 5, and the input buffer of
+       ``ctrl[7]`` at its pin
+   * - distance the cells were moved into a box
+     - 1.7 to 7.0 um
+     - 3.3 to 7.8 um
+   * - changed paths, setup at SS, before / after
+     - +69.7 / +69.6 ps
+     - +36.1 / +2.3 ps
+   * - changed paths, hold at FF, before / after
+     - +66.7 / +69.6 ps
+     - +28.6 / +28.4 ps
+   * - whole slice, flow extraction, setup at SS / hold at FF
+     - +2.8 / +7.8 ps
+     - +2.3 / +7.7 ps
+   * - router violations after the change
+     - 0
+     - 0
+   * - equivalence to the changed RTL (own job)
+     - equivalent
+     - equivalent (15 s)
+
+ECO 2 missed setup by 32.9 ps at 257 head-valid endpoints after the change, before the repair
+step resized six cells. Its worst changed path after repair is the new port path from
+``ctrl[7]`` through the input buffer at the north pin and 150 um of wire to ``pass_late`` in the
+R4 box (+2.3 ps), and the head-load path through ``eco2_load_pass`` follows it. The flop stands by
+the logic it feeds, so the wire is on the port path, which has the 252 ps that the port budget
+leaves inside the slice. The new flop hangs on the existing leaf ``clknet_leaf_193_core_clk``
+(24 + 1 pins, the widest leaf drives 29) and sits in chain 0 right after
+``u_recompute.r4_arrival[35]``.
+
 Not run or not checked
 ----------------------
 
