@@ -98,5 +98,20 @@ signoff: ci-flow
 	    $(MAKE) LEVEL=$$level check-floorplan check-vt || status=1; \
 	done; \
 	$(MAKE) xcheck flat-timing clock-report check-bumps || status=1; \
+	$(MAKE) signoff-eco || status=1; \
 	exit $$status
 .PHONY: signoff
+
+# The changed revision: both late changes on the routed slice, each revision's slice run, then
+# the top with the changed slices, and the bench with each change's patches.
+ECO_SIGNOFF_LEVELS := ats_slice_eco1 ats_slice_eco2 ats_top_eco
+signoff-eco:
+	$(MAKE) eco1 eco2 eco-top
+	status=0; \
+	for level in $(ECO_SIGNOFF_LEVELS); do \
+	    signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$$level || status=1; \
+	done; \
+	$(MAKE) eco-bench ECO=eco1 || status=1; \
+	$(MAKE) eco-bench ECO=eco2 || status=1; \
+	exit $$status
+.PHONY: signoff-eco
