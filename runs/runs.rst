@@ -140,3 +140,53 @@ corner where marked), with overflow after global routing and the router's violat
      - incremental route of 29 nets, no overflow reported
      - 0
      - 13,009
+   * - netlist-freeze
+     - 8f41cf3
+     - ats_slice
+     - routed, filled, GDS; sign-off PASS
+     - +6.5 (sign-off)
+     - 0
+     - +7.6 (sign-off)
+     - 1,638 edges over the adjusted capacity, none over the tracks
+     - 0
+     - 12,994
+   * - netlist-freeze
+     - 8f41cf3
+     - ats_arrival
+     - routed, filled, GDS; sign-off PASS
+     - +9.8 (sign-off)
+     - 0
+     - +8.0 (sign-off)
+     - 1 edge over the adjusted capacity, none over the tracks
+     - 0
+     - 6,378
+   * - netlist-freeze
+     - 8f41cf3
+     - ats_top
+     - routed, filled, GDS; sign-off PASS
+     - +25.1 (sign-off)
+     - 0
+     - +13.0 (sign-off)
+     - 1 edge over the adjusted capacity, none over the tracks
+     - 0
+     - 1,770
+   * - eco1-trial-2
+     - 8f41cf3
+     - ats_slice
+     - ECO 1 on the routed database, filled, GDS
+     - +2.8
+     - 0
+     - +7.8 (FF)
+     - incremental route of 48 nets
+     - 0
+     - 12,939
+   * - eco2-trial-2
+     - 8f41cf3
+     - ats_slice
+     - ECO 2 on the ECO 1 database, repaired, filled, GDS
+     - +2.3
+     - 0
+     - +7.7 (FF)
+     - incremental route of 27 nets
+     - 0
+     - 12,939

@@ -1,62 +1,66 @@
 name,figure,value
 ats_arrival,bench_credit_to_release_cycles,7
 ats_arrival,bench_cycles,26085
+ats_arrival,bench_first_withhold_delay_cycles,17
 ats_arrival,bench_new_head_wait_cycles,138
 ats_arrival,bench_stall_successor_gap_cycles,6
 ats_arrival,bench_successor_latency_cycles,6
 ats_arrival,bench_throughput_pct,100
 ats_arrival,bench_workload_end_ns,12605.5
 ats_arrival,bench_workload_start_ns,10925.5
-ats_arrival,cell_area_um2,6327.44
+ats_arrival,cell_area_um2,6377.5
 ats_arrival,core_area_um2,14292.7
 ats_arrival,die_area_um2,14865.1
 ats_arrival,excepted_endpoints,0
 ats_arrival,exceptions,2
-ats_arrival,hold_slack_ns,0.008126
+ats_arrival,hold_slack_ns,0.008005
 ats_arrival,period_ns,0.84
-ats_arrival,power_mw,66.6631
-ats_arrival,setup_slack_ns,0.009922
-ats_arrival,synth_cells,26818
-ats_arrival,timed_endpoints,40034
-ats_arrival,wire_length_um,277721
+ats_arrival,power_mw,68.0675
+ats_arrival,setup_slack_ns,0.009848
+ats_arrival,synth_cells,27447
+ats_arrival,timed_endpoints,39858
+ats_arrival,wire_length_um,280202
 ats_slice,bench_credit_to_release_cycles,7
 ats_slice,bench_cycles,26085
+ats_slice,bench_first_withhold_delay_cycles,17
 ats_slice,bench_new_head_wait_cycles,138
 ats_slice,bench_stall_successor_gap_cycles,6
 ats_slice,bench_successor_latency_cycles,6
 ats_slice,bench_throughput_pct,100
 ats_slice,bench_workload_end_ns,12605.5
 ats_slice,bench_workload_start_ns,10925.5
-ats_slice,cell_area_um2,13062.6
+ats_slice,cell_area_um2,12993.6
 ats_slice,core_area_um2,24637.2
 ats_slice,die_area_um2,25334.6
 ats_slice,excepted_endpoints,0
 ats_slice,exceptions,2
-ats_slice,hold_slack_ns,0.004756
+ats_slice,hold_slack_ns,0.007648
 ats_slice,period_ns,0.84
-ats_slice,power_mw,196.616
-ats_slice,setup_slack_ns,0.001674
+ats_slice,power_mw,196.486
+ats_slice,setup_slack_ns,0.006483
 ats_slice,synth_cells,56003
 ats_slice,timed_endpoints,77964
-ats_slice,wire_length_um,690605
+ats_slice,wire_length_um,681005
 ats_top,bench_credit_to_release_cycles,7
 ats_top,bench_cycles,26085
+ats_top,bench_first_withhold_delay_cycles,17
 ats_top,bench_new_head_wait_cycles,138
 ats_top,bench_stall_successor_gap_cycles,6
 ats_top,bench_successor_latency_cycles,6
 ats_top,bench_throughput_pct,100
 ats_top,bench_workload_end_ns,12605.5
 ats_top,bench_workload_start_ns,10925.5
-ats_top,cell_area_um2,1860.64
+ats_top,cell_area_um2,1770.08
 ats_top,core_area_um2,146552
 ats_top,die_area_um2,150391
+ats_top,die_aspect_ratio,2.96595
 ats_top,excepted_endpoints,8
 ats_top,exceptions,8
-ats_top,hold_slack_ns,0.010121
+ats_top,hold_slack_ns,0.012992
 ats_top,max_delays_ns,12.52
 ats_top,period_ns,0.84
-ats_top,power_mw,861.099
-ats_top,setup_slack_ns,0.034242
+ats_top,power_mw,861.59
+ats_top,setup_slack_ns,0.025132
 ats_top,synth_cells,5204
 ats_top,timed_endpoints,11212
-ats_top,wire_length_um,291422
+ats_top,wire_length_um,285074

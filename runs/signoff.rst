@@ -4,6 +4,70 @@ Sign-off runs
 Whole runs
 ----------
 
+Base revision at netlist freeze
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff SIGNOFF_FLAGS=--record`` ran on a clean clone of commit 8f41cf3 with an empty
+``build/``, from 22:13 to 23:18. It built every level from the RTL to GDS, ran the sign-off
+command's whole run of each level in turn, then the scan shift, floorplan, threshold, four-state,
+flat timing, clock and bump checks, and exited 0. The figures below are its own.
+
+**ats_slice.** SIGNOFF PASS, 28 checks in 20 minutes::
+
+            ir drop/VDD 0.43643 % (at most 0.5), 3.05 mV at g_bank[3].u_low.u_macro
+            ir drop/VSS 0.445 % (at most 0.5), 3.12 mV at g_bank[3].u_low.u_macro
+            mutants all 93.333 % (at least 85), 28 of 30 caught; control 100 %, 20 of 20 caught
+            clocks slew/func/TT 26.129 ps (at most 60); port_skew/func/SS 0.016385 ns (at most 0.042)
+            coverage lines 100 %, branches 98.889 %
+            goals die_area_um2 25335 (at most 25340)
+    figures: synth_cells=56003 die_area_um2=25335 cell_area_um2=12994 power_mw=196.49
+             setup_slack_ns=0.006483 hold_slack_ns=0.007648
+    SIGNOFF PASS ats_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+**ats_arrival.** SIGNOFF PASS, 28 checks in 9 minutes::
+
+            ir drop/VDD 0.25286 %, VSS 0.322 % (at most 0.5)
+            mutants all 96.667 %, 29 of 30 caught; control 85 %, 17 of 20 caught
+            coverage lines 97.297 %, branches 95.455 %; not rtl/ats_duration_encode.sv:49 (elsif)
+            goals die_area_um2 14865 (at most 14870)
+    figures: synth_cells=27447 cell_area_um2=6377.5 power_mw=68.067 setup_slack_ns=0.009848
+             hold_slack_ns=0.008005
+    SIGNOFF PASS ats_arrival: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+**ats_top.** SIGNOFF PASS, 29 checks in 26 minutes, the levels check reading the two runs above::
+
+            ir drop/VDD 0.56314 % (at most 1.5), 3.94 mV at clkbuf_0__03197_ (324.81, 20.79)
+            ir drop/VSS 0.49829 % (at most 1.5), 3.49 mV at clkbuf_0__03198_ (318.222, 21.06)
+            mutants all 86.667 % (at least 85), 26 of 30 caught; control 95 %, 19 of 20 caught
+            goals die_area_um2 1.5039e+05 (at most 1.504e+05)
+            goals die_aspect_ratio 2.9659 (2.8 to 3.2)
+            goals bench_max_successor_latency_cycles 6 (at most 7); bench_throughput_pct 100
+            levels ats_slice build/signoff/ats_slice/report.json says PASS
+            levels ats_arrival build/signoff/ats_arrival/report.json says PASS
+    figures: all_levels_cells=256461 power_mw=861.59 setup_slack_ns=0.025132
+             hold_slack_ns=0.012992 clock_slew_ps=27.388
+    SIGNOFF PASS ats_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Own checks in the same run::
+
+    scan shift ats_slice: PASS, 3 chains, 18493 flops, 128 bits through each
+    scan shift ats_arrival: PASS, 2 chains, 9292 flops, 128 bits through each
+    scan shift ats_top: PASS, 16 chains, 85175 flops, 128 bits through each
+    check_floorplan: ats_slice, ats_arrival, ats_top: PASS (0 failed)
+    check_vt: SLVT 6.6% (slice), 12.2% (arrival), 15.1% (top); SLVT limit 32%
+    XCHECK PASS
+    flat timing: func slow setup +7.5 ps, func fast hold +7.8 ps, shift fast hold +7.8 ps: PASS
+    check-bumps: the configuration with a point dropped was rejected
+
+The drc check of each level ran the kit's deck on the command's default sample of windows (54 of
+266 in the slice, 36 of 171 in the arrival partition and 309 of 1,541 at the top). The first try
+of this run, at commit 5bb2a47 in a clone outside the project's parent folder, was stopped: its
+lock check had no lock to compare, and the slice's whole run was then killed by the kernel for
+memory while a trial of the late changes ran beside it. No run of this section shared the machine.
+
+Earlier runs
+~~~~~~~~~~~~
+
 The layouts of commit b2967ca (new power grids, the top's clock trunk) with the bench of commit
 b15f506 and the configuration of commit 0f2da82 are the current ones. The earlier runs follow.
 
