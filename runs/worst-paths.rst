@@ -1,17 +1,18 @@
 Worst paths by class
 ====================
 
-These are the worst endpoints of each level in the whole sign-off runs on the layouts of commit
-b2967ca (slice at 17:57, arrival at 18:25, top at 18:35), split into five classes: register to
-register, input to register, register to output, into or out of a macro, and clock gating (the
-enable pin of a clock gate). Setup is read at the slow corner and hold at the fast corner, in both
-modes. For each class and check the tables give the worst slack, the slack of the tenth-worst
-endpoint, and the start and end points of the worst one. The worst figures agree with the runs'
-own summary (setup +1.674, +9.922 and +34.242 ps, hold +4.756, +8.126 and +10.121 ps).
+These are the worst endpoints of each level in the whole sign-off runs of ``make signoff`` on a
+clean clone of commit 8f41cf3, the netlist-freeze layouts, which finished at 23:18. They are split
+into five classes: register to register, input to register, register to output, into or out of a
+macro, and clock gating (the enable pin of a clock gate). Setup is read at the slow corner and hold
+at the fast corner, in both modes. For each class and check the tables give the worst slack, the
+slack of the tenth-worst endpoint, and the start and end points of the worst one. The worst figures
+agree with the runs' own summary (setup +6.483, +9.848 and +25.132 ps, hold +7.648, +8.005 and
++12.992 ps).
 
-Shift mode runs at 10 ns, so its setup slack is at least 7.38 ns everywhere and it is left out of
+Shift mode runs at 10 ns, so its setup slack is at least 7.42 ns everywhere and it is left out of
 the tables. Its hold slack is the functional mode's to within 0.01 ps at every endpoint, except at
-the 57 registers of the top's AXI4-Lite slave, which lose up to 12 ps and appear in the top's table.
+the 57 registers of the top's AXI4-Lite slave, which lose up to 6 ps and appear in the top's table.
 
 Regulator slice
 ---------------
@@ -27,79 +28,87 @@ Regulator slice
      - Endpoint
    * - register to register
      - setup
-     - 23.7
-     - 29.5
-     - ``u_queues.fetch_queue[1]``
-     - ``u_recompute.r3_group[23]``
+     - 21.8
+     - 26.8
+     - ``u_recompute.r3_etf[14]``
+     - ``u_recompute.r4_group_candidate[63]``
    * - register to register
      - hold
-     - 7.1
-     - 10.0
-     - ``epoch_bit``
-     - ``u_heads.g_head[103].desc_register[0]/SI``
+     - 7.6
+     - 9.0
+     - ``now_class[7][36]``
+     - ``u_heads.g_head[50].time_register[40]/SI``
    * - input to register
      - setup
-     - 1.7
-     - 7.1
+     - 6.7
+     - 13.9
      - ``lane_valid``
      - ``in_valid``
    * - input to register
      - hold
-     - 4.8
-     - 5.7
-     - ``rel_credit[7]``
-     - ``credit_pulse[7]``
+     - 7.7
+     - 14.4
+     - ``lane_entry[32]``
+     - ``in_entry[32]``
    * - register to output
      - setup
-     - 50.4
-     - 86.3
-     - ``drop_valid`` register
-     - ``drop_valid``
+     - 45.4
+     - 79.5
+     - ``u_queues.count[5][0]``
+     - ``scan_out[1]``
    * - register to output
      - hold
-     - 36.3
-     - 40.1
-     - ``evt_discard[0]`` register
-     - ``evt_discard[0]``
+     - 37.0
+     - 37.5
+     - ``drop_desc[27]`` register
+     - ``drop_desc[27]``
    * - macro
      - setup
-     - 26.1
-     - 31.4
-     - ``g_bank[3].u_low.u_macro/rdata_out[31]``
-     - ``u_recompute.r3_lrd[26]``
+     - 6.5
+     - 24.8
+     - ``g_bank[3].u_high.u_macro/rdata_out[2]``
+     - ``u_recompute.r3_arrival[42]``
    * - macro
      - hold
-     - 10.8
-     - 17.5
-     - ``in_entry[7]``
-     - ``g_bank[0].u_low.u_macro/wdata_in[7]``
+     - 18.5
+     - 23.6
+     - ``u_recompute.r5_bucket[38]``
+     - ``u_recompute.g_state[0].u_state.u_macro/wdata_in[38]``
    * - clock gating
      - setup
-     - 105.8
-     - 142.1
-     - ``u_heads.load_select[104]``
-     - ``u_heads.g_head[104].u_gate.u_icg/ENA``
+     - 142.9
+     - 156.1
+     - ``u_heads.load_select[113]``
+     - ``u_heads.g_head[113].u_gate.u_icg/ENA``
    * - clock gating
      - hold
-     - 100.4
-     - 108.0
+     - 97.9
+     - 108.6
      - ``u_pending.tail[5]``
      - ``u_pending.g_entry[119].u_gate.u_icg/ENA``
 
-The register paths are limited by wire and fanout. The worst one selects the group time of one of
-128 queues in R2, and 13 of its 19 cells are buffers and inverters that carry the queue number to
-the group registers (fanouts of 12, 24 and 24). The F stage's 48-bit compare from the time copies
-to the eligible flags (``now_class`` to ``u_heads.eligible``, +24.1 ps) is limited by logic depth,
-eleven levels after two fanouts of 23. The inputs are limited by their port budget. Of the 252 ps
-that the 588 ps input delay leaves, ``lane_valid`` spends 132 ps in its input buffer and remapping
-gates, 45 ps in setup and 25 ps in uncertainty, and its register's clock arrives 48 ps before the
-reference register's. The hold buffers that the zero minimum input delay needs sit on the same
-pins (four of them on ``lane_now[5]``, +4.2 ps). The outputs have the same budget and a register
-next to each pin, so they keep 50 ps. The macro reads are limited by the register file's 240 ps
-from clock to data, after which the duration decode into ``r3_lrd`` has about 520 ps. On hold, the register class is
-the scan path between neighbouring head registers and the macro class is the register file's hold
-time at its write data, both met with hold buffers. The clock gates' enables come from registers
-beside them and are far from limiting.
+The slice's worst path is now a macro read. The register file ``g_bank[3].u_high`` takes 240 ps from
+clock to data, 12 gates then take 505 ps to ``u_recompute.r3_arrival[42]``, and the macro's clock
+arrives 42 ps after the capture register's. The nine worst macro endpoints all start at this one
+read data bit and end in ``r3_arrival``. The inputs are limited by their port budget. Of the 252 ps
+that the 588 ps input delay leaves, ``lane_valid`` spends 125 ps in its input buffer, a rebuffering
+inverter and two remapping gates, 42 ps in setup and 25 ps in uncertainty, and its register's clock
+arrives 54 ps before the reference register's. The zero minimum input delay is met with hold buffers
+on the same pins (two after the input buffer of ``lane_entry[32]``, +7.7 ps).
+
+The register paths run from R3 to R4 (``r3_etf`` to ``r4_group_candidate``, +21.8 ps), from R4 to
+R5 (``r4_surplus[0]`` to ``r5_bucket``, +22.9 ps) and through the F stage's compare from the time
+copies to the eligible flags (``now_class`` to ``u_heads.eligible``, +24.4 ps). These paths are not
+in the run's reports, so we cannot say here whether wire or logic depth limits them. In the
+b2967ca runs the eligible compare was limited by logic depth, and the group-time select from
+``u_queues.fetch_queue`` into ``r3_group``, which now keeps +33.0 ps, by wire and fanout. The
+outputs have the same port budget. The worst are two scan outputs and ``drop_valid`` (+46.4 ps),
+whose paths we did not read.
+
+On hold, the register class is the scan path from a time copy to a head's time register, met with
+one hold buffer, and its capture clock comes through the head's clock gate. The macro class is the
+write data from R5 into the state register files (not read in this run). The clock gates' enables
+come from registers and are far from limiting.
 
 Arrival partition
 -----------------
@@ -115,73 +124,82 @@ Arrival partition
      - Endpoint
    * - register to register
      - setup
-     - 23.8
-     - 33.5
-     - ``g_lane[0].u_lane.a4_lrd_low[7]``
-     - ``g_lane[0].u_lane.a5_lrd_product[38]``
+     - 21.6
+     - 26.6
+     - ``g_lane[0].u_lane.a3_desc[18]``
+     - ``g_lane[0].u_lane.a4_lrd_low[33]``
    * - register to register
      - hold
-     - 8.1
+     - 8.6
      - 10.3
-     - ``g_lane[3].u_lane.a3_word[14]``
-     - ``g_lane[3].u_lane.a4_mrt[14]``
+     - ``g_lane[0].u_lane.u_fifo.g_entry[1].data[14]``
+     - ``g_lane[0].u_lane.u_fifo.g_entry[4].data[12]/SI``
    * - input to register
      - setup
-     - 9.9
-     - 17.1
-     - ``cfg_table[2]``
-     - ``cfg_table_in[2]``
+     - 9.8
+     - 17.8
+     - ``cfg_write_data[63]``
+     - ``cfg_write_data_in[63]``
    * - input to register
      - hold
-     - 11.8
-     - 16.5
-     - ``core_rst_n``
-     - ``reset_n``
+     - 8.0
+     - 8.9
+     - ``arr1_desc[30]``
+     - ``g_lane[1].in_desc[30]``
    * - register to output
      - setup
-     - 36.0
-     - 41.9
-     - ``g_lane[2].u_lane.out_entry[33]``
-     - ``lane2_entry[33]``
+     - 29.7
+     - 41.2
+     - ``g_lane[3].u_lane.out_entry[18]``
+     - ``lane3_entry[18]``
    * - register to output
      - hold
-     - 38.1
-     - 40.9
-     - ``lane_now[30]`` register
-     - ``lane_now[30]``
+     - 39.3
+     - 40.3
+     - ``g_lane[2].u_lane.out_entry[48]``
+     - ``lane2_entry[48]``
    * - macro
      - setup
-     - 115.2
-     - 137.0
-     - ``g_lane[0].u_lane.u_fifo.read_pointer[0]``
-     - ``g_lane[0].u_lane.g_table[0].u_table.u_macro/addr_in[6]``
+     - 102.7
+     - 128.9
+     - ``g_lane[3].u_lane.u_fifo.read_pointer[2]``
+     - ``g_lane[3].u_lane.g_table[1].u_table.u_macro/ce_in``
    * - macro
      - hold
-     - 20.6
-     - 28.3
-     - ``cfg_write_data_in[54]``
-     - ``g_lane[3].u_lane.g_table[1].u_table.u_macro/wd_in[54]``
+     - 23.0
+     - 30.2
+     - ``cfg_write_data_in[23]``
+     - ``g_lane[0].u_lane.g_table[1].u_table.u_macro/wd_in[23]``
    * - clock gating
      - setup
-     - 34.0
-     - 138.2
-     - ``cfg_valid``
-     - ``u_cfg_in_gate.u_icg/ENA``
+     - 37.0
+     - 158.0
+     - ``arr0_valid``
+     - ``g_lane[0].u_in_gate.u_icg/ENA``
    * - clock gating
      - hold
-     - 23.2
-     - 88.1
-     - ``arr2_valid``
-     - ``g_lane[2].u_in_gate.u_icg/ENA``
+     - 20.7
+     - 95.8
+     - ``arr3_valid``
+     - ``g_lane[3].u_in_gate.u_icg/ENA``
 
-The register paths are limited by logic depth. The worst is the A4 to A5 half of the length times
-reciprocal product, a carry chain of 13 full adders. The inputs and outputs are limited by their
-port budgets (588 ps), and the worst clock-gating enables are ports too (``cfg_valid`` and the
-arrival valids drive their lane's input gate directly), so they share that budget. The table
-address keeps 115 ps after the read pointer's decode, a net of fanout 41 and the table's setup
-time of 50 ps. On
-hold, the register class is a plain copy from A3 to A4, and the macro class is the configuration
-write data at the tables, both met with hold buffers.
+The register paths now run from A3 to A4, into the products of the reciprocal's mantissa with the
+length and burst (``a4_lrd_low``, ``a4_lrd_high`` and ``a4_etf_high``). A4 adds the two halves of
+each product and shifts the sum by the reciprocal's exponent, and its worst path
+(``a4_etf_high[0]`` to ``a5_etf_scaled[20]``) keeps +52.6 ps. Neither path was read in this run, so
+we cannot say how much of the A3 to A4 slack the multiplier's depth takes.
+
+The inputs are limited by their port budget (588 ps) and by the hold buffers on the same pins.
+``cfg_write_data[63]`` spends 139 of its 158 ps in four hold buffers, and its register's clock
+comes through ``u_cfg_in_gate`` 39 ps before the reference register's. The buffers are needed,
+since the configuration data pins keep only +9.2 ps of hold. The worst input hold
+(``arr1_desc[30]``, three hold buffers) is also the partition's worst hold. The outputs share the
+port budget, and the worst clock-gating enables start at ports too (the arrival valids and
+``cfg_valid``), so they share it as well. The table's chip enable
+and address keep 103 ps after the read pointer (not read in this run).
+
+On hold, the register class is the scan path between FIFO entries, and the macro class is the
+configuration write data at the tables. We did not read either path in this run.
 
 Top
 ---
@@ -197,76 +215,91 @@ Top
      - Endpoint
    * - register to register
      - setup
-     - 85.5
-     - 98.6
-     - ``u_axi_slave.request_toggle``
-     - ``u_register_bank.data_high[13]``
+     - 59.0
+     - 83.9
+     - ``u_axi_slave.request_address[5]``
+     - ``u_register_bank.data_low[25]``
    * - register to register
      - hold
-     - 10.1
-     - 12.5
-     - ``u_register_bank.g_counter[3].u_pass.high[1]``
-     - ``u_register_bank.g_counter[3].u_pass.high[3]/SI``
+     - 13.0
+     - 15.0
+     - ``u_register_bank.g_counter[2].u_pass.high_snapshot[20]``
+     - ``u_register_bank.g_counter[2].u_pass.high[19]/SI``
    * - input to register
      - setup
-     - 34.2
-     - 40.5
-     - ``scan_in[15]``
-     - ``u_axi_reset.u_sync.stage1/SI``
+     - 25.1
+     - 32.0
+     - ``tod[43]``
+     - ``tod_edge[43]``
    * - input to register
      - hold (shift)
-     - 17.3
-     - 18.7
-     - ``s_axi_wdata[18]``
-     - ``u_axi_slave.request_write_data[18]``
+     - 21.6
+     - 22.4
+     - ``s_axi_wdata[0]``
+     - ``u_axi_slave.request_write_data[0]``
    * - register to output
      - setup
-     - 160.9
-     - 205.6
-     - ``u_register_bank.acknowledge_data[30]``
+     - 147.7
+     - 200.7
+     - ``u_register_bank.acknowledge_data[8]``
      - ``scan_out[14]``
    * - register to output
      - hold
-     - 57.0
-     - 60.6
-     - ``g_slice_edge[3].u_release.out_data[18]``
-     - ``rel3_desc[18]``
+     - 61.1
+     - 67.4
+     - ``g_slice_edge[0].u_release.out_data[9]``
+     - ``rel0_desc[9]``
    * - macro
      - setup
-     - 67.8
-     - 107.0
-     - ``scan_in[10]``
-     - ``u_slice3/scan_in[1]``
+     - 54.0
+     - 100.1
+     - ``scan_in[11]``
+     - ``u_slice3/scan_in[2]``
    * - macro
      - hold
-     - 21.8
-     - 33.9
+     - 21.5
+     - 32.9
      - ``scan_in[3]``
      - ``u_slice1/scan_in[0]``
    * - clock gating
      - setup
-     - 164.0
-     - 187.1
-     - ``bank_reset_n``
+     - 169.6
+     - 184.6
+     - ``u_axi_slave.request_toggle``
      - ``u_register_bank.g_counter[3].u_discard.u_snapshot_gate.u_icg/ENA``
    * - clock gating
      - hold
-     - 59.2
-     - 147.5
+     - 65.0
+     - 141.5
      - ``arr2_valid``
      - ``g_arrival_edge[2].u_edge.u_gate.u_icg/ENA``
 
-The top's worst setup paths are all at its pins and the partitions' pins, so the port budgets limit
-it. The scan inputs come first (``scan_in[15]`` to the AXI reset synchronizer, and the scan inputs
-that run from the north pins to each partition's chain), followed by the time of day, whose 462 ps
-outside leaves 353 ps to its edge register (``tod[47]``, +37.9 ps). The lanes between partitions
-keep 117 ps of the top wire's budget (``u_arrival/lane_now[26]`` to ``u_slice3/lane_now[26]``), and
-the worst register to register path, from the AXI request toggle through the register decode,
-keeps 85 ps. On hold, the register class is the scan path through the counters. The AXI4-Lite
-inputs are worst in shift mode, where both clocks run at 10 ns from the same edge and the zero
-minimum input delay needs hold buffers.
+The top's worst setup paths are at its pins and the partitions' pins, so the port budgets limit
+it. The time of day comes first, whose 462 ps outside leaves 353 ps after the uncertainty to its
+edge register (``tod[43]``, +25.1 ps), followed by the scan inputs that run to each partition's
+chain (``scan_in[11]`` to ``u_slice3``, +54.0 ps). ``scan_in[15]`` crosses to the AXI clock at
+the reset synchronizer and keeps +64.7 ps through six hold buffers. The lanes between partitions
+keep 87 ps of the top wire's budget (``u_arrival/lane_now[44]`` to ``u_slice3/lane_now[44]``). The
+worst register to register path, from the AXI request address through the register decode, keeps
+59 ps (not read in this run). On hold, the register class is the scan path through the counters.
+The AXI4-Lite inputs are worst in shift mode, where both clocks run at 10 ns from the same edge
+and the zero minimum input delay needs hold buffers. Neither hold path was read in this run.
 
-The classes come from the pin names of each endpoint and its worst startpoint. The sentences on
-path make-up rest on five of these paths timed again at the slow corner in a session of the router
-on the same databases and parasitics, without the sign-off's derating, so their slacks differ from
-the table's by up to 11 ps. Hold paths were not timed again.
+The classes come from the pin names of each endpoint and its worst startpoint, with each endpoint
+counted once at its worse mode. The sentences on path make-up rest only on the paths that the
+runs' own setup and hold reports print: the slice's macro read into ``r3_arrival[42]``,
+``lane_valid`` and the two worst hold paths, the arrival's ``cfg_write_data[63]`` and
+``arr1_desc[30]``, and the top's ``scan_in[15]``. The other statements come from pin names and
+slacks alone.
+
+Against the b2967ca runs
+------------------------
+
+The slice was placed again with spare sites next to the selector's credit counters and the R4
+time registers, and its worst setup moved from +1.7 to +6.5 ps. ``lane_valid`` gained 5 ps, while
+the macro class lost 20 ps (+26.1 to +6.5 ps) and now holds the worst endpoint. We did not trace
+which placement change moved each path. The slice's worst hold went from +4.8 to +7.6 ps. The
+arrival now has the reciprocal's exponent shift in A4, and its worst register path moved from the
+A4 to A5 product (+23.8 ps) to the A3 to A4 product (+21.6 ps). The top's worst setup went from
++34.2 to +25.1 ps, as the time of day lost 13 ps and ``scan_in[15]`` gained 30 ps, and its worst
+hold from +10.1 to +13.0 ps.
