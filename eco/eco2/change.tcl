@@ -208,9 +208,34 @@ connect_pin $flop QN $flop_net
 connect_pin [$next_scan_input getInst] [[$next_scan_input getMTerm] getName] $flop_net
 set flop_input [add_net pass_late_next]
 set flop_gate [add_cell [[$enable_gate getMaster] getName] eco2_pass_late_reset $x $y]
-connect_pin $flop_gate $reset_pin $reset_net
 
-# Every input of the slice meets an input buffer first, so ctrl[7] gets one like ctrl[0]'s, at its pin.
+# The reset comes from the branch of the rst_n tree nearest to the flop, in the polarity that
+# the enable register's gate reads. The enable register's own branch is by the north pins,
+# 150 um away, and gave 404 ps of slew at SS.
+set polarity [matches $reset_net $running]
+set nets [list [[output_iterm [find_register rst_n]] getNet]]
+set nearest ""
+for {set index 0} {$index < [llength $nets]} {incr index} {
+    set net [lindex $nets $index]
+    set driver [$net getFirstOutput]
+    if {[matches $net $running] == $polarity && $driver ne "NULL"} {
+        set distance [cell_distance [$driver getInst] $flop]
+        if {$nearest eq "" || $distance < [lindex $nearest 1]} {
+            set nearest [list $net $distance]
+        }
+    }
+    foreach load [signal_loads $net] {
+        set inst [$load getInst]
+        if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+            lappend nets [[output_iterm $inst] getNet]
+        }
+    }
+}
+set reset_net [lindex $nearest 0]
+connect_pin $flop_gate $reset_pin $reset_net
+puts [format "eco2: reset of pass_late from %s, its driver %.1f um away" [plain_name $reset_net] [lindex $nearest 1]]
+
+# Every input of the slice meets an input buffer first, so ctrl[7] gets one at its pin.
 set control_loads [signal_loads $control_net]
 set control_buffer [[lindex $control_loads 0] getInst]
 if {[llength $control_loads] != 1 || ![regexp {^BUF} [[$control_buffer getMaster] getName]]} {
@@ -218,7 +243,10 @@ if {[llength $control_loads] != 1 || ![regexp {^BUF} [[$control_buffer getMaster
 }
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set pin_box [[lindex [[$block findBTerm "ctrl\[7\]"] getBPins] 0] getBBox]
-set input_buffer [add_cell [[$control_buffer getMaster] getName] eco2_ctrl7_input \
+# It drives about 150 um to the boundary register by the R4 logic, so it is a BUFx12f of
+# ctrl[0]'s threshold rather than a copy: a BUFx3 there gave 404 ps of slew at SS.
+regexp {_ASAP7_75t_[A-Z]+$} [[$control_buffer getMaster] getName] buffer_flavor
+set input_buffer [add_cell BUFx12f$buffer_flavor eco2_ctrl7_input \
     [expr {double([$pin_box xMin]) / $dbu}] [expr {double([$pin_box yMin]) / $dbu - 1.0}]]
 set input_net [add_net eco2_ctrl7_input_out]
 connect_pin $input_buffer A $spare_net
