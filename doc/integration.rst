@@ -339,9 +339,9 @@ are held to the specification's limits.
      - no ECO
      - no ECO
    * - eco
-     -
-     -
-     -
+     - 6 cycles
+     - 8 added
+     - 10 added, 4 resized
 
 What rests on estimates
 ~~~~~~~~~~~~~~~~~~~~~~~

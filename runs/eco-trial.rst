@@ -201,12 +201,47 @@ leaves inside the slice. The new flop hangs on the existing leaf ``clknet_leaf_1
 (24 + 1 pins, the widest leaf drives 29) and sits in chain 0 right after
 ``u_recompute.r4_arrival[35]``.
 
+Sign-off of the changed revision
+--------------------------------
+
+``make signoff-eco SIGNOFF_FLAGS=--record`` ran on the clean clone that had just signed off the
+base (commit 83fda0b, the base layouts of commit 8f41cf3 unchanged). It built both changes
+and the top's merged GDS, and ran the whole sign-off run of each changed level.
+
+``ats_slice_eco1`` passed: 29 checks, with ``frozen`` (ports, pins, pin order, outline and clock
+tree unchanged against the base) and the cell-count goals (8 added, 0 removed, resized or moved,
+against 700). Setup +6.3 ps, hold +7.6 ps, drop 0.44% and 0.45%, mutants 28 of 30 and 20 of 20,
+and the extra bench's ``test=threshold`` passed in the coverage and mutant runs.
+
+``ats_slice_eco2`` failed ``electrical``: the reset gate of the new ``pass_late`` flop read
+the enable register's reset branch by the north pins, 150 um away, which gave 404 ps of slew at
+SS against 320::
+
+    fail slew/func/SS: 1 pins over; worst eco2_pass_late_reset/A 0.4038 ns (at most 0.32)
+
+The change script now takes that reset from the branch of the ``rst_n`` tree, in the same
+polarity, whose driver is nearest to the flop (43 um), and gives ``ctrl[7]`` a BUFx12f input
+buffer for its 150 um wire. ``--only electrical,slack`` then passed (commit 9033eb8), and the
+whole run of ECO 2 on the same clone passed: 29 checks, 10 cells added and 4 resized, none
+removed or moved, setup +6.2 ps, hold +7.5 ps, drop 0.44% and 0.45%, mutants 28 of 30 and 20 of
+20. The first ``make signoff-eco`` was stopped at that point, so ECO 2, the top and the ECO
+benches ran in a second invocation of the same steps.
+
+The top of the changed revision keeps the base's final DEF and is timed with the changed slice's
+views and merged with its GDS. Its first run passed 29 checks and failed only ``frozen``, which
+refuses a start that is the final layout itself, so its configuration has no ``[frozen]`` table
+(commit 2c23e05). The run without it passed 29 checks (setup +25.1 ps, hold +13.0 ps, drop 0.56% and 0.50%).
+
 Not run or not checked
 ----------------------
 
-* The bench on the changed RTL, since the testbench patches are not part of this trial, and
-  gate-level simulation, DRC, LVS, antenna, IR drop and the whole sign-off run. Sign-off ran only
-  ``frozen``, ``equiv``, ``rtl``, ``slack``, ``electrical`` and ``goals`` on each revision.
-* The scan shift simulation of the ECO 1 netlist, whose chains are unchanged.
-* The ``die_area_um2`` goal, which ``--only`` runs do not measure. The four cell-count goals pass.
+* In the first trial, the bench on the changed RTL and every check but ``frozen``, ``equiv``,
+  ``rtl``, ``slack``, ``electrical`` and ``goals``. The whole runs of the changed revision above
+  cover them since.
+* The scan shift simulation and flat timing of the changed revision. ``make signoff`` runs them
+  for the base only. The first trial's ECO 2 netlist passed the scan shift (3 chains, 18,494
+  flops), and the chain count is unchanged.
 * Equivalence covers functional mode with ``scan_en`` held at 0, as for the base.
+* The changes' own runs (``test=threshold``, ``test=pass_late``) stand in an extra bench, which the
+  sign-off command runs in its coverage and mutant checks and does not count at a release. ``make
+  eco-bench`` runs them as pass or fail.

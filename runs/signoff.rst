@@ -65,6 +65,47 @@ of this run, at commit 5bb2a47 in a clone outside the project's parent folder, w
 lock check had no lock to compare, and the slice's whole run was then killed by the kernel for
 memory while a trial of the late changes ran beside it. No run of this section shared the machine.
 
+Changed revision
+~~~~~~~~~~~~~~~~
+
+On the same clone, after the base: ``make signoff-eco SIGNOFF_FLAGS=--record`` at commit 83fda0b,
+then, after the fix to ECO 2 in commit 9033eb8, its remaining steps (``make eco2 eco-top``, the
+runs of ``ats_slice_eco2`` and ``ats_top_eco``, ``make eco-bench`` for both changes), and a last
+run of ``ats_top_eco`` at commit 2c23e05 without the ``[frozen]`` table. ``runs/eco-trial.rst`` has
+the story.
+
+**ats_slice_eco1.** SIGNOFF PASS, 29 checks::
+
+            frozen ports, pins, pin_order, outline, clock_tree: 0 changes
+            goals cells_added 8, cells_removed 0, cells_resized 0, cells_moved 0 (at most 700)
+            mutants all 28 of 30 caught; control 20 of 20 caught
+            ir drop/VDD 0.43643 %, VSS 0.445 % (at most 0.5)
+    figures: synth_cells=55895 setup_slack_ns=0.006298 hold_slack_ns=0.007648 power_mw=196.49
+    SIGNOFF PASS ats_slice_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+**ats_slice_eco2.** The first run failed ``electrical`` on the slew at the reset gate of
+``pass_late`` (404 ps at SS, limit 320). After the fix, SIGNOFF PASS, 29 checks::
+
+            frozen ports, pins, pin_order, outline, clock_tree: 0 changes; clock_tree: frozen.except allows 1 changes
+            goals cells_added 10, cells_removed 0, cells_resized 4, cells_moved 0 (at most 700)
+            mutants all 28 of 30 caught; control 20 of 20 caught
+            ir drop/VDD 0.43643 %, VSS 0.445 % (at most 0.5)
+    figures: synth_cells=56915 setup_slack_ns=0.006181 hold_slack_ns=0.007462 power_mw=196.49
+    SIGNOFF PASS ats_slice_eco2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+**ats_top_eco.** The first run passed 29 checks and failed ``frozen``, which refuses a start that is
+the final layout itself (``error run: frozen.start is the final layout itself``). The last run, without the table, gave SIGNOFF PASS, 29 checks, with the levels
+check reading the run of ``ats_slice_eco2``::
+
+            levels ats_slice build/signoff/ats_slice_eco2/report.json says PASS
+            levels ats_arrival build/signoff/ats_arrival/report.json says PASS
+            ir drop/VDD 0.56314 %, VSS 0.49829 % (at most 1.5)
+    figures: setup_slack_ns=0.025132 hold_slack_ns=0.012992 power_mw=861.61
+    SIGNOFF PASS ats_top_eco
+
+``make eco-bench`` passed for both changes: 13 runs with ECO 1 and 14 with ECO 2, the successor
+release latency 6 cycles in each.
+
 Earlier runs
 ~~~~~~~~~~~~
 
