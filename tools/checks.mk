@@ -3,6 +3,7 @@
 #   make xcheck                      four-state reset check of ats_top
 #   make xcheck-bad                  the same with one reset left out, which must fail
 #   make scan-shift LEVEL=ats_slice  shift through every chain of a level's final netlist
+#                                    (SCAN_OUT names another folder)
 #   make scan-shift-selftest         a small stitched block, whole and broken
 #   make bench                       the testbench's runs on rtl/ and tb/, or on RTL_DIR
 #                                    and TB_DIR, with BENCH_EXTRA runs added
@@ -59,8 +60,9 @@ scan_run = $(PYTHON) scripts/scan_shift.py prepare --level $(1) --top $(2) --cha
     echo $$? > $(6)/status; } && \
   $(PYTHON) scripts/scan_shift.py verdict --level $(1) --out $(6)
 
+SCAN_OUT ?= build/checks/scan/$(LEVEL)
 scan-shift:
-	$(call scan_run,$(LEVEL),$(LEVEL),$(call scan_chains,$(LEVEL)),$(call scan_netlists,$(LEVEL)),$(call scan_blocks,$(LEVEL)),build/checks/scan/$(LEVEL))
+	$(call scan_run,$(LEVEL),$(LEVEL),$(call scan_chains,$(LEVEL)),$(call scan_netlists,$(LEVEL)),$(call scan_blocks,$(LEVEL)),$(SCAN_OUT))
 
 # Both cases at block and top; the broken chain must fail at both.
 SCANCHK_DIR := build/scanchk
