@@ -113,5 +113,21 @@ signoff-eco:
 	done; \
 	$(MAKE) eco-bench ECO=eco1 || status=1; \
 	$(MAKE) eco-bench ECO=eco2 || status=1; \
+	$(MAKE) eco-checks || status=1; \
 	exit $$status
 .PHONY: signoff-eco
+
+# The project's own checks on the changed revision: scan shift through the changed slice
+# alone and through the top that holds four of it, and flat timing of that top. The top's
+# and arrival's netlists and parasitics are the base ones.
+ECO_FINAL := build/ats_slice_eco2
+ECO_CHECK_VARS := FINAL_NETLIST_ats_slice=$(ECO_FINAL)/8_final.v SCAN_CHAINS_ats_slice=$(ECO_FINAL)/scan_chains.json \
+    $(foreach corner,$(CHECK_CORNERS),FINAL_SPEF_ats_slice_$(corner)=$(ECO_FINAL)/8_final.spef)
+eco-checks:
+	$(MAKE) eco2
+	status=0; \
+	$(MAKE) scan-shift LEVEL=ats_slice $(ECO_CHECK_VARS) SCAN_OUT=build/checks/scan/ats_slice_eco2 || status=1; \
+	$(MAKE) scan-shift LEVEL=ats_top $(ECO_CHECK_VARS) SCAN_OUT=build/checks/scan/ats_top_eco || status=1; \
+	$(MAKE) flat-timing $(ECO_CHECK_VARS) FLAT_TIMING_DIR=build/flat_timing_eco || status=1; \
+	exit $$status
+.PHONY: eco-checks
