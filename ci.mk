@@ -131,3 +131,16 @@ eco-checks:
 	$(MAKE) flat-timing $(ECO_CHECK_VARS) FLAT_TIMING_DIR=build/flat_timing_eco || status=1; \
 	exit $$status
 .PHONY: eco-checks
+
+# Release: the whole sign-off of both revisions with the sign-off command's release bars
+# (nothing may be open, figures within the record), then the hand-off of each revision with
+# its handed constraints timed against the project's. Run from a clean checkout.
+release:
+	status=0; \
+	$(MAKE) signoff SIGNOFF_FLAGS=--release || status=1; \
+	for revision in base eco; do \
+	    $(MAKE) handoff REVISION=$$revision || status=1; \
+	    $(MAKE) handoff-timing REVISION=$$revision || status=1; \
+	done; \
+	exit $$status
+.PHONY: release
