@@ -8,7 +8,9 @@ that the project found later. The reciprocal format that fixed P-1 was reviewed 
 who had no part in it and was given only the requirements and the changed plan, and rows P-1a to
 P-1f are that review's findings. Rows P-2 to P-4 are the findings of a review of the layouts
 before netlist freeze. The specification carries every fix below and states the one
-fault left open (P-1a), and the last column names the bench run or check that covers it.
+fault left open (P-1a), with which release 1.0 (commit a0d0d66) ships, and the last column names
+the bench run or check that covers it. What the late changes' layouts met (a reset-branch slew in
+ECO 2) is in the record of the ECO runs, and the release run found nothing new.
 
 .. list-table::
    :header-rows: 1

@@ -174,7 +174,8 @@ Hand-off
 --------
 
 Each revision is handed over as one folder, which ``make handoff REVISION=base`` (or ``eco``) builds
-in ``build/handoff/REVISION`` once every level is built. The base revision is the frozen netlist.
+in ``build/handoff/REVISION`` once every level is built. ``make release`` builds both from a clean
+checkout after signing both revisions off, as it did for release 1.0 at commit a0d0d66. The base revision is the frozen netlist.
 The eco revision carries both ECOs in the slice, which it takes from the ECO's own build folder
 (``build/ats_slice_eco2``), and the top and the arrival partition keep their base netlists and
 layouts. ``manifest.txt`` lists every file of the folder with its size in bytes and its SHA-256.
@@ -281,31 +282,41 @@ match them.
 We timed every level with its handed SDC and with our own, in the functional mode, for setup at the
 slow corner and hold at the fast one, on the handed netlist and parasitics (``make
 handoff-timing``). Every endpoint of a path from an input or to an output had the same slack under
-both, to the last digit of the report.
+both, to the last digit of the report. The figures below are from the ``make release`` run of
+release 1.0 (commit a0d0d66, ``runs/signoff.rst``).
 
 .. list-table::
    :header-rows: 1
 
    * - Level
+     - Revision
      - Setup, slow
      - Hold, fast
      - Port-path endpoints compared
    * - ``ats_top``
-     - +30.100 ps
-     - +9.939 ps
+     - base and eco
+     - +25.888 ps
+     - +12.070 ps
      - 1,003 and 1,001
    * - ``ats_slice``
-     - +1.086 ps
-     - +5.253 ps
+     - base
+     - +5.008 ps
+     - +7.038 ps
      - 350 and 350
+   * - ``ats_slice``
+     - eco
+     - +3.970 ps
+     - +7.703 ps
+     - 351 and 351 (``ctrl[7]`` is read)
    * - ``ats_arrival``
-     - +7.830 ps
-     - +8.464 ps
+     - base and eco
+     - +7.971 ps
+     - +9.167 ps
      - 992 and 992
 
-These figures come from the handed SPEF. The sign-off command extracts the layout again and reads a
-few picoseconds more or less, for example +34.2 ps of setup slack at the top. The corner of the file
-matters. Timed with the slow corner's file at the fast corner, every port path of the top moved by
+These figures come from the handed SPEF and cover port paths only. The sign-off command extracts
+the layout again and times every path; its worst setup slack at the top is +25.1 ps in both
+revisions. The corner of the file matters. Timed with the slow corner's file at the fast corner, every port path of the top moved by
 about 1.7 ps of hold slack (57.777 ps became 59.450 ps at one arrival lane bit).
 
 Clock, reset and supply entry points
@@ -351,7 +362,7 @@ corners from the typical view with its 10% derate, so the partitions' internal s
 The partitions' Liberty models are not affected at their pins, because every partition port has a
 register at the boundary and no boundary arc passes through an SRAM. The SRAM cells in the GDS are
 empty, since the kit has no layout for them, and their power counts the specification's fixed figure
-per macro. The sign-off drc check of the base revision ran the kit's deck on a sample of each die's
-windows (54 of 266 in the slice, 36 of 171 in the arrival partition and 309 of 1,541 at the top),
-and the other windows were not run against the deck. There only the router's own check covers the
+per macro. The sign-off drc check of both revisions, under the release bars too, ran the kit's
+deck on a sample of each die's windows (54 of 266 in the slice, 36 of 171 in the arrival partition
+and 309 of 1,541 at the top), and the other windows were not run against the deck. There only the router's own check covers the
 routing layers.

@@ -232,16 +232,29 @@ views and merged with its GDS. Its first run passed 29 checks and failed only ``
 refuses a start that is the final layout itself, so its configuration has no ``[frozen]`` table
 (commit 2c23e05). The run without it passed 29 checks (setup +25.1 ps, hold +13.0 ps, drop 0.56% and 0.50%).
 
+Release run
+-----------
+
+``make release`` on a clean clone of commit a0d0d66 (``runs/signoff.rst``, Release 1.0) made both
+changes again from the rebuilt base and gave the same final DEF for each, byte for byte. Under the
+release bars ``ats_slice_eco1``, ``ats_slice_eco2`` and ``ats_top_eco`` each gave SIGNOFF PASS with
+30 checks (the record check now compared their figures with ``runs/signoff.csv``), with the same
+instance counts (8 added; 10 added and 4 resized), slack and drop as above. In the same run the
+scan shift passed through the changed slice (3 chains, 18,494 flops) and the changed top (16
+chains, 85,179 flops), and the changed revision's flat timing gave +3.3 ps of setup slack, on a
+path through ``eco2_late_select_1``, and +7.8 ps of hold. ``make eco-bench`` passed 13 and 14 runs.
+
 Not run or not checked
 ----------------------
 
 * In the first trial, the bench on the changed RTL and every check but ``frozen``, ``equiv``,
   ``rtl``, ``slack``, ``electrical`` and ``goals``. The whole runs of the changed revision above
   cover them since.
-* The scan shift simulation and flat timing of the changed revision. ``make signoff`` runs them
-  for the base only. The first trial's ECO 2 netlist passed the scan shift (3 chains, 18,494
-  flops), and the chain count is unchanged.
+* Before commit 33df4ec, the scan shift simulation and flat timing of the changed revision, which
+  ``make signoff`` ran for the base only. ``make eco-checks`` runs them since, within ``make
+  signoff``, and they passed in the release run.
 * Equivalence covers functional mode with ``scan_en`` held at 0, as for the base.
 * The changes' own runs (``test=threshold``, ``test=pass_late``) stand in an extra bench, which the
-  sign-off command runs in its coverage and mutant checks and does not count at a release. ``make
+  sign-off command runs in its coverage and mutant checks and does not count at a release: the
+  release runs of the changed revision judged coverage and mutants on the base runs alone. ``make
   eco-bench`` runs them as pass or fail.

@@ -170,6 +170,66 @@ corner where marked), with overflow after global routing and the router's violat
      - 1 edge over the adjusted capacity, none over the tracks
      - 0
      - 1,770
+   * - release-1.0
+     - a0d0d66
+     - ats_slice
+     - routed, filled, GDS; sign-off PASS, release bars
+     - +6.5 (sign-off)
+     - 0
+     - +7.6 (sign-off)
+     - as at netlist freeze (the final DEF is the same file)
+     - 0
+     - 12,994
+   * - release-1.0
+     - a0d0d66
+     - ats_arrival
+     - routed, filled, GDS; sign-off PASS, release bars
+     - +9.8 (sign-off)
+     - 0
+     - +8.0 (sign-off)
+     - as at netlist freeze (the final DEF is the same file)
+     - 0
+     - 6,378
+   * - release-1.0
+     - a0d0d66
+     - ats_top
+     - routed, filled, GDS; sign-off PASS, release bars
+     - +25.1 (sign-off)
+     - 0
+     - +13.0 (sign-off)
+     - as at netlist freeze (the final DEF is the same file)
+     - 0
+     - 1,770
+   * - release-1.0
+     - a0d0d66
+     - ats_slice_eco1
+     - ECO 1 on the routed base; sign-off PASS, release bars
+     - +6.3 (sign-off)
+     - 0
+     - +7.6 (sign-off)
+     - incremental route; the final DEF is the same file as in the changed revision's earlier sign-off
+     - 0
+     - 12,995
+   * - release-1.0
+     - a0d0d66
+     - ats_slice_eco2
+     - ECO 2 on ECO 1; sign-off PASS, release bars
+     - +6.2 (sign-off)
+     - 0
+     - +7.5 (sign-off)
+     - incremental route; the final DEF is the same file as in the changed revision's earlier sign-off
+     - 0
+     - 12,996
+   * - release-1.0
+     - a0d0d66
+     - ats_top_eco
+     - the base top with the changed slice; sign-off PASS, release bars
+     - +25.1 (sign-off)
+     - 0
+     - +13.0 (sign-off)
+     - the base top's final DEF
+     - 0
+     - 1,770
    * - eco1-trial-2
      - 8f41cf3
      - ats_slice

@@ -4,6 +4,131 @@ Sign-off runs
 Whole runs
 ----------
 
+Release 1.0
+~~~~~~~~~~~
+
+``make release`` ran on a clean clone of commit a0d0d66 with an empty ``build/``, from 02:44 to
+05:29, and exited 0, with no other run on the machine. It built every level to GDS, ran the
+sign-off command's whole run of each base level with ``--release``, the project's own checks, both
+late changes on the routed slice, the whole runs of the changed revision with ``--release``, the
+bench with each change's patches and the changed revision's own checks, then the hand-off of both
+revisions and their timing against the project's constraints. ``--release`` applies the release
+bars: nothing may be open (``signoff/pending`` is empty) and an extra bench does not count. The
+run had no ``--record``, so each record check compared the main figures with ``runs/signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+     - Checks passed
+     - Not applicable
+     - Finished
+   * - ``ats_slice``
+     - SIGNOFF PASS
+     - 29
+     - frozen, antenna, rebuilt, levels, faults
+     - 03:11
+   * - ``ats_arrival``
+     - SIGNOFF PASS
+     - 29
+     - frozen, antenna, rebuilt, levels, faults
+     - 03:21
+   * - ``ats_top``
+     - SIGNOFF PASS
+     - 30
+     - frozen, antenna, rebuilt, faults
+     - 03:46
+   * - ``ats_slice_eco1``
+     - SIGNOFF PASS
+     - 30
+     - antenna, rebuilt, levels, faults
+     - 04:10
+   * - ``ats_slice_eco2``
+     - SIGNOFF PASS
+     - 30
+     - antenna, rebuilt, levels, faults
+     - 04:29
+   * - ``ats_top_eco``
+     - SIGNOFF PASS
+     - 30
+     - frozen, antenna, rebuilt, faults
+     - 04:53
+
+``frozen`` has nothing to judge at a base level or at the changed top, whose layout is the base's
+final DEF. ``antenna``: the kit has no antenna rules. ``rebuilt`` and ``faults``: no committed view
+and no project fault is listed. ``levels``: a partition has no level below it.
+
+Excerpts (items of each run's report)::
+
+    ats_slice       record 23 of 23 figures as recorded; setup_slack_ns=0.006483 hold_slack_ns=0.007648
+                    ir drop/VDD 0.43643 %, drop/VSS 0.445 % (at most 0.5)
+                    mutants all 93.333 %, 28 of 30; control 100 %, 20 of 20
+                    coverage lines 100 %, 296 of 296; branches 98.889 %, 89 of 90
+                    drc: the deck ran on 54 of the die's 266 windows
+    ats_arrival     record 23 of 23; setup_slack_ns=0.009848 hold_slack_ns=0.008005
+                    ir drop/VDD 0.25286 %, drop/VSS 0.322 %; mutants 29 of 30, control 17 of 20
+                    drc: the deck ran on 36 of the die's 171 windows
+    ats_top         record 25 of 25; setup_slack_ns=0.025132 hold_slack_ns=0.012992
+                    ir drop/VDD 0.56314 %, drop/VSS 0.49829 % (at most 1.5)
+                    mutants all 86.667 % (at least 85), 26 of 30; control 95 %, 19 of 20
+                    levels ats_slice, ats_arrival: their runs say PASS
+                    goals die_area_um2 1.5039e+05 (at most 1.504e+05), die_aspect_ratio 2.9659
+                    drc: the deck ran on 309 of the die's 1541 windows
+    ats_slice_eco1  frozen ports, pins, pin_order, outline, clock_tree: 0 changes
+                    goals cells_added 8, cells_removed 0, cells_resized 0, cells_moved 0 (at most 700)
+                    record 23 of 23; setup_slack_ns=0.006298 hold_slack_ns=0.007648
+    ats_slice_eco2  frozen: 0 changes; clock_tree: frozen.except allows 1 changes (pass_late)
+                    goals cells_added 10, cells_removed 0, cells_resized 4, cells_moved 0 (at most 700)
+                    record 23 of 23; setup_slack_ns=0.006181 hold_slack_ns=0.007462
+                    mutants all 28 of 30, control 20 of 20
+    ats_top_eco     levels ats_slice: build/signoff/ats_slice_eco2/report.json says PASS
+                    record 25 of 25; setup_slack_ns=0.025132 hold_slack_ns=0.012992
+                    mutants all 26 of 30, control 19 of 20; all_levels_cells=260077
+
+Own checks in the same run::
+
+    scan shift ats_slice: PASS, 3 chains, 18493 flops, 128 bits through each
+    scan shift ats_arrival: PASS, 2 chains, 9292 flops, 128 bits through each
+    scan shift ats_top: PASS, 16 chains, 85175 flops, 128 bits through each
+    check_floorplan: ats_slice, ats_arrival, ats_top: PASS (0 failed)
+    check_vt: SLVT 6.6% (slice), 12.2% (arrival), 15.1% (top); SLVT limit 32%
+    XCHECK PASS
+    flat timing (base): func slow setup +7.5 ps, func fast hold +7.8 ps: PASS
+    clock report: PASS
+    check-bumps: the configuration with a point dropped was rejected
+    make eco-bench ECO=eco1: 13 runs, every run passed (test=threshold among them)
+    make eco-bench ECO=eco2: 14 runs, every run passed (test=threshold, test=pass_late)
+    scan shift ats_slice (changed): PASS, 3 chains, 18494 flops
+    scan shift ats_top (changed): PASS, 16 chains, 85179 flops
+    flat timing (changed): func slow setup +3.3 ps, func fast hold +7.8 ps: PASS
+
+Hand-off in the same run (``make handoff`` and ``make handoff-timing`` for each revision): 45 files
+listed in the base manifest and 53 in the changed revision's (with the change scripts and
+patches), each with its size and SHA-256. Each level timed with its handed constraints and with the
+project's, functional mode, on the handed netlist and parasitics::
+
+    base  ats_top.setup.slow: worst and total slack and 1003 port-path endpoints the same (+25.888 ps)
+    base  ats_top.hold.fast: ... 1001 endpoints the same (+12.070 ps)
+    base  ats_slice.setup.slow: ... 350 endpoints the same (+5.008 ps)
+    base  ats_slice.hold.fast: ... 350 endpoints the same (+7.038 ps)
+    base  ats_arrival.setup.slow: ... 992 endpoints the same (+7.971 ps)
+    base  ats_arrival.hold.fast: ... 992 endpoints the same (+9.167 ps)
+    eco   ats_top: +25.888 / +12.070 ps, 1003 and 1001 endpoints the same
+    eco   ats_slice: +3.970 / +7.703 ps, 351 and 351 endpoints the same (ctrl[7] is read now)
+    eco   ats_arrival: +7.971 / +9.167 ps, 992 and 992 endpoints the same
+
+The final DEF of every level, and of both changed slices, is byte for byte the one that the
+earlier sign-off runs judged (netlist freeze, and the changed revision's runs after the fix to
+ECO 2). The GDS files of the slice, the changed slice and the top differ from those only in the
+dates of their library and structure records (compared record by record with the dates left out).
+
+The changed revision's flat setup slack, +3.3 ps, is on a path in ``u_slice3`` from
+``u_recompute.r4_deadline[2]`` through ``eco2_late_select_1`` to a head's time register
+(``u_heads.g_head[91].time_register[35]``). The slice's own run gives +6.2 ps as its worst setup
+slack; flat, the slice's clock comes through the top's trunk and the top's parasitics, and this
+path was not compared with the slice's own report.
+
 Base revision at netlist freeze
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
