@@ -364,5 +364,6 @@ register at the boundary and no boundary arc passes through an SRAM. The SRAM ce
 empty, since the kit has no layout for them, and their power counts the specification's fixed figure
 per macro. The sign-off drc check of both revisions, under the release bars too, ran the kit's
 deck on a sample of each die's windows (54 of 266 in the slice, 36 of 171 in the arrival partition
-and 309 of 1,541 at the top), and the other windows were not run against the deck. There only the router's own check covers the
+and 309 of 1,541 at the top). Further draws after the release, all clean, brought that to 146,
+75 and 626 windows (``runs/signoff.rst``), and the other windows were not run against the deck. There only the router's own check covers the
 routing layers.

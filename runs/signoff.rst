@@ -123,6 +123,37 @@ earlier sign-off runs judged (netlist freeze, and the changed revision's runs af
 ECO 2). The GDS files of the slice, the changed slice and the top differ from those only in the
 dates of their library and structure records (compared record by record with the dates left out).
 
+After the release run, on the same clone and layouts, ``signoff run --only drc --seed N`` drew
+other windows (each draw in its own folder, SIGNOFF PARTIAL with drc passed and no marker outside
+the rules that stock blocks break). ``scripts/drc_windows.py`` counted the distinct windows over
+the draws from their clips:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Draws (seeds)
+     - Windows a draw
+     - Distinct windows run
+   * - ``ats_slice``
+     - default, 2, 3, 4
+     - 54 of 266
+     - 146 of 266 (55%)
+   * - ``ats_slice_eco2``
+     - default, 2
+     - 54 of 266
+     - 96 of 266 (36%)
+   * - ``ats_arrival``
+     - default, 2, 3
+     - 36 of 171
+     - 75 of 171 (44%)
+   * - ``ats_top``
+     - default, 2, 3
+     - 309 of 1,541
+     - 626 of 1,541 (41%)
+
+The other windows were not run against the deck.
+
 The changed revision's flat setup slack, +3.3 ps, is on a path in ``u_slice3`` from
 ``u_recompute.r4_deadline[2]`` through ``eco2_late_select_1`` to a head's time register
 (``u_heads.g_head[91].time_register[35]``). The slice's own run gives +6.2 ps as its worst setup
