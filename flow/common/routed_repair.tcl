@@ -91,6 +91,16 @@ proc repair_routed {steps setup_margin hold_margin bottom top stage} {
             lappend nets $net
         }
     }
+    # Setup repair can also swap pins or rebuild a cone on unchanged masters, and then
+    # takes those nets' wires out itself. Route every signal net left without wires.
+    set unwired 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL" || $net in $nets} continue
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+        lappend nets $net
+        incr unwired
+    }
+    puts "repair: $unwired nets without wires after the repair"
     foreach net $nets {
         set wire [$net getWire]
         if {$wire ne "NULL"} {
