@@ -6,6 +6,26 @@ read_sdc $::env(SDC_FUNC)
 set_layer_values
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# Lane output and credit registers in a strip along the south edge, beside their pins.
+# The port budget leaves them 252 ps to the pin, and the placer drew them up to 170 um
+# north toward the encoders, where the path to the pin missed by 7.5 ps.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+lassign $core_area core_left core_bottom core_right
+set region [odb::dbRegion_create $block lane_outputs]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [expr {round($core_left * $dbu)}] [expr {round($core_bottom * $dbu)}] \
+    [expr {round($core_right * $dbu)}] [expr {round(($core_bottom + $output_strip_height) * $dbu)}]
+set members 0
+foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[string match {g_lane*.u_lane.out_*} $name] || [string match {g_lane*.u_lane.credit*} $name]} {
+        $region addInst $inst
+        incr members
+    }
+}
+puts "place: $members lane output and credit registers kept in the south strip"
+
 place_globally $place_density
 
 # two chains on core_clk, by location after the first global placement

@@ -27,6 +27,8 @@ set west_tables {{0 0} {1 0} {0 1} {1 1}}
 set east_tables {{2 0} {3 0} {2 1} {3 1}}
 
 set place_density 0.76
+# height of the strip along the south pins that holds the lane output registers
+set output_strip_height 12.0
 
 # scan: chains in bands of equal count, each a U of 2.16 um stripes from the north pins
 set scan_ports {{scan_in[0] scan_out[0]} {scan_in[1] scan_out[1]}}
