@@ -64,8 +64,10 @@ if {$classes == 0} {
 puts "eco1: $classes classes"
 
 set below_threshold {}
+set above_threshold {}
 for {set count 0} {$count < 16} {incr count} {
     lappend below_threshold [expr {$count < $threshold}]
+    lappend above_threshold [expr {$count >= $threshold}]
 }
 set unread {}
 set entries 0
@@ -119,6 +121,7 @@ for {set class 0} {$class < $classes} {incr class} {
 
     # the class-ready entries among the joins
     set below_net ""
+    set above_net ""
     set found 0
     foreach inst [dict values $joins] {
         set credit_tables {}
@@ -136,13 +139,36 @@ for {set class 0} {$class < $classes} {incr class} {
         if {![zero_test_only $table]} continue
         set wanted [threshold_table $table $threshold]
 
+        # One credit pin on the new compare is tried first, then all of them. Synthesis
+        # may hand the gate the count's test against zero in either sense, so the
+        # inverse compare (credit >= 3) is tried where (credit < 3) fits no pin.
+        set choice ""
+        set pins [dict keys $credit_tables]
+        set trials [concat [lmap pin $pins {list $pin}] [list $pins]]
+        foreach sense {below above} {
+            set column [expr {$sense eq "below" ? $below_threshold : $above_threshold}]
+            foreach trial $trials {
+                set tables $credit_tables
+                foreach pin $trial {
+                    dict set tables $pin $column
+                }
+                if {[gate_table $inst $tables $other_pins] eq $wanted} {
+                    set choice $trial
+                    break
+                }
+            }
+            if {$choice ne ""} break
+        }
+        if {$choice eq ""} {
+            error "eco1: class $class, no rewiring of [plain_name $inst] gives the threshold"
+        }
         # (credit < 3) from the register outputs: both low bits set, or a high bit, counts 3 or more
         set vt [lindex [split [[$inst getMaster] getName] _] end]
-        if {$below_net eq ""} {
-            set name eco1_class${class}_below_threshold
+        if {$sense eq "below" && $below_net eq ""} {
+            set below_name eco1_class${class}_below_threshold
             lassign [cell_location $inst] x y
             set below_cell [add_cell OA211x2_ASAP7_75t_$vt eco1_class${class}_compare $x $y]
-            set below_net [add_net $name]
+            set below_net [add_net $below_name]
             set outputs [lmap flop $flops {[output_iterm $flop] getNet}]
             connect_pin $below_cell A1 [lindex $outputs 1]
             connect_pin $below_cell A2 [lindex $outputs 0]
@@ -154,26 +180,28 @@ for {set class 0} {$class < $classes} {incr class} {
                 error "eco1: class $class, the new compare gives $check"
             }
         }
-
-        # One credit pin on the new compare is tried first, then all of them.
-        set choice ""
-        set pins [dict keys $credit_tables]
-        foreach trial [concat [lmap pin $pins {list $pin}] [list $pins]] {
-            set tables $credit_tables
-            foreach pin $trial {
-                dict set tables $pin $below_threshold
-            }
-            if {[gate_table $inst $tables $other_pins] eq $wanted} {
-                set choice $trial
-                break
+        # (credit >= 3), the inverse compare
+        if {$sense eq "above" && $above_net eq ""} {
+            set above_name eco1_class${class}_above_threshold
+            lassign [cell_location $inst] x y
+            set above_cell [add_cell OAI211xp5_ASAP7_75t_$vt eco1_class${class}_compare_inverse $x $y]
+            set above_net [add_net $above_name]
+            set outputs [lmap flop $flops {[output_iterm $flop] getNet}]
+            connect_pin $above_cell A1 [lindex $outputs 1]
+            connect_pin $above_cell A2 [lindex $outputs 0]
+            connect_pin $above_cell B [lindex $outputs 3]
+            connect_pin $above_cell C [lindex $outputs 2]
+            connect_pin $above_cell Y $above_net
+            set check [lmap leaves $counts {net_value $above_net $leaves}]
+            if {$check ne $above_threshold} {
+                error "eco1: class $class, the inverse compare gives $check"
             }
         }
-        if {$choice eq ""} {
-            error "eco1: class $class, no rewiring of [plain_name $inst] gives the threshold"
-        }
+        set new_net [expr {$sense eq "below" ? $below_net : $above_net}]
+        set new_name [expr {$sense eq "below" ? $below_name : $above_name}]
         foreach pin $choice {
             lappend unread [[[$inst findITerm $pin] getNet] getName]
-            connect_pin $inst $pin $below_net
+            connect_pin $inst $pin $new_net
         }
 
         # the gate as wired now, from the register outputs
@@ -185,7 +213,7 @@ for {set class 0} {$class < $classes} {incr class} {
             error "eco1: class $class, [plain_name $inst] misses the threshold after rewiring"
         }
         puts "eco1: class $class enters at [plain_name $inst] ([[$inst getMaster] getName]),\
-            pins [join $choice {, }] now read $name"
+            pins [join $choice {, }] now read $new_name"
         incr found
     }
     if {$found == 0} {
