@@ -80,29 +80,58 @@ puts "eco2: [dict size $cone] nets in the R4 cones"
 
 # S where the compare logic makes it, the late decision, and the pass decision before R5
 set late_roots {}
+set ceiling_roots {}
+set use_scheduler_net ""
 set late_net ""
 set valid_net ""
 set load_pass_net ""
-foreach net [dict values $cone] {
+set load_pass_sense 1
+# The head load can also be made outside those cones, by a gate that reads r4_valid.
+set candidates [dict values $cone]
+foreach leaf [lindex [buffer_tree [[output_iterm [find_register u_recompute.r4_valid]] getNet]] 1] {
+    set inst [[lindex $leaf 0] getInst]
+    if {![is_register $inst]} {
+        set net [[output_iterm $inst] getNet]
+        if {![dict exists $cone [$net getName]]} {
+            lappend candidates $net
+        }
+    }
+}
+foreach net $candidates {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} continue
     set driver_master [[[$driver getInst] getMaster] getName]
     set gate [expr {![regexp {^(BUF|INV)} $driver_master] && ![is_register [$driver getInst]]}]
+    # Synthesis may also merge S with use_scheduler into the select of the load time: S and
+    # use_scheduler && S both become S && !pass_late, and use_scheduler && !S gains
+    # use_scheduler && pass_late.
     set polarity [matches $net $scheduler_late]
-    if {$polarity >= 0 && $gate} {
+    if {$polarity < 0} {
+        set polarity [matches $net [expr {$use_scheduler & $scheduler_late & $::word_mask}]]
+    }
+    if {$polarity >= 0 && $gate && [dict exists $cone [$net getName]]} {
         lappend late_roots [list $net $polarity]
     }
-    if {[matches $net $late] == 1 && $late_net eq ""} {
+    set ceiling_polarity [matches $net [expr {$use_scheduler & ~$scheduler_late & $::word_mask}]]
+    if {$ceiling_polarity >= 0 && $gate && [dict exists $cone [$net getName]]} {
+        lappend ceiling_roots [list $net $ceiling_polarity]
+    }
+    if {[matches $net $use_scheduler] == 1 && $use_scheduler_net eq "" && [dict exists $cone [$net getName]]} {
+        set use_scheduler_net $net
+    }
+    if {[matches $net $late] == 1 && $late_net eq "" && [dict exists $cone [$net getName]]} {
         set late_net $net
     }
-    if {[matches $net $valid] == 1 && $valid_net eq ""} {
+    if {[matches $net $valid] == 1 && $valid_net eq "" && [dict exists $cone [$net getName]]} {
         set valid_net $net
     }
-    if {[matches $net [expr {$valid & ~$late & $::word_mask}]] == 1 && $gate} {
+    set load_pass_polarity [matches $net [expr {$valid & ~$late & $::word_mask}]]
+    if {$load_pass_polarity >= 0 && $gate} {
         if {$load_pass_net ne ""} {
             error "eco2: two gates make r4_valid && !late"
         }
         set load_pass_net $net
+        set load_pass_sense $load_pass_polarity
     }
 }
 foreach {name value} [list "scheduler_late" [llength $late_roots] "late" $late_net "r4_valid" $valid_net \
@@ -265,13 +294,17 @@ connect_pin $inverter Y $pass_true
 
 # S & !pass_late, or its complement !S | pass_late, in place of S on every pin whose gate
 # reaches the head time registers. Where such a gate also feeds other registers, a copy of
-# it on the old S serves them.
+# it on the old S serves them. S lies on the slice's tightest paths, so each new gate is
+# of the fastest threshold and serves a few pins only: one gate for all 22 mux selects of
+# the load time cost 92 ps where the base has none.
+set select_fanout 4
 set gate_masters [dict create 11 AND2x2 10 NAND2x1 01 NOR2x1 00 OR2x2]
 set count 0
 foreach root $late_roots {
     lassign $root root_net root_polarity
     lassign [buffer_tree $root_net] tree leaves
     set replacement [dict create]
+    set fill [dict create]
     foreach leaf $leaves {
         lassign $leaf iterm polarity
         set inst [$iterm getInst]
@@ -280,16 +313,18 @@ foreach root $late_roots {
         set time [llength [lsearch -all $reached u_heads.g_head.time_register/D]]
         if {$time == 0} continue
         set sees_late [expr {$polarity == $root_polarity}]
-        if {![dict exists $replacement $sees_late]} {
+        if {![dict exists $replacement $sees_late] || [dict get $fill $sees_late] >= $select_fanout} {
             set name eco2_late_select_[incr count]
-            set master [dict get $gate_masters $root_polarity$sees_late]_ASAP7_75t_[vt_of $inst]
+            set master [dict get $gate_masters $root_polarity$sees_late]_ASAP7_75t_SL
             set gate [add_cell $master $name {*}[cell_location $inst]]
             connect_pin $gate A $root_net
             connect_pin $gate B [expr {$root_polarity ? $flop_net : $pass_true}]
             set net [add_net ${name}_out]
             connect_pin $gate Y $net
             dict set replacement $sees_late $net
+            dict set fill $sees_late 0
         }
+        dict incr fill $sees_late
         set pin [[$iterm getMTerm] getName]
         set old_net [$iterm getNet]
         connect_pin $inst $pin [dict get $replacement $sees_late]
@@ -322,18 +357,123 @@ foreach root $late_roots {
     }
 }
 
-# head load and r5_pass: r4_valid && !(late && !pass_late), the old term or a late head to pass
-set hold_gate [add_cell AO31x2_ASAP7_75t_[vt_of [[$load_pass_net getFirstOutput] getInst]] eco2_load_pass \
-    {*}[cell_location [[$load_pass_net getFirstOutput] getInst]]]
-set new_load_pass [add_net eco2_load_pass_out]
-foreach load [signal_loads $load_pass_net] {
-    connect_pin [$load getInst] [[$load getMTerm] getName] $new_load_pass
+# use_scheduler && !S, or its complement, where it selects the ceiling for a head time
+# register: use_scheduler && pass_late is added to it.
+if {[llength $ceiling_roots] && $use_scheduler_net eq ""} {
+    error "eco2: no net found for use_scheduler"
 }
-connect_pin $hold_gate A1 $pass_true
-connect_pin $hold_gate A2 $valid_net
-connect_pin $hold_gate A3 $late_net
-connect_pin $hold_gate B $load_pass_net
-connect_pin $hold_gate Y $new_load_pass
+foreach root $ceiling_roots {
+    lassign $root root_net root_polarity
+    set replacement [dict create]
+    set fill [dict create]
+    foreach leaf [lindex [buffer_tree $root_net] 1] {
+        lassign $leaf iterm polarity
+        set inst [$iterm getInst]
+        if {[is_register $inst]} continue
+        set reached [reached_registers $iterm]
+        set time [llength [lsearch -all $reached u_heads.g_head.time_register/D]]
+        if {$time == 0} continue
+        if {[llength $reached] != $time} {
+            error "eco2: [plain_name $inst] takes use_scheduler && !S to other registers too"
+        }
+        set sees_select [expr {$polarity == $root_polarity}]
+        if {![dict exists $replacement $sees_select] || [dict get $fill $sees_select] >= $select_fanout} {
+            set name eco2_ceiling_select_[incr count]
+            set net [add_net ${name}_out]
+            if {$root_polarity} {
+                set gate [add_cell [expr {$sees_select ? "AO21x2" : "AOI21x1"}]_ASAP7_75t_SL $name \
+                    {*}[cell_location $inst]]
+                connect_pin $gate A1 $use_scheduler_net
+                connect_pin $gate A2 $pass_true
+                connect_pin $gate B $root_net
+            } else {
+                set both [add_cell NAND2x1_ASAP7_75t_SL ${name}_pass {*}[cell_location $inst]]
+                set both_net [add_net ${name}_pass_out]
+                connect_pin $both A $use_scheduler_net
+                connect_pin $both B $pass_true
+                connect_pin $both Y $both_net
+                set gate [add_cell [expr {$sees_select ? "NAND2x1" : "AND2x2"}]_ASAP7_75t_SL $name \
+                    {*}[cell_location $inst]]
+                connect_pin $gate A $root_net
+                connect_pin $gate B $both_net
+            }
+            connect_pin $gate Y $net
+            dict set replacement $sees_select $net
+            dict set fill $sees_select 0
+        }
+        dict incr fill $sees_select
+        connect_pin $inst [[$iterm getMTerm] getName] [dict get $replacement $sees_select]
+    }
+}
+
+# head load and r5_pass: r4_valid && !(late && !pass_late), the old term or a late head to pass.
+# Where synthesis made only the complement of the old term, !r4_valid || late, that complement
+# is ANDed with !(pass_late && r4_valid), by a gate for every few of its readers. The late
+# decision itself comes 75 ps after the term's own inputs, so it stays out of this path.
+set load_pass_inst [[$load_pass_net getFirstOutput] getInst]
+set new_gates {}
+if {$load_pass_sense} {
+    set hold_gate [add_cell AO31x2_ASAP7_75t_[vt_of $load_pass_inst] eco2_load_pass {*}[cell_location $load_pass_inst]]
+    set new_load_pass [add_net eco2_load_pass_out]
+    foreach load [signal_loads $load_pass_net] {
+        connect_pin [$load getInst] [[$load getMTerm] getName] $new_load_pass
+    }
+    connect_pin $hold_gate A1 $pass_true
+    connect_pin $hold_gate A2 $valid_net
+    connect_pin $hold_gate A3 $late_net
+    connect_pin $hold_gate B $load_pass_net
+    connect_pin $hold_gate Y $new_load_pass
+    lappend new_gates $hold_gate
+} else {
+    set passed [add_cell NAND2x1_ASAP7_75t_SL eco2_load_pass_late {*}[cell_location $load_pass_inst]]
+    set passed_net [add_net eco2_load_pass_late_out]
+    connect_pin $passed A $pass_true
+    connect_pin $passed B $valid_net
+    connect_pin $passed Y $passed_net
+    lappend new_gates $passed
+    set readers [signal_loads $load_pass_net]
+    set reader_group 0
+    for {set first 0} {$first < [llength $readers]} {incr first $select_fanout} {
+        set hold_gate [add_cell AND2x4_ASAP7_75t_SL eco2_load_pass_[incr reader_group] {*}[cell_location $load_pass_inst]]
+        set new_load_pass [add_net eco2_load_pass_${reader_group}_out]
+        foreach load [lrange $readers $first [expr {$first + $select_fanout - 1}]] {
+            connect_pin [$load getInst] [[$load getMTerm] getName] $new_load_pass
+        }
+        connect_pin $hold_gate A $load_pass_net
+        connect_pin $hold_gate B $passed_net
+        connect_pin $hold_gate Y $new_load_pass
+        lappend new_gates $hold_gate
+    }
+}
+
+# Where r5_pass reads the late decision itself rather than the head load, that pin takes
+# late && !pass_late, or its complement.
+set held_nets [dict create]
+foreach root_net [lsort -unique [lmap net $candidates {expr {[matches $net $late] >= 0 && [$net getFirstOutput] ne "NULL" && ![regexp {^(BUF|INV)} [[[[$net getFirstOutput] getInst] getMaster] getName]] ? $net : ""}}]] {
+    if {$root_net eq ""} continue
+    set root_polarity [matches $root_net $late]
+    foreach leaf [lindex [buffer_tree $root_net] 1] {
+        lassign $leaf iterm polarity
+        set inst [$iterm getInst]
+        if {[is_register $inst] || $inst in $new_gates} continue
+        set reached [lsort -unique [reached_registers $iterm]]
+        if {$reached ne {u_recompute.r5_pass/D}} continue
+        set sees_late [expr {$polarity == $root_polarity}]
+        set key [$root_net getName]/$sees_late
+        if {![dict exists $held_nets $key]} {
+            set name eco2_held_[dict size $held_nets]
+            set master [dict get {11 AND2x2 10 NAND2x1 01 NOR2x1 00 OR2x2} $root_polarity$sees_late]_ASAP7_75t_SL
+            set gate [add_cell $master $name {*}[cell_location $inst]]
+            connect_pin $gate A $root_net
+            connect_pin $gate B [expr {$root_polarity ? $flop_net : $pass_true}]
+            set net [add_net ${name}_out]
+            connect_pin $gate Y $net
+            dict set held_nets $key $net
+        }
+        connect_pin $inst [[$iterm getMTerm] getName] [dict get $held_nets $key]
+    }
+}
+puts "eco2: [dict size $held_nets] gates give r5_pass late && !pass_late"
 
 # Queues, pending list and drop lane take r5_discard && !r5_pass, while evt_discard and the
 # scan chain keep r5_discard. The buffer tree of the flop is split where its readers part:
@@ -382,15 +522,15 @@ proc split_discard {net polarity} {
             set name eco2_discard_valid_[dict size $::discard_split]
             set pass_output [[output_iterm $::pass_flop] getNet]
             if {$polarity} {
-                set gate [add_cell OR2x2_ASAP7_75t_R $name {*}[cell_location $inst]]
-                set pass_inverter [add_cell INVx1_ASAP7_75t_R ${name}_pass {*}[cell_location $inst]]
+                set gate [add_cell OR2x2_ASAP7_75t_SL $name {*}[cell_location $inst]]
+                set pass_inverter [add_cell INVx1_ASAP7_75t_SL ${name}_pass {*}[cell_location $inst]]
                 set pass_net [add_net ${name}_pass_out]
                 connect_pin $pass_inverter A $pass_output
                 connect_pin $pass_inverter Y $pass_net
                 connect_pin $gate A $net
                 connect_pin $gate B $pass_net
             } else {
-                set gate [add_cell AND2x2_ASAP7_75t_R $name {*}[cell_location $inst]]
+                set gate [add_cell AND2x2_ASAP7_75t_SL $name {*}[cell_location $inst]]
                 connect_pin $gate A $net
                 connect_pin $gate B $pass_output
             }
