@@ -109,7 +109,7 @@ TABLE_COMMAND = 1, and the write response comes once the table holds the word.
 * The burst is in bytes and should be at least the flow's largest frame. A smaller burst holds the
   flow below its rate.
 * The maximum residence time is in units of 64 ns, at most 65,535 (4.19 ms). It must allow for the
-  burst's rounding, because a frame at the end of a conforming burst can wait up to 3.1% of
+  burst's rounding, because a frame at the end of a conforming burst can wait up to 0.78% of
   burst / rate, as the specification derives in its section Duration formats and their accuracy.
 * The tables are not cleared by reset and hold random words after power-up, so every flow of a port
   is written before the port is enabled in CTRL.

@@ -329,12 +329,14 @@ double-precision quotient can round the ceiling down (21,475,995 instead of 21,4
 R = 799,956,844,095 b/s). Rounding up means that no flow is served faster than its rate. Rates
 from 1,953,126 b/s to 800 Gb/s are supported. For 1,953,125 b/s and below no exponent fits, so
 software must not program such a rate. The block takes every word as written. With the block's own
-rounding of the durations added, a backlogged flow runs less than 0.00154% slower than R.
+rounding of the durations added, a backlogged flow runs less than 0.0062% slower than R, as long
+as each frame's length-recovery duration is at least one time unit (every frame of 7 bytes or
+more at 800 Gb/s).
 
 A flow of 100 Gb/s with a 3000-byte burst and a residence limit of 1 ms has ``e = 0`` and
 ``M = ceil(2^34 * 10^9 / 10^11) = 171,798,692`` (0x0A3D_70A4), and the limit is 15,625 units of
 64 ns (0x3D09). Software writes TABLE_DATA_LO = 0x0BB8_3D09 and TABLE_DATA_HI = 0x0A3D_70A4. Each
-1000-byte frame of it then occupies 1280.0156 units (80.001 ns) of the flow's rate.
+1000-byte frame of it then occupies 1280.0625 units (80.004 ns) of the flow's rate.
 
 A flow of 10 Gb/s needs ``M`` of 1,717,986,918.4 at ``e = 0``, which does not fit 28 bits, and the
 first exponent that fits is 3, with ``M = ceil(2^31 * 10^9 / 10^10) = 214,748,365``. With a

@@ -211,13 +211,13 @@ The queue implies the ingress port and class, so they are not stored.
      - 86:48
      - arrival time bits 38:0
    * - LRD exponent, fraction
-     - 47:43, 42:27
+     - 47:43, 42:29
      - length-recovery duration
    * - covers
-     - 26
+     - 28
      - burst is at least the frame length
    * - ETF exponent, fraction
-     - 25:21, 20:16
+     - 27:23, 22:16
      - empty-to-full duration
    * - MRT
      - 15:0
@@ -233,46 +233,61 @@ Both products are first formed exactly with 27 fraction bits, as ``(length * M) 
 and ``(burst * M) << e`` (59 bits). In F16 units they are ``P = ((length * M) << e) / 2^11`` and
 ``P = ((burst * M) << e) / 2^11``, which are below 2^46 and 2^48.
 
-**Length-recovery duration (LRD).** Let ``N = floor(P)``. If ``N < 2^16`` the exponent is 0 and the
-fraction is ``N``. Otherwise, with ``m`` the index of the most significant bit of ``N``, the exponent
-is ``m - 15`` and the fraction is ``N[m-1:m-16]``. Any set bit below those, including the 11 bits
-below F16, rounds the mantissa up by one (a carry out raises the exponent and clears the fraction,
-and ``0xFFFF`` at exponent 0 becomes exponent 1 with fraction 0). The slice decodes ``V = f`` for
-exponent 0 and ``V = {1, f} << (e - 1)`` otherwise. The value is the smallest of the format that is
-not below ``P``, and
+Each duration is kept as a small floating-point number with a 5-bit exponent and a hidden bit. A
+value below 2^F, where F is the number of fraction bits, is kept as it is with exponent 0. A larger
+value whose top bit is ``m`` gets exponent ``m - F + 1`` and keeps the F bits below its top bit.
 
-   ``0 <= (V - P) / P < 2^-16`` (0.00153%) for ``P >= 2^16``, and ``V - P < 1`` (2^-16 unit) below
-   that.
+**Length-recovery duration (LRD).** LRD is kept in F15 units, which are two F16 units. Let
+``K = floor(P / 2)``, which drops the 12 bits of the product below F15. If ``K < 2^14`` the exponent
+is 0 and the fraction is ``K``. Otherwise, with ``m`` the top bit of ``K``, the exponent is ``m - 13``
+and the fraction is ``K[m-1:m-14]``. Any set bit below those, including the 12 bits below F15,
+rounds the mantissa up by one. A carry out of the fraction raises the exponent and clears the
+fraction, and ``0x3FFF`` at exponent 0 becomes exponent 1 with fraction 0. The slice decodes
+``V = (e == 0 ? f : {1, f} << (e - 1)) << 1``. The value is the smallest of the format that is not
+below ``P``, and
 
-The largest LRD, 16,383 bytes at the slowest rate, has exponent 30, so the 5-bit exponent never
-saturates.
+   ``0 <= (V - P) / P < 2^-14`` (0.0061%) for ``K >= 2^14`` (``P`` of half a time unit or more), and
+   ``V - P < 2`` F16 units below that.
+
+LRD thus has 15 significant bits, the hidden bit and 14 fraction bits. That is enough for the
+accuracy bound below, because the rounding then costs less than 2^-14 (0.0061%) against the 0.01%
+that the bound allows. We keep LRD in F15 units so that the largest one fits the 5-bit exponent.
+That is 16,383 bytes at the slowest word ``0xFFFF_FFFF`` (``M = 2^28 - 1``, ``e = 15``), where
+``P = (2^14 - 1)(2^28 - 1) * 2^4`` and ``K`` is below 2^45 - 2^31. Its top bit is 44, which gives
+exponent 31 and fraction ``0x3FFE``. A carry out of exponent 31 would need ``K >= 2^45 - 2^30``, so
+the exponent never wraps. Kept in F16 units with 14 fraction bits, the same product would need
+exponent 32. At the slowest supported rate, 1,953,126 b/s, frames of 8,192 bytes and more reach
+exponent 31.
 
 For the 1000-byte frame at 100 Gb/s, ``length * M = 171,798,692,000``, so ``P`` is 83,886,080.08
-F16 units. The top bit is 26, so the exponent is 11 and the step is 1024. ``P / 1024 = 81,920.0001``
-rounds up to 81,921, and ``V`` is 83,887,104 F16 units (1280.0156 time units), 12 parts per million
-above the exact 1280 units.
+F16 units and ``K`` is 41,943,040 with bits set below it. The top bit of ``K`` is 25, so the exponent
+is 12 and one step of the mantissa is 2048 F15 units. ``K / 2048`` is exactly 20,480, and the bits
+below round it up to 20,481 (fraction 4097). ``V`` is 83,890,176 F16 units (1280.0625 time units),
+49 parts per million above the exact 1280 units.
 
 **Empty-to-full duration (ETF).** ``Q = floor(P / 2^12)``, which drops all 23 bits below bit 12 of
-F16. If ``Q < 32`` the exponent is 0 and the fraction is ``Q``. Otherwise the exponent is ``m - 4``
-and the fraction is ``Q[m-1:m-5]``, truncated, with ``m`` the top bit of ``Q``. The slice decodes
+F16. If ``Q < 128`` the exponent is 0 and the fraction is ``Q``. Otherwise the exponent is ``m - 6``
+and the fraction is ``Q[m-1:m-7]``, truncated, with ``m`` the top bit of ``Q``. The slice decodes
 ``V = (e == 0 ? f : {1, f} << (e - 1)) << 12``. The value is at most ``P``, and
 
-   ``0 <= (P - V) / P < 2^-5`` (3.1%) for ``P >= 2^17``, and ``P - V < 2^12`` (1/16 unit) below that.
+   ``0 <= (P - V) / P < 2^-7`` (0.78%) for ``Q >= 128`` (``P`` of 8 time units or more), and
+   ``P - V < 2^12`` (1/16 unit) below that.
 
-The largest ETF, 65,535 bytes at the slowest rate, has exponent 31.
+The largest ETF, 65,535 bytes at ``0xFFFF_FFFF``, has exponent 29 and fraction ``0x7F``, and its value
+stays below 2^48.
 
-For a 3000-byte burst at 100 Gb/s, ``P = 251,658,240.2`` and ``V = 60 * 2^22 = 251,658,240``
+For a 3000-byte burst at 100 Gb/s, ``P = 251,658,240.2`` and ``V = 240 * 2^20 = 251,658,240``
 (3840.0 units), one part in 10^9 short. For a 1518-byte burst at 1 Gb/s, ``P`` is 194,304 units and
-``V`` is 192,512 units, 0.92% short.
+``V`` is 193,536 units, 0.40% short.
 
-Every length from 0 to 16,383 bytes and every burst from 0 to 65,535 bytes is encoded exactly as
-above. The block does not hold lengths to the Ethernet minimum of 64 bytes, so short frames reach
-exponent 0 and both carries at supported rates. At 800 Gb/s, LRD has exponent 0 for frames of 6
-bytes or less (6 bytes give ``e = 0``, ``f = 62,915``) and ETF for bursts of 12 bytes or less. A
-6-byte frame at 768,011,032,262 b/s has ``M = 22,369,301`` and ``P = 65,535.06``, so LRD rounds up
-from ``0xFFFF`` at exponent 0 to exponent 1 with fraction 0. 64-byte frames at 1,953,126 b/s give
-fraction ``0xFFFF`` at exponent 22 with lower bits set, which carries into exponent 23 with
-fraction 0.
+**Short frames and carries.** Every length from 0 to 16,383 bytes and every burst from 0 to 65,535
+bytes is legal and encoded as above. The block does not hold lengths to the Ethernet minimum of 64
+bytes, so short frames reach exponent 0 and both carries at supported rates. At 800 Gb/s, LRD has
+exponent 0 for frames of 3 bytes or less (3 bytes give ``e = 0``, ``f = 15,729``) and ETF for bursts
+of 49 bytes or less. A 3-byte frame at 768.01 Gb/s has ``M = 22,369,331`` and ``P = 32,767.57``, so
+``K`` is ``0x3FFF`` with bits set below it, and LRD rounds up from exponent 0 to exponent 1 with
+fraction 0. 64-byte frames at 1,953,126 b/s give a ``K`` whose top 15 bits are set, with lower bits
+set too, so the mantissa carries from exponent 23 into exponent 24 with fraction 0.
 
 **Maximum residence time.** The 16-bit field is used exactly, shifted left by 10 into time units. The
 software chooses its rounding to 64 ns.
@@ -280,20 +295,34 @@ software chooses its rounding to 64 ns.
 **Covers bit.** ``covers = (burst >= length)`` is computed from the exact values. When it is set,
 the slice uses ``ETF_eff = max(ETF, LRD)``, otherwise ``ETF_eff = ETF``.
 
-The accuracy bound of this specification is that a backlogged flow is never served faster than its
-committed rate and at most 0.01% slower. The sustained rate depends only on LRD as long as
-``ETF_eff >= LRD``, because a frame that arrives exactly on time then finds its bucket full. LRD is
-rounded up, so a flow is never served faster than its reciprocal allows, and the block adds less
-than 2^-16 (0.00153%) of slowness. The software's rounding of the reciprocal adds less than
-0.0000047% up to 800 Gb/s. Both roundings only slow a flow, and together they stay below 0.00154%,
-with the largest seen at 799.98 Gb/s with 12,803-byte frames (0.00153%). ETF is rounded down, so
-the bucket is not deeper than the committed burst, except that with ``burst == length`` the
-covers bit lets it hold ``LRD``, which exceeds the burst by less than ``length * 2^-16`` bytes
-(under a quarter byte).
+**Accuracy.** The accuracy bound of this specification is that a backlogged flow whose LRD is at
+least one time unit is never served faster than its committed rate and at most 0.01% slower. At
+rate R that holds for every frame of at least R / 128 Gb/s bytes, so every frame of 7 bytes or more
+at 800 Gb/s. The sustained rate then depends only on LRD as long as ``ETF_eff >= LRD``, because a
+frame that arrives exactly on time finds its bucket full. LRD is rounded up, so a flow is never
+served faster than its reciprocal allows, and the block adds less than 2^-14 (0.0061%) of
+slowness. The software's rounding of the reciprocal adds less than 0.0000047% up to 800 Gb/s. Both
+roundings only slow a flow, and together they stay below 0.0062%. ETF is rounded down, so the
+bucket is not deeper than the committed burst, except that with ``burst == length`` the covers bit
+lets it hold ``LRD``, which exceeds the burst by less than ``length * 2^-14`` bytes (under one byte).
 
-The reference model encodes and decodes exactly as here. Its accuracy check runs a backlogged flow
+The reference model encodes and decodes exactly as here. Its accuracy check runs backlogged flows
 through the arithmetic and measures the mean release spacing against the exact committed rate, so
-its figures include the reciprocal's rounding.
+its figures include the reciprocal's rounding. It also searches every supported rate and length
+for the worst LRD rounding. Within one step of the mantissa the decoded LRD is fixed, so each step
+is worst at its smallest product and the fastest rate that gives it. The search takes, for every
+length, the first 16 steps above every power of two that its product crosses at exponent 0 of the
+reciprocal. Later steps, and reciprocals with an exponent, stay below 0.0061043%. The worst case
+is 0.0061081%, at 798,875,036,997 b/s with 6,391-byte frames, whose product lies just above 1024
+units.
+
+Below one unit the bound does not hold, and the format is not the cause. The head time, and with
+it ``GET``, is a whole number of units, so a backlogged flow whose LRD is shorter than a unit is
+held to about one frame a unit. 6-byte frames at 800 Gb/s (LRD 0.96 units) run 0.16% slow, and
+1-byte frames get one frame about every 0.5 units instead of every 0.16. Of the LRD rounding alone,
+only 1-byte frames exceed 0.01%, at some rates from 419,472,343,041 b/s up, and by at most 0.0191%
+(799,981,689,872 b/s, where ``V - P`` is almost 2 F16 units of 10,486). No Ethernet frame is that
+short.
 
 The check counts no cycles, while the slice releases one queue at most every six cycles (5.04 ns).
 A flow of 64-byte frames is therefore limited to 101.6 Gb/s in real time, and an 800 Gb/s flow needs
@@ -312,31 +341,31 @@ slower than real time, so that 800 Gb/s gives a frame every eight cycles.
    * - 10 Gb/s
      - 64
      - 64
-     - 0.00038%
+     - 0.00229%
    * - 100 Gb/s
      - 64
      - 64
-     - 0.00110%
+     - 0.00229%
    * - 400 Gb/s
      - 64
      - 64
-     - 0.00110%
+     - 0.00229%
    * - 780 Gb/s
      - 64
      - 64
+     - 0.00348%
+   * - 800 Gb/s
+     - 64
+     - 64
+     - 0.00229%
+   * - 800 Gb/s
+     - 1518
+     - 1518
      - 0.00116%
-   * - 800 Gb/s
-     - 64
-     - 64
-     - 0.00110%
-   * - 800 Gb/s
-     - 1518
-     - 1518
-     - 0.00035%
    * - 800 Gb/s
      - 16,383
      - 65,535
-     - 0.00005%
+     - 0.00362%
    * - 64 Gb/s
      - 1518
      - 1518
@@ -348,39 +377,49 @@ slower than real time, so that 800 Gb/s gives a frame every eight cycles.
    * - 1 Gb/s
      - 1518
      - 1518
-     - 0 (0.922% without the covers bit)
+     - 0 (0.395% without the covers bit)
    * - 799.98 Gb/s
      - 12,885
      - 12,885
-     - 0.00023%
-   * - 799.98 Gb/s
-     - 12,803
-     - 12,803
-     - 0.00153%
+     - 0.00478%
+   * - 798.875036997 Gb/s
+     - 6,391
+     - 6,391
+     - 0.00611%
+   * - 800 Gb/s
+     - 7
+     - 7
+     - 0.00501%
+   * - 800 Gb/s
+     - 6
+     - 6
+     - 0.159% (LRD below one unit)
 
-None of its cases is served faster than committed, and the largest error is less than a sixth of
-the bound. The 12,885-byte row was 0.0108% slow with the earlier 16.16 reciprocal. The last row is
-the worst case of the LRD rounding, whose product lies just above a power of two.
+None of the cases with an LRD of one unit or more is served faster than committed, and the largest
+error is 0.00611%, about three fifths of the bound. The 12,885-byte row was 0.0108% slow with the
+earlier 16.16 reciprocal. The 6,391-byte row is the worst case of the LRD rounding, and the 7-byte
+row is the shortest frame within the bound at 800 Gb/s.
 
 Without the covers bit, a flow whose burst is one frame would run slow. At 1 Gb/s with 1518-byte
-frames, ETF is 1792 units short of LRD, so every frame that arrives on time waits those 112 ns, and
-the flow runs 0.9% slow until its queue overflows. With the bit set, ``ETF_eff = LRD`` and the frame
+frames, ETF is 768 units short of LRD, so every frame that arrives on time waits those 48 ns, and
+the flow runs 0.4% slow until its queue overflows. With the bit set, ``ETF_eff = LRD`` and the frame
 is eligible on arrival.
 
 The covers bit helps only where the burst is one frame. A larger burst meets the truncated ETF,
-which can be up to 2^-5 (3.1%) of burst / rate short. A frame at the end of a burst that conforms
+which can be up to 2^-7 (0.78%) of burst / rate short. A frame at the end of a burst that conforms
 exactly then waits up to that shortfall, where the exact 802.1Qcr rule releases it on arrival. Take
-a 1 Gb/s flow with 1518-byte frames and a 65,535-byte burst. ETF is 8,257,536 units against the
-exact 8,388,480 (1.56% short). When 43 frames (65,274 bytes) arrive back to back, 247 units apart,
-the last one becomes eligible 87,162 units (5.45 us) after its arrival, so it is discarded whenever
-MRT is 85 (5.44 us) or less. Software must choose MRT above the wait that it allows for a conforming
-frame plus this shortfall, which it can take as 3.1% of burst / rate (16.4 us for this flow) or
-compute exactly from the encoded ETF.
+a 1 Gb/s flow with a 65,535-byte burst. ETF is 8,355,840 units against the exact 8,388,480, 0.39%
+or 32,640 units (2.04 us) short. When 43 frames of 1518 bytes (65,274 bytes) arrive back to back,
+247 units apart, the last one is still eligible on arrival, because the 255 bytes that the bucket
+lacks are fewer than the 261 bytes of the burst that the frames leave unused. 37 frames of 1773
+bytes at the same spacing also conform, and the last of them waits 32,196 units (2.01 us).
+Software must choose MRT above the wait that it allows for a conforming frame plus this shortfall,
+which it can take as 0.78% of burst / rate (4.1 us for this flow) or compute exactly from the
+encoded ETF.
 
-This revision keeps the shortfall. Two more ETF fraction bits, taken from the LRD fraction (16 to 14
-and 5 to 7), would bring it below 0.78% and keep the LRD error below 2^-14 (0.0061%), but they
-change the queue entry's field split and the slice's decode, and the slice's netlist is frozen for
-the two late changes.
+Release 1.0 kept 5 fraction bits of ETF and 16 of LRD in the same 32 bits, and its shortfall
+reached 3.1%. For the 43 frames above its ETF was 8,257,536 units (1.56% short), and the last frame
+waited 87,162 units (5.45 us), so it was discarded whenever MRT was 85 (5.44 us) or less.
 
 Arrival partition
 -----------------
@@ -572,7 +611,7 @@ the arithmetic when both their age bits are clear (stale). All comparisons are m
 zero fraction. A write sets the "this epoch" age bit of the flow and of the queue. A discard writes no
 state at all.
 
-The 100 Gb/s flow of the first example has ``LRD = 1280.0156`` and, with a 3000-byte burst,
+The 100 Gb/s flow of the first example has ``LRD = 1280.0625`` and, with a 3000-byte burst,
 ``ETF = 3840.0`` units. Its first frames arrive 200 units (12.5 ns) apart into an idle flow and queue.
 
 .. list-table::
@@ -587,27 +626,27 @@ The 100 Gb/s flow of the first example has ``LRD = 1280.0156`` and, with a 3000-
      - stale
      - 10,000
      - 10,000
-     - 7,440.02
+     - 7,440.06
    * - 10,200
-     - 8,720.03
+     - 8,720.13
      - 10,200
      - 10,200
-     - 8,720.03
+     - 8,720.13
    * - 10,400
-     - 10,000.05
+     - 10,000.19
      - 10,400
      - 10,400
-     - 10,000.05
+     - 10,000.19
    * - 10,600
-     - 11,280.06
-     - 11,280.06
+     - 11,280.25
+     - 11,280.25
      - 11,281
-     - 11,280.06
+     - 11,280.25
    * - 10,800
-     - 12,560.08
-     - 12,560.08
+     - 12,560.31
+     - 12,560.31
      - 12,561
-     - 12,560.08
+     - 12,560.31
 
 The burst of three frames passes on arrival, and from the fourth frame on the flow is held to one
 frame every 1280 units (80 ns).
@@ -1220,13 +1259,16 @@ eligibility time.
 
 Every run first checks the testbench's own duration and eligibility arithmetic against vectors that
 the reference model writes. The duration vectors hold edge values of every field, products just
-below and above each power of two at every exponent, random words, and flows at real rates: 6-byte
-frames at 800 Gb/s with 12- and 13-byte bursts (LRD and ETF at exponent 0), a 6-byte frame at
-768,011,032,262 b/s (the carry out of exponent 0), 64-byte frames at 1,953,126 b/s (the carry at
-exponent 22) and 1518-byte frames at 63.99, 64 and 64.000000239 Gb/s. The model's accuracy check
-covers every row of the accuracy table. In the RTL, the queue sweep of ``test=workload`` reaches
-exponent 0 of both durations with LRD products from 2^6 and bursts below 64 bytes. The two
-carries are checked in the testbench's arithmetic, and no run aims a frame at them in the RTL.
+below and above each power of two at every exponent of both durations, random words, the largest
+exponents of both, and flows at real rates: 3- and 4-byte frames at 800 Gb/s with 49- and 50-byte
+bursts (LRD and ETF at exponent 0 and just above it), 3-byte frames at 768.01 Gb/s (the carry out
+of exponent 0), 64-byte frames at 1,953,126 b/s (the carry from exponent 23 into 24), the 1 Gb/s
+flow with 1518-byte frames and a 65,535-byte burst, and 1518-byte frames at 63.99, 64 and
+64.000000239 Gb/s. The model's accuracy check covers every row of the accuracy table and searches
+every supported rate and length for the worst LRD rounding. In the RTL, the queue sweep of
+``test=workload`` reaches exponent 0 of both durations with LRD products from 2^6 and bursts below
+64 bytes. The two carries are checked in the testbench's arithmetic, and no run aims a frame at
+them in the RTL.
 
 .. list-table::
    :header-rows: 1
