@@ -37,11 +37,12 @@ def duration_cases(generator):
     ]
     cases.extend(edges)
 
-    # short frames and rates at the exponent edges
+    # short frames, both LRD carries, P-1a, and rates at the exponent edges
     cases.extend([
-        (fast, 6, 12), (fast, 6, 13),
-        (model.reciprocal(768_011_032_262), 6, 6),
+        (fast, 3, 49), (fast, 4, 50),
+        (model.reciprocal(768_010_000_000), 3, 3),
         (model.reciprocal(1_953_126), 64, 64),
+        (model.reciprocal(10**9), 1518, 65535),
         (model.reciprocal(63_990_000_000), 1518, 1518),
         (model.reciprocal(64 * 10**9), 1518, 1518),
         (model.reciprocal(64_000_000_239), 1518, 1518),
@@ -60,6 +61,18 @@ def duration_cases(generator):
                                 recip = (exponent << model.MANTISSA_BITS) | (mantissa + step)
                                 cases.append((recip, length, generator.randrange(1 << 16)))
                         break
+    # bursts just below and at the ETF's powers of two
+    for bit in range(model.ETF_FRACTION_BITS, 36):
+        target = 1 << (bit + model.EXTRA_BITS + model.ETF_SCALE)
+        for burst in (3, 65535):
+            for exponent in range(model.EXPONENT_MAX + 1):
+                mantissa = target // (burst << exponent)
+                if 0 < mantissa <= model.MANTISSA_MASK:
+                    for step in (0, 1):
+                        if mantissa + step <= model.MANTISSA_MASK:
+                            recip = (exponent << model.MANTISSA_BITS) | (mantissa + step)
+                            cases.append((recip, generator.randrange(1 << 14), burst))
+                    break
     for _ in range(300):
         recip = random_reciprocal(generator)
         length = generator.randrange(1 << 14)
@@ -72,8 +85,8 @@ def write_durations(path, generator):
     with open(path, "w") as handle:
         header(handle, "Queue-entry duration fields", [
             "[255:224] reciprocal, [223:208] length, [207:192] burst,",
-            "[191:184] LRD exponent, [183:168] LRD fraction, [167:160] ETF exponent,",
-            "[159:152] ETF fraction, [151:144] covers, [127:64] LRD and [63:0] ETF decoded (F16)",
+            "[188:184] LRD exponent, [181:168] LRD fraction, [164:160] ETF exponent,",
+            "[158:152] ETF fraction, [144] covers, [127:64] LRD and [63:0] ETF decoded (F16)",
         ])
         for recip, length, burst in duration_cases(generator):
             entry = model.Entry(length, burst, recip, 0)
@@ -133,8 +146,8 @@ def write_eligibility(path, generator):
         header(handle, "Recompute of one head", [
             "ten 64-bit slots, slot 9 first: now, stamp, GET, BET, parameters, arrival, ET,",
             "head time, new BET, discard. Parameters: [58] covers, [57] BET valid,",
-            "[56] GET valid, [55:48] LRD exponent, [47:32] LRD fraction, [31:24] ETF exponent,",
-            "[23:16] ETF fraction, [15:0] MRT",
+            "[56] GET valid, [52:48] LRD exponent, [45:32] LRD fraction, [28:24] ETF exponent,",
+            "[22:16] ETF fraction, [15:0] MRT",
         ])
         for now, stamp, group_time, group_valid, bucket, bucket_valid, entry in \
                 eligibility_cases(generator):

@@ -1224,8 +1224,8 @@ module ats_tb;
       durations_t entry;
       line = duration_cases[i];
       entry = encode(line[221:208], {line[255:224], line[207:192], 16'd0});
-      if (entry.lrd_exponent != line[188:184] || entry.lrd_fraction != line[183:168] ||
-          entry.etf_exponent != line[164:160] || entry.etf_fraction != line[156:152] ||
+      if (entry.lrd_exponent != line[188:184] || entry.lrd_fraction != line[181:168] ||
+          entry.etf_exponent != line[164:160] || entry.etf_fraction != line[158:152] ||
           entry.covers != line[144] ||
           decode_lrd(entry.lrd_exponent, entry.lrd_fraction) != line[127:64] ||
           decode_etf(entry.etf_exponent, entry.etf_fraction) != line[63:0]) begin
@@ -1246,9 +1246,9 @@ module ats_tb;
       line = eligibility_cases[i];
       parameters = line[383:320];
       entry.lrd_exponent = parameters[52:48];
-      entry.lrd_fraction = parameters[47:32];
+      entry.lrd_fraction = parameters[45:32];
       entry.etf_exponent = parameters[28:24];
-      entry.etf_fraction = parameters[20:16];
+      entry.etf_fraction = parameters[22:16];
       entry.covers = parameters[58];
       entry.mrt = parameters[15:0];
       result = evaluate(line[623:576], line[550:512], entry, line[495:448], parameters[56],

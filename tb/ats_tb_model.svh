@@ -2,10 +2,10 @@
 
 typedef struct packed {
   logic [4:0]  lrd_exponent;
-  logic [15:0] lrd_fraction;
+  logic [13:0] lrd_fraction;
   logic        covers;
   logic [4:0]  etf_exponent;
-  logic [4:0]  etf_fraction;
+  logic [6:0]  etf_fraction;
   logic [15:0] mrt;
 } durations_t;
 
@@ -52,7 +52,7 @@ function automatic durations_t encode(input logic [13:0] length, input logic [63
   logic [63:0] product;
   logic        below;
   logic [63:0] scaled;
-  logic [17:0] mantissa;
+  logic [15:0] mantissa;
   int msb;
 
   // units per byte with 27 fraction bits
@@ -62,53 +62,56 @@ function automatic durations_t encode(input logic [13:0] length, input logic [63
   result.mrt = word[15:0];
   result.covers = (burst >= {2'b00, length});
 
-  // length-recovery duration, rounded up to 17 significant bits
+  // length-recovery duration in F15 units, rounded up to 15 significant bits
   exact = 64'(length) * reciprocal;
-  product = exact >> 11;
-  below = (exact[10:0] != 0);
-  if (product < 64'h1_0000) begin
+  product = exact >> 12;
+  below = (exact[11:0] != 0);
+  if (product < 64'h4000) begin
     result.lrd_exponent = 0;
-    result.lrd_fraction = product[15:0];
+    result.lrd_fraction = product[13:0];
     if (below) begin
-      result.lrd_exponent = 5'(&product[15:0]);
-      result.lrd_fraction = product[15:0] + 16'd1;
+      result.lrd_exponent = 5'(&product[13:0]);
+      result.lrd_fraction = product[13:0] + 14'd1;
     end
   end else begin
     msb = msb_index(product);
-    result.lrd_exponent = 5'(msb - 15);
-    result.lrd_fraction = 16'(product >> (msb - 16));
-    if (below || (product & ((64'd1 << (msb - 16)) - 1)) != 0) begin
-      mantissa = {2'b01, result.lrd_fraction} + 18'd1;
-      if (mantissa[17]) begin
+    result.lrd_exponent = 5'(msb - 13);
+    result.lrd_fraction = 14'(product >> (msb - 14));
+    if (below || (product & ((64'd1 << (msb - 14)) - 1)) != 0) begin
+      mantissa = {2'b01, result.lrd_fraction} + 16'd1;
+      if (mantissa[15]) begin
         result.lrd_exponent = result.lrd_exponent + 5'd1;
         result.lrd_fraction = 0;
       end else begin
-        result.lrd_fraction = mantissa[15:0];
+        result.lrd_fraction = mantissa[13:0];
       end
     end
   end
 
-  // empty-to-full duration, rounded down to 6 significant bits
+  // empty-to-full duration, rounded down to 8 significant bits
   scaled = (64'(burst) * reciprocal) >> (11 + ETF_SCALE);
-  if (scaled < 64'd32) begin
+  if (scaled < 64'd128) begin
     result.etf_exponent = 0;
-    result.etf_fraction = scaled[4:0];
+    result.etf_fraction = scaled[6:0];
   end else begin
     msb = msb_index(scaled);
-    result.etf_exponent = 5'(msb - 4);
-    result.etf_fraction = 5'(scaled >> (msb - 5));
+    result.etf_exponent = 5'(msb - 6);
+    result.etf_fraction = 7'(scaled >> (msb - 7));
   end
   return result;
 endfunction
 
-function automatic logic [63:0] decode_lrd(input logic [4:0] exponent, input logic [15:0] fraction);
+function automatic logic [63:0] decode_lrd(input logic [4:0] exponent, input logic [13:0] fraction);
+  logic [63:0] value;
   if (exponent == 0) begin
-    return 64'(fraction);
+    value = 64'(fraction);
+  end else begin
+    value = 64'({1'b1, fraction}) << (exponent - 1);
   end
-  return 64'({1'b1, fraction}) << (exponent - 1);
+  return value << 1;
 endfunction
 
-function automatic logic [63:0] decode_etf(input logic [4:0] exponent, input logic [4:0] fraction);
+function automatic logic [63:0] decode_etf(input logic [4:0] exponent, input logic [6:0] fraction);
   logic [63:0] value;
   if (exponent == 0) begin
     value = 64'(fraction);
