@@ -186,14 +186,15 @@ module ats_arrival_lane
   assign lrd_shifted = (LRD_SUM_BITS+SHIFT_MAX)'(lrd_sum) << a4_exponent;
   assign etf_shifted = (ETF_SUM_BITS+SHIFT_MAX)'(etf_sum) << a4_exponent;
 
-  // The products carry 11 fraction bits below F16. LRD keeps their OR to round up in
-  // A5, and ETF drops them with its scale, since it is rounded down.
+  // The products carry 11 fraction bits below F16. LRD is kept in F15 units, so that its
+  // largest exponent fits five bits, and the OR of the bits below rounds it up in A5. ETF
+  // drops them with its scale, since it is rounded down.
   logic                            a5_valid;
   logic [DESC_BITS-1:0]            a5_desc;
   logic [STAMP_BITS-1:0]           a5_stamp;
   logic [15:0]                     a5_mrt;
   logic                            a5_covers;
-  logic [LRD_BITS-1:0]             a5_lrd_product;
+  logic [LRD_BITS-LRD_SCALE-1:0]   a5_lrd_scaled;
   logic                            a5_lrd_below;
   logic [ETF_BITS-ETF_SCALE-1:0]   a5_etf_scaled;
   logic                            a5_clk;
@@ -210,23 +211,23 @@ module ats_arrival_lane
     a5_stamp <= a4_stamp;
     a5_mrt <= a4_mrt;
     a5_covers <= a4_covers;
-    a5_lrd_product <= lrd_shifted[EXTRA_BITS +: LRD_BITS];
-    a5_lrd_below <= |lrd_shifted[EXTRA_BITS-1:0];
+    a5_lrd_scaled <= lrd_shifted[EXTRA_BITS + LRD_SCALE +: LRD_BITS - LRD_SCALE];
+    a5_lrd_below <= |lrd_shifted[EXTRA_BITS + LRD_SCALE - 1:0];
     a5_etf_scaled <= etf_shifted[EXTRA_BITS + ETF_SCALE +: ETF_BITS - ETF_SCALE];
   end
 
   // A5 duration formats
-  logic [4:0]  lrd_exponent;
-  logic [15:0] lrd_fraction;
-  logic [4:0]  etf_exponent;
-  logic [4:0]  etf_fraction;
+  logic [4:0]                   lrd_exponent;
+  logic [LRD_FRACTION_BITS-1:0] lrd_fraction;
+  logic [4:0]                   etf_exponent;
+  logic [ETF_FRACTION_BITS-1:0] etf_fraction;
 
   ats_duration_encode #(
-    .VALUE_BITS(LRD_BITS),
-    .FRACTION_BITS(16),
+    .VALUE_BITS(LRD_BITS - LRD_SCALE),
+    .FRACTION_BITS(LRD_FRACTION_BITS),
     .ROUND_UP(1'b1)
   ) u_lrd_encode (
-    .value(a5_lrd_product),
+    .value(a5_lrd_scaled),
     .below(a5_lrd_below),
     .exponent(lrd_exponent),
     .fraction(lrd_fraction)
@@ -234,7 +235,7 @@ module ats_arrival_lane
 
   ats_duration_encode #(
     .VALUE_BITS(ETF_BITS - ETF_SCALE),
-    .FRACTION_BITS(5),
+    .FRACTION_BITS(ETF_FRACTION_BITS),
     .ROUND_UP(1'b0)
   ) u_etf_encode (
     .value(a5_etf_scaled),

@@ -48,9 +48,9 @@ package ats_pkg;
   localparam int ENTRY_BITS = 128;
   localparam int ENTRY_MRT_LSB = 0;
   localparam int ENTRY_ETF_FRACTION_LSB = 16;
-  localparam int ENTRY_ETF_EXPONENT_LSB = 21;
-  localparam int ENTRY_COVERS_BIT = 26;
-  localparam int ENTRY_LRD_FRACTION_LSB = 27;
+  localparam int ENTRY_ETF_EXPONENT_LSB = 23;
+  localparam int ENTRY_COVERS_BIT = 28;
+  localparam int ENTRY_LRD_FRACTION_LSB = 29;
   localparam int ENTRY_LRD_EXPONENT_LSB = 43;
   localparam int ENTRY_STAMP_LSB = 48;
   localparam int ENTRY_FLOW_LSB = 87;
@@ -60,6 +60,9 @@ package ats_pkg;
 
   // durations
   localparam int FRACTION_BITS = 16;
+  localparam int LRD_FRACTION_BITS = 14;
+  localparam int LRD_SCALE = 1;
+  localparam int ETF_FRACTION_BITS = 7;
   localparam int ETF_SCALE = 12;
   localparam int MRT_SCALE = 10;
 

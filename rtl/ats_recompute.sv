@@ -51,9 +51,9 @@ module ats_recompute
   logic [STAMP_BITS-1:0]     stamp;
   logic [FLOW_BITS-1:0]      flow;
   logic [4:0]                lrd_exponent;
-  logic [15:0]               lrd_fraction;
+  logic [LRD_FRACTION_BITS-1:0] lrd_fraction;
   logic [4:0]                etf_exponent;
-  logic [4:0]                etf_fraction;
+  logic [ETF_FRACTION_BITS-1:0] etf_fraction;
   logic [TIME_BITS-1:0]      lrd_value;
   logic [TIME_BITS-1:0]      etf_value;
   logic [TIME_BITS-1:0]      arrival;
@@ -61,16 +61,16 @@ module ats_recompute
   assign stamp = fetch_entry[ENTRY_STAMP_LSB +: STAMP_BITS];
   assign flow = fetch_entry[ENTRY_FLOW_LSB +: FLOW_BITS];
   assign lrd_exponent = fetch_entry[ENTRY_LRD_EXPONENT_LSB +: 5];
-  assign lrd_fraction = fetch_entry[ENTRY_LRD_FRACTION_LSB +: 16];
+  assign lrd_fraction = fetch_entry[ENTRY_LRD_FRACTION_LSB +: LRD_FRACTION_BITS];
   assign etf_exponent = fetch_entry[ENTRY_ETF_EXPONENT_LSB +: 5];
-  assign etf_fraction = fetch_entry[ENTRY_ETF_FRACTION_LSB +: 5];
+  assign etf_fraction = fetch_entry[ENTRY_ETF_FRACTION_LSB +: ETF_FRACTION_BITS];
 
   // R2: durations in F16 units
   always_comb begin
     if (lrd_exponent == 5'd0) begin
-      lrd_value = TIME_BITS'(lrd_fraction);
+      lrd_value = TIME_BITS'(lrd_fraction) << LRD_SCALE;
     end else begin
-      lrd_value = TIME_BITS'({1'b1, lrd_fraction}) << (lrd_exponent - 5'd1);
+      lrd_value = (TIME_BITS'({1'b1, lrd_fraction}) << (lrd_exponent - 5'd1)) << LRD_SCALE;
     end
     if (etf_exponent == 5'd0) begin
       etf_value = TIME_BITS'(etf_fraction) << ETF_SCALE;
