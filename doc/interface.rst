@@ -356,6 +356,9 @@ Access rules
   reaches the word that holds its byte address.
 * The responses are OKAY and SLVERR only, so bit 0 of ``s_axi_bresp`` and ``s_axi_rresp`` is
   always 0.
+* ``s_axi_rdata`` is a don't-care while ``s_axi_rvalid`` is low, after reset included. AXI4 gives
+  read data no meaning outside a valid cycle, so the slave's value there is not specified and a
+  master must not use it.
 
 Partition ports
 ---------------
