@@ -672,6 +672,7 @@ module ats_tb;
   int          accepted_window [PORTS];
   int          released_window [PORTS];
   bit          window_open = 1'b0;
+  logic [47:0] sent_stamp [PORTS];
 
   initial begin
     for (int p = 0; p < PORTS; p++) begin
@@ -739,6 +740,7 @@ module ats_tb;
         frame.desc = desc;
         frame.stamp = tod_next();
         frame.stamp_full = tod_full + {16'd0, frame.stamp - tod};
+        sent_stamp[p] = frame.stamp;
         frame.word = table_word[p][int'(desc[15:7])];
         frame.send_cycle = cycle;
         frame.send_epoch = epoch;
@@ -1296,20 +1298,8 @@ module ats_tb;
   // ---------------------------------------------------------------------------
   // Run
 
-  initial begin
-    int seed;
-    if (!$value$plusargs("test=%s", test_name)) begin
-      test_name = "workload";
-    end
-    if ($value$plusargs("seed=%d", seed)) begin
-      random_state = 32'h9E37_79B9 ^ seed;
-    end
-    if (!$value$plusargs("watchdog_cycles=%d", watchdog_cycles)) begin
-      watchdog_cycles = 80000;
-    end
-    check_vectors();
-
-    case (test_name)
+  task automatic run_test(input string name);
+    case (name)
       "workload": test_workload();
       "successor": test_successor();
       "rates": test_rates();
@@ -1321,8 +1311,32 @@ module ats_tb;
       "collisions": test_collisions();
       "withhold": test_withhold();
       "epoch_write": test_epoch_write();
-      default: fail($sformatf("no test %s", test_name));
+      default: fail($sformatf("no test %s", name));
     endcase
+  endtask
+
+  // A run takes a second test after the first with +then=NAME, because the bench check
+  // takes twelve runs at most.
+  initial begin
+    int seed;
+    string next_name;
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    if ($value$plusargs("seed=%d", seed)) begin
+      random_state = 32'h9E37_79B9 ^ seed;
+    end
+    if (!$value$plusargs("watchdog_cycles=%d", watchdog_cycles)) begin
+      watchdog_cycles = 80000;
+    end
+    check_vectors();
+
+    run_test(test_name);
+    if ($value$plusargs("then=%s", next_name)) begin
+      $display("INFO %s ends at cycle %0d, %s follows", test_name, cycle, next_name);
+      test_name = next_name;
+      run_test(test_name);
+    end
 
     $display("FIGURE cycles %0d", cycle);
     if (errors == 0) begin
