@@ -2,6 +2,9 @@
 
 // reciprocals of 800 Gb/s, 100 Gb/s, 10 Mb/s and one unit a byte
 localparam logic [31:0] RECIPROCAL_800G = 32'h0147_AE15;
+localparam logic [31:0] RECIPROCAL_768G = 32'h0155_5415;
+localparam logic [31:0] RECIPROCAL_400G = 32'h028F_5C29;
+localparam logic [31:0] P1A_RECIPROCAL = 32'h7800_0000;
 localparam logic [31:0] RECIPROCAL_100G = 32'h0A3D_70A4;
 localparam logic [31:0] RECIPROCAL_10M = 32'hDC80_0000;
 localparam logic [31:0] RECIPROCAL_UNIT = 32'h0800_0000;
@@ -535,7 +538,209 @@ task automatic test_rates();
   measure_rate(1, 5, 32.0);
   drain(1000);
   tod_rate(336, 25);
+
+  // the ETF shortfall (P-1a), and LRD below its normal range
+  shortfall_case("P-1a", 0, 7, 64'd1_000_000_000, P1A_RECIPROCAL, 1518, 43, 247, 65535);
+  shortfall_case("400G", 0, 8, 64'd400_000_000_000, RECIPROCAL_400G, 1518, 5, 0, 7590);
+  short_frames();
   check_counters();
+endtask
+
+// ---------------------------------------------------------------------------
+// Eligibility of frame chains against the queue-entry formats
+
+// Head times of frames of one idle flow in one queue, by the queue-entry arithmetic
+task automatic chain_heads(input logic [63:0] word, input int lengths [$],
+                           input logic [47:0] arrivals [$], output logic [47:0] heads [$]);
+  logic [47:0] group_time;
+  logic [63:0] bucket_empty;
+  heads.delete();
+  group_time = '0;
+  bucket_empty = '0;
+  foreach (lengths[k]) begin
+    evaluation_t result;
+    result = evaluate(arrivals[k], arrivals[k][38:0], encode(14'(lengths[k]), word), group_time,
+                      k > 0, bucket_empty, k > 0);
+    heads.push_back(result.head_time);
+    group_time = result.head_time;
+    bucket_empty = result.bucket_empty;
+  end
+endtask
+
+// IEEE 802.1Qcr's token bucket with the exact rate and burst, full at the first arrival: the
+// longest wait of any frame, in units rounded up. Tokens count bytes times 128e9, so that one
+// unit refills the rate in b/s.
+function automatic longint exact_wait(input logic [47:0] arrivals [$], input int lengths [$],
+                                      input longint burst, input longint rate);
+  localparam longint BYTE = 64'd128_000_000_000;
+  longint tokens;
+  longint clock;
+  longint longest;
+  tokens = burst * BYTE;
+  clock = longint'(arrivals[0]);
+  longest = 0;
+  foreach (lengths[k]) begin
+    longint need;
+    if (longint'(arrivals[k]) > clock) begin
+      tokens += (longint'(arrivals[k]) - clock) * rate;
+      clock = longint'(arrivals[k]);
+      if (tokens > burst * BYTE) begin
+        tokens = burst * BYTE;
+      end
+    end
+    need = longint'(lengths[k]) * BYTE;
+    if (tokens < need) begin
+      longint delay;
+      delay = (need - tokens + rate - 1) / rate;
+      clock += delay;
+      tokens += delay * rate;
+    end
+    tokens -= need;
+    if (clock - longint'(arrivals[k]) > longest) begin
+      longest = clock - longint'(arrivals[k]);
+    end
+  end
+  return longest;
+endfunction
+
+function automatic bit still_queued(input int p, input logic [47:0] desc);
+  int q;
+  q = queue_of(desc);
+  foreach (pending[p][q][i]) begin
+    if (pending[p][q][i].desc == desc && !pending[p][q][i].dropped) begin
+      return 1'b1;
+    end
+  end
+  return 1'b0;
+endfunction
+
+// Holds the time of day one unit before each head time still ahead and at it, and checks at
+// each stop that exactly the frames whose head time has come have left.
+task automatic check_chain(input int p, input logic [47:0] descs [$], input logic [47:0] heads [$],
+                           input string name);
+  logic [47:0] stops [$];
+  int misses;
+  foreach (heads[k]) begin
+    if (later48(heads[k], tod)) begin
+      stops.push_back(heads[k] - 48'd1);
+      stops.push_back(heads[k]);
+    end
+  end
+  stops.sort();
+  stops.push_front(tod);
+  misses = 0;
+  foreach (stops[n]) begin
+    if (later48(stops[n], tod)) begin
+      tod_hold_at(stops[n]);
+      wait_cycles(30);
+    end
+    foreach (descs[k]) begin
+      if (still_queued(p, descs[k]) != later48(heads[k], tod) && misses < 4) begin
+        fail($sformatf("%s: frame %0d with head time %h %s at %h", name, k, heads[k],
+                       later48(heads[k], tod) ? "released" : "still queued", tod));
+        misses++;
+      end
+    end
+  end
+endtask
+
+// Frames of one flow at the given spacing in units (0 holds the time of day), whose burst
+// conforms exactly under the exact rule. The last frame's wait from the queue-entry arithmetic
+// must stay within 2^-7 of burst / rate and one unit, and the block must release every frame
+// at its head time from that arithmetic.
+task automatic shortfall_case(input string name, input int p, input int flow, input longint rate,
+                              input logic [31:0] recip, input int length, input int count,
+                              input int spacing, input int burst);
+  logic [63:0] word;
+  int q;
+  int lengths [$];
+  logic [47:0] arrivals [$];
+  logic [47:0] descs [$];
+  logic [47:0] heads [$];
+  longint exact;
+  longint waited;
+  longint bound;
+
+  word = {recip, 16'(burst), 16'hFFFF};
+  table_set(p, flow, word);
+  q = queue_index(2, flow % 16);
+  tod_hold_at(tod + 48'h0000_0100_0000);
+  wait_cycles(20);
+  if (spacing > 0) begin
+    tod_rate(spacing, 8);
+  end
+  for (int k = 0; k < count; k++) begin
+    logic [47:0] desc;
+    desc = make_desc(p, q, flow, length);
+    send_queue[p].push_back('{desc: desc});
+    wait_cycles(spacing > 0 ? 8 : 2);
+    lengths.push_back(length);
+    arrivals.push_back(sent_stamp[p]);
+    descs.push_back(desc);
+  end
+  tod_rate(0, 1);
+  wait_cycles(tolerance_cycles + 8);
+
+  chain_heads(word, lengths, arrivals, heads);
+  exact = exact_wait(arrivals, lengths, burst, rate);
+  waited = longint'(heads[count - 1] - arrivals[count - 1]);
+  bound = longint'(burst) * 1_000_000_000 / rate + 1;
+  $display("SHORTFALL %s: %0d frames of %0d bytes at %0d b/s, %0d units apart, burst %0d: the last waits %0d units, the exact rule %0d, bound %0d",
+           name, count, length, rate, spacing, burst, waited, exact, bound);
+  if (exact != 0) begin
+    fail($sformatf("%s: the exact rule holds a frame for %0d units", name, exact));
+  end
+  if (waited > bound) begin
+    fail($sformatf("%s: the last frame waits %0d units, over the bound of %0d", name, waited,
+                   bound));
+  end
+  check_chain(p, descs, heads, name);
+  tod_rate(336, 25);
+  drain(200);
+endtask
+
+// LRD below its normal range: with no burst, each frame of a chain waits for the LRD of those
+// before it. One byte at 800 Gb/s has bits below the kept LSB, and 3 and 6 bytes at
+// 768,011,032,262 b/s carry into exponent 1 with 14 and 16 fraction bits.
+task automatic short_frames();
+  logic [63:0] words [2];
+  int lengths [2][$];
+  logic [47:0] arrivals [2][$];
+  logic [47:0] descs [2][$];
+  logic [47:0] heads [2][$];
+  logic [47:0] start_time;
+
+  words[0] = {RECIPROCAL_800G, 16'd0, 16'hFFFF};
+  words[1] = {RECIPROCAL_768G, 16'd0, 16'hFFFF};
+  for (int k = 0; k < 8; k++) begin
+    lengths[0].push_back(1);
+    lengths[1].push_back(k % 2 == 0 ? 3 : 6);
+  end
+  for (int p = 0; p < 2; p++) begin
+    table_set(p, 9, words[p]);
+  end
+  start_time = tod + 48'h0000_0100_0000;
+  tod_hold_at(start_time);
+  wait_cycles(20);
+  for (int k = 0; k < 8; k++) begin
+    for (int p = 0; p < 2; p++) begin
+      logic [47:0] desc;
+      desc = make_desc(p, queue_index(3, p), 9, lengths[p][k]);
+      send_queue[p].push_back('{desc: desc});
+      descs[p].push_back(desc);
+      arrivals[p].push_back(start_time);
+    end
+  end
+  wait_cycles(tolerance_cycles + 8);
+  for (int p = 0; p < 2; p++) begin
+    chain_heads(words[p], lengths[p], arrivals[p], heads[p]);
+    $display("INFO short frames on port %0d leave %0d to %0d units after arrival", p,
+             heads[p][1] - start_time, heads[p][7] - start_time);
+  end
+  check_chain(0, descs[0], heads[0], "1-byte frames at 800 Gb/s");
+  check_chain(1, descs[1], heads[1], "3- and 6-byte frames at 768 Gb/s");
+  tod_rate(336, 25);
+  drain(200);
 endtask
 
 // ---------------------------------------------------------------------------
