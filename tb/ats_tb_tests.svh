@@ -308,6 +308,15 @@ task automatic test_workload();
   check_counters();
   table_check(3, workload_flow(127));
 
+  // epoch shift of the workload's flows on every port, with frames long enough that the
+  // second of each pair waits 4,587 to 18,349 units
+  for (int p = 0; p < PORTS; p++) begin
+    for (int q = 0; q < QUEUES; q++) begin
+      round_flow[p][q] = workload_flow(q);
+    end
+  end
+  shift_round(16383, 1'b0, 48'h0000_0000_8000);
+
   credit_delay = 0;
   sweep_tables(1'b1);
   sweep_queues('{0, 2, 4, 6}, 1'b1);
@@ -465,84 +474,160 @@ task automatic measure_rate(input int p, input int index, input real units_per_c
   end
 endtask
 
+// The flows that no other run's shift probe reaches, one queue each in two rounds
+function automatic int rates_shift_flow(input int round, input int q);
+  if (round == 0) begin
+    return 64 + q;
+  end
+  return q < QUEUES / 2 ? 256 + q : 320 + q;
+endfunction
+
 task automatic test_rates();
   int q;
   start(48'h0000_0300_0000_0000);
   enable_ports();
 
+  // Words of the shift rounds go in while the rates are measured, since the bus is idle then.
+  for (int round = 0; round < 2; round++) begin
+    for (int q = 0; q < QUEUES; q++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        fill_port.push_back(p);
+        fill_flow.push_back(rates_shift_flow(round, q));
+      end
+    end
+  end
+
   // exact-rate flows, 64 B frames, time running at 1.28 units a cycle
   for (int p = 0; p < PORTS; p++) begin
     table_set(p, 3, rate_word(p, 16'hFFFF));
   end
+  table_set(0, 7, {P1A_RECIPROCAL, 16'd65535, 16'hFFFF});
+  table_set(0, 8, {RECIPROCAL_400G, 16'd7590, 16'hFFFF});
+  table_set(0, 9, {RECIPROCAL_800G, 16'd0, 16'hFFFF});
+  table_set(1, 9, {RECIPROCAL_768G, 16'd0, 16'hFFFF});
   tod_rate(32, 25);
   q = queue_index(1, 2);
-  repeat (800) begin
-    @(posedge core_clk);
-    for (int p = 0; p < PORTS; p++) begin
-      top_up(p, q, 3, 64, 4);
+  fill_stop = 1'b0;
+  fork
+    begin
+      repeat (800) begin
+        @(posedge core_clk);
+        for (int p = 0; p < PORTS; p++) begin
+          top_up(p, q, 3, 64, 4);
+        end
+      end
+      for (int p = 0; p < PORTS; p++) begin
+        rate_count[p] = 0;
+        late_cycles_max[p] = 0;
+        check_lateness[p] = 1'b1;
+      end
+      repeat (6400) begin
+        @(posedge core_clk);
+        for (int p = 0; p < PORTS; p++) begin
+          top_up(p, q, 3, 64, 4);
+        end
+      end
+      for (int p = 0; p < PORTS; p++) begin
+        check_lateness[p] = 1'b0;
+        measure_rate(p, p, 1.28);
+      end
+      tod_rate(336, 25);
+      drain(1000);
+      fill_stop = 1'b1;
     end
-  end
-  for (int p = 0; p < PORTS; p++) begin
-    rate_count[p] = 0;
-    late_cycles_max[p] = 0;
-    check_lateness[p] = 1'b1;
-  end
-  repeat (6400) begin
-    @(posedge core_clk);
-    for (int p = 0; p < PORTS; p++) begin
-      top_up(p, q, 3, 64, 4);
-    end
-  end
-  for (int p = 0; p < PORTS; p++) begin
-    check_lateness[p] = 1'b0;
-    measure_rate(p, p, 1.28);
-  end
-  tod_rate(336, 25);
-  drain(1000);
+    fill_tables(DISCARD_WORD);
+  join
 
   // one-frame burst: 1 Gb/s, 1518 B burst and frames, time at 1024 units a cycle
   tod_rate(1024, 1);
   table_set(0, 5, rate_word(4, 16'hFFFF));
   q = queue_index(2, 0);
-  repeat (400) begin
-    @(posedge core_clk);
-    top_up(0, q, 5, 1518, 3);
-  end
-  rate_count[0] = 0;
-  late_cycles_max[0] = 0;
-  check_lateness[0] = 1'b1;
-  repeat (4000) begin
-    @(posedge core_clk);
-    top_up(0, q, 5, 1518, 3);
-  end
-  check_lateness[0] = 1'b0;
-  measure_rate(0, 4, 1024.0);
-  drain(1000);
+  fill_stop = 1'b0;
+  fork
+    begin
+      repeat (400) begin
+        @(posedge core_clk);
+        top_up(0, q, 5, 1518, 3);
+      end
+      rate_count[0] = 0;
+      late_cycles_max[0] = 0;
+      check_lateness[0] = 1'b1;
+      repeat (4000) begin
+        @(posedge core_clk);
+        top_up(0, q, 5, 1518, 3);
+      end
+      check_lateness[0] = 1'b0;
+      measure_rate(0, 4, 1024.0);
+      drain(1000);
+      fill_stop = 1'b1;
+    end
+    fill_tables(DISCARD_WORD);
+  join
 
   // the reciprocal's worst case: 799.98 Gb/s, 12,885 B frames, time at 32 units a cycle
   tod_rate(32, 1);
   table_set(1, 6, rate_word(5, 16'hFFFF));
   q = queue_index(5, 1);
-  repeat (400) begin
-    @(posedge core_clk);
-    top_up(1, q, 6, 12885, 3);
-  end
-  rate_count[1] = 0;
-  late_cycles_max[1] = 0;
-  check_lateness[1] = 1'b1;
-  repeat (8000) begin
-    @(posedge core_clk);
-    top_up(1, q, 6, 12885, 3);
-  end
-  check_lateness[1] = 1'b0;
-  measure_rate(1, 5, 32.0);
-  drain(1000);
+  fill_stop = 1'b0;
+  fork
+    begin
+      repeat (400) begin
+        @(posedge core_clk);
+        top_up(1, q, 6, 12885, 3);
+      end
+      rate_count[1] = 0;
+      late_cycles_max[1] = 0;
+      check_lateness[1] = 1'b1;
+      repeat (8000) begin
+        @(posedge core_clk);
+        top_up(1, q, 6, 12885, 3);
+      end
+      check_lateness[1] = 1'b0;
+      measure_rate(1, 5, 32.0);
+      drain(1000);
+      fill_stop = 1'b1;
+    end
+    fill_tables(DISCARD_WORD);
+  join
   tod_rate(336, 25);
 
-  // the ETF shortfall (P-1a), and LRD below its normal range
-  shortfall_case("P-1a", 0, 7, 64'd1_000_000_000, P1A_RECIPROCAL, 1518, 43, 247, 65535);
-  shortfall_case("400G", 0, 8, 64'd400_000_000_000, RECIPROCAL_400G, 1518, 5, 0, 7590);
-  short_frames();
+  // The ETF shortfall (P-1a), LRD below its normal range, and every flow's stale state. Their
+  // words are already in, so the shift words can go on beside them.
+  fill_stop = 1'b0;
+  fork
+    begin
+      shortfall_case("P-1a", 0, 7, 64'd1_000_000_000, P1A_RECIPROCAL, 1518, 43, 247, 65535);
+      shortfall_case("400G", 0, 8, 64'd400_000_000_000, RECIPROCAL_400G, 1518, 5, 0, 7590);
+      short_frames();
+      stale_all();
+      fill_stop = 1'b1;
+    end
+    fill_tables(DISCARD_WORD);
+  join
+
+  // epoch shift of the flows that the rounds of other runs leave out, the first round beside
+  // the last shift words
+  $display("INFO rates: %0d shift words left at cycle %0d", fill_flow.size(), cycle);
+  for (int round = 0; round < 2; round++) begin
+    for (int p = 0; p < PORTS; p++) begin
+      for (int q = 0; q < QUEUES; q++) begin
+        round_flow[p][q] = rates_shift_flow(round, q);
+      end
+    end
+    fill_stop = 1'b0;
+    fork
+      begin
+        if (round == 1) begin
+          fill_tables(DISCARD_WORD);
+        end
+        shift_round(64, 1'b1, '0);
+        fill_stop = 1'b1;
+      end
+      if (round == 0) begin
+        fill_tables(DISCARD_WORD);
+      end
+    join
+  end
   check_counters();
 endtask
 
@@ -853,6 +938,15 @@ task automatic test_drops();
   // every queue of every port through full, residence and release
   sweep_tables(1'b0);
   sweep_queues('{1}, 1'b0);
+
+  // epoch shift of the sweep's flows on every port
+  for (int p = 0; p < PORTS; p++) begin
+    for (int q = 0; q < QUEUES; q++) begin
+      round_flow[p][q] = discard_flow(q);
+    end
+  end
+  shift_round(64, 1'b1, '0);
+  check_counters();
 endtask
 
 // ---------------------------------------------------------------------------
@@ -2039,4 +2133,143 @@ task automatic test_epoch_write();
   tod_rate(336, 25);
   drain(400);
   check_counters();
+endtask
+
+// ---------------------------------------------------------------------------
+// Epoch shift of every flow's age bits
+
+// A shift round gives each queue the flow in round_flow (-1 for none). The credits of every
+// class are used up first by frames of the round's own flows while the time of day runs, and
+// the time then moves on by three epochs, so that those frames' flow state is stale. With the
+// time held 32 units before an epoch boundary, each queue takes two frames of its flow, A and
+// B. A is evaluated at once, writes its flow's bucket-empty time and waits for a credit. The
+// time then steps past the boundary and the credits come back, so that B is evaluated in the
+// next epoch while it arrived in the same unit as A. The bucket-empty time written in the epoch
+// before must still count through the "last epoch" bit: with a maximum residence time of 0, B
+// is discarded, and otherwise it waits for the time of day to move.
+int round_flow [PORTS][QUEUES];
+
+task automatic shift_round(input int length, input bit discarding, input logic [47:0] hold_span);
+  int pairs [PORTS];
+  int discarded_before [PORTS];
+  logic [47:0] seconds [$];
+  int seconds_port [$];
+  logic [47:0] boundary;
+  int missed;
+
+  // credits used up by the round's flows
+  for (int p = 0; p < PORTS; p++) begin
+    pairs[p] = 0;
+    for (int c = 0; c < CLASSES; c++) begin
+      credit_hold[p][c] = 1'b1;
+      for (int i = 0; i < INGRESS_PORTS; i++) begin
+        int q;
+        q = queue_index(c, i);
+        if (round_flow[p][q] >= 0) begin
+          for (int k = 0; k < USABLE_CREDITS; k++) begin
+            send(p, q, round_flow[p][q], 64);
+          end
+          break;
+        end
+      end
+    end
+  end
+  wait_cycles(CLASSES * USABLE_CREDITS + 100);
+
+  // pairs in the unit before the boundary
+  boundary = {tod[47:EPOCH_BIT] + 3'd3, 45'd0};
+  tod_hold_at(boundary - 48'd32);
+  wait_cycles(20);
+  for (int q = 0; q < QUEUES; q++) begin
+    for (int p = 0; p < PORTS; p++) begin
+      if (round_flow[p][q] >= 0) begin
+        logic [47:0] second;
+        send(p, q, round_flow[p][q], length);
+        second = make_desc(p, q, round_flow[p][q], length);
+        send_queue[p].push_back('{desc: second});
+        seconds.push_back(second);
+        seconds_port.push_back(p);
+        pairs[p]++;
+      end
+    end
+  end
+  wait_cycles(2 * QUEUES + 150);
+
+  // B evaluated in the next epoch
+  tod_step(48'd48);
+  wait_cycles(tolerance_cycles + 8);
+  for (int p = 0; p < PORTS; p++) begin
+    discarded_before[p] = residence_count[p];
+    for (int c = 0; c < CLASSES; c++) begin
+      credit_hold[p][c] = 1'b0;
+    end
+  end
+  wait_cycles(QUEUES * 2 + 100);
+
+  missed = 0;
+  foreach (seconds[n]) begin
+    if (still_queued(seconds_port[n], seconds[n]) == discarding) begin
+      missed++;
+    end
+  end
+  for (int p = 0; p < PORTS; p++) begin
+    if (discarding) begin
+      missed += pairs[p] - (residence_count[p] - discarded_before[p]);
+    end
+  end
+  $display("INFO shift round: %0d %0d %0d %0d flows on ports 0 to 3, %0d second frames not %s",
+           pairs[0], pairs[1], pairs[2], pairs[3], missed, discarding ? "discarded" : "held");
+  if (missed > 0) begin
+    fail($sformatf("shift round: %0d second frames were not %s by the bucket of the epoch before",
+                   missed, discarding ? "discarded" : "held"));
+  end
+  if (!discarding) begin
+    tod_hold_at(tod + hold_span);
+  end
+  tod_rate(336, 25);
+  drain(1000);
+endtask
+
+// Every flow of every port takes a frame, and the time of day then moves on by 3 * 2^46 units,
+// so that a bucket-empty time still taken as valid would lie 2^46 units ahead of the next frame
+// and discard it. A frame of an idle flow is eligible on arrival whatever its word, so flows
+// whose table word this run never wrote take part too.
+task automatic stale_all();
+  int released [PORTS];
+  int discarded [PORTS];
+
+  for (int round = 0; round < 2; round++) begin
+    tod_hold_at(round == 0 ? {tod[47:EPOCH_BIT] + 3'd3, 45'd0} : tod + 48'hC000_0000_0000);
+    tod_rate(336, 25);
+    wait_cycles(20);
+    for (int p = 0; p < PORTS; p++) begin
+      released[p] = release_count[p];
+      discarded[p] = residence_count[p];
+    end
+    for (int f = 0; f < FLOWS; f++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        send(p, f % QUEUES, f, 64);
+      end
+    end
+    drain(FLOWS + 1000);
+    for (int p = 0; p < PORTS; p++) begin
+      if (release_count[p] - released[p] != FLOWS || residence_count[p] != discarded[p]) begin
+        fail($sformatf("stale flows, port %0d: %0d releases and %0d residence drops of %0d frames",
+                       p, release_count[p] - released[p], residence_count[p] - discarded[p],
+                       FLOWS));
+      end
+    end
+  end
+endtask
+
+// Table words written while a run waits for something else, stopped by fill_stop after the
+// word in progress
+int fill_port [$];
+int fill_flow [$];
+bit fill_stop;
+
+task automatic fill_tables(input logic [63:0] word);
+  while (fill_flow.size() > 0 && !fill_stop) begin
+    table_set(fill_port.pop_front(), fill_flow.pop_front(), word);
+  end
 endtask
