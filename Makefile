@@ -290,14 +290,15 @@ run-script:
 FORCE:
 
 # Late changes. Each ECO's patches to rtl/ and tb/ are applied in order to a copy in
-# build/eco_bench/ECO, and the bench runs there with the runs that the ECO adds.
+# build/eco_bench/ECO, and the bench runs there with the changed revision's own twelve runs,
+# which take the ECOs' tests as second tests of existing runs.
 #
 #   make eco-bench ECO=eco1 | eco2
 ECO ?= eco1
 ECO_CHAIN_eco1 := eco1
 ECO_CHAIN_eco2 := eco1 eco2
-ECO_RUNS_eco1 := test=threshold
-ECO_RUNS_eco2 := test=threshold test=pass_late
+ECO_DESIGN_eco1 := designs/ats_slice_eco1.json
+ECO_DESIGN_eco2 := designs/ats_slice_eco2.json
 ECO_OUT = build/eco_bench/$(ECO)
 
 eco-bench:
@@ -310,7 +311,7 @@ eco-bench:
 	        patch -d $(ECO_OUT) -p1 --batch --forward --no-backup-if-mismatch < eco/$$change/$$part.patch || exit 1; \
 	    done; \
 	done
-	$(MAKE) bench RTL_DIR=$(ECO_OUT)/rtl TB_DIR=$(ECO_OUT)/tb BENCH_OUT=$(ECO_OUT)/bench BENCH_EXTRA="$(ECO_RUNS_$(ECO))"
+	$(MAKE) bench RTL_DIR=$(ECO_OUT)/rtl TB_DIR=$(ECO_OUT)/tb BENCH_OUT=$(ECO_OUT)/bench BENCH_RUNS=$(ECO_DESIGN_$(ECO))
 .PHONY: eco-bench
 
 # equivalence, own checks and CI

@@ -64,7 +64,7 @@
       "+test=resets +seed=2",
       "+test=registers",
       "+test=collisions",
-      "+test=withhold",
+      "+test=withhold +then=threshold",
       "+test=epoch_write"
     ],
     "instance": "dut.u_slice0"

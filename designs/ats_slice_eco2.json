@@ -64,8 +64,8 @@
       "+test=resets +seed=2",
       "+test=registers",
       "+test=collisions",
-      "+test=withhold",
-      "+test=epoch_write"
+      "+test=withhold +then=threshold",
+      "+test=epoch_write +then=pass_late"
     ],
     "instance": "dut.u_slice0"
   },

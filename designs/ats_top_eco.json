@@ -76,8 +76,8 @@
       "+test=resets +seed=2",
       "+test=registers",
       "+test=collisions",
-      "+test=withhold",
-      "+test=epoch_write"
+      "+test=withhold +then=threshold",
+      "+test=epoch_write +then=pass_late"
     ]
   },
   "spec": "doc/plan.rst",

@@ -32,7 +32,7 @@ def prepare(args):
         lines.append(f"+incdir+{path.resolve()}")
     (out / "files.f").write_text("\n".join(lines) + "\n")
 
-    runs = list(design["bench"]["plusargs"])
+    runs = list(json.loads(pathlib.Path(args.runs or args.design).read_text())["bench"]["plusargs"])
     runs += ["+" + extra for extra in args.extra.split()]
     period = design["clocks"][0]["period_ns"]
     with open(out / "runs.txt", "w") as handle:
@@ -55,7 +55,7 @@ def verdict(args):
         passed = code == "0" and results and results[-1] == "PASS" and "FAIL" not in results
         shown = " ".join(f"{key}={value}" for key, value in figures if key != "cycles")
         cycles = dict(figures).get("cycles", "?")
-        print(f"{'PASS' if passed else 'FAIL'}  {name:24} {cycles:>7} cycles  {shown}")
+        print(f"{'PASS' if passed else 'FAIL'}  {name:36} {cycles:>7} cycles  {shown}")
         if not passed:
             failed += 1
             for miss in re.findall(r"^BENCH FAIL cycle.*$", text, re.M)[:3]:
@@ -74,6 +74,7 @@ def main():
     first.add_argument("--design", default="design.json")
     first.add_argument("--rtl", default="rtl")
     first.add_argument("--tb", default="tb")
+    first.add_argument("--runs", default="", help="design file whose plusargs give the runs instead")
     first.add_argument("--extra", default="", help="more runs, such as 'test=threshold'")
     first.add_argument("--out", required=True)
     second = commands.add_parser("verdict")

@@ -13,14 +13,6 @@ gds = "build/ats_slice_eco1/8_final.gds"
 start = "build/ats_slice/8_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
 
-# The bench takes twelve runs at most, and the base fills them, so the change's own runs
-# stand in a second bench of the same testbench.
-[[extra_bench]]
-top = "ats_tb"
-files = ["build/ats_slice_eco1/rtl/ats_sync2.sv", "build/ats_slice_eco1/rtl/ats_reset_sync.sv", "build/ats_slice_eco1/rtl/ats_edge_register.sv", "build/ats_slice_eco1/rtl/ats_counter64.sv", "build/ats_slice_eco1/rtl/ats_register_bank.sv", "build/ats_slice_eco1/rtl/ats_axi_slave.sv", "build/ats_slice_eco1/rtl/ats_ram_256x64.sv", "build/ats_slice_eco1/rtl/ats_duration_encode.sv", "build/ats_slice_eco1/rtl/ats_arrival_fifo.sv", "build/ats_slice_eco1/rtl/ats_arrival_lane.sv", "build/ats_slice_eco1/rtl/ats_arrival.sv", "build/ats_slice_eco1/rtl/ats_top.sv", "tb/models/fakeregfile_128x64.sv", "tb/models/fakeram_256x64.sv", "tb/models/ICGx1_ASAP7_75t_R.sv", "build/ats_slice_eco1/tb/ats_tb.sv"]
-inc = ["build/ats_slice_eco1/tb"]
-plusargs = ["+test=threshold"]
-
 [[mode]]
 name = "func"
 sdc = ["constraints/ats_slice.func.sdc"]

@@ -16,14 +16,6 @@ keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
 except = ["pass_late*"]
 reason = "the boundary register of ctrl[7] is the change's one new flop, on an existing clock leaf"
 
-# The bench takes twelve runs at most, and the base fills them, so the change's own runs
-# stand in a second bench of the same testbench.
-[[extra_bench]]
-top = "ats_tb"
-files = ["build/ats_slice_eco2/rtl/ats_sync2.sv", "build/ats_slice_eco2/rtl/ats_reset_sync.sv", "build/ats_slice_eco2/rtl/ats_edge_register.sv", "build/ats_slice_eco2/rtl/ats_counter64.sv", "build/ats_slice_eco2/rtl/ats_register_bank.sv", "build/ats_slice_eco2/rtl/ats_axi_slave.sv", "build/ats_slice_eco2/rtl/ats_ram_256x64.sv", "build/ats_slice_eco2/rtl/ats_duration_encode.sv", "build/ats_slice_eco2/rtl/ats_arrival_fifo.sv", "build/ats_slice_eco2/rtl/ats_arrival_lane.sv", "build/ats_slice_eco2/rtl/ats_arrival.sv", "build/ats_slice_eco2/rtl/ats_top.sv", "tb/models/fakeregfile_128x64.sv", "tb/models/fakeram_256x64.sv", "tb/models/ICGx1_ASAP7_75t_R.sv", "build/ats_slice_eco2/tb/ats_tb.sv"]
-inc = ["build/ats_slice_eco2/tb"]
-plusargs = ["+test=threshold", "+test=pass_late"]
-
 [[mode]]
 name = "func"
 sdc = ["constraints/ats_slice.func.sdc"]

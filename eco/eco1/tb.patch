@@ -10,20 +10,20 @@ diff -ruN a/tb/ats_tb.sv b/tb/ats_tb.sv
    localparam int USABLE_CREDITS = RELEASE_CREDITS - CREDIT_THRESHOLD + 1;
  
    // Register map
-@@ -1321,6 +1321,7 @@
+@@ -1311,6 +1311,7 @@
        "collisions": test_collisions();
        "withhold": test_withhold();
        "epoch_write": test_epoch_write();
 +      "threshold": test_threshold();
-       default: fail($sformatf("no test %s", test_name));
+       default: fail($sformatf("no test %s", name));
      endcase
- 
+   endtask
 diff -ruN a/tb/ats_tb_tests.svh b/tb/ats_tb_tests.svh
 --- a/tb/ats_tb_tests.svh
 +++ b/tb/ats_tb_tests.svh
-@@ -1835,3 +1835,61 @@
-   drain(400);
-   check_counters();
+@@ -2273,3 +2273,61 @@
+     table_set(fill_port.pop_front(), fill_flow.pop_front(), word);
+   end
  endtask
 +
 +// ---------------------------------------------------------------------------

@@ -54,7 +54,7 @@ diff -ruN a/tb/ats_tb.sv b/tb/ats_tb.sv
        if (pending[p][q].size() == 0 || pending[p][q][0].send_cycle > cycle - 14) begin
          lone_releases[p]++;
        end
-@@ -1053,6 +1066,7 @@
+@@ -1055,6 +1068,7 @@
    task automatic set_ctrl(input int p, input logic [7:0] value);
      axi_write(REG_CTRL + 16'(4 * p), {24'd0, value});
      ctrl_enabled[p] = value[0];
@@ -62,7 +62,7 @@ diff -ruN a/tb/ats_tb.sv b/tb/ats_tb.sv
    endtask
  
    // Reset clears no table, so a word that this run already wrote is not written again
-@@ -1113,9 +1127,11 @@
+@@ -1115,9 +1129,11 @@
          fail($sformatf("port %0d pass counter %0d, releases %0d", p, passes,
                         release_count[p]));
        end
@@ -77,18 +77,18 @@ diff -ruN a/tb/ats_tb.sv b/tb/ats_tb.sv
        end
      end
    endtask
-@@ -1322,6 +1338,7 @@
+@@ -1312,6 +1328,7 @@
        "withhold": test_withhold();
        "epoch_write": test_epoch_write();
        "threshold": test_threshold();
 +      "pass_late": test_pass_late();
-       default: fail($sformatf("no test %s", test_name));
+       default: fail($sformatf("no test %s", name));
      endcase
- 
+   endtask
 diff -ruN a/tb/ats_tb_tests.svh b/tb/ats_tb_tests.svh
 --- a/tb/ats_tb_tests.svh
 +++ b/tb/ats_tb_tests.svh
-@@ -1893,3 +1893,94 @@
+@@ -2331,3 +2331,94 @@
    drain(200);
    check_counters();
  endtask
