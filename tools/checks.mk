@@ -6,7 +6,7 @@
 #                                    (SCAN_OUT names another folder)
 #   make scan-shift-selftest         a small stitched block, whole and broken
 #   make bench                       the testbench's runs on rtl/ and tb/, or on RTL_DIR
-#                                    and TB_DIR, with BENCH_EXTRA runs added
+#                                    and TB_DIR, with the runs of BENCH_RUNS's design file
 
 SIM_CMD = poppy sim --threads $(THREADS) --build-threads $(THREADS)
 CHECK_TIMEOUT ?= 1800
@@ -82,12 +82,12 @@ scan-shift-selftest:
 RTL_DIR ?= rtl
 TB_DIR ?= tb
 BENCH_OUT ?= build/bench
-BENCH_EXTRA ?=
+BENCH_RUNS ?=
 BENCH_JOBS ?= 3
 
 bench:
 	rm -rf $(BENCH_OUT)
-	$(PYTHON) scripts/bench_runs.py prepare --rtl $(RTL_DIR) --tb $(TB_DIR) --extra "$(BENCH_EXTRA)" --out $(BENCH_OUT)
+	$(PYTHON) scripts/bench_runs.py prepare --rtl $(RTL_DIR) --tb $(TB_DIR) --runs "$(BENCH_RUNS)" --out $(BENCH_OUT)
 	xargs -P $(BENCH_JOBS) -L 1 sh -c 'name=$$0; \
 	  timeout $(CHECK_TIMEOUT) poppy sim --threads 2 --build-threads 2 -f $(BENCH_OUT)/files.f --top ats_tb --seed 1 "$$@" \
 	    > $(BENCH_OUT)/$$name.log 2>&1; echo $$? > $(BENCH_OUT)/$$name.status' < $(BENCH_OUT)/runs.txt
