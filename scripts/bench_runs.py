@@ -33,7 +33,6 @@ def prepare(args):
     (out / "files.f").write_text("\n".join(lines) + "\n")
 
     runs = list(json.loads(pathlib.Path(args.runs or args.design).read_text())["bench"]["plusargs"])
-    runs += ["+" + extra for extra in args.extra.split()]
     period = design["clocks"][0]["period_ns"]
     with open(out / "runs.txt", "w") as handle:
         for plusargs in runs:
@@ -75,7 +74,6 @@ def main():
     first.add_argument("--rtl", default="rtl")
     first.add_argument("--tb", default="tb")
     first.add_argument("--runs", default="", help="design file whose plusargs give the runs instead")
-    first.add_argument("--extra", default="", help="more runs, such as 'test=threshold'")
     first.add_argument("--out", required=True)
     second = commands.add_parser("verdict")
     second.add_argument("--out", required=True)
