@@ -590,6 +590,8 @@ task automatic test_rates();
     fill_tables(DISCARD_WORD);
   join
   tod_rate(336, 25);
+  $display("INFO rates: %0d of %0d shift words written while the rates were measured",
+           2 * QUEUES * PORTS - fill_flow.size(), 2 * QUEUES * PORTS);
 
   // The ETF shortfall (P-1a), LRD below its normal range, and every flow's stale state. Their
   // words are already in, so the shift words can go on beside them.
@@ -691,7 +693,7 @@ endfunction
 function automatic bit still_queued(input int p, input logic [47:0] desc);
   int q;
   q = queue_of(desc);
-  foreach (pending[p][q][i]) begin
+  for (int i = 0; i < pending[p][q].size(); i++) begin
     if (pending[p][q][i].desc == desc && !pending[p][q][i].dropped) begin
       return 1'b1;
     end
