@@ -234,9 +234,10 @@ The survivors of the last runs, and why each stands:
   two entries at the start of the cycle, or a pending head, at least one cycle after its push. An
   enqueue in that cycle writes slot ``rd_ptr + count`` with a count below 8, which is never the
   slot read. The forwarding serves the flow-state memories.
-* ``s_axi_rdata`` bit 26 of its reset value (top). Read data means nothing while ``s_axi_rvalid``
-  is low, and the interface specification gives it no reset value, so no test of the
-  specification sees it.
+* ``s_axi_rdata`` bit 26 of its reset value (top). The interface specification, section Access
+  rules, now states that ``s_axi_rdata`` is a don't-care while ``s_axi_rvalid`` is low, after reset
+  included, as AXI4 gives read data no meaning outside a valid cycle. The mutant changes the bus
+  only in such cycles, so it changes nothing that the specification defines.
 * The register bank's guard against a second table command while one is in flight (top, control).
   A request can meet a running table access only after an AXI reset, and the 8-cycle minimum
   reset outlasts the 6-cycle access, so no input within the specification reaches it.
@@ -245,11 +246,13 @@ The survivors of the last runs, and why each stands:
   matches. Both now have runs of their own (see below), which catch each of them applied by hand.
   The draw itself has not been run again.
 * The epoch shift of the "last epoch" bit of flow 421 in slice 1 (top). The compare probe's third
-  frames check this shift on the workload's 128 flows of ports 0 to 2, and flow 421 is not one of
-  them. Each further flow costs about 20 cycles of table writes.
+  frames checked this shift on the workload's 128 flows of ports 0 to 2 only. The shift rounds of
+  the section below now check it for every flow of every slice, and this mutant applied by hand
+  fails the rates run.
 
-The first three are equivalent for every input that the specification allows. The last one is a
-missing test. Both draws now pass their bars.
+The first three are equivalent for every input that the specification allows, the second by the
+interface's statement on read data. The last one was a missing test, which the shift rounds now
+give. Both draws passed their bars, and neither has been run again since.
 
 The first withhold and writes in the epoch cycle
 ------------------------------------------------
@@ -327,16 +330,231 @@ What the specification left open, and now states:
   release pins in cycle 19. Both runs see it leave 20 cycles after it stood on the arrival pins, one
   cycle later, and the section now gives that figure. No run fails on the absolute latency.
 
+ETF shortfall and short frames
+------------------------------
+
+Release 1.0 truncates ETF to 6 significant bits, so a frame at the end of a burst that conforms
+exactly can wait up to 3.1% of burst / rate (review row P-1a). The format change of the queue entry
+keeps 8, which brings the bound to 2^-7. The rates run now ends with two such bursts. The first is
+P-1a's own case, a 1 Gb/s flow with 1518-byte frames and a 65,535-byte burst, whose 43 frames
+(65,274 bytes) arrive 247 units apart on a full bucket, with the time of day running at 247 units
+every 8 cycles. The second is a 400 Gb/s flow whose 7,590-byte burst is used up by five 1518-byte
+frames arriving in one unit, with the time of day held. We chose it because release 1.0 loses 2.5%
+there.
+
+The bench runs IEEE 802.1Qcr's token bucket with the exact rate and burst in 64-bit integers, which
+makes every frame of both cases eligible on arrival. It then takes the last frame's wait from its
+own queue-entry arithmetic and holds it to 2^-7 of burst / rate plus one unit, for the head time's
+rounding up. The time of day is also held one unit before each frame's head time and at it, and the
+frame must still be queued at the first stop and gone at the second.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Bound
+     - Release 1.0
+     - 14 and 7 fraction bits
+   * - 1 Gb/s, 43 frames of 1518 bytes 247 units apart, burst 65,535 bytes
+     - 65,536 units
+     - 87,162 units, fails
+     - 0 units
+   * - 400 Gb/s, 5 frames of 1518 bytes in one unit, burst 7,590 bytes
+     - 19 units
+     - 61 units, fails
+     - 13 units
+
+On release 1.0's RTL the rates run failed with these lines, and 87,162 units is the specification's
+figure for P-1a::
+
+    SHORTFALL P-1a: 43 frames of 1518 bytes at 1000000000 b/s, 247 units apart, burst 65535: the last waits 87162 units, the exact rule 0, bound 65536
+    BENCH FAIL cycle 22001: P-1a: the last frame waits 87162 units, over the bound of 65536
+    SHORTFALL 400G: 5 frames of 1518 bytes at 400000000000 b/s, 0 units apart, burst 7590: the last waits 61 units, the exact rule 0, bound 19
+    BENCH FAIL cycle 22180: 400G: the last frame waits 61 units, over the bound of 19
+
+The block released every frame at the head time of the bench's arithmetic on both RTLs, so the
+failure on release 1.0 is the format's, as the specification had stated.
+
+The LRD encoder's branch for a value below its normal range with bits set below the kept LSB
+(``below_normal && ROUND_UP && below`` in ``rtl/ats_duration_encode.sv``) and its carry into
+exponent 1 were reached by no run in the RTL. Two chains of eight frames with no burst now reach
+both, one on each of ports 0 and 1 after the bursts above: 1-byte frames at 800 Gb/s, and 3- and
+6-byte frames alternating at 768,011,032,262 b/s (reciprocal 0x0155_5415 from the reference model).
+With no burst each frame waits for the LRD of the frames before it. The 3-byte frames carry from
+fraction 0x3FFF into exponent 1 in the new format, and the 6-byte frames from 0xFFFF in release
+1.0's. As above, the time of day stops one unit before and at each frame's head time.
+
+The simulator has no coverage report, so we confirmed the branch with a ``$display`` in it, in a
+copy of the RTL outside the checkout, and dropped the carry in a second copy (exponent held at 0 in
+that branch).
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Values in the branch (probe)
+     - Carry dropped
+   * - release 1.0
+     - 10,485 (port 0), 32,767 and 65,535 with carry (port 1)
+     - fails, frames 3 to 6 of the 768 Gb/s chain leave one unit early
+   * - 14 and 7 fraction bits
+     - 5,242 (port 0), 16,383 with carry (port 1)
+     - fails, frames 3 and 4 of the 768 Gb/s chain leave one unit early
+
+The sign-off command's coverage check has not been run on these runs.
+
+Epoch shift of every flow
+-------------------------
+
+Each flow has a "this epoch" and a "last epoch" age bit in every slice, and an epoch change shifts
+the first into the second. A mutant of one flow's shift touches that flow's bits alone, so the
+survivor of flow 421 in slice 1 can only be answered by a check of every flow in every slice,
+2,048 in all. Until now the compare probe checked the 128 workload flows of ports 0 to 2 and the
+stale-state probe 320 flows of port 0.
+
+A shift round gives every queue one flow and two frames of it, A and B, which arrive in the same
+unit, 32 units before an epoch boundary. The credits of every class are used up beforehand by
+frames of the round's own flows, and the time of day then moves on by three epochs so that their
+flow state is stale. A is evaluated at once, writes its flow's bucket-empty time and waits for a
+credit. The time then steps past the boundary and the credits return, so B is evaluated in the next
+epoch and must still see A's bucket-empty time through the "last epoch" bit. With a maximum
+residence time of 0, B is then discarded instead of released, whatever the time of day has done
+since. With the workload's words and 16,383-byte frames, B instead waits 4,587 to 18,349 units
+while the time of day is held, and is checked by the scoreboard and by a count of the frames still
+queued.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flows on every port
+     - Run
+     - Word
+   * - 0 to 63, 320 to 383
+     - ``test=workload``, after the throughput window
+     - the workload's (800, 400 and 200 Gb/s, 4,096-byte burst), B held
+   * - 192 to 255, 448 to 511
+     - ``test=drops``, after the queue sweep
+     - the sweep's discard word, B discarded
+   * - 64 to 191 (first round), 256 to 319 and 384 to 447 (second round)
+     - ``test=rates``, after the bursts above
+     - the sweep's discard word, B discarded
+
+The first two runs already write those words, so their rounds cost only frames. The rates run must
+write 1,024 words, at about 28 cycles each (TABLE_INDEX and TABLE_COMMAND, since the data registers
+keep the shared word). It writes them from a background process while it waits for its rate
+measurements, its bursts and the stale pass below, where the bus is otherwise idle. In the
+simulator 747 of the 1,024 went in during the rate measurements and 80 beside the bursts and the
+stale pass, and the rest beside the first round or just before the second.
+
+This check needs a known word, because A's bucket must hold B back. A flow whose word was never
+written would not do, since the gate-level runs start the tables from random values, and with a
+random word B can be eligible at once.
+
+The stale pass at the end of the rates run needs no word. Every flow of every port takes one frame,
+and the time of day then moves on by 3 * 2^46 units in steps below an epoch, so that a bucket-empty
+time still taken as valid would lie 2^46 units ahead of the next frame of its flow and discard it.
+Each flow then takes a second frame, which must be released. A frame of an idle flow is eligible on
+arrival whatever its word, so this holds for the flows that the run never wrote too.
+
+We applied four mutations by hand to copies of the RTL outside the checkout, each in one slice
+only, and ran the run that should catch it with the simulator. The real RTL passes all three runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutation
+     - Run
+     - Result
+   * - "last epoch" bit of flow 421 in slice 1 not shifted (the survivor)
+     - ``test=rates``
+     - fails, port 1 queue 101 released where the model discards
+   * - the same for flow 200 in slice 3
+     - ``test=drops``
+     - fails, port 3 queue 16 released where the model discards
+   * - the same for flow 30 in slice 3
+     - ``test=workload``
+     - fails, port 3 queue 30 released before its eligibility time
+   * - "this epoch" bit of flow 300 in slice 2 not cleared at an epoch
+     - ``test=rates``
+     - fails in the stale pass, port 2 queue 44 discarded where the model releases
+
+Bench time after these checks
+-----------------------------
+
+The table gives the simulator's cycle counts (``make bench``) of the release 1.0 bench on release
+1.0's RTL and of the new bench on the new RTL. Three runs grew. The others moved by up to 64 cycles,
+because the format change alters the durations of some random flows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Cycles before
+     - Cycles after
+     - Added
+   * - workload
+     - 29,267
+     - 30,441
+     - 1,174, the shift round
+   * - rates
+     - 21,539
+     - 30,533
+     - 1,370 for the bursts and short frames, 7,624 for the shift rounds, the stale pass and the
+       words that did not fit in beside other work
+   * - drops
+     - 21,353
+     - 22,573
+     - 1,220, the shift round
+   * - all twelve
+     - 161,266
+     - 172,550
+     - 11,284 (7.0%)
+
+The sign-off command's bench took 31.3 s at the release, on its own cycle counts, which run below
+the simulator's (144,900 against 161,266, since an AXI access takes fewer cycles there). Scaled by
+the simulator's cycles, the new bench would take about 33.5 s against the 40 s allowed. We have not
+run the sign-off command on it. A Verilator build of our own (``--binary --timing``) ran the
+twelve runs one after another in 26.6 s at a load average of about 2, with 152,512 cycles against
+the release run's 144,900 (5.3% more). The rates run grows less there (21,457 to 26,319 cycles),
+because more shift words fit beside the rate measurements. The same build passed the workload,
+rates and drops runs from three random starts of every memory and register
+(``+verilator+rand+reset+2``), as the gate-level runs will start them.
+
 The ECO revisions
 -----------------
 
 ``make eco-bench ECO=eco1`` and ``ECO=eco2`` apply the patches in ``eco/`` in order to a copy of
-``rtl/`` and ``tb/`` and run every bench run there with the simulator, plus ``test=threshold``
-(ECO 1) and ``test=pass_late`` (ECO 2). All 13 and 14 runs pass, and the successor latency is
-6 cycles on the base revision and on both ECOs. The bench takes the release threshold from one
+``rtl/`` and ``tb/`` and run the changed revision's own twelve runs there with the simulator, as
+``designs/ats_slice_eco1.json`` and ``designs/ats_slice_eco2.json`` list them (``ats_top_eco.json``
+lists the same runs as the second). ``test=threshold`` (ECO 1) runs as the second test of the
+withhold run, and ``test=pass_late`` (ECO 2) as the second test of the epoch_write run, selected by
+``+then``. The sign-off configurations of the changed revision have no extra bench any more, so
+the release bars count both tests, and the base's ``design.json`` does not run them. The tb patches
+were made again on the new testbench with the same content, since the dispatch of tests moved.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Base revision
+     - ECO 1
+     - ECO 2
+   * - ``test=withhold``, then ``test=threshold`` in both ECOs
+     - 855 cycles
+     - 2,561 cycles (1,706 added)
+     - 2,561 cycles
+   * - ``test=epoch_write``, then ``test=pass_late`` in ECO 2
+     - 5,891 cycles
+     - 5,891 cycles
+     - 8,541 cycles (2,650 added)
+
+All twelve runs pass in both trees on the new RTL, and the successor latency is 6 cycles in both.
+On the base RTL the ECO 1 tree's withhold run fails in its second test (class 2 released without a
+credit), so a second test's failure fails its run. The bench takes the release threshold from one
 parameter, so that every run checks that a class never has more releases outstanding than its
-8 credits allow (8 at a threshold of 1, 6 at 3), and the pending run spreads its load over as many classes as it
-needs to release every cycle (two after ECO 1).
+8 credits allow (8 at a threshold of 1, 6 at 3), and the pending run spreads its load over as many
+classes as it needs to release every cycle (two after ECO 1). Before the fold, with the two tests in
+an extra bench, these results held:
 
 .. list-table::
    :header-rows: 1
@@ -362,7 +580,6 @@ needs to release every cycle (two after ECO 1).
        drops with it clear, discard counter +40 either way
 
 With ECO 1's tree on the base RTL, the successor, drops, pending, epoch and collisions runs also
-fail, because they expect the new threshold. The ECO trees ran in the simulator only. Their
-threshold, pass_late and successor runs were also built and run once in Verilator for ECO 2, and
-passed.
+failed, because they expect the new threshold. The ECO trees ran in the simulator only, and the
+folded runs have not been through the sign-off command.
 
