@@ -1,11 +1,11 @@
 // Test sequences of the ATS testbench
 
-// reciprocals of 800 Gb/s, 100 Gb/s, 10 Mb/s and one unit a byte
+// reciprocals of 800, 768.011032262, 400, 100 and 1 Gb/s, 10 Mb/s and one unit a byte
 localparam logic [31:0] RECIPROCAL_800G = 32'h0147_AE15;
 localparam logic [31:0] RECIPROCAL_768G = 32'h0155_5415;
 localparam logic [31:0] RECIPROCAL_400G = 32'h028F_5C29;
-localparam logic [31:0] P1A_RECIPROCAL = 32'h7800_0000;
 localparam logic [31:0] RECIPROCAL_100G = 32'h0A3D_70A4;
+localparam logic [31:0] RECIPROCAL_1G = 32'h7800_0000;
 localparam logic [31:0] RECIPROCAL_10M = 32'hDC80_0000;
 localparam logic [31:0] RECIPROCAL_UNIT = 32'h0800_0000;
 localparam logic [63:0] FAST_FLOW = {RECIPROCAL_800G, 16'hFFFF, 16'hFFFF};
@@ -501,7 +501,8 @@ task automatic test_rates();
   for (int p = 0; p < PORTS; p++) begin
     table_set(p, 3, rate_word(p, 16'hFFFF));
   end
-  table_set(0, 7, {P1A_RECIPROCAL, 16'd65535, 16'hFFFF});
+  // words of the bursts and chains at the end, so that they need the bus no more
+  table_set(0, 7, {RECIPROCAL_1G, 16'd65535, 16'hFFFF});
   table_set(0, 8, {RECIPROCAL_400G, 16'd7590, 16'hFFFF});
   table_set(0, 9, {RECIPROCAL_800G, 16'd0, 16'hFFFF});
   table_set(1, 9, {RECIPROCAL_768G, 16'd0, 16'hFFFF});
@@ -598,7 +599,7 @@ task automatic test_rates();
   fill_stop = 1'b0;
   fork
     begin
-      shortfall_case("P-1a", 0, 7, 64'd1_000_000_000, P1A_RECIPROCAL, 1518, 43, 247, 65535);
+      shortfall_case("P-1a", 0, 7, 64'd1_000_000_000, RECIPROCAL_1G, 1518, 43, 247, 65535);
       shortfall_case("400G", 0, 8, 64'd400_000_000_000, RECIPROCAL_400G, 1518, 5, 0, 7590);
       short_frames();
       stale_all();
