@@ -7,10 +7,12 @@ requirements, without simulation, and found five more cases (SR-1 to SR-5). Rows
 that the project found later. The reciprocal format that fixed P-1 was reviewed by one reviewer
 who had no part in it and was given only the requirements and the changed plan, and rows P-1a to
 P-1f are that review's findings. Rows P-2 to P-4 are the findings of a review of the layouts
-before netlist freeze. The specification carries every fix below and states the one
-fault left open (P-1a), with which release 1.0 (commit a0d0d66) ships, and the last column names
-the bench run or check that covers it. What the late changes' layouts met (a reset-branch slew in
-ECO 2) is in the record of the ECO runs, and the release run found nothing new.
+before netlist freeze. Release 1.0 (commit a0d0d66) shipped with P-1a open. Release 1.1 fixes it
+with a new split of the queue entry's durations, which was reviewed in the same way by another
+reviewer, and rows R-1 to R-8 are that review's findings. Row P-5 was found while the split was
+worked through the model. The specification carries every fix below, and the last column names the
+bench run or check that covers it. What the late changes' layouts met is in the record of the ECO
+runs.
 
 .. list-table::
    :header-rows: 1
@@ -77,7 +79,7 @@ ECO 2) is in the record of the ECO runs, and the release run found nothing new.
      - degrades regulation, blocks it at high rates
      - A 32-bit reciprocal with 16 fraction bits (since P-1 a 28-bit mantissa and a 4-bit
        exponent), 16 fraction bits in the bucket-empty time, and a length-recovery duration of 17
-       significant bits rounded up.
+       significant bits rounded up (since P-1a 15, in F15 units).
      - ``test=rates``, with the time of day slowed so that 800 Gb/s with 64-byte frames can be
        offered above its rate
    * - DR-8
@@ -146,7 +148,8 @@ ECO 2) is in the record of the ECO runs, and the release run found nothing new.
      - The reciprocal in the same 32 bits becomes a 28-bit mantissa with 27 fraction bits and a
        4-bit exponent, rounded up by software with the smallest exponent that fits. Its rounding
        costs less than 0.0000047% up to 800 Gb/s, and the slowest rate stays 1.95 Mb/s. The case
-       now runs 0.00023% slow, and the worst row of the check 0.00153%.
+       then ran 0.00023% slow, and the worst row of the check 0.00153%. With the duration split of
+       P-1a they are 0.00478% and 0.00611%.
      - the reference model's accuracy check, rows ``P-1`` and ``worst``, and ``test=rates``, a
        flow at 799.98 Gb/s with 12,885-byte frames. The review of the change found no fault in the
        format itself (P-1a to P-1f are faults elsewhere).
@@ -157,11 +160,13 @@ ECO 2) is in the record of the ECO runs, and the release run found nothing new.
        (5.45 us) where the exact rule releases it on arrival, and it is discarded with an MRT of 85
        (5.44 us) or less. The shortfall reaches 3.1% of burst / rate. It predates P-1.
      - degrades regulation
-     - None in this revision. Two ETF fraction bits taken from the LRD fraction (16 to 14 and 5 to
-       7) would bring the shortfall below 0.78%, but they change the queue entry's split and the
-       slice's decode, and the slice's netlist is frozen for the two late changes. The
-       specification states the shortfall and that MRT must cover it.
-     - no bench run. The case was worked through the reference model's arithmetic.
+     - Release 1.1. ETF keeps 7 fraction bits and LRD 14, in F15 units so that its largest
+       exponent (31) still fits five bits. The shortfall is below 2^-7 (0.78%), and the LRD rounding
+       stays below 2^-14 (0.0061%). The case's ETF is now 0.39% short and its last frame is eligible
+       on arrival. Release 1.0 shipped with the fault.
+     - ``test=rates``: this case and a 400 Gb/s burst of five 1518-byte frames against the exact
+       token bucket, within 2^-7 of burst / rate. On release 1.0's RTL the run fails (87,162 and 61
+       units). The reference model's accuracy check and the duration vectors hold the new split.
    * - P-1b
      - The accuracy table lists 64-byte flows at 400, 780 and 800 Gb/s, but one queue releases at
        most every six cycles (5.04 ns). 64-byte frames therefore reach at most 101.6 Gb/s in real
@@ -177,7 +182,8 @@ ECO 2) is in the record of the ECO runs, and the release run found nothing new.
      - minor
      - 0.00153% wherever the figure appears, and the accuracy bound stated once, where the accuracy
        is discussed.
-     - the reference model's accuracy check, row ``worst`` (0.00153%)
+     - the reference model's accuracy check, row ``worst`` (0.00153%, since P-1a the 6,391-byte row
+       at 0.00611%)
    * - P-1d
      - The plan said that every rate above 64 Gb/s has exponent 0, but at 64,000,000,100 b/s
        ``ceil(2^34 * 10^9 / R)`` is 2^28, so ``e = 1`` and ``M = 2^27`` (``0x1800_0000``). The same
@@ -207,8 +213,82 @@ ECO 2) is in the record of the ECO runs, and the release run found nothing new.
        which short frames reach these paths. The test plan names the rows that ``test=rates``, the
        accuracy check and the duration vectors cover.
      - the duration vectors of every bench run, which now hold these cases at real rates. In the
-       RTL, ``test=workload`` reaches exponent 0 of both durations, and no run aims a frame at
-       either carry.
+       RTL, ``test=workload`` reaches exponent 0 of both durations, and since release 1.1
+       ``test=rates`` sends 1-, 3- and 6-byte frames that reach LRD's branch below its normal range
+       and its carry into exponent 1 (3 bytes at 768.01 Gb/s in the new split). The carry from
+       exponent 23 into 24 is reached in the arithmetic only.
+   * - P-5
+     - A backlogged flow whose LRD is shorter than one time unit cannot meet the 0.01% bound,
+       whatever the format, because the head time and the group time are whole units. 6-byte frames
+       at 800 Gb/s (LRD 0.96 units) run 0.16% slow, and 1-byte frames get one frame about every 0.5
+       units instead of every 0.16. Found by working the new split through the reference model; it
+       predates P-1a.
+     - degrades regulation of frames below 7 bytes at 800 Gb/s
+     - None. The specification states the accuracy bound for an LRD of one unit or more, which is
+       every frame of at least R / 128 Gb/s bytes, so every Ethernet frame at every supported rate,
+       and gives the figures below it. No Ethernet frame is that short.
+     - the reference model's accuracy check, rows ``unit`` (7 bytes, 0.00501%) and ``short``
+   * - R-1
+     - The MRT guidance left out LRD's round-up, which adds up over a burst and is four times larger
+       with 14 fraction bits. At 1,983,036 b/s (word ``0xFFC2_37DF``) with 260-byte frames and a
+       65,520-byte burst, ETF is 1,293,232 units short, but the last of 252 conforming frames 95
+       units apart waits 1,524,443 units. An MRT of 1263 computed from the encoded ETF discards it;
+       it needs 1489.
+     - degrades regulation
+     - The specification gives the allowance as the encoded ETF's shortfall plus 2^-14 of burst /
+       rate, or 0.79% of burst / rate, and a frame at the end of a conforming burst may wait up to
+       that.
+     - ``test=rates``, this case with MRT 1489 (released, after the wait of the testbench's
+       arithmetic)
+   * - R-2
+     - The text said that the format is not the cause of the bound's failure below one unit, but
+       in F15 units the LRD rounding alone gives 1-byte frames up to 0.0191% (799,981,689,872 b/s),
+       where F16 units stayed below 0.0095%.
+     - minor
+     - Reworded, with the rate from which the rounding exceeds 0.01% (419,472,343,041 b/s with the
+       reciprocal's rounding).
+     - the reference model's accuracy check (LRD below half a unit)
+   * - R-3
+     - The 6-byte row of the accuracy table gives 0.159%, where the head-time grid gives exactly 26
+       frames every 25 units, 0.1603% slow.
+     - minor
+     - The row says that 0.159% is the model's measured window and 0.160% the long-run figure.
+     - the reference model's accuracy check, row ``short``
+   * - R-4
+     - No run reached the carries or the largest exponents (LRD 31, ETF 29) in the RTL, and the
+       scoreboard checks only that no frame leaves early, so a decoder that raised the exponent
+       without clearing the fraction would release frames late and pass.
+     - minor
+     - The rates run's short-frame chains hold each frame to its head time from both sides (the
+       time of day stops one unit before it and at it), which catches such a carry out of exponent
+       0 (3 bytes at 768.01 Gb/s). The carry from exponent 23 into 24 and the largest exponents are
+       reached in the testbench's arithmetic and the model only; no run offers frames of 8,192 bytes
+       or more at 1.95 Mb/s.
+     - ``test=rates``, the 768.01 Gb/s chain; the rest stands as a gap
+   * - R-5
+     - The test plan said that ``test=workload`` reaches LRD at exponent 0 with "products from 2^6",
+       which reads as frames at 800 Gb/s, where 4- to 6-byte frames no longer reach exponent 0.
+     - minor
+     - The test plan names the products in F16 units and the rates run's 1-, 3- and 6-byte chains.
+     - ``test=rates``
+   * - R-6
+     - The covers bit's excess over the burst, "under one byte", holds at the programmed reciprocal
+       only. At the committed rate, 16,382-byte frames with a 16,382-byte burst at 511,906,267,162
+       b/s exceed it by 1.00018 bytes.
+     - minor
+     - The bound is given at both: ``length * 2^-14`` and ``length * (2^-14 + 1 / M)`` bytes.
+     - the figure from the reference model's encoding
+   * - R-7
+     - The example of 37 frames of 1773 bytes 247 units apart is faster than one 800GbE ingress port
+       can send (918.6 Gb/s). At the line rate (287 units) the last frame waits 30,756 units.
+     - minor
+     - The example uses 287 units and 30,756 units.
+     - the reference model (``burst_end_wait``)
+   * - R-8
+     - The specification named "release 1.0", which the requirements do not define.
+     - minor
+     - It speaks of the split before this one, with release 1.0 in parentheses.
+     - none needed
    * - P-2
      - The outline was not fixed. The floorplan sized each partition from its synthesized area on
        every run, so a resynthesis, a tool update or a late change's netlist would have moved a

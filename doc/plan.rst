@@ -304,7 +304,9 @@ served faster than its reciprocal allows, and the block adds less than 2^-14 (0.
 slowness. The software's rounding of the reciprocal adds less than 0.0000047% up to 800 Gb/s. Both
 roundings only slow a flow, and together they stay below 0.0062%. ETF is rounded down, so the
 bucket is not deeper than the committed burst, except that with ``burst == length`` the covers bit
-lets it hold ``LRD``, which exceeds the burst by less than ``length * 2^-14`` bytes (under one byte).
+lets it hold ``LRD``, which exceeds the burst by less than ``length * 2^-14`` bytes (under one byte)
+at the programmed reciprocal, and by less than ``length * (2^-14 + 1 / M)`` bytes at the committed
+rate (1.00018 bytes for 16,382-byte frames at 511,906,267,162 b/s).
 
 The reference model encodes and decodes exactly as here. Its accuracy check runs backlogged flows
 through the arithmetic and measures the mean release spacing against the exact committed rate, so
@@ -316,13 +318,13 @@ reciprocal. Later steps, and reciprocals with an exponent, stay below 0.0061043%
 is 0.0061081%, at 798,875,036,997 b/s with 6,391-byte frames, whose product lies just above 1024
 units.
 
-Below one unit the bound does not hold, and the format is not the cause. The head time, and with
-it ``GET``, is a whole number of units, so a backlogged flow whose LRD is shorter than a unit is
-held to about one frame a unit. 6-byte frames at 800 Gb/s (LRD 0.96 units) run 0.16% slow, and
-1-byte frames get one frame about every 0.5 units instead of every 0.16. Of the LRD rounding alone,
-only 1-byte frames exceed 0.01%, at some rates from 419,472,343,041 b/s up, and by at most 0.0191%
-(799,981,689,872 b/s, where ``V - P`` is almost 2 F16 units of 10,486). No Ethernet frame is that
-short.
+Below one unit the bound does not hold. The head time, and with it ``GET``, is a whole number of
+units, so a backlogged flow whose LRD is shorter than a unit is held to about one frame a unit.
+6-byte frames at 800 Gb/s (LRD 0.96 units) run 0.16% slow, and 1-byte frames get one frame about
+every 0.5 units instead of every 0.16. The LRD rounding adds to this for 1-byte frames. With the
+reciprocal's rounding it exceeds 0.01% at some rates from 419,472,343,041 b/s up, and it reaches
+0.0191% at 799,981,689,872 b/s, where ``V - P`` is almost 2 F16 units of 10,486. LRD in F16 units
+(release 1.0) kept that below 0.0095%. No Ethernet frame is that short.
 
 The check counts no cycles, while the slice releases one queue at most every six cycles (5.04 ns).
 A flow of 64-byte frames is therefore limited to 101.6 Gb/s in real time, and an 800 Gb/s flow needs
@@ -393,7 +395,7 @@ slower than real time, so that 800 Gb/s gives a frame every eight cycles.
    * - 800 Gb/s
      - 6
      - 6
-     - 0.159% (LRD below one unit)
+     - 0.159% (LRD below one unit; 0.160% in the long run)
 
 None of the cases with an LRD of one unit or more is served faster than committed, and the largest
 error is 0.00611%, about three fifths of the bound. The 12,885-byte row was 0.0108% slow with the
@@ -406,19 +408,30 @@ the flow runs 0.4% slow until its queue overflows. With the bit set, ``ETF_eff =
 is eligible on arrival.
 
 The covers bit helps only where the burst is one frame. A larger burst meets the truncated ETF,
-which can be up to 2^-7 (0.78%) of burst / rate short. A frame at the end of a burst that conforms
-exactly then waits up to that shortfall, where the exact 802.1Qcr rule releases it on arrival. Take
-a 1 Gb/s flow with a 65,535-byte burst. ETF is 8,355,840 units against the exact 8,388,480, 0.39%
-or 32,640 units (2.04 us) short. When 43 frames of 1518 bytes (65,274 bytes) arrive back to back,
-247 units apart, the last one is still eligible on arrival, because the 255 bytes that the bucket
-lacks are fewer than the 261 bytes of the burst that the frames leave unused. 37 frames of 1773
-bytes at the same spacing also conform, and the last of them waits 32,196 units (2.01 us).
-Software must choose MRT above the wait that it allows for a conforming frame plus this shortfall,
-which it can take as 0.78% of burst / rate (4.1 us for this flow) or compute exactly from the
-encoded ETF.
+which can be up to 2^-7 (0.78%) of burst / rate short. Each frame of the burst also takes an LRD
+that is rounded up, by less than 2^-14 of its own length / rate, so that over the burst the bucket
+falls behind by less than 2^-14 of burst / rate more. A frame at the end of a burst that conforms
+exactly can therefore wait up to both together, less than 2^-7 + 2^-14 (0.79%) of burst / rate,
+where the exact 802.1Qcr rule releases it on arrival. Take a 1 Gb/s flow with a 65,535-byte burst.
+ETF is 8,355,840 units against the exact 8,388,480, 0.39% or 32,640 units (2.04 us) short. When 43
+frames of 1518 bytes (65,274 bytes) arrive back to back, 247 units apart, the last one is still
+eligible on arrival, because the 255 bytes that the bucket lacks are fewer than the 261 bytes of the
+burst that the frames leave unused. 37 frames of 1773 bytes at the line rate of one ingress port
+(287 units apart) also conform, and the last of them waits 30,756 units (1.92 us).
 
-Release 1.0 kept 5 fraction bits of ETF and 16 of LRD in the same 32 bits, and its shortfall
-reached 3.1%. For the 43 frames above its ETF was 8,257,536 units (1.56% short), and the last frame
+The round-up of LRD matters where a burst holds many short frames. A flow at 1,983,036 b/s (word
+``0xFFC2_37DF``) with 260-byte frames and a 65,520-byte burst has an ETF 1,293,232 units short of
+the exact one. When 252 frames arrive 95 units apart, the last one waits 1,524,443 units, 231,211
+units more than the ETF's shortfall, so an MRT of 1263 from that shortfall alone discards it and
+1489 is needed.
+
+Software must choose MRT above the wait that it allows for a conforming frame plus this allowance.
+It can take the allowance as 0.79% of burst / rate (4.1 us for the 1 Gb/s flow), or compute it as
+the encoded ETF's shortfall plus 2^-14 of burst / rate. Both are measured at the programmed
+reciprocal, whose own rounding adds less than 0.0000047% at the committed rate.
+
+The split before this one (release 1.0) kept 5 fraction bits of ETF and 16 of LRD in the same 32
+bits, and its shortfall reached 3.1%. For the 43 frames above its ETF was 8,257,536 units (1.56% short), and the last frame
 waited 87,162 units (5.45 us), so it was discarded whenever MRT was 85 (5.44 us) or less.
 
 Arrival partition
@@ -1266,9 +1279,10 @@ of exponent 0), 64-byte frames at 1,953,126 b/s (the carry from exponent 23 into
 flow with 1518-byte frames and a 65,535-byte burst, and 1518-byte frames at 63.99, 64 and
 64.000000239 Gb/s. The model's accuracy check covers every row of the accuracy table and searches
 every supported rate and length for the worst LRD rounding. In the RTL, the queue sweep of
-``test=workload`` reaches exponent 0 of both durations with LRD products from 2^6 and bursts below
-64 bytes. The two carries are checked in the testbench's arithmetic, and no run aims a frame at
-them in the RTL.
+``test=workload`` reaches exponent 0 of both durations with products ``P`` from 2^6 F16 units and
+bursts below 64 bytes, and ``test=rates`` sends chains of 1-byte frames at 800 Gb/s and of 3- and 6-byte frames at
+768.01 Gb/s, which reach LRD at exponent 0 with bits set below F15 and its carry into exponent 1.
+The carry from exponent 23 into 24 is checked in the testbench's arithmetic only.
 
 .. list-table::
    :header-rows: 1
@@ -1278,7 +1292,8 @@ them in the RTL.
    * - ``test=workload``
      - line-rate traffic on four ports, all classes and mixed lengths, with credits returned after a
        fixed delay. Measures throughput (at least 99%), writes the activity for power, and checks
-       the counters after draining.
+       the counters after draining. Then an epoch shift round for flows 0 to 63 and 320 to 383 of
+       every port.
    * - ``test=successor``
      - backlogged queues whose successors are eligible on arrival, in several classes and ports.
        Reports the largest grant-to-successor-grant latency (at most 7). Then one eligible head
@@ -1289,10 +1304,16 @@ them in the RTL.
        the one-frame burst at 1 Gb/s with 1518-byte frames, and 799.98 Gb/s with 12,885-byte
        frames. These are six rows of the accuracy table. No drops, the mean release spacing matches
        the model's, and the model's spacing is within the accuracy bound of the committed rate.
+       Then two bursts that conform exactly (the 43 frames of the ETF shortfall above, and five
+       1518-byte frames on a 7,590-byte burst at 400 Gb/s), whose last frame may wait at most 2^-7
+       of burst / rate plus one unit after the exact token bucket's eligibility, the short-frame
+       chains above, epoch shift rounds for the flows that the other runs leave, and a stale pass
+       over every flow.
    * - ``test=drops``
      - a line-rate flood into a full queue while other queues release and chains of over-residence
        heads are discarded, and a disabled port. Every descriptor leaves once, releases go on, and
-       the discard counter equals the drop-lane transfers.
+       the discard counter equals the drop-lane transfers. Then an epoch shift round for flows 192
+       to 255 and 448 to 511 of every port.
    * - ``test=pending``
      - class-7 arrivals into empty queues behind a saturating class-0 load. Every new head is
        released within the bound, and no two withholds fall within 128 cycles.
@@ -1324,8 +1345,12 @@ them in the RTL.
 Outside the bench, a four-state simulation checks that no control output is unknown after reset with
 unknown SRAM contents, a scan shift simulation passes a pattern through each of the 16 chains, a flat
 timing run checks the paths across the hierarchy, and a script in CI holds the placed design to the
-floorplan and scan targets. The ECO revisions run every bench run with their rule. ECO 1 adds
-``test=threshold``, in which a class stops with two credits left and each returned credit then
-releases exactly one head. ECO 2 adds ``test=pass_late``, which runs over-residence chains on every
-port once with ``ctrl[7]`` set and once clear, and checks the release and drop lanes and both
-counters.
+floorplan and scan targets. An epoch shift round gives every queue a flow with two frames just
+before an epoch boundary, so that the second is evaluated after the boundary and must still see the
+first one's bucket-empty time. The rounds of the three runs cover all 512 flows of every port.
+
+The ECO revisions run every bench run with their rule, in the same twelve runs. ECO 1 follows
+``test=withhold`` with ``test=threshold``, in which a class stops with two credits left and each
+returned credit then releases exactly one head. ECO 2 also follows ``test=epoch_write`` with
+``test=pass_late``, which runs over-residence chains on every port once with ``ctrl[7]`` set and
+once clear, and checks the release and drop lanes and both counters.
