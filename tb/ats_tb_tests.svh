@@ -1,12 +1,13 @@
 // Test sequences of the ATS testbench
 
-// reciprocals of 800, 768.011032262, 400, 100 and 1 Gb/s, 10 Mb/s and one unit a byte
+// reciprocals of 800, 768.011032262, 400, 100 and 1 Gb/s, 10 and 1.983036 Mb/s and one unit a byte
 localparam logic [31:0] RECIPROCAL_800G = 32'h0147_AE15;
 localparam logic [31:0] RECIPROCAL_768G = 32'h0155_5415;
 localparam logic [31:0] RECIPROCAL_400G = 32'h028F_5C29;
 localparam logic [31:0] RECIPROCAL_100G = 32'h0A3D_70A4;
 localparam logic [31:0] RECIPROCAL_1G = 32'h7800_0000;
 localparam logic [31:0] RECIPROCAL_10M = 32'hDC80_0000;
+localparam logic [31:0] RECIPROCAL_1983K = 32'hFFC2_37DF;
 localparam logic [31:0] RECIPROCAL_UNIT = 32'h0800_0000;
 localparam logic [63:0] FAST_FLOW = {RECIPROCAL_800G, 16'hFFFF, 16'hFFFF};
 
@@ -502,8 +503,9 @@ task automatic test_rates();
     table_set(p, 3, rate_word(p, 16'hFFFF));
   end
   // words of the bursts and chains at the end, so that they need the bus no more
-  table_set(0, 7, {RECIPROCAL_1G, 16'd65535, 16'hFFFF});
-  table_set(0, 8, {RECIPROCAL_400G, 16'd7590, 16'hFFFF});
+  table_set(0, 7, shortfall_word(RECIPROCAL_1G, 65535));
+  table_set(0, 8, shortfall_word(RECIPROCAL_400G, 7590));
+  table_set(0, 10, shortfall_word(RECIPROCAL_1983K, 65520));
   table_set(0, 9, {RECIPROCAL_800G, 16'd0, 16'hFFFF});
   table_set(1, 9, {RECIPROCAL_768G, 16'd0, 16'hFFFF});
   tod_rate(32, 25);
@@ -594,13 +596,15 @@ task automatic test_rates();
   $display("INFO rates: %0d of %0d shift words written while the rates were measured",
            2 * QUEUES * PORTS - fill_flow.size(), 2 * QUEUES * PORTS);
 
-  // The ETF shortfall (P-1a), LRD below its normal range, and every flow's stale state. Their
-  // words are already in, so the shift words can go on beside them.
+  // The ETF shortfall (P-1a), LRD's round-up over a burst (R-1), LRD below its normal range,
+  // and every flow's stale state. Their words are already in, so the shift words can go on
+  // beside them.
   fill_stop = 1'b0;
   fork
     begin
       shortfall_case("P-1a", 0, 7, 64'd1_000_000_000, RECIPROCAL_1G, 1518, 43, 247, 65535);
       shortfall_case("400G", 0, 8, 64'd400_000_000_000, RECIPROCAL_400G, 1518, 5, 0, 7590);
+      shortfall_case("R-1", 0, 10, 64'd1_983_036, RECIPROCAL_1983K, 260, 252, 95, 65520);
       short_frames();
       stale_all();
       fill_stop = 1'b1;
@@ -691,6 +695,28 @@ function automatic longint exact_wait(input logic [47:0] arrivals [$], input int
   return longest;
 endfunction
 
+// Longest wait that a frame at the end of a conforming burst may see, in units rounded up:
+// the encoded ETF's shortfall against burst times the reciprocal, plus 2^-14 of that product
+// for the round-up of each frame's LRD. The sum is formed with 41 fraction bits.
+function automatic longint burst_allowance(input logic [31:0] recip, input int burst);
+  durations_t entry;
+  logic [63:0] exact;
+  logic [63:0] encoded;
+  logic [79:0] scaled;
+  entry = encode(14'd0, {recip, 16'(burst), 16'd0});
+  exact = 64'(burst) * (64'(recip[27:0]) << recip[31:28]);
+  encoded = decode_etf(entry.etf_exponent, entry.etf_fraction) << 11;
+  scaled = (80'(exact - encoded) << 14) + 80'(exact);
+  return longint'((scaled + (80'd1 << 41) - 80'd1) >> 41);
+endfunction
+
+// Table word of a burst flow, with its maximum residence time set to the allowance
+function automatic logic [63:0] shortfall_word(input logic [31:0] recip, input int burst);
+  longint allowance;
+  allowance = burst_allowance(recip, burst);
+  return {recip, 16'(burst), 16'((allowance + 1023) / 1024)};
+endfunction
+
 function automatic bit still_queued(input int p, input logic [47:0] desc);
   int q;
   q = queue_of(desc);
@@ -733,9 +759,10 @@ task automatic check_chain(input int p, input logic [47:0] descs [$], input logi
 endtask
 
 // Frames of one flow at the given spacing in units (0 holds the time of day), whose burst
-// conforms exactly under the exact rule. The last frame's wait from the queue-entry arithmetic
-// must stay within 2^-7 of burst / rate and one unit, and the block must release every frame
-// at its head time from that arithmetic.
+// conforms exactly under the exact rule. The flow's maximum residence time is the allowance, so
+// every frame must be released, and the last frame's wait from the queue-entry arithmetic must
+// stay within the allowance. The block must release every frame at its head time from that
+// arithmetic.
 task automatic shortfall_case(input string name, input int p, input int flow, input longint rate,
                               input logic [31:0] recip, input int length, input int count,
                               input int spacing, input int burst);
@@ -747,11 +774,15 @@ task automatic shortfall_case(input string name, input int p, input int flow, in
   logic [47:0] heads [$];
   longint exact;
   longint waited;
-  longint bound;
+  longint allowance;
+  int released;
+  int dropped;
 
-  word = {recip, 16'(burst), 16'hFFFF};
+  word = shortfall_word(recip, burst);
   table_set(p, flow, word);
   q = queue_index(2, flow % 16);
+  released = release_count[p];
+  dropped = drop_count[p] + residence_count[p];
   tod_hold_at(tod + 48'h0000_0100_0000);
   wait_cycles(20);
   if (spacing > 0) begin
@@ -772,19 +803,25 @@ task automatic shortfall_case(input string name, input int p, input int flow, in
   chain_heads(word, lengths, arrivals, heads);
   exact = exact_wait(arrivals, lengths, burst, rate);
   waited = longint'(heads[count - 1] - arrivals[count - 1]);
-  bound = longint'(burst) * 1_000_000_000 / rate + 1;
-  $display("SHORTFALL %s: %0d frames of %0d bytes at %0d b/s, %0d units apart, burst %0d: the last waits %0d units, the exact rule %0d, bound %0d",
-           name, count, length, rate, spacing, burst, waited, exact, bound);
+  allowance = burst_allowance(recip, burst);
+  $display("SHORTFALL %s: %0d frames of %0d bytes at %0d b/s, %0d units apart, burst %0d: the last waits %0d units, the exact rule %0d, allowance %0d units (MRT %0d)",
+           name, count, length, rate, spacing, burst, waited, exact, allowance, word[15:0]);
   if (exact != 0) begin
     fail($sformatf("%s: the exact rule holds a frame for %0d units", name, exact));
   end
-  if (waited > bound) begin
-    fail($sformatf("%s: the last frame waits %0d units, over the bound of %0d", name, waited,
-                   bound));
+  if (waited > allowance) begin
+    fail($sformatf("%s: the last frame waits %0d units, over the allowance of %0d", name,
+                   waited, allowance));
   end
   check_chain(p, descs, heads, name);
   tod_rate(336, 25);
   drain(200);
+
+  if (release_count[p] - released != count || drop_count[p] + residence_count[p] != dropped) begin
+    fail($sformatf("%s: %0d of %0d frames released, %0d dropped or discarded", name,
+                   release_count[p] - released, count,
+                   drop_count[p] + residence_count[p] - dropped));
+  end
 endtask
 
 // LRD below its normal range: with no burst, each frame of a chain waits for the LRD of those
