@@ -629,6 +629,20 @@ def check():
           f"{float(committed_product(BURST_MAX, 10**9)) / ONE_UNIT:,.0f}; the last of 43 frames "
           f"247 units apart waits {float(wait):,.0f} units")
 
+    # LRD's round-up over a burst of short frames, review row R-1
+    recip = reciprocal(1_983_036)
+    product = Fraction(65520 * reciprocal_value(recip), 1 << EXTRA_BITS)
+    shortfall = (product - decode_etf(*encode_etf(65520, recip))) / ONE_UNIT
+    allowance = shortfall + product / ONE_UNIT / (1 << LRD_FRACTION_BITS)
+    wait = burst_end_wait(1_983_036, 260, 65520, 252, 95)
+    verdict = "ok" if shortfall < wait <= allowance else "FAIL"
+    if verdict != "ok":
+        failed = True
+    mrt = [-(-value // (1 << MRT_SCALE)) for value in (shortfall, wait, allowance)]
+    print(f"R-1: ETF {float(shortfall):,.0f} units short (MRT {mrt[0]}), allowance "
+          f"{float(allowance):,.0f} (MRT {mrt[2]}); the last of 252 frames of 260 bytes 95 units "
+          f"apart waits {float(wait):,.0f} units (MRT {mrt[1]}) {verdict:>8}")
+
     print()
     print("MODEL FAIL" if failed else "MODEL PASS")
     return 1 if failed else 0
