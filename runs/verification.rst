@@ -335,34 +335,43 @@ ETF shortfall and short frames
 
 Release 1.0 truncates ETF to 6 significant bits, so a frame at the end of a burst that conforms
 exactly can wait up to 3.1% of burst / rate (review row P-1a). The format change of the queue entry
-keeps 8, which brings the bound to 2^-7. The rates run now ends with two such bursts. The first is
-P-1a's own case, a 1 Gb/s flow with 1518-byte frames and a 65,535-byte burst, whose 43 frames
-(65,274 bytes) arrive 247 units apart on a full bucket, with the time of day running at 247 units
-every 8 cycles. The second is a 400 Gb/s flow whose 7,590-byte burst is used up by five 1518-byte
-frames arriving in one unit, with the time of day held. We chose it because release 1.0 loses 2.5%
-there.
+keeps 8, which brings the ETF's shortfall below 2^-7. The rates run now ends with three such bursts.
+The first is P-1a's own case, a 1 Gb/s flow with 1518-byte frames and a 65,535-byte burst, whose 43
+frames (65,274 bytes) arrive 247 units apart on a full bucket, with the time of day running at 247
+units every 8 cycles. The second is a 400 Gb/s flow whose 7,590-byte burst is used up by five
+1518-byte frames arriving in one unit, with the time of day held. We chose it because release 1.0
+loses 2.5% there. The third is review row R-1's case, in which the ETF is only slightly short but
+each of 252 short frames adds the round-up of its LRD.
 
 The bench runs IEEE 802.1Qcr's token bucket with the exact rate and burst in 64-bit integers, which
-makes every frame of both cases eligible on arrival. It then takes the last frame's wait from its
-own queue-entry arithmetic and holds it to 2^-7 of burst / rate plus one unit, for the head time's
-rounding up. The time of day is also held one unit before each frame's head time and at it, and the
-frame must still be queued at the first stop and gone at the second.
+makes every frame of these cases eligible on arrival. It then takes the last frame's wait from its
+own queue-entry arithmetic and holds it to the allowance of the specification (section Duration
+formats and their accuracy), which is the encoded ETF's shortfall plus 2^-14 of burst / rate, both
+taken at the programmed reciprocal and rounded up to whole units. The flow's MRT is that allowance
+rounded up to MRT's 1024 units, as software would program it, and every frame of the burst must be
+released. The time of day is also held one unit before each frame's head time and at it, and the
+frame must still be queued at the first stop and gone at the second. Before R-1 the bench held the
+wait to 2^-7 of burst / rate plus one unit and ran the bursts with MRT 0xFFFF.
 
 .. list-table::
    :header-rows: 1
 
    * - Case
-     - Bound
+     - Allowance (MRT)
      - Release 1.0
      - 14 and 7 fraction bits
    * - 1 Gb/s, 43 frames of 1518 bytes 247 units apart, burst 65,535 bytes
-     - 65,536 units
-     - 87,162 units, fails
+     - 33,152 units (33)
+     - 87,162 units, over its bound of 65,536
      - 0 units
    * - 400 Gb/s, 5 frames of 1518 bytes in one unit, burst 7,590 bytes
-     - 19 units
-     - 61 units, fails
+     - 13 units (1)
+     - 61 units, over its bound of 19
      - 13 units
+   * - 1,983,036 b/s, 252 frames of 260 bytes 95 units apart, burst 65,520 bytes
+     - 1,551,368 units (1516)
+     - not run
+     - 1,524,443 units, released
 
 On release 1.0's RTL the rates run failed with these lines, and 87,162 units is the specification's
 figure for P-1a::
@@ -374,6 +383,58 @@ figure for P-1a::
 
 The block released every frame at the head time of the bench's arithmetic on both RTLs, so the
 failure on release 1.0 is the format's, as the specification had stated.
+
+The R-1 flow has the word ``0xFFC2_37DF``. Its ETF is 4,227,858,432 units, 1,293,240 units short of
+burst times the programmed reciprocal (the specification's 1,293,232 is taken against the committed
+rate). Each LRD is rounded up by 1,012 units, 99% of the 2^-14 limit, which adds 255,048 units over
+the 252 frames, and the 95-unit spacing refills 23,845 of them. The last frame therefore waits
+1,524,443 units, the specification's figure, against an allowance of 1,293,240 + 258,127 units. The
+bench computes MRT 1516 and the block releases the frame at its head time. The least MRT that
+releases it is 1489, and the ETF's shortfall alone gives 1263.
+
+To see the new checks fail we ran the rates run twice more, each on a copy of the testbench outside
+the checkout. In the first copy the allowance leaves out the 2^-14 term, as the guidance before R-1
+did, so R-1 runs with MRT 1263 and a bound of 1,293,241 units. In the second only R-1's MRT is 1263.
+Both runs fail on R-1 alone. The block discards the last frame on its residence lane, in agreement
+with the scoreboard's model, and the chain check reports the frame gone (its message says
+"released" for either exit). The first run printed::
+
+    SHORTFALL R-1: 252 frames of 260 bytes at 1983036 b/s, 95 units apart, burst 65520: the last waits 1524443 units, the exact rule 0, allowance 1293241 units (MRT 1263)
+    BENCH FAIL cycle 24348: R-1: the last frame waits 1524443 units, over the allowance of 1293241
+    BENCH FAIL cycle 24348: R-1: frame 251 with head time 0300036a7e1f released at 030003533bb5
+    BENCH FAIL cycle 24383: R-1: frame 251 with head time 0300036a7e1f released at 0300036a7e1e
+    BENCH FAIL cycle 24419: R-1: 251 of 252 frames released, 1 dropped or discarded
+
+The second run printed the last three of these lines and no bound failure. The reference model's
+check carries the same case and fails if the wait exceeds the allowance or does not exceed the ETF's
+shortfall alone::
+
+    R-1: ETF 1,293,240 units short (MRT 1263), allowance 1,551,367 (MRT 1516); the last of 252 frames of 260 bytes 95 units apart waits 1,524,443 units (MRT 1489)       ok
+
+Copies of the model with the allowance cut to the shortfall, and with the frames 1,100 units apart
+(a wait of 1,272,188 units), printed ``FAIL`` on that line and ``MODEL FAIL``.
+
+The R-1 burst takes about 2,260 cycles, but the table words of the shift rounds go in beside it, so
+that 118 are left for the rounds instead of 197. The rates run therefore grows by 52 cycles in each
+tree, and no other run changes. All twelve runs pass in each tree (``make bench`` and ``make
+eco-bench`` with two simulations at a time). We have not run the sign-off command on the changed
+bench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - Rates run before
+     - Rates run after
+   * - base
+     - 30,533 cycles
+     - 30,585 cycles
+   * - ECO 1
+     - 30,517 cycles
+     - 30,569 cycles
+   * - ECO 2
+     - 30,517 cycles
+     - 30,569 cycles
 
 The LRD encoder's branch for a value below its normal range with bits set below the kept LSB
 (``below_normal && ROUND_UP && below`` in ``rtl/ats_duration_encode.sv``) and its carry into
