@@ -1304,11 +1304,12 @@ The carry from exponent 23 into 24 is checked in the testbench's arithmetic only
        the one-frame burst at 1 Gb/s with 1518-byte frames, and 799.98 Gb/s with 12,885-byte
        frames. These are six rows of the accuracy table. No drops, the mean release spacing matches
        the model's, and the model's spacing is within the accuracy bound of the committed rate.
-       Then two bursts that conform exactly (the 43 frames of the ETF shortfall above, and five
-       1518-byte frames on a 7,590-byte burst at 400 Gb/s), whose last frame may wait at most 2^-7
-       of burst / rate plus one unit after the exact token bucket's eligibility, the short-frame
-       chains above, epoch shift rounds for the flows that the other runs leave, and a stale pass
-       over every flow.
+       Then three bursts that conform exactly (the 43 frames of the ETF shortfall above, five
+       1518-byte frames on a 7,590-byte burst at 400 Gb/s, and the 252 frames at 1,983,036 b/s),
+       each with MRT set to the allowance above, whose frames must all be released and whose
+       last frame may wait at most the allowance after the exact token bucket's eligibility, the
+       short-frame chains above, epoch shift rounds for the flows that the other runs leave, and a
+       stale pass over every flow.
    * - ``test=drops``
      - a line-rate flood into a full queue while other queues release and chains of over-residence
        heads are discarded, and a disabled port. Every descriptor leaves once, releases go on, and
