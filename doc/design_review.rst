@@ -238,8 +238,9 @@ runs.
      - The specification gives the allowance as the encoded ETF's shortfall plus 2^-14 of burst /
        rate, or 0.79% of burst / rate, and a frame at the end of a conforming burst may wait up to
        that.
-     - ``test=rates``, this case with MRT 1489 (released, after the wait of the testbench's
-       arithmetic)
+     - ``test=rates``, this case with MRT 1516 from the allowance (every frame released, the last
+       at the head time of the testbench's arithmetic). With MRT 1263 the last frame is discarded
+       and the run fails. The reference model's check has the case too.
    * - R-2
      - The text said that the format is not the cause of the bound's failure below one unit, but
        in F15 units the LRD rounding alone gives 1-byte frames up to 0.0191% (799,981,689,872 b/s),

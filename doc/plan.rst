@@ -422,8 +422,8 @@ burst that the frames leave unused. 37 frames of 1773 bytes at the line rate of 
 The round-up of LRD matters where a burst holds many short frames. A flow at 1,983,036 b/s (word
 ``0xFFC2_37DF``) with 260-byte frames and a 65,520-byte burst has an ETF 1,293,232 units short of
 the exact one. When 252 frames arrive 95 units apart, the last one waits 1,524,443 units, 231,211
-units more than the ETF's shortfall, so an MRT of 1263 from that shortfall alone discards it and
-1489 is needed.
+units more than the ETF's shortfall, so an MRT of 1263 from that shortfall alone discards it. It
+needs 1489, and the allowance below gives 1516.
 
 Software must choose MRT above the wait that it allows for a conforming frame plus this allowance.
 It can take the allowance as 0.79% of burst / rate (4.1 us for the 1 Gb/s flow), or compute it as
