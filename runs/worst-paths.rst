@@ -303,3 +303,100 @@ arrival now has the reciprocal's exponent shift in A4, and its worst register pa
 A4 to A5 product (+23.8 ps) to the A3 to A4 product (+21.6 ps). The top's worst setup went from
 +34.2 to +25.1 ps, as the time of day lost 13 ps and ``scan_in[15]`` gained 30 ps, and its worst
 hold from +10.1 to +13.0 ps.
+
+Release 1.1
+-----------
+
+The same classes, read again from the whole runs of the record run of release 1.1 (a clean clone
+of commit 2743276, ``runs/release-1.1.rst``), against release 1.0's release run. Worst and
+tenth-worst slack in ps, setup at SS in functional mode and hold at FF in both modes. The
+endpoints named are the worst of release 1.1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, class, check
+     - 1.0 worst / 10th
+     - 1.1 worst / 10th
+     - Worst endpoint in 1.1 (from)
+   * - slice, register to register, setup
+     - 21.8 / 26.8
+     - 14.7 / 22.3
+     - ``u_heads.eligible[95]`` (``now_class[5][3]``)
+   * - slice, input to register, setup
+     - 6.7 / 13.9
+     - 8.5 / 11.8
+     - ``in_entry[37]`` (``lane_entry[37]``)
+   * - slice, macro, setup
+     - 6.5 / 24.8
+     - 22.0 / 35.7
+     - ``u_recompute.r4_scheduler[49]`` (flow-state read)
+   * - slice, register to register, hold
+     - 7.6 / 9.0
+     - 4.8 / 7.9
+     - ``u_heads.g_head[10].time_register[0]/SI`` (``now_class[0][4]``)
+   * - slice, input to register, hold
+     - 7.7 / 14.4
+     - 5.6 / 6.4
+     - ``now[4]`` (``lane_now[4]``)
+   * - slice, macro, hold
+     - 18.5 / 23.6
+     - 9.8 / 20.1
+     - flow-state write data (``u_recompute.r5_bucket[19]``)
+   * - arrival, register to register, setup
+     - 21.6 / 26.6
+     - 26.2 / 35.7
+     - ``g_lane[2].u_lane.a4_etf_low[27]`` (``a3_word[19]``)
+   * - arrival, input to register, setup
+     - 9.8 / 17.8
+     - 25.5 / 29.2
+     - ``g_lane[3].in_desc[15]`` (``arr3_desc[15]``)
+   * - arrival, register to output, setup
+     - 29.7 / 41.2
+     - 62.1 / 78.1
+     - ``scan_out[0]`` (``g_lane[3].u_lane.a4_etf_low[21]``)
+   * - arrival, clock gating, setup
+     - 37.0 / 158.0
+     - 25.8 / 220.1
+     - ``g_lane[3].u_in_gate`` enable (``arr3_valid``)
+   * - arrival, register to register, hold
+     - 8.6 / 10.3
+     - 7.9 / 10.8
+     - ``g_lane[3].u_lane.a4_mrt[14]/SI``
+   * - top, register to register, setup
+     - 59.0 / 83.9
+     - 38.3 / 57.9
+     - discard counter 0, ``high_snapshot[31]`` (``high[0]``)
+   * - top, input to register, setup
+     - 25.1 / 32.0
+     - 12.0 / 15.8
+     - ``u_register_bank.acknowledge_error/SI`` (``scan_in[14]``)
+   * - top, input to register, hold
+     - 21.5 / 22.4
+     - 3.4 / 7.4
+     - ``rel_credit[14]`` (``rel1_credit[6]``)
+   * - top, register to register, hold
+     - 13.0 / 15.0
+     - 12.6 / 15.3
+     - pass counter 2, ``high[2]/SI``
+
+The slice's decode of both durations sits in R2, and neither duration path is among the worst in
+either release, so what moved in the slice came from placing a new netlist on the same floorplan.
+The worst setup endpoint is now the F stage's compare from a time copy to the eligible flags, which
+lost 7 ps, and the flow-state read into R4 gained 16 ps over the queue read into R3, which was the
+worst in 1.0. Hold lost about 3 ps on the scan path from a time copy into a head's time register
+and on ``lane_now`` into the slice. We did not trace which cell moves caused each change.
+
+In the arrival partition the lane output and credit registers now stand beside their pins, so the
+register to output class gained 32 ps and the ports no longer limit it. The worst register path is
+still an A3 to A4 product, now of ETF rather than LRD, with 4.6 ps more. The input gate of lane 3
+lost 11 ps, as the strip moved cells along the south edge where the arrival lanes enter.
+
+The top's own netlist did not change, but its layout was built again with the new partition views,
+whose pins see a new clock latency. Its worst setup moved from the time of day to a scan input
+into the register bank's chain (+12.0 ps), and its worst hold from the register bank's counters to
+the credit input ``rel1_credit[6]`` (+3.4 ps). Its input delay counts from the reference register
+that the constraints pick by clock arrival, here a counter snapshot register clocked at 273 ps at
+FF through the north trunk's delay buffers and a clock gate, and the input reaches its register
+through three cells in 63 ps. We did not read the capture clock. These are the thinnest margins of
+release 1.1's base.
