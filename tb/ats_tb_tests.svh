@@ -1979,8 +1979,10 @@ localparam logic [63:0] HOLD_WORD = {reciprocal_word(64'h0002_A000, 16), 16'd0, 
 localparam int STREAM_QUEUES = 6;
 localparam int NEW_HEAD_FLOW = 60;
 
-function automatic int stream_queue(input int i);
-  return queue_index(i, 2 * i + 1);
+// Stream queue i sits at ingress port 2i + 1 in every round, and the classes turn by one a
+// round, so that the first withhold falls on the grant of another class each round.
+function automatic int stream_queue(input int round, input int i);
+  return queue_index((i + round) % STREAM_QUEUES, 2 * i + 1);
 endfunction
 
 // pin-to-pin latency of one descriptor of port 0
@@ -1995,6 +1997,7 @@ task automatic watch_latency(input logic [47:0] desc, input int limit, output in
     end
     if (rel_valid[0] === 1'b1 && rel_desc[0] == desc && seen >= 0) begin
       latency = cycle - seen;
+      break;
     end
   end
 endtask
@@ -2003,8 +2006,8 @@ endtask
 // head has waited 16 cycles in the pending list, about 58 cycles after the slice leaves
 // reset. A lone frame takes its R1 slot in the first cycle in which it stands in the list,
 // and the starved head 17 cycles later, so it leaves at most 17 cycles after a lone frame
-// would. Only port 0 runs, because one CTRL write is all that fits before the senders'
-// first cycle.
+// would. Each round starts with a core reset. Only port 0 runs, because one CTRL write is all
+// that fits before the senders' first cycle.
 task automatic test_withhold();
   logic [47:0] lone;
   logic [47:0] new_head;
@@ -2028,41 +2031,43 @@ task automatic test_withhold();
   watch_latency(lone, 40, idle_latency);
   drain(100);
 
-  // after a core reset, from the senders' first cycle: the slow pairs, one fast frame a
-  // queue, the class-7 head, and fast frames that keep the stream going
-  core_reset(RESET_CORE_CYCLES);
-  set_ctrl(0, 8'h01);
-  for (int k = 0; k < 2 * STREAM_QUEUES; k++) begin
-    send(0, stream_queue(k % STREAM_QUEUES), 40 + k % STREAM_QUEUES, 64);
-  end
-  for (int k = 0; k < STREAM_QUEUES; k++) begin
-    send(0, stream_queue(k), 50 + k, 64);
-  end
-  new_head = make_desc(0, queue_index(7, 15), NEW_HEAD_FLOW, 64);
-  send_queue[0].push_back('{desc: new_head});
-  for (int k = 0; k < 5 * STREAM_QUEUES; k++) begin
-    send(0, stream_queue(k % STREAM_QUEUES), 50 + k % STREAM_QUEUES, 64);
-  end
-  if (senders_held()) begin
-    $display("INFO withhold: CTRL written %0d cycles after the reset", cycle - core_reset_rise);
-  end else begin
-    fail($sformatf("CTRL written %0d cycles after the reset, after the senders' first cycle",
-                   cycle - core_reset_rise));
-  end
-  watch_latency(new_head, 120, withheld_latency);
-  drain(200);
-  tod_rate(336, 25);
+  for (int round = 0; round < STREAM_QUEUES; round++) begin
+    // from the senders' first cycle after a core reset: the slow pairs, one fast frame a
+    // queue, the class-7 head, and fast frames that keep the stream going
+    core_reset(RESET_CORE_CYCLES);
+    set_ctrl(0, 8'h01);
+    for (int k = 0; k < 2 * STREAM_QUEUES; k++) begin
+      send(0, stream_queue(round, k % STREAM_QUEUES), 40 + k % STREAM_QUEUES, 64);
+    end
+    for (int k = 0; k < STREAM_QUEUES; k++) begin
+      send(0, stream_queue(round, k), 50 + k, 64);
+    end
+    new_head = make_desc(0, queue_index(7, 15), NEW_HEAD_FLOW, 64);
+    send_queue[0].push_back('{desc: new_head});
+    for (int k = 0; k < 5 * STREAM_QUEUES; k++) begin
+      send(0, stream_queue(round, k % STREAM_QUEUES), 50 + k % STREAM_QUEUES, 64);
+    end
+    if (!senders_held()) begin
+      fail($sformatf("CTRL written %0d cycles after the reset, after the senders' first cycle",
+                     cycle - core_reset_rise));
+    end
+    watch_latency(new_head, 120, withheld_latency);
+    drain(200);
 
-  $display("INFO lone frame %0d cycles, class-7 head behind the stream %0d cycles", idle_latency,
-           withheld_latency);
-  $display("FIGURE first_withhold_delay_cycles %0d", withheld_latency - idle_latency);
-  if (idle_latency < 0 || withheld_latency < idle_latency + 16) begin
-    fail($sformatf("the class-7 head left %0d cycles after arrival, so it was not starved",
-                   withheld_latency));
-  end else if (withheld_latency > idle_latency + 17) begin
-    fail($sformatf("the class-7 head left %0d cycles after arrival, a lone frame %0d: no withhold when it had waited 16 cycles",
-                   withheld_latency, idle_latency));
+    $display("INFO withhold round %0d: lone frame %0d cycles, class-7 head behind the stream %0d cycles",
+             round, idle_latency, withheld_latency);
+    if (round == 0) begin
+      $display("FIGURE first_withhold_delay_cycles %0d", withheld_latency - idle_latency);
+    end
+    if (idle_latency < 0 || withheld_latency < idle_latency + 16) begin
+      fail($sformatf("round %0d: the class-7 head left %0d cycles after arrival, so it was not starved",
+                     round, withheld_latency));
+    end else if (withheld_latency > idle_latency + 17) begin
+      fail($sformatf("round %0d: the class-7 head left %0d cycles after arrival, a lone frame %0d: no withhold when it had waited 16 cycles",
+                     round, withheld_latency, idle_latency));
+    end
   end
+  tod_rate(336, 25);
   check_counters();
 endtask
 
