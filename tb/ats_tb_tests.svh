@@ -979,7 +979,9 @@ task automatic test_pending();
     end
   end
 
-  // load queues filled behind held credits, so that every grant has a successor
+  // Load queues filled behind held credits, so that every grant has a successor. They are
+  // kept full, so each release from a full queue meets the next arrival, which must be
+  // accepted.
   for (int p = 0; p < PORTS; p++) begin
     for (int c = 0; c < LOAD_CLASSES; c++) begin
       credit_hold[p][c] = 1'b1;
@@ -989,7 +991,7 @@ task automatic test_pending();
     @(posedge core_clk);
     for (int p = 0; p < PORTS; p++) begin
       for (int i = 0; i < 16; i++) begin
-        top_up(p, load_queue(i), i, 64, 7);
+        top_up(p, load_queue(i), i, 64, QUEUE_DEPTH);
       end
     end
   end
@@ -1002,7 +1004,7 @@ task automatic test_pending();
     @(posedge core_clk);
     for (int p = 0; p < PORTS; p++) begin
       for (int i = 0; i < 16; i++) begin
-        top_up(p, load_queue(i), i, 64, 7);
+        top_up(p, load_queue(i), i, 64, QUEUE_DEPTH);
       end
     end
   end
@@ -1053,7 +1055,7 @@ task automatic test_pending();
     end else begin
       for (int p = 0; p < PORTS; p++) begin
         for (int i = 0; i < 16; i++) begin
-          top_up(p, load_queue(i), i, 64, 7);
+          top_up(p, load_queue(i), i, 64, QUEUE_DEPTH);
         end
       end
     end
