@@ -369,27 +369,26 @@ task automatic test_successor();
   drain(200);
   round_robin_order();
   check_counters();
+  pointers_after_reset();
 endtask
 
 // Round-robin order inside each class. Eight grants of ingress port 3 leave the class's
 // pointer at 4 and its credits used up. Of two eligible heads at ports 3 and 9, one credit
-// then releases port 9, and the next credit port 3.
+// then releases port 9, and the next credit port 3. The classes take their heads and credits
+// one after another, from class 0 up, so that a pointer that moved with another class's grant
+// would show.
 function automatic int order_flow(input int class_number, input int ingress);
   return 100 + 2 * class_number + (ingress == 3 ? 0 : 1);
 endfunction
 
-task automatic credit_pulse_all();
+task automatic credit_pulse_class(input int class_number);
   @(negedge core_clk);
   for (int p = 0; p < PORTS; p++) begin
-    for (int c = 0; c < CLASSES; c++) begin
-      credit_hold[p][c] = 1'b0;
-    end
+    credit_hold[p][class_number] = 1'b0;
   end
   @(negedge core_clk);
   for (int p = 0; p < PORTS; p++) begin
-    for (int c = 0; c < CLASSES; c++) begin
-      credit_hold[p][c] = 1'b1;
-    end
+    credit_hold[p][class_number] = 1'b1;
   end
 endtask
 
@@ -411,21 +410,21 @@ task automatic round_robin_order();
     end
   end
   wait_cycles(160);
+
   for (int c = 0; c < CLASSES; c++) begin
     for (int p = 0; p < PORTS; p++) begin
       send(p, queue_index(c, 9), order_flow(c, 9), 64);
       send(p, queue_index(c, 3), order_flow(c, 3), 64);
     end
-  end
-  wait_cycles(60);
-
-  for (int pulse = 0; pulse < 2; pulse++) begin
-    credit_pulse_all();
-    repeat (30) begin
-      @(posedge core_clk);
-      for (int p = 0; p < PORTS; p++) begin
-        if (rel_valid[p] === 1'b1) begin
-          order[p][int'(rel_desc[p][2:0])].push_back(int'(rel_desc[p][6:3]));
+    wait_cycles(30);
+    for (int pulse = 0; pulse < 2; pulse++) begin
+      credit_pulse_class(c);
+      repeat (16) begin
+        @(posedge core_clk);
+        for (int p = 0; p < PORTS; p++) begin
+          if (rel_valid[p] === 1'b1) begin
+            order[p][int'(rel_desc[p][2:0])].push_back(int'(rel_desc[p][6:3]));
+          end
         end
       end
     end
@@ -439,6 +438,81 @@ task automatic round_robin_order();
     end
   end
   drain(200);
+endtask
+
+// Round-robin pointers after a core reset. The order check above leaves every class's
+// pointer at 4, and the reset must bring it back to port 0. Class 7 keeps the lower classes
+// from a grant with a backlog of heads that wait for credits, while a head at port 9 and then
+// one at port 3 arrive in each of classes 6 down to 0. Class 7's credits come back once
+// those heads are evaluated, and each class must then release port 3 ahead of port 9.
+localparam int BLOCKING_QUEUES = 6;
+
+function automatic int blocking_ingress(input int i);
+  int ingress [BLOCKING_QUEUES] = '{0, 1, 2, 3, 9, 15};
+  return ingress[i];
+endfunction
+
+// the flows that these queues had in the phases and the order check
+function automatic int blocking_flow(input int p, input int i);
+  int flows [BLOCKING_QUEUES] = '{0, 10, 20, 0, 0, 30};
+  if (i == 3) begin
+    return order_flow(7, 3);
+  end else if (i == 4) begin
+    return order_flow(7, 9);
+  end
+  return flows[i] + p;
+endfunction
+
+task automatic pointers_after_reset();
+  int order [PORTS][CLASSES][$];
+
+  core_reset(RESET_CORE_CYCLES);
+  enable_ports();
+
+  // class 7's credits used up, then a backlog of class-7 heads
+  for (int p = 0; p < PORTS; p++) begin
+    credit_hold[p][7] = 1'b1;
+    for (int k = 0; k < USABLE_CREDITS; k++) begin
+      send(p, queue_index(7, blocking_ingress(k % BLOCKING_QUEUES)), blocking_flow(p, k % BLOCKING_QUEUES), 64);
+    end
+  end
+  wait_cycles(80);
+  for (int p = 0; p < PORTS; p++) begin
+    for (int i = 0; i < BLOCKING_QUEUES; i++) begin
+      send(p, queue_index(7, blocking_ingress(i)), blocking_flow(p, i), 64);
+    end
+  end
+  wait_cycles(40);
+
+  // port 9 ahead of port 3 in every lower class, then class 7's credits
+  for (int c = CLASSES - 2; c >= 0; c--) begin
+    for (int p = 0; p < PORTS; p++) begin
+      send(p, queue_index(c, 9), order_flow(c, 9), 64);
+      send(p, queue_index(c, 3), order_flow(c, 3), 64);
+    end
+  end
+  wait_cycles(10);
+  for (int p = 0; p < PORTS; p++) begin
+    credit_hold[p][7] = 1'b0;
+  end
+  repeat (60) begin
+    @(posedge core_clk);
+    for (int p = 0; p < PORTS; p++) begin
+      if (rel_valid[p] === 1'b1 && rel_desc[p][2:0] != 3'd7) begin
+        order[p][int'(rel_desc[p][2:0])].push_back(int'(rel_desc[p][6:3]));
+      end
+    end
+  end
+  for (int p = 0; p < PORTS; p++) begin
+    for (int c = 0; c < CLASSES - 1; c++) begin
+      if (order[p][c].size() != 2 || order[p][c][0] != 3 || order[p][c][1] != 9) begin
+        fail($sformatf("port %0d class %0d: released ingress ports %p after a core reset, expected 3 then 9",
+                       p, c, order[p][c]));
+      end
+    end
+  end
+  drain(200);
+  check_counters();
 endtask
 
 // ---------------------------------------------------------------------------
