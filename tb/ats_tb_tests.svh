@@ -1162,6 +1162,11 @@ endtask
 // Stored times: reset past 2^47 (DR-4), long steps of the time of day (DR-5), a 20 s
 // stall (SR-3), credits after reset (SR-4)
 
+// Further bits of first difference for the compare probe at the end of the epoch run. With
+// bits 0 to 13 and 45, bits 17 to 41 in steps of 4 reach every node of the compare tree from
+// two bits wide up, and bit 44 the lower half of the pair under bit 45.
+localparam int PROBE_BITS [8] = '{17, 21, 25, 29, 33, 37, 41, 44};
+
 task automatic test_epoch();
   int passed [PORTS];
   int released_at [PORTS];
@@ -1354,7 +1359,11 @@ task automatic test_epoch();
   tod_step(48'h0000_1000_0000);
   drain(400);
 
-  compare_probe('{0, 1, 2}, 45);
+  compare_probe('{0, 1, 2}, 45, 1'b1);
+  foreach (PROBE_BITS[n]) begin
+    compare_probe('{0, 1, 2}, PROBE_BITS[n], 1'b0);
+  end
+  own_write_probe('{0, 1, 2});
   stale_state_probe('{0});
   tod_rate(336, 25);
   check_counters();
@@ -1387,11 +1396,12 @@ endtask
 
 // Every queue holds a head whose eligibility time is H = T + 2^14 - 1, with T an odd
 // multiple of 2^b. The time of day then holds still at T - 8, which differs from H first in
-// bit b, and at H - 2^k for k from 13 down to 0, which differ from H in bit k alone. No flag
-// may be set at any of these. At H + 1, which differs from H first in bit 14 with every
-// lower bit of H set, every flag must be set and every head released. A third frame of each
-// flow then checks that the bucket written before the epoch change at T still counts.
-task automatic compare_probe(input int ports [$], input int bit_number);
+// bit b, and with steps set at H - 2^k for k from 13 down to 0, which differ from H in bit k
+// alone. No flag may be set at any of these. At H + 1, which differs from H first in bit 14
+// with every lower bit of H set, every flag must be set and every head released. With steps
+// set, a third frame of each flow then checks that the bucket written before the epoch change
+// at T still counts.
+task automatic compare_probe(input int ports [$], input int bit_number, input bit steps);
   logic [47:0] boundary;
   logic [47:0] head;
   logic [47:0] setup;
@@ -1406,37 +1416,36 @@ task automatic compare_probe(input int ports [$], input int bit_number);
   setup = boundary - 48'd40;
   $display("INFO compare probe: heads at %h, time held from %h", head, setup);
 
-  // first frames pass at once and leave the flows' buckets 64 units ahead of setup
+  // The first frames pass at once and leave the flows' buckets 64 units ahead of setup, and
+  // the second frames, each its queue's successor, are held until head.
   tod_hold_at(setup);
   wait_cycles(20);
+  foreach (ports[n]) begin
+    passed_before[ports[n]] = release_count[ports[n]] + QUEUES;
+  end
   for (int q = 0; q < QUEUES; q++) begin
     foreach (ports[n]) begin
       send(ports[n], q, probe_flow(q, 0), 64);
-    end
-  end
-  drain(600);
-
-  // second frames, held until head
-  foreach (ports[n]) begin
-    passed_before[ports[n]] = release_count[ports[n]];
-  end
-  for (int q = 0; q < QUEUES; q++) begin
-    foreach (ports[n]) begin
       send(ports[n], q, probe_flow(q, 0), int'(head - setup) - 64);
     end
   end
-  wait_cycles(QUEUES + 40);
+  wait_cycles(2 * QUEUES + 40);
   tod_hold_at(boundary - 48'd8);
   wait_cycles(10);
-  for (int k = PROBE_ONES - 1; k >= 0; k--) begin
+  for (int k = PROBE_ONES - 1; k >= 0 && steps; k--) begin
     tod_hold_at(head - (48'd1 << k));
     wait_cycles(10);
   end
   wait_cycles(20);
   check_probe_releases(ports, passed_before, 0, "with the time of day below their eligibility time");
   tod_hold_at(head + 48'd1);
-  wait_cycles(QUEUES + 80);
+  wait_cycles(QUEUES + 40);
   check_probe_releases(ports, passed_before, QUEUES, "one unit past their eligibility time");
+  if (!steps) begin
+    tod_rate(336, 25);
+    drain(400);
+    return;
+  end
 
   // third frames, after the epoch change at T, held by the bucket that the second frames
   // wrote in the epoch before
@@ -1456,6 +1465,43 @@ task automatic compare_probe(input int ports [$], input int bit_number);
   check_probe_releases(ports, passed_before, QUEUES, "when their flow's bucket allows");
   tod_rate(336, 25);
   drain(400);
+endtask
+
+// A flow's age bit must be set by its own write. Each round moves the time of day three
+// epochs on, so that every stored bucket is stale, and holds it there while the workload
+// flows of one parity of their number take two frames each. The first frame passes and
+// writes its flow's bucket, and the second must wait 128 units for it. A flow whose number
+// differs from another in one bit has the other parity, so it writes nothing in that round.
+task automatic own_write_probe(input int ports [$]);
+  for (int parity = 0; parity < 2; parity++) begin
+    int passed [PORTS];
+    int pairs;
+
+    tod_hold_at({tod[47:EPOCH_BIT] + 3'd3, 45'd0} + 48'd1000);
+    wait_cycles(20);
+    foreach (ports[n]) begin
+      passed[ports[n]] = release_count[ports[n]];
+    end
+    pairs = 0;
+    for (int q = 0; q < QUEUES; q++) begin
+      if ($countones(9'(probe_flow(q, 0))) % 2 == parity) begin
+        foreach (ports[n]) begin
+          send(ports[n], q, probe_flow(q, 0), 64);
+          send(ports[n], q, probe_flow(q, 0), 64);
+        end
+        pairs++;
+      end
+    end
+    wait_cycles(2 * pairs + 60);
+    foreach (ports[n]) begin
+      if (release_count[ports[n]] - passed[ports[n]] != pairs) begin
+        fail($sformatf("port %0d: %0d releases of %0d pairs of flows of parity %0d, expected the first frames alone",
+                       ports[n], release_count[ports[n]] - passed[ports[n]], pairs, parity));
+      end
+    end
+    tod_rate(336, 25);
+    drain(400);
+  end
 endtask
 
 task automatic check_probe_releases(input int ports [$], input int first [PORTS],
