@@ -2363,7 +2363,9 @@ endtask
 // Every flow of every port takes a frame, and the time of day then moves on by 3 * 2^46 units,
 // so that a bucket-empty time still taken as valid would lie 2^46 units ahead of the next frame
 // and discard it. A frame of an idle flow is eligible on arrival whatever its word, so flows
-// whose table word this run never wrote take part too.
+// whose table word this run never wrote take part too. The second round runs down from the
+// last flow, so that in one round or the other every flow is evaluated after the write of any
+// other flow, which must not make it fresh.
 task automatic stale_all();
   int released [PORTS];
   int discarded [PORTS];
@@ -2376,7 +2378,9 @@ task automatic stale_all();
       released[p] = release_count[p];
       discarded[p] = residence_count[p];
     end
-    for (int f = 0; f < FLOWS; f++) begin
+    for (int n = 0; n < FLOWS; n++) begin
+      int f;
+      f = round == 0 ? n : FLOWS - 1 - n;
       for (int p = 0; p < PORTS; p++) begin
         send(p, f % QUEUES, f, 64);
       end
