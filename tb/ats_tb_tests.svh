@@ -705,6 +705,7 @@ task automatic test_rates();
       end
     join
   end
+  lane_chains();
   check_counters();
 endtask
 
@@ -903,6 +904,105 @@ task automatic short_frames();
   check_chain(1, descs[1], heads[1], "3- and 6-byte frames at 768 Gb/s");
   tod_rate(336, 25);
   drain(200);
+endtask
+
+// Duration corners on every lane, with chains of frames that arrive together into idle flows
+// and queues. 4- to 6-byte frames at 800 Gb/s reach the smallest normal LRD exponent. The
+// word 0x0800_0200 (about 128 Gb/s) gives a 1-byte frame an LRD of one unit that only the bits
+// below the kept LSB round up, and an 8-byte frame one that a single dropped bit rounds up, so
+// that in both the rounding moves the next head time by a unit. A one-frame burst at 1 Gb/s
+// needs the covers bit, five 1518-byte frames at 400 Gb/s use up a 7,590-byte burst, and a
+// 512-byte burst at 64,000,000,239 b/s (M = 2^28 - 1) lies just below a power of two, where
+// ETF loses the most to truncation (1020 units of 1024).
+localparam int LANE_CHAINS = 6;
+localparam int LANE_FLOW = 10;
+
+function automatic logic [63:0] lane_word(input int chain);
+  case (chain)
+    0: return {RECIPROCAL_800G, 16'd0, 16'hFFFF};
+    1, 2: return {32'h0800_0200, 16'd0, 16'hFFFF};
+    3: return {RECIPROCAL_1G, 16'd1518, 16'hFFFF};
+    4: return {RECIPROCAL_400G, 16'd7590, 16'hFFFF};
+    default: return {32'h0FFF_FFFF, 16'd512, 16'hFFFF};
+  endcase
+endfunction
+
+task automatic lane_chains();
+  int lengths [LANE_CHAINS][$];
+  int ports [$];
+  logic [47:0] descs [$];
+  logic [47:0] heads [$];
+  logic [47:0] start_time;
+
+  lengths[0] = '{4, 5, 6};
+  lengths[1] = '{1, 1};
+  lengths[2] = '{8, 8};
+  lengths[3] = '{1518, 1518};
+  lengths[4] = '{1518, 1518, 1518, 1518, 1518};
+  lengths[5] = '{256, 256};
+  for (int chain = 0; chain < LANE_CHAINS; chain++) begin
+    for (int p = 0; p < PORTS; p++) begin
+      table_set(p, LANE_FLOW + chain, lane_word(chain));
+    end
+  end
+
+  start_time = tod + 48'h0000_0100_0000;
+  tod_hold_at(start_time);
+  wait_cycles(20);
+  for (int chain = 0; chain < LANE_CHAINS; chain++) begin
+    logic [47:0] arrivals [$];
+    logic [47:0] chain_times [$];
+    for (int k = 0; k < lengths[chain].size(); k++) begin
+      arrivals.push_back(start_time);
+    end
+    chain_heads(lane_word(chain), lengths[chain], arrivals, chain_times);
+    for (int p = 0; p < PORTS; p++) begin
+      for (int k = 0; k < lengths[chain].size(); k++) begin
+        logic [47:0] desc;
+        desc = make_desc(p, LANE_FLOW + chain, LANE_FLOW + chain, lengths[chain][k]);
+        send_queue[p].push_back('{desc: desc});
+        ports.push_back(p);
+        descs.push_back(desc);
+        heads.push_back(chain_times[k]);
+      end
+    end
+    $display("INFO lane chain %0d: the last frame leaves %0d units after arrival", chain,
+             chain_times[chain_times.size() - 1] - start_time);
+  end
+  wait_cycles(tolerance_cycles + 8);
+  check_heads(ports, descs, heads, "lane chains");
+  tod_rate(336, 25);
+  drain(200);
+endtask
+
+// Holds the time of day one unit before each head time still ahead and at it, and checks at
+// each stop that exactly the frames whose head time has come have left, on their own ports.
+task automatic check_heads(input int ports [$], input logic [47:0] descs [$],
+                           input logic [47:0] heads [$], input string name);
+  logic [47:0] stops [$];
+  int misses;
+  foreach (heads[k]) begin
+    if (later48(heads[k], tod)) begin
+      stops.push_back(heads[k] - 48'd1);
+      stops.push_back(heads[k]);
+    end
+  end
+  stops.sort();
+  misses = 0;
+  foreach (stops[n]) begin
+    if (later48(stops[n], tod)) begin
+      tod_hold_at(stops[n]);
+      wait_cycles(30);
+    end
+    foreach (descs[k]) begin
+      if (still_queued(ports[k], descs[k]) != later48(heads[k], tod) && misses < 8) begin
+        fail($sformatf("%s: port %0d queue %0d frame %h with head time %h %s at %h", name,
+                       ports[k], queue_of(descs[k]), descs[k], heads[k],
+                       later48(heads[k], tod) ? "released" : "still queued", tod));
+        misses++;
+      end
+    end
+  end
 endtask
 
 // ---------------------------------------------------------------------------
