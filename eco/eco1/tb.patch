@@ -21,7 +21,7 @@ diff -ruN a/tb/ats_tb.sv b/tb/ats_tb.sv
 diff -ruN a/tb/ats_tb_tests.svh b/tb/ats_tb_tests.svh
 --- a/tb/ats_tb_tests.svh
 +++ b/tb/ats_tb_tests.svh
-@@ -2276,3 +2276,61 @@
+@@ -2507,3 +2507,61 @@
      table_set(fill_port.pop_front(), fill_flow.pop_front(), word);
    end
  endtask

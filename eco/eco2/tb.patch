@@ -88,7 +88,7 @@ diff -ruN a/tb/ats_tb.sv b/tb/ats_tb.sv
 diff -ruN a/tb/ats_tb_tests.svh b/tb/ats_tb_tests.svh
 --- a/tb/ats_tb_tests.svh
 +++ b/tb/ats_tb_tests.svh
-@@ -2334,3 +2334,94 @@
+@@ -2565,3 +2565,94 @@
    drain(200);
    check_counters();
  endtask
