@@ -1282,7 +1282,9 @@ every supported rate and length for the worst LRD rounding. In the RTL, the queu
 ``test=workload`` reaches exponent 0 of both durations with products ``P`` from 2^6 F16 units and
 bursts below 64 bytes, and ``test=rates`` sends chains of 1-byte frames at 800 Gb/s and of 3- and 6-byte frames at
 768.01 Gb/s, which reach LRD at exponent 0 with bits set below F15 and its carry into exponent 1.
-The carry from exponent 23 into 24 is checked in the testbench's arithmetic only.
+It also sends chains on every lane that reach the smallest normal LRD exponent, a round-up by the
+bits below F15 alone and by one dropped bit, the covers bit, a burst used up, and an ETF just below
+a power of two. The carry from exponent 23 into 24 is checked in the testbench's arithmetic only.
 
 .. list-table::
    :header-rows: 1
@@ -1297,7 +1299,9 @@ The carry from exponent 23 into 24 is checked in the testbench's arithmetic only
    * - ``test=successor``
      - backlogged queues whose successors are eligible on arrival, in several classes and ports.
        Reports the largest grant-to-successor-grant latency (at most 7). Then one eligible head
-       with eight credits, which must leave exactly once.
+       with eight credits, which must leave exactly once. Then the round-robin example of the
+       section Selector and credits in every class of every port, one class at a time, and after a
+       core reset, where every class must grant from port 0.
    * - ``test=rates``
      - backlogged flows of 64-byte frames at 10, 100, 400 and 800 Gb/s, one a port, with the time of
        day advanced by 1.28 units a cycle so that even 800 Gb/s can be offered above its rate. Then
@@ -1307,21 +1311,24 @@ The carry from exponent 23 into 24 is checked in the testbench's arithmetic only
        Then two bursts that conform exactly (the 43 frames of the ETF shortfall above, and five
        1518-byte frames on a 7,590-byte burst at 400 Gb/s), whose last frame may wait at most 2^-7
        of burst / rate plus one unit after the exact token bucket's eligibility, the short-frame
-       chains above, epoch shift rounds for the flows that the other runs leave, and a stale pass
-       over every flow.
+       chains above and those of every lane, epoch shift rounds for the flows that the other runs
+       leave, and a stale pass over every flow, up and then down.
    * - ``test=drops``
      - a line-rate flood into a full queue while other queues release and chains of over-residence
        heads are discarded, and a disabled port. Every descriptor leaves once, releases go on, and
        the discard counter equals the drop-lane transfers. Then an epoch shift round for flows 192
        to 255 and 448 to 511 of every port.
    * - ``test=pending``
-     - class-7 arrivals into empty queues behind a saturating class-0 load. Every new head is
-       released within the bound, and no two withholds fall within 128 cycles.
+     - class-7 arrivals into empty queues behind a saturating class-0 load whose queues are kept
+       full. Every new head is released within the bound, no two withholds fall within 128 cycles,
+       and every arrival after a release from a full queue is accepted.
    * - ``test=epoch``
      - a reset with the time of day 2^46 away from the stored times and one frame a queue in the
        first cycle, steps of the time of day past 2^47 + 2^45 units under full load and with credits
        withheld, a 20 s stall, and the release credits after reset (8 a class, then none until a
-       pulse).
+       pulse). Then heads whose eligibility time is later than the time of day first in one of
+       bits 0 to 13, 17 to 41 in steps of 4, 44 and 45, which must not leave, flows of one parity
+       at a time whose second frame must wait for the bucket of the first, and stale flow state.
    * - ``test=resets``
      - each reset alone in mid-traffic and at its minimum length, both together, from a random start
        state, and in every core cycle of an AXI read and of a write after odd and even request
@@ -1337,7 +1344,7 @@ The carry from exponent 23 into 24 is checked in the testbench's arithmetic only
      - a class-7 head behind a stream of grants with successors in six classes of port 0, starting
        as soon as the senders may send after a core reset. The head must leave at most 17 cycles
        later than a lone frame does, so the first withhold after reset comes once it has waited
-       16 cycles.
+       16 cycles. Six rounds turn the stream's classes, so that the withhold falls on each class.
    * - ``test=epoch_write``
      - a bucket-empty time written in exactly the cycle of an epoch change, once for each of the
        flows 256 to 383 (a quarter on each port). The next frame of the flow must be held by it.
