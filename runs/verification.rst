@@ -583,3 +583,265 @@ With ECO 1's tree on the base RTL, the successor, drops, pending, epoch and coll
 failed, because they expect the new threshold. The ECO trees ran in the simulator only, and the
 folded runs have not been through the sign-off command.
 
+
+The draws of seed 2
+-------------------
+
+The default draws passed their bars at every level. With ``--seed 2`` the sign-off command draws
+other mutants, and at first the slice's draw caught 19 of 30, the arrival partition's 22 of 30 and
+the top's 24 of 30. The control draws caught 20, 18 and 17 of 20. Most survivors sat where the bench
+checked one lane, one queue or one bit position of a structure that has many: the compare trees
+of the head times, the per-flow age bits, the selector's per-class logic, and the duration encoders
+of lanes 1 to 3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - All logic, first
+     - All logic, now
+     - Control, first
+     - Control, now
+   * - slice (``--only mutants --seed 2``, run again)
+     - 19 of 30
+     - 25 of 30
+     - 20 of 20
+     - 20 of 20
+   * - arrival partition (run again)
+     - 22 of 30
+     - 28 of 30
+     - 18 of 20
+     - 18 of 20
+   * - top (each mutant in the simulator, not run again)
+     - 24 of 30
+     - 28 of 30
+     - 17 of 20
+     - 17 of 20
+
+The slice's draw stays below its bar of 26 caught, which allows four survivors, because its five
+survivors change nothing that a test of the specifications can see. One of them rests on a rule
+that the interface specification does not state yet (slice 25 below).
+
+New checks
+~~~~~~~~~~
+
+* ``test=withhold`` takes six rounds, each from a core reset. The stream's queues keep their
+  ingress ports and their classes turn by one a round, so that the first withhold falls on the
+  grant of class 0, 1, ..., 5 at ingress port 1 in turn. Each round must release the class-7 head
+  17 cycles after a lone frame.
+* ``test=pending`` keeps its load queues full (8), so that every release from a full queue meets
+  the next arrival, which must be accepted.
+* The round-robin check of ``test=successor`` gives each class its two heads and its two credits in
+  turn, from class 0 up, so that a pointer that moves with another class's grant shows. It is then
+  followed by a core reset, after which a head at port 9 and then one at port 3 arrive in each of
+  classes 6 to 0 while a backlog of class-7 heads holds the selector. Once class 7's credits come
+  back, every class must release port 3 first, as the specification's reset of the round-robin
+  pointers to port 0 requires (section Resets). The backlog keeps the lower classes from a grant
+  for six cycles, so the check holds when class 7's credits come back 8 to 13 cycles after the
+  lower heads were queued, and the run takes 10. Port 9 arrives first, so a class that was
+  granted before its second head became eligible fails the check.
+* The compare probe of ``test=epoch`` runs again at bits 17 to 41 in steps of 4 and at bit 44,
+  without its steps below bit 14 and its third frames, and each queue's two frames now go in
+  together. With bits 0 to 13 and 45, every node of the compare tree from two bits wide up then
+  sees a head that is later than ``now`` first in its own bits, and the pair under bit 45 sees it
+  in each half. Each added bit costs about 530 cycles.
+* An own-write probe of ``test=epoch`` moves the time of day three epochs on and sends two frames
+  of each workload flow of one parity of its number (64 flows, ports 0 to 2), and then does the same
+  for the other parity. The second frame must wait 128 units for the bucket that the first wrote.
+  A flow whose number differs from another in one bit has the other parity, so its write cannot
+  stand in for the flow's own.
+* The stale pass of ``test=rates`` runs its second round from flow 511 down, so that each flow is
+  evaluated once after the writes of every higher flow and once after those of every lower one.
+* ``test=rates`` ends with chains on every lane whose head times are held to the queue-entry
+  arithmetic one unit before and at each head time: 4- to 6-byte frames at 800 Gb/s (the smallest
+  normal LRD exponent), 1-byte and 8-byte frames of the word ``0x0800_0200`` (an LRD of one unit
+  that only the bits below the kept LSB round up, and one of eight units that a single dropped bit
+  rounds up, so that each moves the next head time by a unit), a one-frame burst at 1 Gb/s, five
+  1518-byte frames in a 7,590-byte burst at 400 Gb/s, and two 256-byte frames in a 512-byte burst at
+  ``M = 2^28 - 1`` (64,000,000,239 b/s), where ETF is 1020 units of an exact 1024 because the
+  product lies just below a power of two.
+
+Survivors answered by a test
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each new check failed on its mutant and passes on the RTL. The slice's draw ran again in the
+sign-off command and the arrival partition's too, and the top's mutants ran in the simulator on
+that draw's mutated netlist with ``+signoff_mutant=N``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw, mutant
+     - What it changes
+     - Caught by
+   * - slice 2
+     - class 1's test of whether its pick has a successor inverts the term of ingress port 1,
+       so a grant of port 1 with a successor is not withheld
+     - ``test=withhold`` round 1, the class-7 head leaves after 38 cycles where 37 is the most
+   * - slice 9
+     - class 3's round-robin pointer keeps its value through a core reset
+     - pointers after a reset, class 3 releases port 9 before port 3 on every port
+   * - slice 10
+     - queue 75, the compare node over bits 20 to 23 stuck at 0
+     - compare probe at bit 21, queue 75 released 16,423 units early on ports 0 to 2
+   * - slice 16
+     - flow 156's "this epoch" bit is also set by a write of flow 412
+     - stale pass from flow 511 down, flow 156 discarded where the model releases it
+   * - slice 20
+     - flow 24's "this epoch" bit is set by a write of flow 28 and not by its own
+     - stale pass from flow 511 down, and the own-write probe (flow 24 released 128 units early)
+   * - slice 27
+     - queue 2's count goes from 8 to 15 instead of 7 at a release, for one retire
+     - ``test=pending``, an arrival to queue 2 dropped with 7 ahead
+   * - arrival 3
+     - lane 1, bit 27 of the upper partial product of ETF stuck at 0
+     - lane chains, port 1: the 512-byte and the 7,590-byte bursts
+   * - arrival 13
+     - lane 3, the LRD round-up from the bits below the kept LSB is lost
+     - lane chains, port 3: the second 1-byte frame one unit early
+   * - arrival 18
+     - lane 1, bit 1 of the burst inverted in the covers compare
+     - lane chains, port 1: covers set with no burst (the second 1-byte frame one unit early) and
+       clear for the one-frame burst of 1518 bytes
+   * - arrival 28
+     - lane 1, bit 9 of the lower partial product of ETF stuck at 1
+     - lane chains, port 1: ETF of the 512-byte burst 1024 units, the second frame 4 units early
+   * - arrival 29
+     - lane 2, the LRD encoder normalizes a value whose top bit is 14 by 14 places instead of 30
+     - lane chains, port 2: the 4- to 6-byte frames still queued at their head times
+   * - arrival 30
+     - lane 3, dropped bit 26 of the normalized LRD no longer rounds up
+     - lane chains, port 3: the second 8-byte frame one unit early
+   * - top 7
+     - slice 1, class 0's pointer moves with the other classes' grants and not with its own
+     - round-robin order, port 1 class 0 releases port 3 before port 9
+   * - top 24
+     - slice 0, the compare node over bits 40 and 41 stuck at 0
+     - compare probe at bit 41, port 0 queue 28
+   * - top 25
+     - slice 1, the compare node over bits 36 to 39 stuck at 0
+     - compare probe at bit 37, port 1 queue 55
+   * - top 26
+     - slice 1, the lower-half term of the node over bits 44 and 45 stuck at 0
+     - compare probe at bit 44, port 1 queue 86
+
+Survivors that stand
+~~~~~~~~~~~~~~~~~~~~
+
+These change nothing at the ports for any input that the specifications allow, change an output
+only where the interface gives it no meaning, or need more than a short test. One (top control 91)
+has a check that is not written yet.
+
+* Slice 1, the read pointer of queue 30 not reset (and top 95, the same in slice 0). A queue's
+  slots are only ever addressed relative to its read pointer: an enqueue writes
+  ``read pointer + count``, a successor is read at ``read pointer + 1``, and a pending entry carries
+  the slot that was written. The count is reset, so any start value of the pointer gives the same
+  entries in the same order, and no port shows the pointer itself.
+* Slice 5, bit 11 of the forwarding register of the queue bank of class 5. A queue bank never reads
+  and writes one slot in the same cycle (interface specification, section Meetings on one
+  resource), so the forwarded word is never selected. This is the bank survivor of the default
+  draw again.
+* Slice 11, ``a != b`` stuck at 1 in "the scheduler is later than the group time". It differs only
+  when ``BET + LRD`` equals ``GET`` exactly, fraction included. The R4 logic then takes the
+  scheduler branch instead of the group branch. The head time is ``ceil(SET) = GET`` either way,
+  the late decision compares the same value with the deadline, and the new bucket-empty time is
+  ``SET + (LRD - ETF)`` when the covers bit is clear and LRD is the larger, or ``SET`` otherwise, in
+  both branches. So it is equivalent for every input.
+* Slice 22, bit 0 of queue 34's count stuck at 1 in ``count > 1``. A 4-bit count is above 1 exactly
+  when one of its bits 3 to 1 is set, so bit 0 does not matter.
+* Slice 25, the reset of the bank select in R1. In the first cycle of a core reset the select can
+  keep the bank of the last read, and the only output that follows it is
+  ``drop_residence_desc`` three cycles later, while ``drop_residence_valid`` is held at 0. The
+  interface specification states what the valid outputs do in reset but not what a descriptor
+  carries while its valid is low. This answer takes the descriptor buses as don't-cares then, as
+  the Access rules state for ``s_axi_rdata``, and the interface should say so.
+* Arrival 9, the partition's configuration valid register not reset. A table access that the top
+  issued in the last cycle before its reset then still reaches the table in the partition's first
+  reset cycle. The interface specification, section Meetings on one resource, leaves exactly this
+  open: "A table write that was in flight may or may not have reached the table, so software
+  writes the entry again." A read in flight loads no register, and the lane FIFOs are empty in
+  reset, so no lookup meets it.
+* Arrival 24 and arrival control 99, a lane FIFO's full flag never set. A push into a full FIFO
+  needs a 17th descriptor without a credit, and the buffer manager "sends only while it has one" of
+  its 16 (section Arrival lane).
+* Arrival control 108, the configuration read register also loaded after a write. The register
+  bank takes ``cfg_read_data`` only in the ``cfg_done`` cycle of a read, which is the only cycle in
+  which the interface specification gives it a value (section Arrival partition).
+* Top 11, entry 8 of lane 0's FIFO loaded whenever the write pointer stands at it. That entry holds
+  data only when the FIFO is full, with the read pointer also at it. With 16 credits and the credit
+  loop of 9 cycles (specification, section FIFO depth and arrival credits), the FIFO is full only if
+  the lane has not popped for nine cycles, while a table access takes a lane for at most one cycle
+  and at most one access runs at a time, each within 6 cycles. In the bench the lanes hold at most
+  4 entries.
+* Top 15, the carry of port 0's discard counter into its high word stuck at 0. The carry is set
+  only when the 32-bit low word wraps, after 2^32 discards, and the counters cannot be written.
+  No short test reaches it.
+* Top control 91, queue 107 of slice 1 counts down when an arrival meets a release or discard of
+  the same queue, where the count must hold. The bench meets a retire with an arrival in the
+  collisions run (queue 66 of port 1, at every offset) and in the flood (nine queues a port), but
+  not in every queue. A check of all 128 queues on every port, with its own credits and an arrival
+  timed to each release, would cost about 1,900 cycles a run, and it is not written yet.
+* Top control 99, the next value of the register bank's pending-answer flag stuck at 1. The flag
+  is read only when a table access reports done, and every such report follows a table command,
+  which sets the flag anyway. A report after an AXI reset had dropped the answer would differ, but
+  the access ends before the minimum AXI reset does (section Meetings on one resource).
+
+Bench time
+~~~~~~~~~~
+
+The sign-off command's own cycle counts (Verilator), from its bench builds of the first slice draw
+and of the draw run again:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Cycles before
+     - Cycles after
+   * - workload
+     - 27,259
+     - 27,259
+   * - successor
+     - 4,507
+     - 5,305
+   * - rates
+     - 26,319
+     - 27,433
+   * - drops
+     - 19,989
+     - 19,989
+   * - pending
+     - 6,755
+     - 6,771
+   * - epoch
+     - 23,243
+     - 28,023
+   * - resets, seed 1 and seed 2
+     - 21,788
+     - 21,788
+   * - registers
+     - 6,225
+     - 6,225
+   * - collisions
+     - 10,343
+     - 10,343
+   * - withhold
+     - 759
+     - 1,277
+   * - epoch_write
+     - 5,325
+     - 5,305
+   * - all twelve
+     - 152,512
+     - 159,718 (4.7% more)
+
+The compare probe's eight added bits are about 4,200 of the 7,200 cycles. In the sign-off
+command's bench check of the slice (``--only bench``, 15 of 15 items passed) the twelve runs took
+37.7 s together against the 40 s allowed, at a load average of 12 to 16. Scaled by cycles from the
+31.3 s of the release, at its lower load, the bench would take about 34.5 s, so a further check
+should bring savings of its own.
+
+With ``make bench`` all twelve runs pass in the simulator, 179,916 cycles against 172,550 before,
+and ``make eco-bench`` passes all twelve runs of ECO 1 and of ECO 2, with the tb patches made again
+on the new line numbers. What was not run: the top's draw again, the gate-level and coverage
+checks on the new runs, and the sign-off command's bench check of the changed revisions.
