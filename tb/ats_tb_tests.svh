@@ -370,27 +370,26 @@ task automatic test_successor();
   drain(200);
   round_robin_order();
   check_counters();
+  pointers_after_reset();
 endtask
 
 // Round-robin order inside each class. Eight grants of ingress port 3 leave the class's
 // pointer at 4 and its credits used up. Of two eligible heads at ports 3 and 9, one credit
-// then releases port 9, and the next credit port 3.
+// then releases port 9, and the next credit port 3. The classes take their heads and credits
+// one after another, from class 0 up, so that a pointer that moved with another class's grant
+// would show.
 function automatic int order_flow(input int class_number, input int ingress);
   return 100 + 2 * class_number + (ingress == 3 ? 0 : 1);
 endfunction
 
-task automatic credit_pulse_all();
+task automatic credit_pulse_class(input int class_number);
   @(negedge core_clk);
   for (int p = 0; p < PORTS; p++) begin
-    for (int c = 0; c < CLASSES; c++) begin
-      credit_hold[p][c] = 1'b0;
-    end
+    credit_hold[p][class_number] = 1'b0;
   end
   @(negedge core_clk);
   for (int p = 0; p < PORTS; p++) begin
-    for (int c = 0; c < CLASSES; c++) begin
-      credit_hold[p][c] = 1'b1;
-    end
+    credit_hold[p][class_number] = 1'b1;
   end
 endtask
 
@@ -412,21 +411,21 @@ task automatic round_robin_order();
     end
   end
   wait_cycles(160);
+
   for (int c = 0; c < CLASSES; c++) begin
     for (int p = 0; p < PORTS; p++) begin
       send(p, queue_index(c, 9), order_flow(c, 9), 64);
       send(p, queue_index(c, 3), order_flow(c, 3), 64);
     end
-  end
-  wait_cycles(60);
-
-  for (int pulse = 0; pulse < 2; pulse++) begin
-    credit_pulse_all();
-    repeat (30) begin
-      @(posedge core_clk);
-      for (int p = 0; p < PORTS; p++) begin
-        if (rel_valid[p] === 1'b1) begin
-          order[p][int'(rel_desc[p][2:0])].push_back(int'(rel_desc[p][6:3]));
+    wait_cycles(30);
+    for (int pulse = 0; pulse < 2; pulse++) begin
+      credit_pulse_class(c);
+      repeat (16) begin
+        @(posedge core_clk);
+        for (int p = 0; p < PORTS; p++) begin
+          if (rel_valid[p] === 1'b1) begin
+            order[p][int'(rel_desc[p][2:0])].push_back(int'(rel_desc[p][6:3]));
+          end
         end
       end
     end
@@ -440,6 +439,81 @@ task automatic round_robin_order();
     end
   end
   drain(200);
+endtask
+
+// Round-robin pointers after a core reset. The order check above leaves every class's
+// pointer at 4, and the reset must bring it back to port 0. Class 7 keeps the lower classes
+// from a grant with a backlog of heads that wait for credits, while a head at port 9 and then
+// one at port 3 arrive in each of classes 6 down to 0. Class 7's credits come back once
+// those heads are evaluated, and each class must then release port 3 ahead of port 9.
+localparam int BLOCKING_QUEUES = 6;
+
+function automatic int blocking_ingress(input int i);
+  int ingress [BLOCKING_QUEUES] = '{0, 1, 2, 3, 9, 15};
+  return ingress[i];
+endfunction
+
+// the flows that these queues had in the phases and the order check
+function automatic int blocking_flow(input int p, input int i);
+  int flows [BLOCKING_QUEUES] = '{0, 10, 20, 0, 0, 30};
+  if (i == 3) begin
+    return order_flow(7, 3);
+  end else if (i == 4) begin
+    return order_flow(7, 9);
+  end
+  return flows[i] + p;
+endfunction
+
+task automatic pointers_after_reset();
+  int order [PORTS][CLASSES][$];
+
+  core_reset(RESET_CORE_CYCLES);
+  enable_ports();
+
+  // class 7's credits used up, then a backlog of class-7 heads
+  for (int p = 0; p < PORTS; p++) begin
+    credit_hold[p][7] = 1'b1;
+    for (int k = 0; k < USABLE_CREDITS; k++) begin
+      send(p, queue_index(7, blocking_ingress(k % BLOCKING_QUEUES)), blocking_flow(p, k % BLOCKING_QUEUES), 64);
+    end
+  end
+  wait_cycles(80);
+  for (int p = 0; p < PORTS; p++) begin
+    for (int i = 0; i < BLOCKING_QUEUES; i++) begin
+      send(p, queue_index(7, blocking_ingress(i)), blocking_flow(p, i), 64);
+    end
+  end
+  wait_cycles(40);
+
+  // port 9 ahead of port 3 in every lower class, then class 7's credits
+  for (int c = CLASSES - 2; c >= 0; c--) begin
+    for (int p = 0; p < PORTS; p++) begin
+      send(p, queue_index(c, 9), order_flow(c, 9), 64);
+      send(p, queue_index(c, 3), order_flow(c, 3), 64);
+    end
+  end
+  wait_cycles(10);
+  for (int p = 0; p < PORTS; p++) begin
+    credit_hold[p][7] = 1'b0;
+  end
+  repeat (60) begin
+    @(posedge core_clk);
+    for (int p = 0; p < PORTS; p++) begin
+      if (rel_valid[p] === 1'b1 && rel_desc[p][2:0] != 3'd7) begin
+        order[p][int'(rel_desc[p][2:0])].push_back(int'(rel_desc[p][6:3]));
+      end
+    end
+  end
+  for (int p = 0; p < PORTS; p++) begin
+    for (int c = 0; c < CLASSES - 1; c++) begin
+      if (order[p][c].size() != 2 || order[p][c][0] != 3 || order[p][c][1] != 9) begin
+        fail($sformatf("port %0d class %0d: released ingress ports %p after a core reset, expected 3 then 9",
+                       p, c, order[p][c]));
+      end
+    end
+  end
+  drain(200);
+  check_counters();
 endtask
 
 // ---------------------------------------------------------------------------
@@ -635,6 +709,7 @@ task automatic test_rates();
       end
     join
   end
+  lane_chains();
   check_counters();
 endtask
 
@@ -868,6 +943,105 @@ task automatic short_frames();
   drain(200);
 endtask
 
+// Duration corners on every lane, with chains of frames that arrive together into idle flows
+// and queues. 4- to 6-byte frames at 800 Gb/s reach the smallest normal LRD exponent. The
+// word 0x0800_0200 (about 128 Gb/s) gives a 1-byte frame an LRD of one unit that only the bits
+// below the kept LSB round up, and an 8-byte frame one that a single dropped bit rounds up, so
+// that in both the rounding moves the next head time by a unit. A one-frame burst at 1 Gb/s
+// needs the covers bit, five 1518-byte frames at 400 Gb/s use up a 7,590-byte burst, and a
+// 512-byte burst at 64,000,000,239 b/s (M = 2^28 - 1) lies just below a power of two, where
+// ETF loses the most to truncation (1020 units of 1024).
+localparam int LANE_CHAINS = 6;
+localparam int LANE_FLOW = 10;
+
+function automatic logic [63:0] lane_word(input int chain);
+  case (chain)
+    0: return {RECIPROCAL_800G, 16'd0, 16'hFFFF};
+    1, 2: return {32'h0800_0200, 16'd0, 16'hFFFF};
+    3: return {RECIPROCAL_1G, 16'd1518, 16'hFFFF};
+    4: return {RECIPROCAL_400G, 16'd7590, 16'hFFFF};
+    default: return {32'h0FFF_FFFF, 16'd512, 16'hFFFF};
+  endcase
+endfunction
+
+task automatic lane_chains();
+  int lengths [LANE_CHAINS][$];
+  int ports [$];
+  logic [47:0] descs [$];
+  logic [47:0] heads [$];
+  logic [47:0] start_time;
+
+  lengths[0] = '{4, 5, 6};
+  lengths[1] = '{1, 1};
+  lengths[2] = '{8, 8};
+  lengths[3] = '{1518, 1518};
+  lengths[4] = '{1518, 1518, 1518, 1518, 1518};
+  lengths[5] = '{256, 256};
+  for (int chain = 0; chain < LANE_CHAINS; chain++) begin
+    for (int p = 0; p < PORTS; p++) begin
+      table_set(p, LANE_FLOW + chain, lane_word(chain));
+    end
+  end
+
+  start_time = tod + 48'h0000_0100_0000;
+  tod_hold_at(start_time);
+  wait_cycles(20);
+  for (int chain = 0; chain < LANE_CHAINS; chain++) begin
+    logic [47:0] arrivals [$];
+    logic [47:0] chain_times [$];
+    for (int k = 0; k < lengths[chain].size(); k++) begin
+      arrivals.push_back(start_time);
+    end
+    chain_heads(lane_word(chain), lengths[chain], arrivals, chain_times);
+    for (int p = 0; p < PORTS; p++) begin
+      for (int k = 0; k < lengths[chain].size(); k++) begin
+        logic [47:0] desc;
+        desc = make_desc(p, LANE_FLOW + chain, LANE_FLOW + chain, lengths[chain][k]);
+        send_queue[p].push_back('{desc: desc});
+        ports.push_back(p);
+        descs.push_back(desc);
+        heads.push_back(chain_times[k]);
+      end
+    end
+    $display("INFO lane chain %0d: the last frame leaves %0d units after arrival", chain,
+             chain_times[chain_times.size() - 1] - start_time);
+  end
+  wait_cycles(tolerance_cycles + 8);
+  check_heads(ports, descs, heads, "lane chains");
+  tod_rate(336, 25);
+  drain(200);
+endtask
+
+// Holds the time of day one unit before each head time still ahead and at it, and checks at
+// each stop that exactly the frames whose head time has come have left, on their own ports.
+task automatic check_heads(input int ports [$], input logic [47:0] descs [$],
+                           input logic [47:0] heads [$], input string name);
+  logic [47:0] stops [$];
+  int misses;
+  foreach (heads[k]) begin
+    if (later48(heads[k], tod)) begin
+      stops.push_back(heads[k] - 48'd1);
+      stops.push_back(heads[k]);
+    end
+  end
+  stops.sort();
+  misses = 0;
+  foreach (stops[n]) begin
+    if (later48(stops[n], tod)) begin
+      tod_hold_at(stops[n]);
+      wait_cycles(30);
+    end
+    foreach (descs[k]) begin
+      if (still_queued(ports[k], descs[k]) != later48(heads[k], tod) && misses < 8) begin
+        fail($sformatf("%s: port %0d queue %0d frame %h with head time %h %s at %h", name,
+                       ports[k], queue_of(descs[k]), descs[k], heads[k],
+                       later48(heads[k], tod) ? "released" : "still queued", tod));
+        misses++;
+      end
+    end
+  end
+endtask
+
 // ---------------------------------------------------------------------------
 // Drops: flood into a full queue with residence discards (DR-2, DR-8, SR-1), and a
 // disabled port
@@ -1016,7 +1190,9 @@ task automatic test_pending();
     end
   end
 
-  // load queues filled behind held credits, so that every grant has a successor
+  // Load queues filled behind held credits, so that every grant has a successor. They are
+  // kept full, so each release from a full queue meets the next arrival, which must be
+  // accepted.
   for (int p = 0; p < PORTS; p++) begin
     for (int c = 0; c < LOAD_CLASSES; c++) begin
       credit_hold[p][c] = 1'b1;
@@ -1026,7 +1202,7 @@ task automatic test_pending();
     @(posedge core_clk);
     for (int p = 0; p < PORTS; p++) begin
       for (int i = 0; i < 16; i++) begin
-        top_up(p, load_queue(i), i, 64, 7);
+        top_up(p, load_queue(i), i, 64, QUEUE_DEPTH);
       end
     end
   end
@@ -1039,7 +1215,7 @@ task automatic test_pending();
     @(posedge core_clk);
     for (int p = 0; p < PORTS; p++) begin
       for (int i = 0; i < 16; i++) begin
-        top_up(p, load_queue(i), i, 64, 7);
+        top_up(p, load_queue(i), i, 64, QUEUE_DEPTH);
       end
     end
   end
@@ -1090,7 +1266,7 @@ task automatic test_pending();
     end else begin
       for (int p = 0; p < PORTS; p++) begin
         for (int i = 0; i < 16; i++) begin
-          top_up(p, load_queue(i), i, 64, 7);
+          top_up(p, load_queue(i), i, 64, QUEUE_DEPTH);
         end
       end
     end
@@ -1122,6 +1298,11 @@ endtask
 // ---------------------------------------------------------------------------
 // Stored times: reset past 2^47 (DR-4), long steps of the time of day (DR-5), a 20 s
 // stall (SR-3), credits after reset (SR-4)
+
+// Further bits of first difference for the compare probe at the end of the epoch run. With
+// bits 0 to 13 and 45, bits 17 to 41 in steps of 4 reach every node of the compare tree from
+// two bits wide up, and bit 44 the lower half of the pair under bit 45.
+localparam int PROBE_BITS [8] = '{17, 21, 25, 29, 33, 37, 41, 44};
 
 task automatic test_epoch();
   int passed [PORTS];
@@ -1315,7 +1496,11 @@ task automatic test_epoch();
   tod_step(48'h0000_1000_0000);
   drain(400);
 
-  compare_probe('{0, 1, 2}, 45);
+  compare_probe('{0, 1, 2}, 45, 1'b1);
+  foreach (PROBE_BITS[n]) begin
+    compare_probe('{0, 1, 2}, PROBE_BITS[n], 1'b0);
+  end
+  own_write_probe('{0, 1, 2});
   stale_state_probe('{0});
   tod_rate(336, 25);
   check_counters();
@@ -1348,11 +1533,12 @@ endtask
 
 // Every queue holds a head whose eligibility time is H = T + 2^14 - 1, with T an odd
 // multiple of 2^b. The time of day then holds still at T - 8, which differs from H first in
-// bit b, and at H - 2^k for k from 13 down to 0, which differ from H in bit k alone. No flag
-// may be set at any of these. At H + 1, which differs from H first in bit 14 with every
-// lower bit of H set, every flag must be set and every head released. A third frame of each
-// flow then checks that the bucket written before the epoch change at T still counts.
-task automatic compare_probe(input int ports [$], input int bit_number);
+// bit b, and with steps set at H - 2^k for k from 13 down to 0, which differ from H in bit k
+// alone. No flag may be set at any of these. At H + 1, which differs from H first in bit 14
+// with every lower bit of H set, every flag must be set and every head released. With steps
+// set, a third frame of each flow then checks that the bucket written before the epoch change
+// at T still counts.
+task automatic compare_probe(input int ports [$], input int bit_number, input bit steps);
   logic [47:0] boundary;
   logic [47:0] head;
   logic [47:0] setup;
@@ -1367,37 +1553,36 @@ task automatic compare_probe(input int ports [$], input int bit_number);
   setup = boundary - 48'd40;
   $display("INFO compare probe: heads at %h, time held from %h", head, setup);
 
-  // first frames pass at once and leave the flows' buckets 64 units ahead of setup
+  // The first frames pass at once and leave the flows' buckets 64 units ahead of setup, and
+  // the second frames, each its queue's successor, are held until head.
   tod_hold_at(setup);
   wait_cycles(20);
+  foreach (ports[n]) begin
+    passed_before[ports[n]] = release_count[ports[n]] + QUEUES;
+  end
   for (int q = 0; q < QUEUES; q++) begin
     foreach (ports[n]) begin
       send(ports[n], q, probe_flow(q, 0), 64);
-    end
-  end
-  drain(600);
-
-  // second frames, held until head
-  foreach (ports[n]) begin
-    passed_before[ports[n]] = release_count[ports[n]];
-  end
-  for (int q = 0; q < QUEUES; q++) begin
-    foreach (ports[n]) begin
       send(ports[n], q, probe_flow(q, 0), int'(head - setup) - 64);
     end
   end
-  wait_cycles(QUEUES + 40);
+  wait_cycles(2 * QUEUES + 40);
   tod_hold_at(boundary - 48'd8);
   wait_cycles(10);
-  for (int k = PROBE_ONES - 1; k >= 0; k--) begin
+  for (int k = PROBE_ONES - 1; k >= 0 && steps; k--) begin
     tod_hold_at(head - (48'd1 << k));
     wait_cycles(10);
   end
   wait_cycles(20);
   check_probe_releases(ports, passed_before, 0, "with the time of day below their eligibility time");
   tod_hold_at(head + 48'd1);
-  wait_cycles(QUEUES + 80);
+  wait_cycles(QUEUES + 40);
   check_probe_releases(ports, passed_before, QUEUES, "one unit past their eligibility time");
+  if (!steps) begin
+    tod_rate(336, 25);
+    drain(400);
+    return;
+  end
 
   // third frames, after the epoch change at T, held by the bucket that the second frames
   // wrote in the epoch before
@@ -1417,6 +1602,43 @@ task automatic compare_probe(input int ports [$], input int bit_number);
   check_probe_releases(ports, passed_before, QUEUES, "when their flow's bucket allows");
   tod_rate(336, 25);
   drain(400);
+endtask
+
+// A flow's age bit must be set by its own write. Each round moves the time of day three
+// epochs on, so that every stored bucket is stale, and holds it there while the workload
+// flows of one parity of their number take two frames each. The first frame passes and
+// writes its flow's bucket, and the second must wait 128 units for it. A flow whose number
+// differs from another in one bit has the other parity, so it writes nothing in that round.
+task automatic own_write_probe(input int ports [$]);
+  for (int parity = 0; parity < 2; parity++) begin
+    int passed [PORTS];
+    int pairs;
+
+    tod_hold_at({tod[47:EPOCH_BIT] + 3'd3, 45'd0} + 48'd1000);
+    wait_cycles(20);
+    foreach (ports[n]) begin
+      passed[ports[n]] = release_count[ports[n]];
+    end
+    pairs = 0;
+    for (int q = 0; q < QUEUES; q++) begin
+      if ($countones(9'(probe_flow(q, 0))) % 2 == parity) begin
+        foreach (ports[n]) begin
+          send(ports[n], q, probe_flow(q, 0), 64);
+          send(ports[n], q, probe_flow(q, 0), 64);
+        end
+        pairs++;
+      end
+    end
+    wait_cycles(2 * pairs + 60);
+    foreach (ports[n]) begin
+      if (release_count[ports[n]] - passed[ports[n]] != pairs) begin
+        fail($sformatf("port %0d: %0d releases of %0d pairs of flows of parity %0d, expected the first frames alone",
+                       ports[n], release_count[ports[n]] - passed[ports[n]], pairs, parity));
+      end
+    end
+    tod_rate(336, 25);
+    drain(400);
+  end
 endtask
 
 task automatic check_probe_releases(input int ports [$], input int first [PORTS],
@@ -2016,8 +2238,10 @@ localparam logic [63:0] HOLD_WORD = {reciprocal_word(64'h0002_A000, 16), 16'd0, 
 localparam int STREAM_QUEUES = 6;
 localparam int NEW_HEAD_FLOW = 60;
 
-function automatic int stream_queue(input int i);
-  return queue_index(i, 2 * i + 1);
+// Stream queue i sits at ingress port 2i + 1 in every round, and the classes turn by one a
+// round, so that the first withhold falls on the grant of another class each round.
+function automatic int stream_queue(input int round, input int i);
+  return queue_index((i + round) % STREAM_QUEUES, 2 * i + 1);
 endfunction
 
 // pin-to-pin latency of one descriptor of port 0
@@ -2032,6 +2256,7 @@ task automatic watch_latency(input logic [47:0] desc, input int limit, output in
     end
     if (rel_valid[0] === 1'b1 && rel_desc[0] == desc && seen >= 0) begin
       latency = cycle - seen;
+      break;
     end
   end
 endtask
@@ -2040,8 +2265,8 @@ endtask
 // head has waited 16 cycles in the pending list, about 58 cycles after the slice leaves
 // reset. A lone frame takes its R1 slot in the first cycle in which it stands in the list,
 // and the starved head 17 cycles later, so it leaves at most 17 cycles after a lone frame
-// would. Only port 0 runs, because one CTRL write is all that fits before the senders'
-// first cycle.
+// would. Each round starts with a core reset. Only port 0 runs, because one CTRL write is all
+// that fits before the senders' first cycle.
 task automatic test_withhold();
   logic [47:0] lone;
   logic [47:0] new_head;
@@ -2065,41 +2290,43 @@ task automatic test_withhold();
   watch_latency(lone, 40, idle_latency);
   drain(100);
 
-  // after a core reset, from the senders' first cycle: the slow pairs, one fast frame a
-  // queue, the class-7 head, and fast frames that keep the stream going
-  core_reset(RESET_CORE_CYCLES);
-  set_ctrl(0, 8'h01);
-  for (int k = 0; k < 2 * STREAM_QUEUES; k++) begin
-    send(0, stream_queue(k % STREAM_QUEUES), 40 + k % STREAM_QUEUES, 64);
-  end
-  for (int k = 0; k < STREAM_QUEUES; k++) begin
-    send(0, stream_queue(k), 50 + k, 64);
-  end
-  new_head = make_desc(0, queue_index(7, 15), NEW_HEAD_FLOW, 64);
-  send_queue[0].push_back('{desc: new_head});
-  for (int k = 0; k < 5 * STREAM_QUEUES; k++) begin
-    send(0, stream_queue(k % STREAM_QUEUES), 50 + k % STREAM_QUEUES, 64);
-  end
-  if (senders_held()) begin
-    $display("INFO withhold: CTRL written %0d cycles after the reset", cycle - core_reset_rise);
-  end else begin
-    fail($sformatf("CTRL written %0d cycles after the reset, after the senders' first cycle",
-                   cycle - core_reset_rise));
-  end
-  watch_latency(new_head, 120, withheld_latency);
-  drain(200);
-  tod_rate(336, 25);
+  for (int round = 0; round < STREAM_QUEUES; round++) begin
+    // from the senders' first cycle after a core reset: the slow pairs, one fast frame a
+    // queue, the class-7 head, and fast frames that keep the stream going
+    core_reset(RESET_CORE_CYCLES);
+    set_ctrl(0, 8'h01);
+    for (int k = 0; k < 2 * STREAM_QUEUES; k++) begin
+      send(0, stream_queue(round, k % STREAM_QUEUES), 40 + k % STREAM_QUEUES, 64);
+    end
+    for (int k = 0; k < STREAM_QUEUES; k++) begin
+      send(0, stream_queue(round, k), 50 + k, 64);
+    end
+    new_head = make_desc(0, queue_index(7, 15), NEW_HEAD_FLOW, 64);
+    send_queue[0].push_back('{desc: new_head});
+    for (int k = 0; k < 5 * STREAM_QUEUES; k++) begin
+      send(0, stream_queue(round, k % STREAM_QUEUES), 50 + k % STREAM_QUEUES, 64);
+    end
+    if (!senders_held()) begin
+      fail($sformatf("CTRL written %0d cycles after the reset, after the senders' first cycle",
+                     cycle - core_reset_rise));
+    end
+    watch_latency(new_head, 120, withheld_latency);
+    drain(200);
 
-  $display("INFO lone frame %0d cycles, class-7 head behind the stream %0d cycles", idle_latency,
-           withheld_latency);
-  $display("FIGURE first_withhold_delay_cycles %0d", withheld_latency - idle_latency);
-  if (idle_latency < 0 || withheld_latency < idle_latency + 16) begin
-    fail($sformatf("the class-7 head left %0d cycles after arrival, so it was not starved",
-                   withheld_latency));
-  end else if (withheld_latency > idle_latency + 17) begin
-    fail($sformatf("the class-7 head left %0d cycles after arrival, a lone frame %0d: no withhold when it had waited 16 cycles",
-                   withheld_latency, idle_latency));
+    $display("INFO withhold round %0d: lone frame %0d cycles, class-7 head behind the stream %0d cycles",
+             round, idle_latency, withheld_latency);
+    if (round == 0) begin
+      $display("FIGURE first_withhold_delay_cycles %0d", withheld_latency - idle_latency);
+    end
+    if (idle_latency < 0 || withheld_latency < idle_latency + 16) begin
+      fail($sformatf("round %0d: the class-7 head left %0d cycles after arrival, so it was not starved",
+                     round, withheld_latency));
+    end else if (withheld_latency > idle_latency + 17) begin
+      fail($sformatf("round %0d: the class-7 head left %0d cycles after arrival, a lone frame %0d: no withhold when it had waited 16 cycles",
+                     round, withheld_latency, idle_latency));
+    end
   end
+  tod_rate(336, 25);
   check_counters();
 endtask
 
@@ -2273,7 +2500,9 @@ endtask
 // Every flow of every port takes a frame, and the time of day then moves on by 3 * 2^46 units,
 // so that a bucket-empty time still taken as valid would lie 2^46 units ahead of the next frame
 // and discard it. A frame of an idle flow is eligible on arrival whatever its word, so flows
-// whose table word this run never wrote take part too.
+// whose table word this run never wrote take part too. The second round runs down from the
+// last flow, so that in one round or the other every flow is evaluated after the write of any
+// other flow, which must not make it fresh.
 task automatic stale_all();
   int released [PORTS];
   int discarded [PORTS];
@@ -2286,7 +2515,9 @@ task automatic stale_all();
       released[p] = release_count[p];
       discarded[p] = residence_count[p];
     end
-    for (int f = 0; f < FLOWS; f++) begin
+    for (int n = 0; n < FLOWS; n++) begin
+      int f;
+      f = round == 0 ? n : FLOWS - 1 - n;
       for (int p = 0; p < PORTS; p++) begin
         send(p, f % QUEUES, f, 64);
       end
