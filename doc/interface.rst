@@ -212,6 +212,9 @@ Each lane carries at most one descriptor a cycle, needs no credit and is always 
 lanes can be valid in the same cycle. Every accepted descriptor leaves exactly once, on
 ``relP``, ``dropP`` or ``dropP_residence`` of its own port.
 
+``relP_desc``, ``dropP_desc`` and ``dropP_residence_desc`` are don't-cares while their valid is
+low, in reset included. The receiver reads a descriptor only in a cycle in which its valid is high.
+
 Register map
 ------------
 

@@ -681,7 +681,7 @@ of lanes 1 to 3.
 
 The slice's draw stays below its bar of 26 caught, which allows four survivors, because its five
 survivors change nothing that a test of the specifications can see. One of them rests on a rule
-that the interface specification does not state yet (slice 25 below).
+that the interface specification now states (slice 25 below).
 
 New checks
 ~~~~~~~~~~
@@ -813,9 +813,9 @@ has a check that is not written yet.
 * Slice 25, the reset of the bank select in R1. In the first cycle of a core reset the select can
   keep the bank of the last read, and the only output that follows it is
   ``drop_residence_desc`` three cycles later, while ``drop_residence_valid`` is held at 0. The
-  interface specification states what the valid outputs do in reset but not what a descriptor
-  carries while its valid is low. This answer takes the descriptor buses as don't-cares then, as
-  the Access rules state for ``s_axi_rdata``, and the interface should say so.
+  interface specification, section Drop lanes, now states that the descriptor buses are
+  don't-cares while their valid is low, in reset included, as the Access rules state for
+  ``s_axi_rdata``.
 * Arrival 9, the partition's configuration valid register not reset. A table access that the top
   issued in the last cycle before its reset then still reaches the table in the partition's first
   reset cycle. The interface specification, section Meetings on one resource, leaves exactly this
