@@ -10,7 +10,7 @@ P-1f are that review's findings. Rows P-2 to P-4 are the findings of a review of
 before netlist freeze. Release 1.0 (commit a0d0d66) shipped with P-1a open. Release 1.1 fixes it
 with a new split of the queue entry's durations, which was reviewed in the same way by another
 reviewer, and rows R-1 to R-8 are that review's findings. Row P-5 was found while the split was
-worked through the model. The specification carries every fix below, and the last column names the
+worked through the model, and P-6 by a second draw of mutants. The specification carries every fix below, and the last column names the
 bench run or check that covers it. What the late changes' layouts met is in the record of the ECO
 runs.
 
@@ -323,3 +323,17 @@ runs.
      - the second ECO trial: 17 of 18 new cells in the spare sites (the other is the input buffer
        at the pin of ``ctrl[7]``), changed paths +69.6 ps (ECO 1) and +2.3 ps (ECO 2) at SS and
        +69.6 and +28.4 ps at FF
+   * - P-6
+     - A second draw of mutants (``--seed 2``) caught 19 of 30 in the slice, 22 of 30 in the arrival
+       partition and 24 of 30 at the top, where the default draws had passed. The bench checked one
+       lane, one queue or one bit position of structures that have many: the head-time compare
+       trees, the per-flow age bits, the selector's per-class logic and three lanes' encoders.
+     - weak test
+     - Tests from the specification for each survivor that a test can see (withhold rounds over
+       every class, full load queues, the round-robin order per class and after reset, compare
+       probes at more bit positions, an own-write probe, the stale pass in both directions, duration
+       chains on every lane), and for the rest the reason it stands. The interface now states that
+       descriptors are don't-cares while their valid is low.
+     - the seed-2 draws run again: slice 25 of 30 (its five survivors change nothing that a test can
+       see, so the draw stays below its bar), arrival 28 of 30; the top's survivors were run one
+       at a time in the simulator (28 of 30). ``runs/verification.rst``, The draws of seed 2
