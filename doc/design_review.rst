@@ -335,5 +335,5 @@ runs.
        chains on every lane), and for the rest the reason it stands. The interface now states that
        descriptors are don't-cares while their valid is low.
      - the seed-2 draws run again: slice 25 of 30 (its five survivors change nothing that a test can
-       see, so the draw stays below its bar), arrival 28 of 30; the top's survivors were run one
-       at a time in the simulator (28 of 30). ``runs/verification.rst``, The draws of seed 2
+       see, so the draw stays below its bar), arrival 28 of 30, top 28 of 30.
+       ``runs/verification.rst``, The draws of seed 2

@@ -673,13 +673,15 @@ of lanes 1 to 3.
      - 28 of 30
      - 18 of 20
      - 18 of 20
-   * - top (each mutant in the simulator, not run again)
+   * - top (run again)
      - 24 of 30
      - 28 of 30
      - 17 of 20
      - 17 of 20
 
-The slice's draw stays below its bar of 26 caught, which allows four survivors, because its five
+The top's draw was run again with the sign-off command after the merge of these checks
+(``--only mutants --seed 2``) and passed with 28 of 30 and 17 of 20, its survivors 11 and 15 and
+control 91, 95 and 99 as answered below. The slice's draw stays below its bar of 26 caught, which allows four survivors, because its five
 survivors change nothing that a test of the specifications can see. One of them rests on a rule
 that the interface specification now states (slice 25 below).
 
