@@ -244,6 +244,93 @@ scan shift passed through the changed slice (3 chains, 18,494 flops) and the cha
 chains, 85,179 flops), and the changed revision's flat timing gave +3.3 ps of setup slack, on a
 path through ``eco2_late_select_1``, and +7.8 ps of hold. ``make eco-bench`` passed 13 and 14 runs.
 
+Release 1.1
+-----------
+
+Both changes were made again by the same scripts on the 1.1 base's routed slice, ECO 1 first and
+ECO 2 on its result, after the duration split of review row P-1a (``runs/release-1.1.rst``). The
+new netlist forced changes in both scripts, since each finds its cells by logic function and
+synthesis had built the logic differently. Each change is a commit of its own.
+
+* ECO 1 stopped at class 1 (``no rewiring of _062842_ gives the threshold``). Synthesis handed
+  that class's ready gate, an OA33, the count's test against zero in the other sense, so
+  ``credit < 3`` fits no pin. The script now also tries the inverse compare, ``credit >= 3`` (an
+  OAI211 on the same register outputs), and builds each compare only where a pin takes it. Class
+  1 takes the inverse and the other seven the compare, 8 cells as before, and every class's gate
+  is still checked against the threshold's table.
+* ECO 2 found no gate making ``r4_valid && !late``. The head load is now made only as its
+  complement, by an AO331 that reads ``r4_valid`` outside the R4 cones that the script searched,
+  and ``r5_pass`` takes ``r4_valid``, the reset and ``!late`` in one AND3. The script now looks
+  among the gates that read ``r4_valid`` too. Where it finds the complement, it ANDs it with
+  ``!(pass_late && r4_valid)``, which equals the changed head load there and keeps the late
+  decision, 75 ps later than the term's own inputs, out of that path. Where ``r5_pass`` reads
+  the late decision itself, that pin takes ``late && !pass_late``.
+* The random simulation then differed from the changed RTL at the head time registers, where
+  synthesis had merged S with ``use_scheduler`` into the ceiling's select, ``use_scheduler &&
+  !S``. That select now gains ``use_scheduler && pass_late``.
+* The first version that passed the simulation missed setup by 176 ps before repair, and repair
+  resized 1,745 cells, far over the 700 allowed. One AO21 in R VT drove all 22 mux selects of the
+  load time. The new gates are now of the fastest threshold and serve four pins each, and the
+  head load no longer waits for the late decision: the change then missed by 88 ps before repair,
+  and repair resized 112 cells and added 2 buffers.
+
+One failure of the script's own check was a fault in the script: a loop variable named ``group``
+overwrote the words of ``r4_group`` that the check compares with, and the load time differed in
+every bit. The check then caught a real fault in the next version, the missing ceiling select.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ECO 1, release 1.0
+     - ECO 1, release 1.1
+     - ECO 2, release 1.0
+     - ECO 2, release 1.1
+   * - cells added, removed, resized, moved (sign-off ``frozen``)
+     - 8, 0, 0, 0
+     - 8, 0, 0, 0
+     - 10, 0, 4, 0
+     - 29, 0, 112, 1
+   * - new cells in the spare sites
+     - 8 of 8
+     - 8 of 8
+     - 9 of 10
+     - 26 of 27 (the ``ctrl[7]`` input buffer stays at its pin)
+   * - nets routed again (sign-off ``frozen``)
+     - 48
+     - 51
+     - see the release 1.0 record
+     - 334
+   * - whole slice, flow: setup at SS / hold at FF
+     - +2.8 / +7.8 ps (base)
+     - +6.5 / +5.3 ps
+     - see the release 1.0 record
+     - +5.3 / +5.3 ps
+   * - sign-off ``slack``, setup / hold
+     - +6.3 / +7.6 ps
+     - +7.7 / +4.8 ps
+     - +6.2 / +7.5 ps
+     - +8.2 / +4.9 ps
+   * - router violations, sign-off DRC
+     - 0, clean
+     - 0, clean
+     - 0, clean
+     - 0, clean
+   * - drop, worse rail
+     - 0.45%
+     - 0.44%
+     - 0.45%
+     - 0.44%
+
+The figures of release 1.1 are from the record run on a clean clone of commit 2743276
+(``runs/release-1.1.rst``), where ``ats_slice_eco1`` and ``ats_slice_eco2`` each gave SIGNOFF PASS
+with 29 checks, the ``[frozen]`` table and the cell-count goals included, and equivalence with the
+patched RTL proved by the sign-off command. ``ats_top_eco`` gave SIGNOFF PASS with 29 checks
+(+12.0 / +3.4 ps, the base top's own layout with the changed slice's views). In the same run the
+scan shift passed through the changed slice (3 chains, 18,494 flops) and the changed top (16
+chains, 85,175 flops), the changed revision's flat timing gave +5.4 ps of setup and +5.3 ps of
+hold, and ``make eco-bench`` passed all twelve runs of each revision.
+
 Not run or not checked
 ----------------------
 
@@ -254,7 +341,10 @@ Not run or not checked
   ``make signoff`` ran for the base only. ``make eco-checks`` runs them since, within ``make
   signoff``, and they passed in the release run.
 * Equivalence covers functional mode with ``scan_en`` held at 0, as for the base.
-* The changes' own runs (``test=threshold``, ``test=pass_late``) stand in an extra bench, which the
-  sign-off command runs in its coverage and mutant checks and does not count at a release: the
-  release runs of the changed revision judged coverage and mutants on the base runs alone. ``make
-  eco-bench`` runs them as pass or fail.
+* Until release 1.1 the changes' own runs (``test=threshold``, ``test=pass_late``) stood in an
+  extra bench, which the sign-off command does not count at a release, so release 1.0's runs of
+  the changed revision judged coverage and mutants on the base runs alone. They now follow
+  ``test=withhold`` and ``test=epoch_write`` in the changed revision's own twelve runs.
+* The ``spare`` column of ``make eco1-paths`` and ``make eco2-paths`` reads the floorplan's old
+  reserve row, not the boxes placed after global placement, so it shows no cell in a spare box.
+  The counts above come from the change's own log.

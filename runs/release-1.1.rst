@@ -102,7 +102,7 @@ The base against release 1.0
 ----------------------------
 
 ``make signoff SIGNOFF_FLAGS=--record`` ran on a clean clone of commit 2743276 with an empty
-``build/`` from 09:56 on, and renewed ``runs/signoff.csv``. Every base level gave SIGNOFF PASS
+``build/`` from 09:56 to 12:37, and renewed ``runs/signoff.csv``. Every base level gave SIGNOFF PASS
 with the locked limits, the outline goals included. The flow's figures are its own extracted
 timing of the final database (setup at SS, hold at FF). Release 1.0's figures are from its release
 run.

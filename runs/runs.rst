@@ -250,3 +250,93 @@ corner where marked), with overflow after global routing and the router's violat
      - incremental route of 27 nets
      - 0
      - 12,939
+   * - p1a-arrival-1
+     - 8eeecc6 + split RTL
+     - ats_arrival
+     - routed repair, stopped: 32 open nets in extraction (RCX-0577)
+     - not reached
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - p1a-arrival-2
+     - 41da6eb + split RTL
+     - ats_arrival
+     - routed, filled
+     - -7.5
+     - -26.1
+     - +9.2 (FF)
+     - not read
+     - 0
+     - 6,401
+   * - p1a-arrival-3
+     - 41da6eb + split RTL, outputs in the strip
+     - ats_arrival
+     - routed, filled
+     - -5.2
+     - -6.4
+     - +10.5 (FF)
+     - not read
+     - 0
+     - 6,252
+   * - p1a-slice-1
+     - 41da6eb + split RTL
+     - ats_slice
+     - routed, filled
+     - +6.5
+     - 0
+     - +5.3 (FF)
+     - not read
+     - 0
+     - 13,000
+   * - record-1.1
+     - 2743276
+     - ats_slice
+     - routed, filled, GDS; sign-off PASS
+     - +8.5 (sign-off; flow +6.5)
+     - 0
+     - +4.8 (sign-off; flow +5.3 FF)
+     - not read
+     - 0
+     - 13,057
+   * - record-1.1
+     - 2743276
+     - ats_arrival
+     - routed, filled, GDS; sign-off PASS
+     - +25.5 (sign-off; flow +21.6)
+     - 0
+     - +7.9 (sign-off; flow +9.2 FF)
+     - not read
+     - 0
+     - 6,265
+   * - record-1.1
+     - 2743276
+     - ats_top
+     - routed, filled, GDS; sign-off PASS
+     - +12.0 (sign-off; flow +12.6)
+     - 0
+     - +3.4 (sign-off; flow +11.0 FF)
+     - not read
+     - 0
+     - 1,820
+   * - record-1.1
+     - 2743276
+     - ats_slice_eco1
+     - ECO 1 on the routed base; sign-off PASS
+     - +7.7 (sign-off; flow +6.5)
+     - 0
+     - +4.8 (sign-off; flow +5.3 FF)
+     - incremental route of 51 nets
+     - 0
+     - 13,001
+   * - record-1.1
+     - 2743276
+     - ats_slice_eco2
+     - ECO 2 on ECO 1, repaired; sign-off PASS
+     - +8.2 (sign-off; flow +5.3)
+     - 0
+     - +4.9 (sign-off; flow +5.3 FF)
+     - incremental route of 334 nets
+     - 0
+     - 13,004

@@ -1,6 +1,6 @@
 name,figure,value
 ats_arrival,bench_credit_to_release_cycles,7
-ats_arrival,bench_cycles,26085
+ats_arrival,bench_cycles,27259
 ats_arrival,bench_first_withhold_delay_cycles,17
 ats_arrival,bench_new_head_wait_cycles,138
 ats_arrival,bench_stall_successor_gap_cycles,6
@@ -8,20 +8,20 @@ ats_arrival,bench_successor_latency_cycles,6
 ats_arrival,bench_throughput_pct,100
 ats_arrival,bench_workload_end_ns,12605.5
 ats_arrival,bench_workload_start_ns,10925.5
-ats_arrival,cell_area_um2,6377.5
+ats_arrival,cell_area_um2,6265.19
 ats_arrival,core_area_um2,14292.7
 ats_arrival,die_area_um2,14865.1
 ats_arrival,excepted_endpoints,0
 ats_arrival,exceptions,2
-ats_arrival,hold_slack_ns,0.008005
+ats_arrival,hold_slack_ns,0.007946
 ats_arrival,period_ns,0.84
-ats_arrival,power_mw,68.0675
-ats_arrival,setup_slack_ns,0.009848
-ats_arrival,synth_cells,27447
-ats_arrival,timed_endpoints,39858
-ats_arrival,wire_length_um,280202
+ats_arrival,power_mw,67.6866
+ats_arrival,setup_slack_ns,0.025466
+ats_arrival,synth_cells,27659
+ats_arrival,timed_endpoints,39842
+ats_arrival,wire_length_um,296548
 ats_slice,bench_credit_to_release_cycles,7
-ats_slice,bench_cycles,26085
+ats_slice,bench_cycles,27259
 ats_slice,bench_first_withhold_delay_cycles,17
 ats_slice,bench_new_head_wait_cycles,138
 ats_slice,bench_stall_successor_gap_cycles,6
@@ -29,20 +29,20 @@ ats_slice,bench_successor_latency_cycles,6
 ats_slice,bench_throughput_pct,100
 ats_slice,bench_workload_end_ns,12605.5
 ats_slice,bench_workload_start_ns,10925.5
-ats_slice,cell_area_um2,12993.6
+ats_slice,cell_area_um2,13057.1
 ats_slice,core_area_um2,24637.2
 ats_slice,die_area_um2,25334.6
 ats_slice,excepted_endpoints,0
 ats_slice,exceptions,2
-ats_slice,hold_slack_ns,0.007648
+ats_slice,hold_slack_ns,0.004824
 ats_slice,period_ns,0.84
-ats_slice,power_mw,196.486
-ats_slice,setup_slack_ns,0.006483
-ats_slice,synth_cells,56003
-ats_slice,timed_endpoints,77964
-ats_slice,wire_length_um,681005
+ats_slice,power_mw,196.761
+ats_slice,setup_slack_ns,0.00852
+ats_slice,synth_cells,56024
+ats_slice,timed_endpoints,77960
+ats_slice,wire_length_um,686815
 ats_slice_eco1,bench_credit_to_release_cycles,7
-ats_slice_eco1,bench_cycles,26085
+ats_slice_eco1,bench_cycles,27243
 ats_slice_eco1,bench_first_withhold_delay_cycles,17
 ats_slice_eco1,bench_new_head_wait_cycles,138
 ats_slice_eco1,bench_stall_successor_gap_cycles,6
@@ -50,20 +50,20 @@ ats_slice_eco1,bench_successor_latency_cycles,6
 ats_slice_eco1,bench_throughput_pct,100
 ats_slice_eco1,bench_workload_end_ns,12605.5
 ats_slice_eco1,bench_workload_start_ns,10925.5
-ats_slice_eco1,cell_area_um2,12994.5
+ats_slice_eco1,cell_area_um2,13058
 ats_slice_eco1,core_area_um2,24637.2
 ats_slice_eco1,die_area_um2,25334.6
 ats_slice_eco1,excepted_endpoints,0
 ats_slice_eco1,exceptions,2
-ats_slice_eco1,hold_slack_ns,0.007648
+ats_slice_eco1,hold_slack_ns,0.004824
 ats_slice_eco1,period_ns,0.84
-ats_slice_eco1,power_mw,196.487
-ats_slice_eco1,setup_slack_ns,0.006298
-ats_slice_eco1,synth_cells,55895
-ats_slice_eco1,timed_endpoints,77964
-ats_slice_eco1,wire_length_um,681062
+ats_slice_eco1,power_mw,196.762
+ats_slice_eco1,setup_slack_ns,0.007659
+ats_slice_eco1,synth_cells,56014
+ats_slice_eco1,timed_endpoints,77960
+ats_slice_eco1,wire_length_um,686871
 ats_slice_eco2,bench_credit_to_release_cycles,7
-ats_slice_eco2,bench_cycles,26085
+ats_slice_eco2,bench_cycles,27243
 ats_slice_eco2,bench_first_withhold_delay_cycles,17
 ats_slice_eco2,bench_new_head_wait_cycles,138
 ats_slice_eco2,bench_stall_successor_gap_cycles,6
@@ -71,20 +71,20 @@ ats_slice_eco2,bench_successor_latency_cycles,6
 ats_slice_eco2,bench_throughput_pct,100
 ats_slice_eco2,bench_workload_end_ns,12605.5
 ats_slice_eco2,bench_workload_start_ns,10925.5
-ats_slice_eco2,cell_area_um2,12996
+ats_slice_eco2,cell_area_um2,13060.9
 ats_slice_eco2,core_area_um2,24637.2
 ats_slice_eco2,die_area_um2,25334.6
 ats_slice_eco2,excepted_endpoints,0
 ats_slice_eco2,exceptions,2
-ats_slice_eco2,hold_slack_ns,0.007462
+ats_slice_eco2,hold_slack_ns,0.004863
 ats_slice_eco2,period_ns,0.84
-ats_slice_eco2,power_mw,196.49
-ats_slice_eco2,setup_slack_ns,0.006181
-ats_slice_eco2,synth_cells,56915
-ats_slice_eco2,timed_endpoints,77968
-ats_slice_eco2,wire_length_um,681447
+ats_slice_eco2,power_mw,196.765
+ats_slice_eco2,setup_slack_ns,0.008186
+ats_slice_eco2,synth_cells,56031
+ats_slice_eco2,timed_endpoints,77964
+ats_slice_eco2,wire_length_um,687664
 ats_top,bench_credit_to_release_cycles,7
-ats_top,bench_cycles,26085
+ats_top,bench_cycles,27259
 ats_top,bench_first_withhold_delay_cycles,17
 ats_top,bench_new_head_wait_cycles,138
 ats_top,bench_stall_successor_gap_cycles,6
@@ -92,22 +92,22 @@ ats_top,bench_successor_latency_cycles,6
 ats_top,bench_throughput_pct,100
 ats_top,bench_workload_end_ns,12605.5
 ats_top,bench_workload_start_ns,10925.5
-ats_top,cell_area_um2,1770.08
+ats_top,cell_area_um2,1820.2
 ats_top,core_area_um2,146552
 ats_top,die_area_um2,150391
 ats_top,die_aspect_ratio,2.96595
 ats_top,excepted_endpoints,8
 ats_top,exceptions,8
-ats_top,hold_slack_ns,0.012992
+ats_top,hold_slack_ns,0.003417
 ats_top,max_delays_ns,12.52
 ats_top,period_ns,0.84
-ats_top,power_mw,861.59
-ats_top,setup_slack_ns,0.025132
+ats_top,power_mw,862.591
+ats_top,setup_slack_ns,0.01195
 ats_top,synth_cells,5204
 ats_top,timed_endpoints,11212
-ats_top,wire_length_um,285074
+ats_top,wire_length_um,287823
 ats_top_eco,bench_credit_to_release_cycles,7
-ats_top_eco,bench_cycles,26085
+ats_top_eco,bench_cycles,27243
 ats_top_eco,bench_first_withhold_delay_cycles,17
 ats_top_eco,bench_new_head_wait_cycles,138
 ats_top_eco,bench_stall_successor_gap_cycles,6
@@ -115,17 +115,17 @@ ats_top_eco,bench_successor_latency_cycles,6
 ats_top_eco,bench_throughput_pct,100
 ats_top_eco,bench_workload_end_ns,12605.5
 ats_top_eco,bench_workload_start_ns,10925.5
-ats_top_eco,cell_area_um2,1770.08
+ats_top_eco,cell_area_um2,1820.2
 ats_top_eco,core_area_um2,146552
 ats_top_eco,die_area_um2,150391
 ats_top_eco,die_aspect_ratio,2.96595
 ats_top_eco,excepted_endpoints,8
 ats_top_eco,exceptions,8
-ats_top_eco,hold_slack_ns,0.012992
+ats_top_eco,hold_slack_ns,0.003417
 ats_top_eco,max_delays_ns,12.52
 ats_top_eco,period_ns,0.84
-ats_top_eco,power_mw,861.607
-ats_top_eco,setup_slack_ns,0.025132
+ats_top_eco,power_mw,862.607
+ats_top_eco,setup_slack_ns,0.01195
 ats_top_eco,synth_cells,5204
 ats_top_eco,timed_endpoints,11220
-ats_top_eco,wire_length_um,285074
+ats_top_eco,wire_length_um,287823

@@ -4,6 +4,59 @@ Sign-off runs
 Whole runs
 ----------
 
+Record run of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff SIGNOFF_FLAGS=--record`` ran on a clean clone of commit 2743276 (release 1.1's
+netlist freeze) with an empty ``build/``, from 09:56 to 12:37. It built every level to GDS,
+ran the whole run of each base level with ``--record``, the project's own checks, both late
+changes on the routed slice, the whole runs of the changed revision with ``--record``, the bench
+with each change's patches and the changed revision's own checks, and renewed ``runs/signoff.csv``.
+Every whole run gave SIGNOFF PASS, with ``record`` not applicable (figures written, not compared):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+     - Checks passed
+     - Setup / hold slack
+     - Finished
+   * - ``ats_slice``
+     - SIGNOFF PASS
+     - 28
+     - +8.5 / +4.8 ps
+     - 10:31
+   * - ``ats_arrival``
+     - SIGNOFF PASS
+     - 28
+     - +25.5 / +7.9 ps
+     - 10:41
+   * - ``ats_top``
+     - SIGNOFF PASS
+     - 29
+     - +12.0 / +3.4 ps
+     - 11:15
+   * - ``ats_slice_eco1``
+     - SIGNOFF PASS
+     - 29
+     - +7.7 / +4.8 ps
+     - 11:42
+   * - ``ats_slice_eco2``
+     - SIGNOFF PASS
+     - 29
+     - +8.2 / +4.9 ps
+     - 12:05
+   * - ``ats_top_eco``
+     - SIGNOFF PASS
+     - 29
+     - +12.0 / +3.4 ps
+     - 12:33
+
+The bench of this run is that of commit 2743276. The checks of review row R-1 and of the seed-2
+draws came later (``runs/verification.rst``), and ``signoff run --only bench`` on the slice with
+them gave the same recorded bench figures (the workload run's cycles and windows, the latencies).
+
 Release 1.0
 ~~~~~~~~~~~
 
