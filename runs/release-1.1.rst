@@ -193,3 +193,13 @@ The project's own checks passed in the same run: the scan shift through the slic
 since each lane's A5 register keeps one LRD bit less), the floorplan and threshold checks at every
 level, the four-state reset check, the bump check, and flat timing across the levels, which gave
 +6.5 ps of setup and +5.3 ps of hold (release 1.0: +7.5 and +7.8).
+
+Release run
+-----------
+
+``make release`` ran on a clean clone of commit 144c528 with an empty ``build/``, from 12:38 to
+15:25, and exited 0: SIGNOFF PASS under the release bars at every level of both revisions (the
+record check held every main figure within 2% of the record run's), the project's own checks of
+both revisions, and the hand-off of both (45 and 53 files) with the handed constraints timed
+against the project's. ``runs/signoff.rst`` (Release 1.1) has its table.
+

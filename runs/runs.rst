@@ -340,3 +340,63 @@ corner where marked), with overflow after global routing and the router's violat
      - incremental route of 334 nets
      - 0
      - 13,004
+   * - release-1.1
+     - 144c528
+     - ats_slice
+     - routed, filled, GDS; sign-off PASS, release bars
+     - +8.5 (sign-off)
+     - 0
+     - +4.8 (sign-off)
+     - as in record-1.1
+     - 0
+     - as in record-1.1
+   * - release-1.1
+     - 144c528
+     - ats_arrival
+     - routed, filled, GDS; sign-off PASS, release bars
+     - +25.5 (sign-off)
+     - 0
+     - +7.9 (sign-off)
+     - as in record-1.1
+     - 0
+     - as in record-1.1
+   * - release-1.1
+     - 144c528
+     - ats_top
+     - routed, filled, GDS; sign-off PASS, release bars
+     - +12.0 (sign-off)
+     - 0
+     - +3.4 (sign-off)
+     - as in record-1.1
+     - 0
+     - as in record-1.1
+   * - release-1.1
+     - 144c528
+     - ats_slice_eco1
+     - ECO 1 on the routed base; sign-off PASS, release bars
+     - +7.7 (sign-off)
+     - 0
+     - +4.8 (sign-off)
+     - as in record-1.1
+     - 0
+     - as in record-1.1
+   * - release-1.1
+     - 144c528
+     - ats_slice_eco2
+     - ECO 2 on ECO 1; sign-off PASS, release bars
+     - +8.2 (sign-off)
+     - 0
+     - +4.9 (sign-off)
+     - as in record-1.1
+     - 0
+     - as in record-1.1
+   * - release-1.1
+     - 144c528
+     - ats_top_eco
+     - the base top with the changed slice; sign-off PASS, release bars
+     - +12.0 (sign-off)
+     - 0
+     - +3.4 (sign-off)
+     - as in record-1.1
+     - 0
+     - as in record-1.1

@@ -4,6 +4,67 @@ Sign-off runs
 Whole runs
 ----------
 
+Release 1.1
+~~~~~~~~~~~
+
+``make release`` ran on a clean clone of commit 144c528 with an empty ``build/``, from 12:38 to
+15:25, and exited 0. It ran the same steps as release 1.0's release run, with ``--release`` at every
+level of both revisions, so that each record check compared the main figures with
+``runs/signoff.csv`` from the record run below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+     - Checks passed
+     - Setup / hold slack
+     - Mutants, all / control
+     - Finished
+   * - ``ats_slice``
+     - SIGNOFF PASS
+     - 29 (record 23 of 23)
+     - +8.5 / +4.8 ps
+     - 28 / 20
+     - 13:05
+   * - ``ats_arrival``
+     - SIGNOFF PASS
+     - 29 (record 23 of 23)
+     - +25.5 / +7.9 ps
+     - 30 / 18
+     - 13:15
+   * - ``ats_top``
+     - SIGNOFF PASS
+     - 30
+     - +12.0 / +3.4 ps
+     - 28 / 19
+     - 13:39
+   * - ``ats_slice_eco1``
+     - SIGNOFF PASS
+     - 30
+     - +7.7 / +4.8 ps
+     - 28 / 20
+     - 14:05
+   * - ``ats_slice_eco2``
+     - SIGNOFF PASS
+     - 30
+     - +8.2 / +4.9 ps
+     - 28 / 20
+     - 14:23
+   * - ``ats_top_eco``
+     - SIGNOFF PASS
+     - 30
+     - +12.0 / +3.4 ps
+     - 28 / 19
+     - 14:48
+
+Own checks in the same run: scan shift through the slice (3 chains, 18,493 flops), the arrival (2,
+9,288), the top (16, 85,171), the changed slice (3, 18,494) and the changed top (16, 85,175); the
+floorplan and threshold checks at every level; the four-state reset check; the bump check; flat
+timing +6.5 / +5.3 ps (base) and +5.4 / +5.3 ps (changed); ``make eco-bench`` twelve runs of each
+revision. Hand-off: 45 files (base) and 53 (changed), each level's handed constraints timed
+against the project's by ``make handoff-timing``.
+
 Record run of release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
