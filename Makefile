@@ -50,13 +50,18 @@ RTL_FILES ?= $(PACKAGE) $(filter-out $(PACKAGE),$(sort $(wildcard rtl/*.sv)))
 BLACKBOX_MODULES := $(if $(filter ats_top,$(LEVEL)),$(PARTITIONS),)
 SDC_FUNC := constraints/$(LEVEL).func.sdc
 SDC_SHIFT := constraints/$(LEVEL).shift.sdc
+# The functional SDCs read the speed grade from constraints/grade.tcl. The layout is built
+# once, at the faster grade, and signed off at both (each sign-off mode names its grade).
+LAYOUT_GRADE ?= 1250
+export ATS_GRADE := $(LAYOUT_GRADE)
+GRADE_TCL := constraints/grade.tcl
 
 # routed partitions as abstracts, for the top
 PARTITION_LEFS := $(foreach part,$(PARTITIONS),build/$(part)/views/$(part).lef)
 PARTITION_LIBS := $(foreach part,$(PARTITIONS),$(foreach corner,slow typical fast,build/$(part)/views/$(part)_$(corner).lib))
 PARTITION_GDS := $(foreach part,$(PARTITIONS),build/$(part)/8_final.gds)
 # the top's trunk reads each partition's insertion delay off its routed database
-PARTITION_FINALS := $(foreach part,$(PARTITIONS),build/$(part)/8_final.odb build/$(part)/8_final.spef constraints/$(part).func.sdc)
+PARTITION_FINALS := $(foreach part,$(PARTITIONS),build/$(part)/8_final.odb build/$(part)/8_final.spef constraints/$(part).func.sdc) $(GRADE_TCL)
 IS_TOP := $(filter ats_top,$(LEVEL))
 
 export LEVEL BUILD_DIR THREADS PLATFORM_DIR SLOW_LIBS TYPICAL_LIBS FAST_LIBS MACRO_LIBS
@@ -103,25 +108,25 @@ endef
 # The fast-corner report writes no database and is left out.
 COMMON_TCL := $(addprefix flow/common/,kit.tcl floorplan.tcl place.tcl scan.tcl) $(LAYOUT_HOOKS)
 LEVEL_TCL = flow/$(LEVEL)/setup.tcl flow/$(LEVEL)/$(1).tcl $(COMMON_TCL) $(2)
-LAYOUT_SETTINGS := $(LEVEL) $(DONT_USE_CELLS) $(MACROS) $(VTS)
+LAYOUT_SETTINGS := $(LEVEL) $(DONT_USE_CELLS) $(MACROS) $(VTS) grade=$(ATS_GRADE)
 TOP_LEFS := $(if $(IS_TOP),$(PARTITION_LEFS))
 TOP_VIEWS := $(if $(IS_TOP),$(PARTITION_LEFS) $(PARTITION_LIBS))
 
-SYNTH_INPUTS := $(RTL_FILES) $(SDC_FUNC) $(SYNTH_SCRIPT) tools/tools.mk
-FLOORPLAN_INPUTS = $(NETLIST) $(SDC_FUNC) $(call LEVEL_TCL,floorplan) $(TOP_VIEWS)
+SYNTH_INPUTS := $(RTL_FILES) $(SDC_FUNC) $(GRADE_TCL) $(SYNTH_SCRIPT) tools/tools.mk
+FLOORPLAN_INPUTS = $(NETLIST) $(SDC_FUNC) $(GRADE_TCL) $(call LEVEL_TCL,floorplan) $(TOP_VIEWS)
 SCAN_INPUTS = $(FLOORPLAN) $(call LEVEL_TCL,scan) $(TOP_VIEWS)
-PLACE_INPUTS = $(SCANNED) $(SDC_FUNC) $(call LEVEL_TCL,place) $(TOP_VIEWS)
-CLOCK_INPUTS = $(PLACED) $(SDC_FUNC) $(call LEVEL_TCL,clock,flow/common/clock.tcl) $(TOP_VIEWS) $(if $(IS_TOP),$(PARTITION_FINALS))
-GROUTE_INPUTS = $(CLOCKED) $(SDC_FUNC) $(call LEVEL_TCL,groute,flow/common/route.tcl) $(TOP_VIEWS)
-ROUTE_INPUTS = $(GROUTED) $(SDC_FUNC) $(call LEVEL_TCL,route,flow/common/route.tcl) $(TOP_VIEWS)
-REPAIR_INPUTS = $(ROUTED) $(SDC_FUNC) $(SDC_SHIFT) flow/$(LEVEL)/setup.tcl flow/common/routed_repair.tcl flow/common/route.tcl \
+PLACE_INPUTS = $(SCANNED) $(SDC_FUNC) $(GRADE_TCL) $(call LEVEL_TCL,place) $(TOP_VIEWS)
+CLOCK_INPUTS = $(PLACED) $(SDC_FUNC) $(GRADE_TCL) $(call LEVEL_TCL,clock,flow/common/clock.tcl) $(TOP_VIEWS) $(if $(IS_TOP),$(PARTITION_FINALS))
+GROUTE_INPUTS = $(CLOCKED) $(SDC_FUNC) $(GRADE_TCL) $(call LEVEL_TCL,groute,flow/common/route.tcl) $(TOP_VIEWS)
+ROUTE_INPUTS = $(GROUTED) $(SDC_FUNC) $(GRADE_TCL) $(call LEVEL_TCL,route,flow/common/route.tcl) $(TOP_VIEWS)
+REPAIR_INPUTS = $(ROUTED) $(SDC_FUNC) $(GRADE_TCL) $(SDC_SHIFT) flow/$(LEVEL)/setup.tcl flow/common/routed_repair.tcl flow/common/route.tcl \
     $(COMMON_TCL) $(TOP_VIEWS)
-FINAL_INPUTS = $(REPAIRED) $(SDC_FUNC) $(call LEVEL_TCL,final,flow/common/route.tcl) $(TOP_VIEWS)
-VIEW_INPUTS = $(FINAL) $(SDC_FUNC) flow/$(LEVEL)/views.tcl flow/common/kit.tcl flow/common/views.tcl $(TOP_VIEWS)
+FINAL_INPUTS = $(REPAIRED) $(SDC_FUNC) $(GRADE_TCL) $(call LEVEL_TCL,final,flow/common/route.tcl) $(TOP_VIEWS)
+VIEW_INPUTS = $(FINAL) $(SDC_FUNC) $(GRADE_TCL) flow/$(LEVEL)/views.tcl flow/common/kit.tcl flow/common/views.tcl $(TOP_VIEWS)
 GDS_INPUTS = $(FINAL) scripts/merge_gds.py $(if $(IS_TOP),$(PARTITION_GDS))
 
 $(STAMPS)/synth.hash: $(SYNTH_INPUTS) FORCE
-	$(call write_stamp,$(SYNTH_INPUTS),$(LEVEL) $(DONT_USE_CELLS) $(BLACKBOX_MODULES))
+	$(call write_stamp,$(SYNTH_INPUTS),$(LEVEL) $(DONT_USE_CELLS) $(BLACKBOX_MODULES) grade=$(ATS_GRADE))
 $(STAMPS)/floorplan.hash: $(FLOORPLAN_INPUTS) FORCE
 	$(call write_stamp,$(FLOORPLAN_INPUTS),$(LAYOUT_SETTINGS))
 $(STAMPS)/scan.hash: $(SCAN_INPUTS) FORCE

@@ -10,10 +10,12 @@ gds = "build/ats_arrival/8_final.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/ats_arrival.func.sdc"]
+vars = { ATS_GRADE = "1190" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/ats_arrival.shift.sdc"]
+vars = { ATS_GRADE = "1190" }
 
 [[macro]]
 name = "fakeram_256x64"

@@ -10,10 +10,12 @@ gds = "build/ats_slice/8_final.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/ats_slice.func.sdc"]
+vars = { ATS_GRADE = "1190" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/ats_slice.shift.sdc"]
+vars = { ATS_GRADE = "1190" }
 
 [[macro]]
 name = "fakeregfile_128x64"

@@ -16,10 +16,12 @@ keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
 [[mode]]
 name = "func"
 sdc = ["constraints/ats_slice.func.sdc"]
+vars = { ATS_GRADE = "1190" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/ats_slice.shift.sdc"]
+vars = { ATS_GRADE = "1190" }
 
 [[macro]]
 name = "fakeregfile_128x64"

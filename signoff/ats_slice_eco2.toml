@@ -19,10 +19,12 @@ reason = "the boundary register of ctrl[7] is the change's one new flop, on an e
 [[mode]]
 name = "func"
 sdc = ["constraints/ats_slice.func.sdc"]
+vars = { ATS_GRADE = "1190" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/ats_slice.shift.sdc"]
+vars = { ATS_GRADE = "1190" }
 
 [[macro]]
 name = "fakeregfile_128x64"
