@@ -36,7 +36,18 @@ if {$level eq "ats_slice"} {
     set_path_margin 80 -to [get_cells u_heads.eligible*]
 }
 
-synthesize -effort high
+# At 800 ps the slice's layout missed by 25 to 45 ps on three more register groups, each
+# with 250 to 450 ps of logic: the register-file read into R3 (entry decode and arrival
+# rebuild), the group-time select into R3, and the R4 result into the 128 head-time
+# registers. They are built with a margin, and the slice with the longest search.
+set effort high
+if {$level eq "ats_slice" && $env(ATS_GRADE) eq "1250"} {
+    set_path_margin 60 -to [get_cells {u_recompute.r3_lrd* u_recompute.r3_etf* u_recompute.r3_arrival* u_recompute.r3_group*}]
+    set_path_margin 60 -to [get_cells u_heads.g_head*.time_register*]
+    set effort max
+}
+
+synthesize -effort $effort
 report_results > $build/reports/synth_results.txt
 report_cell_usage > $build/reports/synth_cells.txt
 write_netlist $env(NETLIST)
