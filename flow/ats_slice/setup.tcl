@@ -51,6 +51,14 @@ set clock_max_skew 25
 set clock_cluster_diameter 30
 set setup_margin 10
 set hold_margin 12
+# At 800 ps the R2 and R3 paths of a queue fetch lost 40 to 57 ps to clock skew between
+# registers of one tree, so leaf clocks may move by up to 40 ps where data paths gain.
+set clock_useful_skew 40
+# Late nets of 100 to 200 um ran at three times the delay per mm that the upper layers give,
+# so setup repair on global routes widens them, and the routed repair ends with rounds that
+# route late long nets again on faster layers.
+set wide_late_nets 1
+set routed_rounds 1
 # Repair on the routed database works on extracted wires, so it keeps only a small
 # margin for the difference to sign-off's own extraction.
 set routed_setup_margin 8

@@ -1,7 +1,11 @@
 # Reading the kit, the netlist and the constraints
 
-# Options that the layout tool offers beyond OpenROAD's come from its hooks.
+# Options that the layout tool offers beyond OpenROAD's come from its hooks. Without them
+# these steps do nothing, and the flow still runs in OpenROAD.
 set hold_repair_options {}
+proc tune_clock_tree {useful_skew} {}
+proc widen_late_nets {} {}
+proc routed_timing_rounds {setup_margin bottom top} {}
 if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
     source $::env(LAYOUT_HOOKS)
 }

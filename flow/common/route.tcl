@@ -20,6 +20,9 @@ proc route_globally {adjustment setup_margin hold_margin} {
 
     global_route -start_incremental
     repair_design
+    if {[info exists ::wide_late_nets] && $::wide_late_nets} {
+        widen_late_nets
+    }
     repair_timing -setup -setup_margin $setup_margin
     repair_timing -hold -hold_margin $hold_margin
     detailed_placement

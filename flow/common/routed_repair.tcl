@@ -136,6 +136,13 @@ set_propagated_clock [all_clocks]
 set touchup_margin 2
 lassign [split $signal_layers -] bottom top
 set violations [repair_routed $::env(REPAIR_STEPS) $routed_setup_margin $routed_hold_margin $bottom $top $stage]
+
+# Where the level asks for them, rounds of repair that route late long nets again follow
+# the first setup repair at the slow corner. The router then clears what the rounds left.
+if {[info exists routed_rounds] && $routed_rounds && "setup" in $::env(REPAIR_STEPS)} {
+    routed_timing_rounds $routed_setup_margin $bottom $top
+    set violations [route_in_detail $bottom $top $stage]
+}
 read_extracted_wires $spef
 read_sdc $::env(REPAIR_SDC)
 set_propagated_clock [all_clocks]
