@@ -1,0 +1,593 @@
+Speed grade 1.25 GHz
+====================
+
+The 1.25 GHz grade runs ``core_clk`` at 800 ps and ``axi_clk`` at 1600 ps. The functional
+constraints take the grade from ``constraints/grade.tcl``, and every port budget keeps its share of
+the period: 560 ps outside each partition port, and at the top 320 ps for the arrival lanes, credit
+returns and drop lanes, 440 ps for the time of day, 360 ps for the release lanes and credits, 800 ps
+for AXI4-Lite and 400 ps for scan. This record starts from release 1.1's layouts, which
+were closed at 840 ps.
+
+Release 1.1's layouts at 800 ps
+-------------------------------
+
+We timed release 1.1's final databases (the build of ``make release`` on a clean clone of commit
+144c528) with the constraints of the 1.25 GHz grade, at commit f969f48 of branch
+``grade-baseline``, which is 144c528 with the grade's constraints and configurations added. No
+layout was built again. Each level ran
+``signoff run signoff/LEVEL_1250.toml --only timing --out DIR`` on its own, the slice from 16:21 to
+16:38, the arrival partition from 16:38 to 16:45 and the top from 16:45 to 16:48. The flat timing
+ran as ``make flat-timing ATS_GRADE=1250 LAYOUT_GRADE=1250 THREADS=4`` from 16:34 to 16:35, and its
+path reports confirm the period (``800.0  800.0   clock core_clk (rise edge)``). It reads each
+level's parasitics from the layout flow, not sign-off's own extraction.
+
+The classes are those of the worst-paths record (register to register, input to register, register
+to output, macro, clock gating), taken from each endpoint and its worst startpoint in the sign-off
+endpoint tables. At the top a partition pin counts as a macro pin, while in the flat design only the
+SRAMs do. The flat classes come from a listing of every endpoint in a session of the flat timing
+script, which gave the same totals as ``make flat-timing``. Paths through the SRAMs rest on
+typical-only views and are estimates. Path make-up was read in a timing session of our own on each
+run's database and parasitics, which gave the run's own worst slack.
+
+Only the functional mode at SS fails. Against release 1.1's whole runs at 840 ps, every register
+path on ``core_clk`` lost exactly 40 ps and every one on ``axi_clk`` 80 ps. Partition ports lost
+12 ps, and the top's ports 18 ps (time of day), 20 ps (scan), 22 ps (release), 24 ps (arrival,
+credit returns and drops) or 40 ps (AXI4-Lite). Hold moved by 0.0 ps at every endpoint, since no
+hold budget depends on the period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Setup SS, 840 ps
+     - Setup SS, 800 ps
+     - Failing endpoints
+     - TNS (ps)
+     - Hold FF, 840 and 800 ps
+   * - ``ats_slice``
+     - +8.5
+     - -25.3
+     - 113
+     - -820.8
+     - +4.8
+   * - ``ats_arrival``
+     - +25.5
+     - -13.8
+     - 17
+     - -81.0
+     - +7.9
+   * - ``ats_top``
+     - +12.0
+     - -8.1
+     - 20
+     - -47.1
+     - +3.4
+   * - flat
+     - +6.5
+     - -33.5
+     - 755
+     - -7,804.2
+     - +5.3
+
+The top's run also fails its minimum-period check on the partitions. The slice's Liberty view
+gives a minimum period of 833.5 ps and the arrival partition's 818.4 ps, which is 840 ps less each
+partition's worst setup slack in the layout flow (+6.5 and +21.6 ps). At 800 ps they miss by
+33.5 ps (four instances) and 18.4 ps.
+
+Figures by class
+~~~~~~~~~~~~~~~~
+
+Setup is at SS and hold at FF, both in functional mode. Worst and tenth-worst endpoint slack and
+total negative slack are in ps.
+
+.. list-table:: Regulator slice
+   :header-rows: 1
+
+   * - Class
+     - Check
+     - Worst
+     - 10th
+     - TNS
+     - Failing
+   * - register to register
+     - setup
+     - -25.3
+     - -17.7
+     - -697.6
+     - 83
+   * - input to register
+     - setup
+     - -3.5
+     - -0.2
+     - -18.4
+     - 13
+   * - register to output
+     - setup
+     - +28.7
+     - +47.8
+     - 0
+     - 0
+   * - macro
+     - setup
+     - -18.0
+     - -4.3
+     - -104.8
+     - 17
+   * - clock gating
+     - setup
+     - +98.3
+     - +118.5
+     - 0
+     - 0
+   * - register to register
+     - hold
+     - +4.8
+     - +7.9
+     - 0
+     - 0
+   * - input to register
+     - hold
+     - +5.6
+     - +6.4
+     - 0
+     - 0
+   * - register to output
+     - hold
+     - +37.6
+     - +38.4
+     - 0
+     - 0
+   * - macro
+     - hold
+     - +9.8
+     - +20.1
+     - 0
+     - 0
+   * - clock gating
+     - hold
+     - +97.6
+     - +106.7
+     - 0
+     - 0
+
+.. list-table:: Arrival partition
+   :header-rows: 1
+
+   * - Class
+     - Check
+     - Worst
+     - 10th
+     - TNS
+     - Failing
+   * - register to register
+     - setup
+     - -13.8
+     - -4.3
+     - -81.0
+     - 17
+   * - input to register
+     - setup
+     - +13.5
+     - +17.2
+     - 0
+     - 0
+   * - register to output
+     - setup
+     - +50.1
+     - +66.1
+     - 0
+     - 0
+   * - macro
+     - setup
+     - +63.8
+     - +85.4
+     - 0
+     - 0
+   * - clock gating
+     - setup
+     - +13.8
+     - +180.1
+     - 0
+     - 0
+   * - register to register
+     - hold
+     - +7.9
+     - +10.8
+     - 0
+     - 0
+   * - input to register
+     - hold
+     - +11.3
+     - +12.1
+     - 0
+     - 0
+   * - register to output
+     - hold
+     - +42.8
+     - +45.6
+     - 0
+     - 0
+   * - macro
+     - hold
+     - +19.0
+     - +23.1
+     - 0
+     - 0
+   * - clock gating
+     - hold
+     - +22.4
+     - +103.6
+     - 0
+     - 0
+
+.. list-table:: Top
+   :header-rows: 1
+
+   * - Class
+     - Check
+     - Worst
+     - 10th
+     - TNS
+     - Failing
+   * - register to register
+     - setup
+     - -1.7
+     - +17.9
+     - -2.2
+     - 2
+   * - input to register
+     - setup
+     - -8.1
+     - -2.2
+     - -44.8
+     - 18
+   * - register to output
+     - setup
+     - +137.1
+     - +177.9
+     - 0
+     - 0
+   * - macro
+     - setup
+     - +40.9
+     - +75.9
+     - 0
+     - 0
+   * - clock gating
+     - setup
+     - +77.1
+     - +149.5
+     - 0
+     - 0
+   * - register to register
+     - hold
+     - +12.6
+     - +15.3
+     - 0
+     - 0
+   * - input to register
+     - hold
+     - +3.4
+     - +18.2
+     - 0
+     - 0
+   * - register to output
+     - hold
+     - +50.9
+     - +52.7
+     - 0
+     - 0
+   * - macro
+     - hold
+     - +19.4
+     - +36.2
+     - 0
+     - 0
+   * - clock gating
+     - hold
+     - +72.6
+     - +142.6
+     - 0
+     - 0
+
+.. list-table:: Flat top
+   :header-rows: 1
+
+   * - Class
+     - Check
+     - Worst
+     - 10th
+     - TNS
+     - Failing
+   * - register to register
+     - setup
+     - -33.5
+     - -30.2
+     - -7,635.7
+     - 717
+   * - input to register
+     - setup
+     - -6.4
+     - -2.8
+     - -55.4
+     - 18
+   * - register to output
+     - setup
+     - +68.3
+     - +87.6
+     - 0
+     - 0
+   * - macro
+     - setup
+     - -12.0
+     - -5.6
+     - -113.1
+     - 20
+   * - clock gating
+     - setup
+     - +68.7
+     - +80.2
+     - 0
+     - 0
+   * - register to register
+     - hold
+     - +5.3
+     - +6.3
+     - 0
+     - 0
+   * - input to register
+     - hold
+     - +11.0
+     - +17.5
+     - 0
+     - 0
+   * - register to output
+     - hold
+     - +17.7
+     - +19.7
+     - 0
+     - 0
+   * - macro
+     - hold
+     - +9.0
+     - +15.2
+     - 0
+     - 0
+   * - clock gating
+     - hold
+     - +63.2
+     - +92.0
+     - 0
+     - 0
+
+Nothing fails in the other mode and corner pairs. The worst figures there are below (ps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Setup SS shift
+     - Setup FF func
+     - Setup FF shift
+     - Hold SS func and shift
+     - Hold FF shift
+   * - ``ats_slice``
+     - +7,756.5
+     - +73.7
+     - +7,833.7
+     - +20.2
+     - +4.8
+   * - ``ats_arrival``
+     - +7,773.5
+     - +103.0
+     - +7,863.0
+     - +29.5
+     - +7.9
+   * - ``ats_top``
+     - +7,468.9
+     - +168.9
+     - +7,735.7
+     - +32.9
+     - +3.4
+   * - flat
+     - +7,457.4
+     - +144.7
+     - +7,732.2
+     - +23.4
+     - +5.3
+
+Causes of the failing classes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+**Slice, register to register (83 endpoints).** The worst is the F stage's eligibility compare,
+from a time copy to a queue's eligible flag (18 endpoints). It is logic depth. The copy's register
+takes 110 ps from its clock into an inverter with 39 loads, and ten compare gates follow, two of
+them driving 11.5 fF and 25.9 fF of wire. The capture register's clock arrives 35 ps before the
+launch's, of which 9.9 ps come back as common path::
+
+    302.9 ^ now_class[5][3]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+    413.3 ^ now_class[5][3]$_DFF_P_/QN (SDFHx1_ASAP7_75t_R)
+    448.5 v _066379_/Y (INVx5_ASAP7_75t_SL)                fanout 39
+    920.9 v _079662_/Y (OA211x2_ASAP7_75t_SL)              25.9 fF, slew 120.6
+   1047.3 ^ u_heads.eligible[95]$_SDFF_PP0_/D
+   1067.6 ^ u_heads.eligible[95]$_SDFF_PP0_/CLK             9.9 reconvergence
+    -25.3   slack (VIOLATED)
+
+The rest are the recompute engine. R3 to R4 (30 endpoints, worst ``r3_lrd[0]`` to
+``r4_arrival_candidate[61]``, -20.5 ps) is the 48-bit sum ``BET + LRD``, 21 gates through full
+adders and majority cells, 659 ps after the launch register's 68 ps. R4 to R5 (5 endpoints,
+``r4_group_candidate[13]`` to ``r5_bucket[57]``, -18.6 ps) is 19 gates whose last inverter drives
+10.5 fF at a 114 ps slew, which raises the setup time to 51.3 ps. The write of ``GET`` from R4 into
+the head time registers (27 endpoints, -19.5 ps) carries five hold buffers at the register's pin,
+170 ps of the path. At FF they add 73.0 ps and the pin keeps +86.4 ps of hold::
+
+    310.9 ^ u_recompute.r4_group[1]$_DFF_P_/CLK
+    918.2 v rebuffer4050/Y (INVx3_ASAP7_75t_SL)            fanout 21
+    969.1 v hold19154/Y (BUFx2_ASAP7_75t_R)
+   1087.8 v hold19158/Y (BUFx2_ASAP7_75t_R)
+   1087.9 v u_heads.g_head[11].time_register[14]$_DFF_P_/D
+    -19.5   slack (VIOLATED)
+
+The pending list's count (2 endpoints, -19.4 ps) is 22 gates from a queue count through a carry
+chain, and one ``r3_etf`` bit (-0.1 ps) loses 155 ps on a buffer behind a 64-load net.
+
+**Slice, macro (17 endpoints, estimates).** Twelve are the flow-state read into
+``r4_scheduler`` and five the queue read into ``r3_arrival``. The register file takes 240 ps from
+its clock to data, and its clock comes from its own buffer 41 ps after the capture register's
+(9.9 ps come back as common path). Thirteen gates follow, the last driving 11.0 fF::
+
+    288.6 ^ u_recompute.g_state[0].u_state.u_macro/rclk (fakeregfile_128x64)
+    528.4 v u_recompute.g_state[0].u_state.u_macro/rdata_out[25] (fakeregfile_128x64)
+   1004.2 ^ _088251_/Y (AO32x1_ASAP7_75t_SL)               11.0 fF, slew 122.9
+   1012.8 ^ u_recompute.r4_scheduler[49]$_DFF_P_/D
+   1047.4 ^ u_recompute.r4_scheduler[49]$_DFF_P_/CLK
+    -18.0   slack (VIOLATED)
+
+The worst queue read, ``g_bank[4].u_low`` into ``r3_arrival[46]`` (-5.6 ps), has the same 240 ps
+read, 14 gates and a macro clock 27 ps after the capture register's.
+
+**Slice, input to register (13 endpoints).** Twelve lane entry bits and one release credit. The
+560 ps budget leaves 240 ps, and three hold buffers for the zero minimum delay take 130 ps of it.
+At FF they add 59.1 ps and the pin keeps +35.3 ps of hold. The capture register's clock is also
+41.5 ps ahead of the reference register's::
+
+    305.4 ^ u_heads.g_head[77].desc_register[38]$_DFF_P_/CLK  reference
+    865.4 v input external delay
+    895.2 v input7269/Y (BUFx3_ASAP7_75t_SL)
+   1024.9 v in_entry[37]$_DFF_P_/D                         after hold11439, hold11440, hold23176
+   1063.9 ^ in_entry[37]$_DFF_P_/CLK
+     -3.5   slack (VIOLATED)
+
+**Arrival partition, register to register (17 endpoints).** All are A3 to A4 products
+(``a4_etf_low``, ``a4_lrd_high``, ``a4_lrd_low``, ``a4_etf_high``). They are logic depth, 20 gates
+through the partial products and their adders, one of them an OR gate with 28 loads, and the A4
+register's clock comes 28.6 ps before the A3 register's (16.8 ps back as common path)::
+
+    250.2 ^ g_lane[2].u_lane.a3_word[19]$_DFF_P_/CLK
+    425.9 ^ _37466_/Y (OR2x2_ASAP7_75t_SL)                 fanout 28, slew 98.4
+    997.2 ^ g_lane[2].u_lane.a4_etf_low[27]$_DFF_P_/D
+   1021.6 ^ g_lane[2].u_lane.a4_etf_low[27]$_DFF_P_/CLK
+    -13.8   slack (VIOLATED)
+
+**Top, input to register (18 endpoints).** Seventeen time-of-day bits and ``scan_in[14]``. Both are
+the port budget with hold padding. At SS the reference register is a pass counter register in the
+north band at 521.6 ps, while ``tod_edge`` is clocked at 461.3 ps and ``acknowledge_error`` at
+455.1 ps, so the budgets start 60 to 66 ps late for them. The pins also carry hold buffers for
+the zero minimum delay, eight on ``tod[31]`` (235 ps) and seven on ``scan_in[14]`` (277 ps). At FF
+these add 95.5 and 113.6 ps and leave +48.3 and +76.2 ps of hold::
+
+    521.6 ^ u_register_bank.g_counter[3].u_pass.high[15]$_DFF_P_/CLK  reference
+    961.6 v input external delay
+   1015.6 v hold4259/Y (BUFx2_ASAP7_75t_R)
+   1219.6 v tod_edge[31]$_DFF_P_/D                         after hold4266
+   1261.3 ^ tod_edge[31]$_DFF_P_/CLK
+     -4.8   slack (VIOLATED)
+
+**Top, register to register (2 endpoints).** Discard counter 0 and pass counter 2 snapshot the
+high word's carry through 17 or 18 gates, most of them OR3 and OR4 (703 ps from the clock). The
+snapshot register's clock comes through its gate 76 ps before the counter's, and 40 ps of that come
+back as common path (``high[0]`` to ``high_snapshot[31]``, -1.7 ps).
+
+Four of these populations carry more hold padding than sign-off's own hold check asks for. Going
+by the buffers' delays at FF, the head time registers would keep about +13 ps of hold with none of
+their five buffers, and the lane entry, time-of-day and scan inputs could each lose part of theirs,
+where every buffer costs 29 to 59 ps of setup at SS. The layout flow placed them with its own
+port references and margins, and we did not trace which stage placed each one.
+
+**Flat.** The same populations fail in every slice instance and in the arrival partition, with
+the top's inputs. The flat run is worse than the levels because the layout flow's parasitics are
+slower on these paths than sign-off's extraction. The worst compare (``u_slice3``) takes 754.8 ps
+from clock to data against 744.4 ps in the slice's own run.
+
+What earlier records said, at 800 ps
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The slice's worst is not the queue read into ``r3_arrival`` any more. The description of that
+  path (a 240 ps read, about a dozen gates, a macro clock 42 ps after the capture register's) now
+  fits the flow-state read into ``r4_scheduler`` (-18.0 ps). The worst ``r3_arrival`` path starts
+  at ``g_bank[4].u_low``, not ``g_bank[3].u_high``, and misses by 5.6 ps with a 27 ps macro lead.
+* ``lane_valid`` into ``in_valid`` keeps +14.4 ps. The port budget limits the lane entry bits
+  instead (-3.5 ps), with the hold buffers described above.
+* The eligibility compare, R3 to R4 and R4 to R5 stood at +14.7, +19.5 and +21.4 ps in release
+  1.1 at 840 ps, and now miss by 25.3, 20.5 and 18.6 ps. The ``GET`` write into the head time
+  registers (-19.5 ps) and the pending count (-19.4 ps) join them.
+* The arrival partition's A3 to A4 products are its only failing paths (-13.8 ps).
+* The top's paths near +12 ps (``scan_in[14]`` at +12.0 ps) now miss by 8.1 ps, with 17 time-of-day
+  bits and two counter snapshots.
+
+Hold on ``rel1_credit[6]``
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.0's sign-off endpoint table gives ``rel1_credit[6]`` into ``rel_credit[14]`` +27.7 ps of
+hold at FF, in both modes. Its +13.0 ps was the top's worst hold, on a counter's scan path. We timed
+release 1.0's top DEF (the same file by hash as its sign-off input) again at FF with fresh
+extraction, and the path gave +27.7 ps again. The top's netlist is the same in both releases. Its
+layout and the partitions' Liberty views are not, but the path touches no partition pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - At FF (ps)
+     - Release 1.0
+     - Release 1.1
+   * - Reference register
+     - ``g_slice_edge[3].u_drop_residence.out_data[33]``
+     - ``u_register_bank.g_counter[3].u_pass.high_snapshot[18]``
+   * - Reference clock, early
+     - 300.7
+     - 272.7
+   * - Data path
+     - 78.4
+     - 63.9
+   * - ``rel_credit[14]`` clock, late
+     - 339.2
+     - 324.4
+   * - Library hold time
+     - 4.1
+     - 0.8
+   * - Slack
+     - +27.7
+     - +3.4
+
+The top's layout changed in its clock trunk and in its hold buffers. Release 1.1's partitions
+came out with shorter clock trees (sign-off's mean latency at SS fell from 336.3 to 284.7 ps in the
+slice and from 276.0 to 238.6 ps in the arrival partition), and the top's trunk delays every group
+to the latest partition, so the top's registers are clocked earlier too. The register nearest
+their mean at FF, from which the input delays count, was a south edge register at 321.4 ps in
+release 1.0 and is a north-band snapshot register at 291.9 ps in release 1.1. Its early clock is
+28.0 ps earlier, while the south tap of ``u_slice1``'s edge registers lost only 14.8 ps. That takes
+13.2 ps::
+
+    release 1.0
+    300.7 ^ g_slice_edge[3].u_drop_residence.out_data[33]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+    339.2 ^ rel_credit[14]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+    release 1.1
+    272.7 ^ u_register_bank.g_counter[3].u_pass.high_snapshot[18]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+    324.4 ^ rel_credit[14]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+
+The data path is 14.5 ps shorter. Release 1.0 had three hold buffers after the AND gate, and
+release 1.1 has none, only a load buffer after the input buffer::
+
+    release 1.0
+    312.9 v input2161/Y (BUFx3_ASAP7_75t_SL)
+    343.8 v _08982_/Y (AND2x2_ASAP7_75t_R)
+    379.1 v rel_credit[14]$_DFF_P_/D                        after hold5268, hold5269, hold8084
+    release 1.1
+    284.7 v input2201/Y (BUFx3_ASAP7_75t_SL)
+    312.8 v load_slew6152/Y (BUFx2_ASAP7_75t_R)
+    336.6 v rel_credit[14]$_DFF_P_/D                        after _08982_ (AND2x2_ASAP7_75t_R)
+
+The layout flow's own fast report shows the path at +11.0 ps (capture clock 318.6 ps against
+sign-off's 324.4 ps). That is above the 4 ps margin of the repair after routing, which pads only
+endpoints below it, so nothing was added. The cause is therefore the top's rebuilt clock trunk
+together with that margin, not the partition views themselves. The path keeps +3.4 ps at 800 ps,
+since hold does not depend on the period.
+
+Not run or not checked
+~~~~~~~~~~~~~~~~~~~~~~
+
+Only the timing checks ran, so this is no sign-off. The partitions' Liberty views are release
+1.1's, built at 840 ps. Release 1.0's path was timed with release 1.1's partition views, which this
+path does not reach, and it gave release 1.0's figure exactly. Whole runs at 840 ps were not
+repeated, and the 840 ps figures above are those of release 1.1's whole runs in the same build.
+The TT corner was timed by the runs but is not read here.
