@@ -20,6 +20,19 @@ proc finish_placement {} {
             $inst setDoNotTouch 1
         }
     }
+    # Where the placer's own repair had already put a buffer on a port, no new one comes,
+    # and setup repair later took that buffer out (lane_valid of the slice at 800 ps). The
+    # buffer next to each port is therefore kept, new or not.
+    foreach term [$block getBTerms] {
+        set net [$term getNet]
+        if {$net eq "NULL" || [$net getSigType] ni {SIGNAL}} continue
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[string match BUF* [[$inst getMaster] getName]]} {
+                $inst setDoNotTouch 1
+            }
+        }
+    }
     estimate_parasitics -placement
     repair_design
     detailed_placement
