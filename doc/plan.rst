@@ -20,7 +20,8 @@ leaves on release lane 2 with the descriptor it came with.
 
 The clock is 1.19 GHz (840 ps) because one 800GbE minimum frame with preamble and gap (84 bytes)
 takes exactly 840 ps. Every slice therefore accepts one descriptor and releases one descriptor a
-cycle.
+cycle. A faster speed grade of the same layout runs at 1.25 GHz (800 ps), which gives the egress
+pipeline 5% overspeed over the minimum-frame rate (see the 1.25 GHz grade below).
 
 Levels and sizes
 ----------------
@@ -797,13 +798,16 @@ Clocking
    :header-rows: 1
 
    * - Clock
-     - Period
+     - Period, 1.19 GHz grade
+     - Period, 1.25 GHz grade
      - Domain
    * - ``core_clk``
      - 840 ps
+     - 800 ps
      - everything but the AXI4-Lite slave
    * - ``axi_clk``
      - 1680 ps
+     - 1600 ps
      - AXI4-Lite slave and its response logic
 
 ``axi_clk`` is ``core_clk`` divided by two outside the block, with its rising edges on rising edges
@@ -923,60 +927,98 @@ Partition port budgets
 ----------------------
 
 Every partition port has a register at the partition's boundary, so every path between partitions,
-or between a partition and a top edge register, is register to register within 840 ps. We split it
-into the sender's part, the top's wire and the receiver's part, with the 25 ps setup uncertainty
-counted once.
+or between a partition and a top edge register, is register to register within one period. We split
+it into the sender's part, the top's wire and the receiver's part, with the 25 ps setup uncertainty
+counted once. Each partition keeps 30% of the period, uncertainty included, and the rest is outside.
 
 .. list-table::
    :header-rows: 1
 
    * - Part
-     - Budget
+     - 1.19 GHz (840 ps)
+     - 1.25 GHz (800 ps)
      - Holds
    * - sender, clock to pin
      - 227 ps
+     - 215 ps
      - clock to output of the boundary register and a few micrometers of wire
    * - top wire
      - 361 ps
+     - 345 ps
      - up to about 370 um of buffered wire in the south band, and clock skew between the two ends
    * - receiver, pin to register
      - 227 ps
+     - 215 ps
      - a few micrometers of wire and setup
    * - uncertainty
      - 25 ps
+     - 25 ps
      -
 
-A partition's input delay and output delay are therefore both 588 ps (840 - 227 - 25), with a
-minimum of 0. The longest top wire, from slice 0 to the buffer manager's pins, is estimated at about
+A partition's input delay and output delay are therefore both 70% of the period, 588 ps at
+1.19 GHz and 560 ps at 1.25 GHz, with a minimum of 0. The longest top wire, from slice 0 to the buffer manager's pins, is estimated at about
 200 ps from the kit's layer resistance and capacitance, leaving about 160 ps. In shift mode partition
 scan ports take 2.0 ns on each side, like the top's.
 
-The top's own pins keep what the requirements, section Targets, leave after the outside world.
+The top's own pins keep what the requirements, section Targets, leave after the outside world. The
+outside part is the same share of the period at both grades.
 
 .. list-table::
    :header-rows: 1
 
    * - Top pins
-     - Outside
-     - Pin to edge register or back, after 25 ps uncertainty
+     - Share of the period
+     - Outside, 1.19 GHz
+     - Inside, 1.19 GHz
+     - Outside, 1.25 GHz
+     - Inside, 1.25 GHz
    * - arrival lanes, input
+     - 40%
      - 336 ps
      - 479 ps
+     - 320 ps
+     - 455 ps
    * - time of day, input
+     - 55%
      - 462 ps
      - 353 ps
+     - 440 ps
+     - 335 ps
    * - release credits, input
+     - 45%
      - 378 ps
      - 437 ps
+     - 360 ps
+     - 415 ps
    * - release lanes, output
+     - 45%
      - 378 ps
      - 437 ps
+     - 360 ps
+     - 415 ps
    * - arrival credits and both drop lanes, output
+     - 40%
      - 336 ps
      - 479 ps
+     - 320 ps
+     - 455 ps
    * - AXI4-Lite, both directions on ``axi_clk``
+     - 50% of ``axi_clk``
      - 840 ps
      - 815 ps
+     - 800 ps
+     - 775 ps
+   * - clocks, resets and scan in functional mode
+     - 50%
+     - 420 ps
+     - 395 ps
+     - 400 ps
+     - 375 ps
+
+The inside column is what is left after the outside part and the 25 ps setup uncertainty. One file
+of grade settings holds both periods and every share, and each functional-mode constraint file
+reads it, so the two grades differ only in the period and these budgets. The handed constraints of
+each grade are written from the same files.
 
 Floorplan
 ---------
@@ -1224,6 +1266,82 @@ run record "Power grids and static drop" gives the analysis.
      - rails, M5 and M6 straps in the bands; M7 pairs every 10.8 um in the bands and every 2.7 um
        over each partition on its pins; M8 and M9 pairs of 1.6 um every 5.4 um, fed from the
        bump array that the integration notes give (Power bumps).
+
+The 1.25 GHz grade
+------------------
+
+The same layouts are signed off at two speed grades: 1.19 GHz (840 ps), the specification's target,
+and 1.25 GHz (800 ps), which gives the egress pipeline 5% overspeed over the 800GbE minimum-frame
+rate. Each level is laid out once, with its constraints at 800 ps, and the same GDS is signed off
+with each grade's constraints and limits. Function, outline, pins, partition places and channels are
+the same at both grades, and so is every other limit (uncertainty, derates, drop, layers, cell
+ceilings, the SLVT share, throughput and successor latency). Register-file and flow-table power
+scale with the clock, to 2.1 and 2.625 mW a macro.
+
+Release 1.1's layouts timed at 800 ps missed only at the slow corner in functional mode: every
+register path lost exactly 40 ps, partition ports 12 ps and the top's ports 18 to 40 ps. Hold does
+not depend on the period. The stages that missed, with the part of the period their logic takes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Path
+     - At 800 ps (release 1.1 layout)
+     - What takes the time
+   * - F
+     - ``now_class`` into the 128 eligibility flags
+     - -25.3 ps
+     - 10 compare gates after 110 ps of clock to output into a 39-load inverter, capture clock
+       35 ps early
+   * - R2 to R3
+     - register-file read data into the decoded durations and rebuilt arrival, group-time select
+     - -18.0 ps
+     - 240 ps of the register file's clock to data, up to 146 um of wire, 13 gates
+   * - R3 to R4, R4 to R5
+     - the 48-bit adds and the decision
+     - -20.5 and -18.6 ps
+     - 19 to 21 gates
+   * - R4 to head registers
+     - the new head time into 128 clock-gated registers
+     - -19.5 ps
+     - a 128-way fan-out and hold buffers
+   * - arrival A3 to A4
+     - the rate products
+     - -13.8 ps
+     - 20 gates with a 28-load OR, A4 clocked 28.6 ps before A3
+   * - top inputs
+     - ``tod`` and ``scan_in`` into their edge registers
+     - -8.1 ps
+     - the port budget and hold buffers
+
+We keep the microarchitecture. The seventh cycle of the successor loop, which was kept for the stage
+that fails timing last, cannot be spent here: a withhold that falls on a successor already takes it
+to seven cycles, so a stage added to the loop would make that eight, over the requirement.
+
+What changes instead:
+
+* Synthesis of the slice at the 1.25 GHz grade uses the longest search and 60 ps of margin on the
+  register-file read into R3, the group-time select and the R4 result into the head-time
+  registers, beside the 80 ps that the eligibility flags already had. In every layout try these
+  paths held 250 to 450 ps of logic.
+* The slice's clock tree gets useful skew of up to 40 ps after it is built, since the R2 and R3
+  paths lost 40 to 57 ps to skew between registers of one tree, and a repair of the clock nets,
+  since a clock gate's output reached its first buffer at 327 ps of slew against the 320 ps limit.
+  The register files stay on their own buffers one level above the nearest leaf.
+* Setup repair on global routes may widen late nets, and the first repair after routing ends with
+  rounds that route late long nets again on faster layers. Those wires ran at three times the
+  delay per millimetre that the upper layers give.
+* Macro places, placement density and the power grid stay. Keeping all 1,280 read-data nets of the
+  register files on M4 to M6 filled the upper layers and lost more on the R4 and F paths than it
+  gained on the read.
+* The arrival partition and the top closed when laid out at 800 ps with their flow unchanged.
+* Threshold voltage stays a lever of repair alone. The SLVT share of each level is reported
+  against the 32% limit in the speed-grade record.
+
+The layouts that pass at 800 ps are also the 1.19 GHz grade's, so release 1.2's 1.19 GHz figures
+come from layouts built at 800 ps. The run record of the 1.25 GHz grade has each try and its
+figures.
 
 Planned changes
 ---------------

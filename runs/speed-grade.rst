@@ -591,3 +591,84 @@ Only the timing checks ran, so this is no sign-off. The partitions' Liberty view
 path does not reach, and it gave release 1.0's figure exactly. Whole runs at 840 ps were not
 repeated, and the 840 ps figures above are those of release 1.1's whole runs in the same build.
 The TT corner was timed by the runs but is not read here.
+
+Closing at 800 ps
+-----------------
+
+Each level was laid out again with its constraints at 800 ps, on the frozen floorplan: same die,
+pins and pin order, partition places, channels, macro places and power grid. The RTL did not
+change. We judged each try on the routed slice by the layout flow's own slow-corner report and by
+the endpoint list of the layout tool, which splits each failing path into clock skew, launch,
+logic, buffers and wire, and gives the wire delay that the best layer would have taken.
+
+.. list-table:: Tries on the slice (routed, slow corner, layout flow's report)
+   :header-rows: 1
+
+   * - Try
+     - What changed, and why
+     - Setup WNS (ps)
+     - TNS (ps)
+     - Kept
+   * - 1
+     - constraints at 800 ps and nothing else
+     - -33.3
+     - -3,120
+     - yes
+   * - 2
+     - useful skew of up to 40 ps on the built tree (the R2 and R3 paths lost 40 to 57 ps to skew
+       between registers of one tree), wide late nets on global routes, and rounds of routed repair
+       that route late long nets again (their wires ran at 1,169 to 2,414 ps/mm against 366 to
+       415 ps/mm on the best layer)
+     - -31.6
+     - -253
+     - yes
+   * - 3
+     - try 2, with the 1,280 read-data nets of the register files kept on M4 to M6 (one register
+       file's read data ran 146 um with a detour of 1.7)
+     - -29.5
+     - -3,740
+     - no: the upper layers filled, and the R4 and F paths lost what the read gained
+   * - 4
+     - try 2, with a repeater every 60 um, and a repair of the clock nets (a clock gate's output
+       reached its tree's first buffer at 327 ps of slew, over the 320 ps limit)
+     - -45.6
+     - -4,044
+     - the clock-net repair only: the slew limit needs it
+   * - 5
+     - try 4's clock-net repair on try 2, and synthesis at the longest search with 60 ps of margin on
+       the register-file read into R3, the group-time select and the R4 result into the head-time
+       registers, where 250 to 450 ps of logic stood in every try
+     - +8.3
+     - 0
+     - yes
+
+Tries 1 to 4 were each judged on the routed slice and read path by path; their databases were not
+kept. Try 5's settings went into commits 7cf6554 (the
+synthesis script and the layout tool's options) and 34b2d5e (the flow). One more fault showed in the
+sign-off command's electrical check on try 5: setup repair after placement had taken out the buffer
+on ``lane_valid``, which the placer's own repair had put there before the flow buffered the ports,
+so the flow marked only the new port buffers to keep. Commit f38c642 keeps the buffer next to every
+port. With it, the layout flow's reports of every level at 800 ps are:
+
+.. list-table:: Layout flow at 800 ps, commit f38c642 (after routed repair)
+   :header-rows: 1
+
+   * - Level
+     - Setup WNS, slow
+     - Hold WNS, fast
+     - Cell area (um2)
+   * - ``ats_slice``
+     - +8.6 ps
+     - +4.2 ps
+     - 13,058
+   * - ``ats_arrival``
+     - +7.2 ps
+     - +7.8 ps
+     - 6,302
+   * - ``ats_top``
+     - +19.9 ps
+     - +10.0 ps
+     - 1,763
+
+The layout flow repeats exactly: the slice built twice from the same inputs and thread counts gave
+the same DEF, byte for byte.
