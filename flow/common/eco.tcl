@@ -33,15 +33,19 @@ proc apply_eco {database change_script} {
     foreach inst [$block getInsts] {
         if {[$inst getPlacementStatus] eq "PLACED"} {
             $inst setPlacementStatus LOCKED
-            lappend ::eco_locked $inst
+            lappend ::eco_locked [$inst getName]
         }
     }
     global_route -start_incremental
     source $change_script
     move_to_spare_sites $reserves
     detailed_placement
-    foreach inst $::eco_locked {
-        $inst setPlacementStatus PLACED
+    # A cell that the change removed is no longer in the database.
+    foreach name $::eco_locked {
+        set inst [$block findInst $name]
+        if {$inst ne "NULL"} {
+            $inst setPlacementStatus PLACED
+        }
     }
     check_placement
     global_connect
