@@ -82,7 +82,8 @@ puts "eco2: [dict size $cone] nets in the R4 cones"
 set late_roots {}
 set ceiling_roots {}
 set use_scheduler_net ""
-set late_net ""
+set late_scheduler_found ""
+set late_scheduler_word [expr {$use_scheduler & $scheduler_late & $::word_mask}]
 set valid_net ""
 set load_pass_net ""
 set load_pass_sense 1
@@ -119,8 +120,8 @@ foreach net $candidates {
     if {[matches $net $use_scheduler] == 1 && $use_scheduler_net eq "" && [dict exists $cone [$net getName]]} {
         set use_scheduler_net $net
     }
-    if {[matches $net $late] == 1 && $late_net eq "" && [dict exists $cone [$net getName]]} {
-        set late_net $net
+    if {[matches $net $late_scheduler_word] == 1 && $late_scheduler_found eq "" && [dict exists $cone [$net getName]]} {
+        set late_scheduler_found $net
     }
     if {[matches $net $valid] == 1 && $valid_net eq "" && [dict exists $cone [$net getName]]} {
         set valid_net $net
@@ -134,14 +135,14 @@ foreach net $candidates {
         set load_pass_sense $load_pass_polarity
     }
 }
-foreach {name value} [list "scheduler_late" [llength $late_roots] "late" $late_net "r4_valid" $valid_net \
+foreach {name value} [list "scheduler_late" [llength $late_roots] "r4_valid" $valid_net \
         "r4_valid && !late" $load_pass_net] {
     if {$value eq "" || $value eq "0"} {
         error "eco2: no net found for $name"
     }
 }
 puts "eco2: scheduler_late made at [join [lmap root $late_roots {plain_name [lindex $root 0]}] {, }],\
-    late at [plain_name $late_net], r4_valid && !late at [plain_name $load_pass_net]"
+    r4_valid && !late at [plain_name $load_pass_net]"
 
 # Words of the base at the registers that the change must keep or change
 set before_discard [net_word $discard_input]
@@ -359,8 +360,13 @@ foreach root $late_roots {
 
 # use_scheduler && !S, or its complement, where it selects the ceiling for a head time
 # register: use_scheduler && pass_late is added to it.
+# The select is (use_scheduler && !S) || (use_scheduler && S && pass_late), so where synthesis
+# left no net for use_scheduler alone, use_scheduler && S serves in its place.
 if {[llength $ceiling_roots] && $use_scheduler_net eq ""} {
-    error "eco2: no net found for use_scheduler"
+    if {$late_scheduler_found eq ""} {
+        error "eco2: no net found for use_scheduler, nor for use_scheduler && scheduler_late"
+    }
+    set use_scheduler_net $late_scheduler_found
 }
 foreach root $ceiling_roots {
     lassign $root root_net root_polarity
@@ -406,21 +412,138 @@ foreach root $ceiling_roots {
     }
 }
 
-# head load and r5_pass: r4_valid && !(late && !pass_late), the old term or a late head to pass.
-# Where synthesis made only the complement of the old term, !r4_valid || late, that complement
-# is ANDed with !(pass_late && r4_valid), by a gate for every few of its readers. The late
-# decision itself comes 75 ps after the term's own inputs, so it stays out of this path.
+# Synthesis of the 800 ps slice folds the selects into per-bit gates for some bits of the load
+# time, which the select nets above do not reach. Random simulation finds those bits, and each
+# gets a 2:1 choice at the root of its buffer tree to the head time registers: the ceiling when
+# use_scheduler && S && pass_late, else the value that the bit has now.
+set ::words [dict create]
+set pass_word [free_word [plain_name $flop]]
+set take_word [expr {$late_scheduler_word & $pass_word & $::word_mask}]
+set missed_bits {}
+for {set bit 0} {$bit < 48} {incr bit} {
+    set ceiling_word 0
+    for {set pattern 0} {$pattern < $::word_bits} {incr pattern} {
+        set ceiling_word [expr {$ceiling_word | ((([lindex $ceiling $pattern] >> $bit) & 1) << $pattern)}]
+    }
+    set got [net_word [lindex $time_inputs $bit]]
+    if {(($got ^ $ceiling_word) & $take_word) != 0} {
+        lappend missed_bits $bit
+    }
+}
+puts "eco2: load time bits that the selects do not reach: [expr {[llength $missed_bits] ? [join $missed_bits {, }] : {none}}]"
+if {[llength $missed_bits]} {
+    set late_scheduler_net $late_scheduler_found
+    if {$late_scheduler_net eq ""} {
+        set scheduler_late_net ""
+        foreach root $late_roots {
+            if {[matches [lindex $root 0] $scheduler_late] == 1} {
+                set scheduler_late_net [lindex $root 0]
+            }
+        }
+        if {$use_scheduler_net eq "" || $scheduler_late_net eq ""} {
+            error "eco2: no net found for use_scheduler && scheduler_late, nor for both its terms"
+        }
+        set late_scheduler_net [add_net eco2_late_scheduler_out]
+        set gate [add_cell AND2x2_ASAP7_75t_SL eco2_late_scheduler {*}[cell_location [[$use_scheduler_net getFirstOutput] getInst]]]
+        connect_pin $gate A $use_scheduler_net
+        connect_pin $gate B $scheduler_late_net
+        connect_pin $gate Y $late_scheduler_net
+    }
+    puts "eco2: use_scheduler && scheduler_late at [plain_name $late_scheduler_net]"
+    lassign [cell_location [[$late_scheduler_net getFirstOutput] getInst]] select_x select_y
+    set take_ceiling [add_net eco2_take_ceiling_out]
+    set gate [add_cell AND2x4_ASAP7_75t_SL eco2_take_ceiling $select_x $select_y]
+    connect_pin $gate A $late_scheduler_net
+    connect_pin $gate B $pass_true
+    connect_pin $gate Y $take_ceiling
+    set keep_base [add_net eco2_keep_base_out]
+    set gate [add_cell NAND2x2_ASAP7_75t_SL eco2_keep_base $select_x $select_y]
+    connect_pin $gate A $late_scheduler_net
+    connect_pin $gate B $pass_true
+    connect_pin $gate Y $keep_base
+    # The selects reach 48 choices across the R4 logic, so each feeds a few through a buffer.
+    set select_buffers [dict create]
+    proc select_for {kind net x y} {
+        upvar select_buffers buffers count count select_fanout fanout
+        if {![dict exists $buffers $kind] || [lindex [dict get $buffers $kind] 1] >= $fanout} {
+            set name eco2_${kind}_buffer_[incr count]
+            set buffer [add_cell BUFx4_ASAP7_75t_SL $name $x $y]
+            set out [add_net ${name}_out]
+            connect_pin $buffer A $net
+            connect_pin $buffer Y $out
+            dict set buffers $kind [list $out 0]
+        }
+        lassign [dict get $buffers $kind] out used
+        dict set buffers $kind [list $out [expr {$used + 1}]]
+        return $out
+    }
+    foreach bit $missed_bits {
+        set word 0
+        for {set pattern 0} {$pattern < $::word_bits} {incr pattern} {
+            set word [expr {$word | ((([lindex $ceiling $pattern] >> $bit) & 1) << $pattern)}]
+        }
+        # the root of the bit's tree, and its sense against the load time
+        set root [lindex $time_inputs $bit]
+        set sense 1
+        while {1} {
+            set driver [$root getFirstOutput]
+            set master [[[$driver getInst] getMaster] getName]
+            if {![regexp {^(BUF|INV)} $master]} break
+            if {[string match INV* $master]} {
+                set sense [expr {!$sense}]
+            }
+            set root [[lindex [input_iterms [$driver getInst]] 0] getNet]
+        }
+        set ceiling_net ""
+        foreach net [dict values $cone] {
+            set polarity [matches $net $word]
+            if {$polarity >= 0 && [$net getFirstOutput] ne "NULL"} {
+                set ceiling_net $net
+                set ceiling_sense $polarity
+                if {$polarity == $sense} break
+            }
+        }
+        if {$ceiling_net eq ""} {
+            error "eco2: no net found for bit $bit of the ceiling"
+        }
+        lassign [cell_location [[$root getFirstOutput] getInst]] x y
+        if {$ceiling_sense != $sense} {
+            set inverter [add_cell INVx2_ASAP7_75t_SL eco2_ceiling_inverter_$bit $x $y]
+            set inverted [add_net eco2_ceiling_inverter_${bit}_out]
+            connect_pin $inverter A $ceiling_net
+            connect_pin $inverter Y $inverted
+            set ceiling_net $inverted
+        }
+        set choice [add_cell AO22x2_ASAP7_75t_SL eco2_load_time_$bit $x $y]
+        set choice_net [add_net eco2_load_time_${bit}_out]
+        foreach load [signal_loads $root] {
+            connect_pin [$load getInst] [[$load getMTerm] getName] $choice_net
+        }
+        connect_pin $choice A1 [select_for take $take_ceiling $x $y]
+        connect_pin $choice A2 $ceiling_net
+        connect_pin $choice B1 [select_for keep $keep_base $x $y]
+        connect_pin $choice B2 $root
+        connect_pin $choice Y $choice_net
+    }
+}
+
+# head load and r5_pass: r4_valid && !(late && !pass_late), which is the old term or
+# r4_valid && pass_late. Where synthesis made only the complement of the old term,
+# !r4_valid || late, that complement is ANDed with !(pass_late && r4_valid), by a gate for
+# every few of its readers. The late decision itself comes 75 ps after the term's own
+# inputs, so it stays out of this path. Up to release 1.1 the first form also ANDed late
+# into the pass term, which the old term already covers; the 800 ps netlist has no net
+# that carries late alone in the R4 cones.
 set load_pass_inst [[$load_pass_net getFirstOutput] getInst]
 set new_gates {}
 if {$load_pass_sense} {
-    set hold_gate [add_cell AO31x2_ASAP7_75t_[vt_of $load_pass_inst] eco2_load_pass {*}[cell_location $load_pass_inst]]
+    set hold_gate [add_cell AO21x2_ASAP7_75t_[vt_of $load_pass_inst] eco2_load_pass {*}[cell_location $load_pass_inst]]
     set new_load_pass [add_net eco2_load_pass_out]
     foreach load [signal_loads $load_pass_net] {
         connect_pin [$load getInst] [[$load getMTerm] getName] $new_load_pass
     }
     connect_pin $hold_gate A1 $pass_true
     connect_pin $hold_gate A2 $valid_net
-    connect_pin $hold_gate A3 $late_net
     connect_pin $hold_gate B $load_pass_net
     connect_pin $hold_gate Y $new_load_pass
     lappend new_gates $hold_gate
