@@ -400,3 +400,358 @@ that the constraints pick by clock arrival, here a counter snapshot register clo
 FF through the north trunk's delay buffers and a clock gate, and the input reaches its register
 through three cells in 63 ps. We did not read the capture clock. These are the thinnest margins of
 release 1.1's base.
+
+Release 1.2 at 800 ps
+---------------------
+
+Release 1.2's layouts are built once, at the 1.25 GHz grade, from commit f38c642. We timed their
+final databases at that commit with ``signoff run signoff/LEVEL_1250.toml --only timing``, one
+level at a time: the slice from 17:18 to 17:44, the arrival partition from 17:44 to 17:50 and the
+top from 17:50 to 17:53. The flat design ran as ``make flat-timing ATS_GRADE=1250 LAYOUT_GRADE=1250
+THREADS=4`` from 18:28 to 18:29, on each level's parasitics from the layout flow, and its classes
+come from a listing of every endpoint in sessions of the same script from 18:31 to 18:33, which
+gave the same totals.
+The classes are those of the sections above. At the top a partition pin counts as a macro pin,
+while in the flat design only the SRAMs do. Setup is read at SS and hold at FF, in functional
+mode, and every class meets 800 ps at every level. Shift mode's hold is the functional mode's to
+within 0.1 ps at every endpoint except at the top's AXI4-Lite slave, whose inputs lose 6 ps and
+whose outputs gain 6 ps, so those two classes get a row of their own. Paths through the SRAMs rest
+on typical-only views and are estimates.
+
+Regulator slice
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Check
+     - Worst (ps)
+     - 10th (ps)
+     - Startpoint
+     - Endpoint
+   * - register to register
+     - setup
+     - 24.8
+     - 40.9
+     - ``u_recompute.r3_lrd[13]``
+     - ``u_recompute.r4_group_candidate[47]``
+   * - register to register
+     - hold
+     - 5.5
+     - 8.7
+     - ``u_heads.g_head[62].desc_register[31]``
+     - ``u_heads.g_head[64].desc_register[31]/SI``
+   * - input to register
+     - setup
+     - 4.9
+     - 6.8
+     - ``rel_credit[1]``
+     - ``credit_pulse[1]``
+   * - input to register
+     - hold
+     - 3.8
+     - 6.2
+     - ``lane_now[42]``
+     - ``now[42]``
+   * - register to output
+     - setup
+     - 60.9
+     - 86.1
+     - ``u_pending.g_entry[11].entry_register[7]``
+     - ``scan_out[2]``
+   * - register to output
+     - hold
+     - 39.1
+     - 39.9
+     - ``drop_desc[14]``
+     - ``drop_desc[14]``
+   * - macro
+     - setup
+     - 27.3
+     - 43.7
+     - ``g_bank[7].u_low.u_macro/rdata_out[54]``
+     - ``u_recompute.r3_arrival[45]``
+   * - macro
+     - hold
+     - 13.6
+     - 22.5
+     - ``u_recompute.r5_bucket[58]``
+     - ``u_recompute.g_state[3].u_state.u_macro/wdata_in[58]``
+   * - clock gating
+     - setup
+     - 154.7
+     - 193.5
+     - ``u_pending.tail[5]``
+     - ``u_pending.g_entry[8].u_gate.u_icg/ENA``
+   * - clock gating
+     - hold
+     - 81.2
+     - 99.4
+     - ``u_pending.tail[6]``
+     - ``u_pending.g_entry[60].u_gate.u_icg/ENA``
+
+
+Arrival partition
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Check
+     - Worst (ps)
+     - 10th (ps)
+     - Startpoint
+     - Endpoint
+   * - register to register
+     - setup
+     - 21.4
+     - 27.3
+     - ``g_lane[2].u_lane.a3_desc[17]``
+     - ``g_lane[2].u_lane.a4_lrd_low[31]``
+   * - register to register
+     - hold
+     - 9.9
+     - 11.3
+     - ``g_lane[2].u_lane.u_fifo.g_entry[9].data[18]``
+     - ``g_lane[0].u_lane.u_fifo.g_entry[1].data[16]/SI``
+   * - input to register
+     - setup
+     - 8.4
+     - 10.9
+     - ``arr1_desc[0]``
+     - ``g_lane[1].in_desc[0]``
+   * - input to register
+     - hold
+     - 6.6
+     - 10.3
+     - ``cfg_write_data[22]``
+     - ``cfg_write_data_in[22]``
+   * - register to output
+     - setup
+     - 50.8
+     - 68.1
+     - ``cfg_write_data_in[31]``
+     - ``scan_out[0]``
+   * - register to output
+     - hold
+     - 42.9
+     - 47.5
+     - ``cfg_read_data[28]``
+     - ``cfg_read_data[28]``
+   * - macro
+     - setup
+     - 83.2
+     - 111.1
+     - ``g_lane[2].u_lane.u_fifo.read_pointer[2]``
+     - ``g_lane[2].u_lane.g_table[1].u_table.u_macro/addr_in[2]``
+   * - macro
+     - hold
+     - 20.5
+     - 25.6
+     - ``cfg_write_data_in[14]``
+     - ``g_lane[1].u_lane.g_table[1].u_table.u_macro/wd_in[14]``
+   * - clock gating
+     - setup
+     - 16.6
+     - 158.9
+     - ``cfg_valid``
+     - ``u_cfg_in_gate.u_icg/ENA``
+   * - clock gating
+     - hold
+     - 14.8
+     - 99.1
+     - ``arr0_valid``
+     - ``g_lane[0].u_in_gate.u_icg/ENA``
+
+
+Top
+~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Check
+     - Worst (ps)
+     - 10th (ps)
+     - Startpoint
+     - Endpoint
+   * - register to register
+     - setup
+     - 47.8
+     - 53.5
+     - ``u_axi_slave.request_address[6]``
+     - ``u_register_bank.data_low[24]``
+   * - register to register
+     - hold
+     - 11.7
+     - 15.0
+     - ``u_register_bank.g_counter[0].u_discard.high_snapshot[22]``
+     - ``u_register_bank.g_counter[0].u_discard.high[22]/SI``
+   * - input to register
+     - setup
+     - 21.1
+     - 23.5
+     - ``tod[5]``
+     - ``tod_edge[5]``
+   * - input to register
+     - hold
+     - 11.8
+     - 25.0
+     - ``s_axi_arvalid``
+     - ``u_axi_slave.s_axi_arready``
+   * - input to register
+     - hold (shift)
+     - 5.9
+     - 25.0
+     - ``s_axi_arvalid``
+     - ``u_axi_slave.s_axi_arready``
+   * - register to output
+     - setup
+     - 124.9
+     - 176.7
+     - ``u_register_bank.acknowledge_data[11]``
+     - ``scan_out[14]``
+   * - register to output
+     - hold
+     - 51.7
+     - 52.8
+     - ``u_axi_slave.s_axi_rdata[23]``
+     - ``s_axi_rdata[23]``
+   * - register to output
+     - hold (shift)
+     - 57.7
+     - 58.8
+     - ``u_axi_slave.s_axi_rdata[23]``
+     - ``s_axi_rdata[23]``
+   * - macro
+     - setup
+     - 82.2
+     - 103.0
+     - ``scan_in[11]``
+     - ``u_slice3/scan_in[2]``
+   * - macro
+     - hold
+     - 9.7
+     - 19.3
+     - ``scan_in[5]``
+     - ``u_slice1/scan_in[2]``
+   * - clock gating
+     - setup
+     - 110.9
+     - 150.4
+     - ``u_axi_slave.request_address[15]``
+     - ``u_register_bank.g_counter[1].u_discard.u_snapshot_gate.u_icg/ENA``
+   * - clock gating
+     - hold
+     - 69.1
+     - 137.7
+     - ``arr2_valid``
+     - ``g_arrival_edge[2].u_edge.u_gate.u_icg/ENA``
+
+
+Flat top
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Check
+     - Worst (ps)
+     - 10th (ps)
+     - Startpoint
+     - Endpoint
+   * - register to register
+     - setup
+     - 13.7
+     - 21.0
+     - ``u_arrival/g_lane[2].u_lane.a3_desc[17]``
+     - ``u_arrival/g_lane[2].u_lane.a4_lrd_low[31]``
+   * - register to register
+     - hold
+     - 6.9
+     - 7.6
+     - ``u_slice3/u_heads.g_head[62].desc_register[31]``
+     - ``u_slice3/u_heads.g_head[64].desc_register[31]/SI``
+   * - input to register
+     - setup
+     - 21.2
+     - 24.4
+     - ``tod[47]``
+     - ``tod_edge[47]``
+   * - input to register
+     - hold
+     - 10.2
+     - 17.1
+     - ``scan_in[5]``
+     - ``u_slice1/u_pending.g_entry[11].entry_register[4]/SI``
+   * - input to register
+     - hold (shift)
+     - 4.2
+     - 16.1
+     - ``s_axi_arvalid``
+     - ``u_axi_slave.s_axi_arready``
+   * - register to output
+     - setup
+     - 20.5
+     - 69.5
+     - ``u_slice0/u_pending.g_entry[10].entry_register[5]``
+     - ``scan_out[1]``
+   * - register to output
+     - hold
+     - 13.9
+     - 15.6
+     - ``u_axi_slave.s_axi_rdata[23]``
+     - ``s_axi_rdata[23]``
+   * - register to output
+     - hold (shift)
+     - 19.2
+     - 20.8
+     - ``u_axi_slave.s_axi_rdata[23]``
+     - ``s_axi_rdata[23]``
+   * - macro
+     - setup
+     - 31.5
+     - 33.2
+     - ``u_slice2/g_bank[7].u_low.u_macro/rdata_out[54]``
+     - ``u_slice2/u_recompute.r3_arrival[45]``
+   * - macro
+     - hold
+     - 15.4
+     - 17.5
+     - ``u_slice0/u_recompute.r5_bucket[58]``
+     - ``u_slice0/u_recompute.g_state[3].u_state.u_macro/wdata_in[58]``
+   * - clock gating
+     - setup
+     - 102.7
+     - 138.0
+     - ``u_axi_slave.request_address[15]``
+     - ``u_register_bank.g_counter[1].u_discard.u_snapshot_gate.u_icg/ENA``
+   * - clock gating
+     - hold
+     - 62.0
+     - 82.2
+     - ``u_register_bank.cfg_valid``
+     - ``u_arrival/u_cfg_in_gate.u_icg/ENA``
+
+
+The worst setup endpoint of every level is now a port. In the slice it is the release credit
+``rel_credit[1]``, whose 240 ps inside the partition hold its input buffer, the AND gate into
+``credit_pulse[1]`` and two hold buffers (+4.9 ps). The lane entry and time bits follow at +5.2 and
++6.3 ps. The register paths start at +24.8 ps with the R3 to R4 sum into
+``r4_group_candidate``, and the register-file read into ``r3_arrival`` keeps +27.3 ps. In the
+arrival partition the lane inputs (+8.4 ps) come before the A3 to A4 products (+21.4 ps), and at
+the top the time of day (+21.1 ps) comes before the AXI request decode into the register bank
+(+47.8 ps). The flat design's worst is the arrival partition's A3 to A4 product at +13.7 ps, 7.7 ps
+below the partition's own run, mostly because the layout flow's parasitics make that path's data
+6.1 ps slower than sign-off's extraction does.
+
+Hold is thinnest on the slice's ``lane_now`` into ``now`` (+3.8 ps), on the scan path between two
+heads' descriptor registers (+5.5 ps) and on the top's ``s_axi_arvalid`` in shift mode (+5.9 ps).
+The head time registers, which carried five hold buffers on their write from R4 in release 1.1,
+now carry none and keep +61.6 ps of hold there. What moved each class since release 1.1, and why,
+is in the run record of the 1.25 GHz speed grade, section "Release 1.2's layouts at 800 ps and
+840 ps".
