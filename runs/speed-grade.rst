@@ -672,3 +672,389 @@ port. With it, the layout flow's reports of every level at 800 ps are:
 
 The layout flow repeats exactly: the slice built twice from the same inputs and thread counts gave
 the same DEF, byte for byte.
+
+Release 1.2's layouts at 800 ps and 840 ps
+------------------------------------------
+
+Release 1.2's layouts are built once, at the 1.25 GHz grade, from commit f38c642, and the same
+final databases are signed off at both grades. We timed them at that commit with each grade's
+configurations, one run at a time on four cores. At 800 ps
+``signoff run signoff/LEVEL_1250.toml --only timing --out DIR`` ran on the slice from 17:18 to
+17:44, on the arrival partition from 17:44 to 17:50 and on the top from 17:50 to 17:53. At 840 ps
+``signoff run signoff/LEVEL.toml --only timing --out DIR`` ran from 17:53 to 18:18, 18:25 and
+18:28 in the same order. Flat timing ran as ``make flat-timing ATS_GRADE=1250 LAYOUT_GRADE=1250
+THREADS=4`` from 18:28 to 18:29 and with 1190 from 18:29 to 18:30, each into a folder of its own,
+and the path reports show the period (``800.0  800.0   clock core_clk (rise edge)`` and ``840.0
+840.0`` at 1190). Path make-up was read in timing sessions of our own on each run's database and
+parasitics, which gave the run's own slack, and likewise on the runs of release 1.1 in the section
+above.
+
+Every level and the flat design meet both grades, at both corners and in both modes. Between the
+grades every register path on ``core_clk`` moves by exactly 40 ps and every one on ``axi_clk`` by
+80 ps, partition ports by 12 ps and the top's ports by 18 to 40 ps, as on release 1.1's layouts.
+Hold does not move at any endpoint. The worst setup endpoint of each level is a port at both
+grades.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Period (ps)
+     - Setup SS (ps)
+     - Setup TNS (ps)
+     - Setup failing
+     - Hold FF (ps)
+     - Hold TNS (ps)
+     - Hold failing
+   * - ``ats_slice``
+     - 840
+     - +16.9
+     - 0
+     - 0
+     - +3.8
+     - 0
+     - 0
+   * - ``ats_slice``
+     - 800
+     - +4.9
+     - 0
+     - 0
+     - +3.8
+     - 0
+     - 0
+   * - ``ats_arrival``
+     - 840
+     - +20.4
+     - 0
+     - 0
+     - +6.6
+     - 0
+     - 0
+   * - ``ats_arrival``
+     - 800
+     - +8.4
+     - 0
+     - 0
+     - +6.6
+     - 0
+     - 0
+   * - ``ats_top``
+     - 840
+     - +39.1
+     - 0
+     - 0
+     - +5.9
+     - 0
+     - 0
+   * - ``ats_top``
+     - 800
+     - +21.1
+     - 0
+     - 0
+     - +5.9
+     - 0
+     - 0
+   * - flat
+     - 840
+     - +39.2
+     - 0
+     - 0
+     - +4.2
+     - 0
+     - 0
+   * - flat
+     - 800
+     - +13.7
+     - 0
+     - 0
+     - +4.2
+     - 0
+     - 0
+
+Setup is in functional mode. The top's and the flat design's worst hold is in shift mode, at the
+AXI4-Lite input ``s_axi_arvalid``, and in functional mode they keep +9.7 and +7.0 ps. The top's
+minimum-period check on the partitions now passes at 800 ps: the arrival partition's Liberty view
+gives 786.4 ps and the slice's 779.4 ps.
+
+What moved each class
+~~~~~~~~~~~~~~~~~~~~~
+
+Every class that failed on release 1.1's layouts at 800 ps now passes. Between the two sets of
+layouts, synthesis and the layout's repair now work to 800 ps, and the slice is synthesized at the
+longest search with 60 ps of margin into R3 and the head time registers. The slice's tree is built
+with up to 40 ps of useful skew, its setup repair on global routes widens late nets, and its first
+routed repair ends with rounds on late long nets. The slice's tree is also deeper than before, and
+its mean latency at SS went from 284.7 to 350.7 ps. Port budgets count from that mean, so the
+latency itself costs them nothing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and class
+     - Release 1.1 worst (failing)
+     - Release 1.2 worst
+     - Worst endpoint in release 1.2 (from)
+   * - slice, register to register
+     - -25.3 (83)
+     - +24.8
+     - ``u_recompute.r4_group_candidate[47]`` (``r3_lrd[13]``)
+   * - slice, input to register
+     - -3.5 (13)
+     - +4.9
+     - ``credit_pulse[1]`` (``rel_credit[1]``)
+   * - slice, macro
+     - -18.0 (17)
+     - +27.3
+     - ``u_recompute.r3_arrival[45]`` (``g_bank[7].u_low`` read)
+   * - arrival, register to register
+     - -13.8 (17)
+     - +21.4
+     - ``g_lane[2].u_lane.a4_lrd_low[31]`` (``a3_desc[17]``)
+   * - top, input to register
+     - -8.1 (18)
+     - +21.1
+     - ``tod_edge[5]`` (``tod[5]``)
+   * - top, register to register
+     - -1.7 (2)
+     - +47.8
+     - ``u_register_bank.data_low[24]`` (``u_axi_slave.request_address[6]``)
+   * - flat, register to register
+     - -33.5 (717)
+     - +13.7
+     - ``u_arrival/g_lane[2].u_lane.a4_lrd_low[31]``
+   * - flat, input to register
+     - -6.4 (18)
+     - +21.2
+     - ``tod_edge[47]`` (``tod[47]``)
+   * - flat, macro
+     - -12.0 (20)
+     - +31.5
+     - ``u_slice2/u_recompute.r3_arrival[45]``
+
+**Slice, eligibility compare (17 endpoints).** The compare from a time copy to an eligible flag
+gained 93.2 ps and now keeps +58.0 ps or more at those endpoints. It still has 11 gates after the
+register, but its data arrive 106.3 ps sooner. Synthesis now maps both registers to LVT flops,
+which take 38.7 ps less from clock to output and 13.4 ps less setup. Global placement also put the
+time copy ``now_class[5][3]`` 57.5 um from the south edge instead of at it (2.4 um), so the path
+spans 100 um instead of 162 um. Three of its nets ran 46 to 124 um, mostly on M5 and M6, and the
+longest is now 35 um. The clock took back 27.9 ps, since the capture register now clocks 63.2 ps
+before the launch register, against 35.3 ps::
+
+    release 1.1
+    302.9 ^ now_class[5][3]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+    413.3 ^ now_class[5][3]$_DFF_P_/QN (SDFHx1_ASAP7_75t_R)
+    920.9 v _079662_/Y (OA211x2_ASAP7_75t_SL)              25.9 fF, 124 um
+   1047.3 ^ u_heads.eligible[95]$_SDFF_PP0_/D
+   1067.6 ^ u_heads.eligible[95]$_SDFF_PP0_/CLK             setup 30.5
+    -25.3   slack (VIOLATED)
+    release 1.2
+    385.8 ^ now_class[5][3]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+    457.5 v now_class[5][3]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
+    899.1 ^ _079885_/Y (OA331x1_ASAP7_75t_L)               6.4 fF, 35 um
+   1023.9 v u_heads.eligible[95]$_SDFF_PP0_/D
+   1122.6 ^ u_heads.eligible[95]$_SDFF_PP0_/CLK (SDFHx1_ASAP7_75t_L)  setup 17.1
+     67.9   slack (MET)
+
+**Slice, R3 to R4 (29 endpoints).** Synthesis built the 48-bit sum anew. From ``r3_lrd[0]`` to
+``r4_arrival_candidate[61]`` there are still 21 gates, but one full adder and a chain of AO21,
+OA21 and AOI21 carry cells replace three full adders and a majority cell, and the XNOR that drove
+15.3 fF now drives 6.9 fF. The data arrive 65.8 ps sooner, setup is 12.5 ps shorter and 9.3 ps
+more come back as common path (-20.5 to +65.3 ps). The group sum lost to the clock instead. From
+``r3_lrd[13]`` to ``r4_group_candidate[47]`` the data time stayed at 689 ps, while the capture
+register now clocks 55.1 ps before the launch register, against 32.6 ps (+48.1 to +24.8 ps, now
+the slice's worst register path). R3's leaves now sit later against the tree's mean
+(``r3_arrival`` +7.1 ps and ``r3_group`` +9.0 ps, against -1.2 and +2.2 ps), where the reads into
+R3 gain, while R4's candidates stayed 3.7 ps ahead of it. The tree's useful skew is the step that
+moves leaves this way::
+
+    release 1.1
+    299.7 ^ u_recompute.r3_lrd[13]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_SL)
+    989.6 ^ u_recompute.r4_group_candidate[47]$_DFF_P_/D
+   1067.1 ^ u_recompute.r4_group_candidate[47]$_DFF_P_/CLK  26.9 reconvergence
+     48.1   slack (MET)
+    release 1.2
+    374.6 ^ u_recompute.r3_lrd[13]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+   1063.9 ^ u_recompute.r4_group_candidate[47]$_DFF_P_/D
+   1119.5 ^ u_recompute.r4_group_candidate[47]$_DFF_P_/CLK  27.1 reconvergence
+     24.8   slack (MET)
+
+**Slice, ``GET`` into the head time registers (27 endpoints).** The write from R4, which synthesis
+now builds with margin, has 16 cells where it had 24, five of them the hold buffers at the
+register's pin, which are gone. The data take 523.0 ps from the clock instead of 777.0 ps (-19.5 to
++180.7 ps), although the last inverter now drives 22 registers at a 99 ps slew and setup rose from
+22.9 to 53.4 ps. At FF the capture clock now comes 32.9 ps after the launch clock, against 72.0 ps,
+and the pin keeps +61.6 ps of hold with no buffer, where five gave +86.4 ps::
+
+    release 1.1
+    310.9 ^ u_recompute.r4_group[1]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+    918.2 v rebuffer4050/Y (INVx3_ASAP7_75t_SL)            fanout 21
+   1087.9 v u_heads.g_head[11].time_register[14]$_DFF_P_/D  after hold19154 to hold19158
+    -19.5   slack (VIOLATED)
+    release 1.2
+    365.1 ^ u_recompute.r4_group[1]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+    883.2 ^ rebuffer3580/Y (INVx2_ASAP7_75t_L)             fanout 22, slew 98.3
+    888.1 ^ u_heads.g_head[11].time_register[14]$_DFF_P_/D
+    180.7   slack (MET)
+
+**Slice, R4 to R5 and the pending count (7 endpoints).** Both were restructured by synthesis, and
+neither carries a cell of the layout's repair any more. From ``r4_group_candidate[13]`` to
+``r5_bucket[57]`` the path went from 20 gates to 13, and the inverter that drove 10.5 fF at its end
+is gone, so setup fell from 51.3 to 35.3 ps (-18.6 to +173.1 ps). From a queue count to
+``u_pending.count[7]`` it went from 23 gates to 16. The five buffers and inverters with which the
+repair had spread the count in release 1.1 are not needed (-19.4 to +135.9 ps).
+
+**Slice, macro (17 endpoints, estimates).** The flow-state read into ``r4_scheduler[49]`` went
+from 13 gates after the register file to 10, and its data from the macro's clock take 628.5 ps
+instead of 724.2 ps. Setup fell from 37.5 to 17.8 ps and the common path grew from 9.9 to 27.1 ps,
+while the macro's clock now comes 46.4 ps after the capture register's, against 41.2 ps (-18.0 to
++109.4 ps)::
+
+    release 1.1
+    288.6 ^ u_recompute.g_state[0].u_state.u_macro/rclk (fakeregfile_128x64)
+   1004.2 ^ _088251_/Y (AO32x1_ASAP7_75t_SL)               11.0 fF, slew 122.9
+   1012.8 ^ u_recompute.r4_scheduler[49]$_DFF_P_/D
+    -18.0   slack (VIOLATED)
+    release 1.2
+    366.2 ^ u_recompute.g_state[0].u_state.u_macro/rclk (fakeregfile_128x64)
+    994.7 v u_recompute.r4_scheduler[49]$_DFF_P_/D
+   1119.8 ^ u_recompute.r4_scheduler[49]$_DFF_P_/CLK       27.1 reconvergence
+    109.4   slack (MET)
+
+The queue read from ``g_bank[4].u_low`` into ``r3_arrival[46]``, which synthesis now builds with
+margin, has 9 gates instead of 14 (-5.6 to +71.8 ps), although the macro's clock lead grew from
+26.6 to 44.0 ps. The class's worst is now the read from ``g_bank[7].u_low`` into
+``r3_arrival[45]`` (+82.6 to +27.3 ps), which lost to wire and clock. Its read data run 116 um
+instead of 75 um, the next two gates no longer sit together (72 and 38 um of wire where they had
+less than 1 um), and the macro's clock lead grew from 21.7 to 36.8 ps::
+
+    release 1.1
+    523.8 v g_bank[7].u_low.u_macro/rdata_out[48] (fakeregfile_128x64)   16.1 fF
+    594.1 v _092014_/Y (AO221x1_ASAP7_75t_R)
+    629.1 v _092017_/Y (OR4x1_ASAP7_75t_SL)
+     82.6   slack (MET)
+    release 1.2
+    612.2 v g_bank[7].u_low.u_macro/rdata_out[54] (fakeregfile_128x64)   24.9 fF
+    738.5 v _087078_/Y (AO221x2_ASAP7_75t_SL)              15.1 fF
+    846.7 v _087082_/Y (OR4x1_ASAP7_75t_L)                 9.0 fF, slew 92.0
+     27.3   slack (MET)
+
+**Slice, input to register (13 endpoints).** The lane entry bits carry one hold buffer fewer, two
+instead of three, which saves 54.8 ps (``lane_entry[37]``, -3.5 to +21.1 ps). The capture
+register now clocks 59.8 ps before the reference register, against 41.5 ps, and the rising edge's
+setup is 13.9 ps longer. At FF the pin keeps +13.1 ps of hold, against +35.3 ps::
+
+    release 1.1
+    305.4 ^ u_heads.g_head[77].desc_register[38]$_DFF_P_/CLK  reference
+    895.2 v input7269/Y (BUFx3_ASAP7_75t_SL)
+   1024.9 v in_entry[37]$_DFF_P_/D                         after hold11439, hold11440, hold23176
+   1063.9 ^ in_entry[37]$_DFF_P_/CLK
+     -3.5   slack (VIOLATED)
+    release 1.2
+    378.7 ^ u_heads.eligible[80]$_SDFF_PP0_/CLK              reference
+    966.6 ^ input6704/Y (BUFx3_ASAP7_75t_SL)
+   1041.5 ^ in_entry[37]$_DFF_P_/D                         after hold11420, hold11421
+   1118.9 ^ in_entry[37]$_DFF_P_/CLK
+     21.1   slack (MET)
+
+The release credit ``rel_credit[1]`` is now the slice's worst endpoint (-3.3 to +4.9 ps). In
+release 1.1 the pin had no input buffer. It drove 21.0 fF itself (50.3 ps) into a 75.5 ps buffer.
+It now has an input buffer next to it (27.3 ps), followed by the AND gate and two hold buffers
+(74.3 ps).
+
+**Arrival partition, A3 to A4 (17 endpoints).** Synthesis at 800 ps rebuilt the products. From
+``a3_word[19]`` to ``a4_etf_low[27]`` the OR gate that drove 28 loads at a 98.4 ps slew became an
+AND gate and an inverter of drive 3 (24 loads, 46.0 ps slew), and 17 gates follow the register
+instead of 20. The data take 677.7 ps from the clock instead of 747.0 ps. The clocks and setup
+gave back 7.4 ps, 5.0 ps of it as less common path (-13.8 to +48.0 ps)::
+
+    release 1.1
+    250.2 ^ g_lane[2].u_lane.a3_word[19]$_DFF_P_/CLK
+    425.9 ^ _37466_/Y (OR2x2_ASAP7_75t_SL)                 fanout 28, slew 98.4
+    997.2 ^ g_lane[2].u_lane.a4_etf_low[27]$_DFF_P_/D
+    -13.8   slack (VIOLATED)
+    release 1.2
+    273.3 ^ g_lane[2].u_lane.a3_word[19]$_DFF_P_/CLK (SDFHx2_ASAP7_75t_SL)
+    444.6 v _31317_/Y (INVx3_ASAP7_75t_SL)                 fanout 24, slew 46.0
+    951.0 ^ g_lane[2].u_lane.a4_etf_low[27]$_DFF_P_/D
+     48.0   slack (MET)
+
+The class's worst is now ``a3_desc[17]`` into ``a4_lrd_low[31]`` (+12.9 to +21.4 ps), with the
+same 716 ps of data as before.
+
+**Top, input to register (18 endpoints).** The time-of-day pins now carry LVT hold buffers
+(``BUFx2_ASAP7_75t_L``, about 21 ps each against 29 ps). ``tod[31]`` spends 202 ps on nine buffers,
+eight of them LVT, where it spent 235 ps on eight (-4.8 to +23.5 ps). The register nearest the
+top's mean clock arrival, from which the budgets count, is now a south edge register of the third
+slice's drop lane at 579.1 ps instead of a pass counter register at 521.6 ps, and the budget starts
+67.8 ps late for ``tod_edge`` against 60.3 ps::
+
+    release 1.1
+    521.6 ^ u_register_bank.g_counter[3].u_pass.high[15]$_DFF_P_/CLK  reference
+    984.7 v input2314/Y (BUFx3_ASAP7_75t_SL)
+   1219.6 v tod_edge[31]$_DFF_P_/D                         after hold4259 to hold4266 (BUFx2_R)
+     -4.8   slack (VIOLATED)
+    release 1.2
+    579.1 ^ g_slice_edge[3].u_drop.out_data[27]$_DFF_P_/CLK  reference
+   1040.9 v input2313/Y (BUFx3_ASAP7_75t_SL)
+   1243.3 v tod_edge[31]$_DFF_P_/D                   after hold3978 to hold3985 (BUFx2_L), hold8995
+     23.5   slack (MET)
+
+``scan_in[14]`` no longer enters the register bank at ``acknowledge_error``. The chains were
+stitched again by location, and it now enters the third pass counter's ``low[10]`` with +119.8 ps,
+while ``acknowledge_error`` takes its scan input from a register (+572.2 ps).
+
+**Top, register to register (2 endpoints).** The counters' snapshot of the high word's carry was
+synthesized as 15 gates instead of 18, all SLVT and mostly OR2, OR3 and OR5, and its data take
+633.2 ps instead of 703.2 ps. The snapshot register's clock comes through its gate 82.5 ps before
+the counter's, against 76.1 ps, with 44.7 ps back as common path (``high[0]`` to
+``high_snapshot[31]`` of discard counter 0, -1.7 to +66.7 ps, and pass counter 2, -0.5 to
++68.3 ps).
+
+**Flat.** The same populations moved in every slice instance and in the arrival partition. The
+compare into ``u_slice3/u_heads.eligible[95]`` keeps +49.4 ps (-33.5 ps before), each slice
+instance's worst is the R3 to R4 group sum at +21.0 ps, and the flat design's worst is the arrival
+partition's A3 to A4 product at +13.7 ps. The flat run is still worse than the levels, because
+the layout flow's parasitics are slower than sign-off's extraction. On that product they make the
+data 6.1 ps slower than in the arrival partition's own run (722.0 against 715.9 ps).
+
+SLVT share
+~~~~~~~~~~
+
+We counted each level's final DEF with ``python3 scripts/check_vt.py build/LEVEL/8_final.def``,
+and release 1.1's final DEFs of its release build the same way. Every level stays well under the
+specification's 32%. The share rose most at the top, where the counters' carry above is now all
+SLVT. Over the whole block (four slices, the arrival partition and the top) it is 11.3%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells, release 1.1
+     - SLVT, release 1.1
+     - Cells, release 1.2
+     - SLVT, release 1.2
+   * - ``ats_slice``
+     - 76,299
+     - 7,492 (9.8%)
+     - 76,945
+     - 8,103 (10.5%)
+   * - ``ats_arrival``
+     - 36,145
+     - 6,482 (17.9%)
+     - 36,493
+     - 6,588 (18.1%)
+   * - ``ats_top``
+     - 14,618
+     - 1,312 (9.0%)
+     - 14,209
+     - 1,530 (10.8%)
+
+Not run or not checked
+~~~~~~~~~~~~~~~~~~~~~~
+
+Only the timing checks ran, so none of this is a sign-off of release 1.2. The top was timed on the
+partitions' Liberty views of this build. The flat figures rest on the layout flow's parasitics.
+Paths at 840 ps were not read, since they differ from those at 800 ps only by the shifts given
+above. Hold paths were read only for the head time register and ``lane_entry[37]``. The TT corner
+was timed by the runs but is not read here. We did not trace which layout step moved the gates
+after the ``g_bank[7].u_low`` read apart.
