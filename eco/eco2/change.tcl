@@ -16,6 +16,26 @@ proc later_than {a b width} {
 set valid [register_word u_recompute.r4_valid]
 set use_group [register_word u_recompute.r4_use_group]
 set bucket_valid [register_word u_recompute.r4_bucket_valid]
+# The scheduler's words get a run of ones of random length above a fraction that is not zero,
+# so that the ceiling's carry reaches every bit in some patterns. Under plain random words a
+# carry into bit 16 + k runs on in one pattern of 2^k, and a bit of the scheduler itself then
+# passed for a high bit of its ceiling.
+set scheduler_values {}
+for {set pattern 0} {$pattern < $::word_bits} {incr pattern} {
+    set run [expr {int(rand() * 48)}]
+    set value [expr {[random_word] & ((1 << 64) - 1)}]
+    set value [expr {$value | (1 << int(rand() * 16))}]
+    set value [expr {$value | (((1 << $run) - 1) << 16)}]
+    set value [expr {$value & ~(1 << (16 + $run))}]
+    lappend scheduler_values $value
+}
+for {set bit 0} {$bit < 64} {incr bit} {
+    set word 0
+    for {set pattern 0} {$pattern < $::word_bits} {incr pattern} {
+        set word [expr {$word | ((([lindex $scheduler_values $pattern] >> $bit) & 1) << $pattern)}]
+    }
+    dict set ::free_words [plain_name [find_register "u_recompute.r4_scheduler\[$bit\]"]] $word
+}
 set scheduler [register_bus u_recompute.r4_scheduler 64]
 set arrival [register_bus u_recompute.r4_arrival 48]
 set group [register_bus u_recompute.r4_group 48]
@@ -503,10 +523,75 @@ if {[llength $missed_bits]} {
                 if {$polarity == $sense} break
             }
         }
-        if {$ceiling_net eq ""} {
-            error "eco2: no net found for bit $bit of the ceiling"
-        }
         lassign [cell_location [[$root getFirstOutput] getInst]] x y
+        # Where synthesis folded the ceiling bit into the choice, it is rebuilt as the
+        # scheduler's bit XOR the incrementer's carry into it. The carry is the fraction's
+        # not-zero AND the scheduler bits below, taken from the longest such prefix that stands
+        # as a net, ANDed with the rest of the register bits.
+        if {$ceiling_net eq ""} {
+            set position [expr {$bit + 16}]
+            set prefix_net ""
+            for {set low $bit} {$low >= 0 && $prefix_net eq ""} {incr low -1} {
+                set prefix_word 0
+                for {set pattern 0} {$pattern < $::word_bits} {incr pattern} {
+                    set value [lindex $scheduler_values $pattern]
+                    set ones [expr {(1 << $low) - 1}]
+                    set carry [expr {($value & 0xffff) != 0 && (($value >> 16) & $ones) == $ones}]
+                    set prefix_word [expr {$prefix_word | ($carry << $pattern)}]
+                }
+                foreach net [dict values $cone] {
+                    set polarity [matches $net $prefix_word]
+                    if {$polarity >= 0 && [$net getFirstOutput] ne "NULL"} {
+                        set prefix_net $net
+                        set prefix_sense $polarity
+                        set prefix_length $low
+                        break
+                    }
+                }
+            }
+            if {$prefix_net eq ""} {
+                error "eco2: no net found for bit $bit of the ceiling, nor for any carry below it"
+            }
+            # terms of the AND, each in true sense: the prefix and the register bits above it
+            set terms {}
+            foreach {net polarity} [concat [list $prefix_net $prefix_sense] [concat {*}[lmap index [lsort -integer [lmap k [expr {$prefix_length < $bit ? [lsearch -all [lrepeat [expr {$bit - $prefix_length}] x] x] : {}}] {expr {$k + $prefix_length + 16}}]] {
+                    set register_net [[output_iterm [find_register "u_recompute.r4_scheduler\[$index\]"]] getNet]
+                    list $register_net [matches $register_net [lindex $scheduler $index]]
+                }]]] {
+                if {!$polarity} {
+                    set inverter [add_cell INVx2_ASAP7_75t_SL eco2_carry_inverter_[incr count] $x $y]
+                    set inverted [add_net eco2_carry_inverter_${count}_out]
+                    connect_pin $inverter A $net
+                    connect_pin $inverter Y $inverted
+                    set net $inverted
+                }
+                lappend terms $net
+            }
+            while {[llength $terms] > 1} {
+                set chunk [lrange $terms 0 2]
+                set terms [lrange $terms 3 end]
+                set gate [add_cell AND[llength $chunk]x2_ASAP7_75t_SL eco2_carry_[incr count] $x $y]
+                set out [add_net eco2_carry_${count}_out]
+                foreach net $chunk pin {A B C} {
+                    if {$net ne ""} {
+                        connect_pin $gate $pin $net
+                    }
+                }
+                connect_pin $gate Y $out
+                lappend terms $out
+            }
+            set carry_net [lindex $terms 0]
+            set scheduler_net [[output_iterm [find_register "u_recompute.r4_scheduler\[$position\]"]] getNet]
+            set scheduler_sense [matches $scheduler_net [lindex $scheduler $position]]
+            set same [expr {$scheduler_sense == $sense}]
+            set sum [add_cell [expr {$same ? "XOR2x2" : "XNOR2x2"}]_ASAP7_75t_SL eco2_ceiling_$bit $x $y]
+            set ceiling_net [add_net eco2_ceiling_${bit}_out]
+            connect_pin $sum A $scheduler_net
+            connect_pin $sum B $carry_net
+            connect_pin $sum Y $ceiling_net
+            set ceiling_sense $sense
+            puts "eco2: ceiling bit $bit rebuilt from a carry prefix of $prefix_length bits and [expr {$bit - $prefix_length}] register bits"
+        }
         if {$ceiling_sense != $sense} {
             set inverter [add_cell INVx2_ASAP7_75t_SL eco2_ceiling_inverter_$bit $x $y]
             set inverted [add_net eco2_ceiling_inverter_${bit}_out]
