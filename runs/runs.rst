@@ -400,3 +400,53 @@ corner where marked), with overflow after global routing and the router's violat
      - as in record-1.1
      - 0
      - as in record-1.1
+   * - speed-grade-1
+     - a035d41
+     - ats_slice
+     - routed, 800 ps constraints only (try 1)
+     - -33.3
+     - -3,120
+     - +1.7 (fast)
+     - 0
+     - 0
+     - 13,776
+   * - speed-grade-5
+     - 7cf6554
+     - ats_slice
+     - routed, synthesis at the longest search, useful skew, routed rounds (try 5)
+     - +8.3
+     - 0
+     - +7.8 (fast)
+     - 0
+     - 0
+     - 12,916
+   * - record-1.2
+     - f38c642
+     - ats_slice
+     - routed, filled, GDS; sign-off PASS at 1.19 and 1.25 GHz
+     - +16.9 / +4.9 (sign-off, 840 / 800 ps)
+     - 0
+     - +3.8 (sign-off)
+     - 0
+     - 0
+     - 13,114
+   * - record-1.2
+     - f38c642
+     - ats_arrival
+     - routed, filled, GDS; sign-off PASS at 1.19 and 1.25 GHz
+     - +20.4 / +8.4 (sign-off, 840 / 800 ps)
+     - 0
+     - +6.6 (sign-off)
+     - 0
+     - 0
+     - 6,302
+   * - record-1.2
+     - f38c642
+     - ats_top
+     - routed, filled, GDS; sign-off PASS at 1.19 and 1.25 GHz
+     - +39.1 / +21.1 (sign-off, 840 / 800 ps)
+     - 0
+     - +5.9 (sign-off)
+     - 0
+     - 0
+     - 1,763
