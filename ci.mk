@@ -2,37 +2,65 @@
 
 CI_OUT := build/ci
 CI_LEVELS := ats_slice ats_arrival ats_top
+# each level's configuration at each speed grade, the 1.25 GHz ones named with _1250
+CI_CONFIGS := $(CI_LEVELS) $(addsuffix _1250,$(CI_LEVELS))
 # last stage that CI builds at each level
 CI_STAGE_ats_slice ?= 8_final
 CI_STAGE_ats_arrival ?= 8_final
 CI_STAGE_ats_top ?= 8_final
 
-.PHONY: ci ci-function ci-mutants ci-flow ci-gates ci-early ci-equiv ci-checks ci-gate-selftest
+.PHONY: ci ci-function ci-mutants ci-flow ci-gates ci-early ci-equiv ci-checks ci-gate-selftest ci-grade-configs
 
-ci: ci-function ci-flow
+# The function checks are mostly single-threaded, so they run beside the flow.
+ci: ci-grade-configs
+	$(MAKE) -j2 ci-function ci-flow
 	$(MAKE) ci-gates ci-early ci-equiv ci-checks
 	$(MAKE) ci-mutants
 
-# sign-off's lock, design and bench checks at every level
+# Sign-off's lock, design and bench checks at every level and grade. Each run goes to its own
+# log, printed whole only when it fails, so that it does not mix with the flow's output.
 ci-function:
 	mkdir -p $(CI_OUT)
-	for level in $(CI_LEVELS); do \
-	    signoff run signoff/$$level.toml --only lock,design,bench --out $(CI_OUT)/function-$$level || exit 1; \
+	for config in $(CI_CONFIGS); do \
+	    log=$(CI_OUT)/function-$$config.log; \
+	    signoff run signoff/$$config.toml --only lock,design,bench --out $(CI_OUT)/function-$$config > $$log 2>&1; \
+	    status=$$?; \
+	    if [ $$status -ne 0 ]; then cat $$log; echo "ci-function: $$config failed"; exit 1; fi; \
+	    echo "ci-function: $$config: $$(tail -n 1 $$log)"; \
 	done
+
+# The 1.25 GHz configurations and design files must be what scripts/grade_configs.py writes
+# from the 1.19 GHz ones. A copy whose 1.19 GHz slice configuration was edited without
+# writing them again must fail, and only on that file.
+GRADE_CHECK_DIR := $(CI_OUT)/grade-configs
+ci-grade-configs:
+	$(PYTHON) scripts/grade_configs.py --check
+	rm -rf $(GRADE_CHECK_DIR)
+	mkdir -p $(GRADE_CHECK_DIR)/signoff
+	cp signoff/*.toml $(GRADE_CHECK_DIR)/signoff/
+	cp -r designs design.json $(GRADE_CHECK_DIR)/
+	$(PYTHON) scripts/grade_configs.py --check --root $(GRADE_CHECK_DIR)
+	sed -i 's/^\(reason = "scan flops are swapped in after the floorplan\)/\1 step/' $(GRADE_CHECK_DIR)/signoff/ats_slice.toml
+	! cmp -s signoff/ats_slice.toml $(GRADE_CHECK_DIR)/signoff/ats_slice.toml
+	$(PYTHON) scripts/grade_configs.py --check --root $(GRADE_CHECK_DIR) > $(GRADE_CHECK_DIR)/result.txt; \
+	    status=$$?; cat $(GRADE_CHECK_DIR)/result.txt; \
+	    test $$status -eq 1 && test "$$(grep -c '^FAIL: ' $(GRADE_CHECK_DIR)/result.txt)" -eq 1 \
+	    && grep -q '^FAIL: signoff/ats_slice_1250.toml differs' $(GRADE_CHECK_DIR)/result.txt
+	@echo "ci-grade-configs: the files agree, and the stale 1.25 GHz configuration was rejected"
 
 ci-mutants:
 	signoff run signoff/ats_top.toml --only mutants --out $(CI_OUT)/mutants
 
-# the flow at full size, partitions first
+# the flow at full size, partitions first, with the threads of make all-routed
 ci-flow:
 	$(MAKE) -j2 ci-flow-ats_slice ci-flow-ats_arrival
 	$(MAKE) ci-flow-ats_top
 ci-flow-ats_slice:
-	$(MAKE) LEVEL=ats_slice THREADS=8 build/ats_slice/$(CI_STAGE_ats_slice).odb views
+	$(MAKE) LEVEL=ats_slice THREADS=$(SLICE_THREADS) build/ats_slice/$(CI_STAGE_ats_slice).odb views
 ci-flow-ats_arrival:
-	$(MAKE) LEVEL=ats_arrival THREADS=4 build/ats_arrival/$(CI_STAGE_ats_arrival).odb views
+	$(MAKE) LEVEL=ats_arrival THREADS=$(ARRIVAL_THREADS) build/ats_arrival/$(CI_STAGE_ats_arrival).odb views
 ci-flow-ats_top:
-	$(MAKE) LEVEL=ats_top THREADS=4 build/ats_top/$(CI_STAGE_ats_top).odb
+	$(MAKE) LEVEL=ats_top THREADS=$(THREADS) build/ats_top/$(CI_STAGE_ats_top).odb
 .PHONY: ci-flow-ats_slice ci-flow-ats_arrival ci-flow-ats_top
 
 # what CI holds the last database of each level to
@@ -58,10 +86,10 @@ ci-gate-selftest:
 	    && grep -q "FAIL: sdc_matches" $(CI_OUT)/gate-bad/result.txt
 	@echo "ci-gate-selftest: the bad constraints were rejected"
 
-# sign-off's early checks on each level's placed layout
+# sign-off's early checks on each level's placed layout, at both grades
 ci-early:
-	for level in $(CI_LEVELS); do \
-	    signoff run signoff/$$level.toml --early build/$$level/4_place.def --out $(CI_OUT)/early-$$level || exit 1; \
+	for config in $(CI_CONFIGS); do \
+	    signoff run signoff/$$config.toml --early build/$${config%_1250}/4_place.def --out $(CI_OUT)/early-$$config || exit 1; \
 	done
 
 # the last netlist of each level against the RTL
