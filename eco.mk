@@ -61,8 +61,8 @@ $(call eco_dir,$(1))/rtl/patched: $(call eco_dir,$(1))/stamps/rtl.hash
 	touch $$@
 
 # synthesis of the copy with the slice's own script and settings
-$(call eco_dir,$(1))/stamps/synth.hash: $(call eco_dir,$(1))/rtl/patched $(ECO_SDC_FUNC) $(SYNTH_SCRIPT) tools/tools.mk FORCE
-	$$(call write_stamp,$(call eco_rtl,$(1)) $(ECO_SDC_FUNC) $(SYNTH_SCRIPT) tools/tools.mk,$(ECO_LEVEL) $(DONT_USE_CELLS))
+$(call eco_dir,$(1))/stamps/synth.hash: $(call eco_dir,$(1))/rtl/patched $(ECO_SDC_FUNC) $(GRADE_TCL) $(SYNTH_SCRIPT) tools/tools.mk FORCE
+	$$(call write_stamp,$(call eco_rtl,$(1)) $(ECO_SDC_FUNC) $(GRADE_TCL) $(SYNTH_SCRIPT) tools/tools.mk,$(ECO_LEVEL) $(DONT_USE_CELLS) grade=$(ATS_GRADE))
 $(call eco_dir,$(1))/1_synth.v: $(call eco_dir,$(1))/stamps/synth.hash
 	mkdir -p $(call eco_dir,$(1))/logs
 	LEVEL=$(ECO_LEVEL) BUILD_DIR=$(call eco_dir,$(1)) RTL_FILES="$(call eco_rtl,$(1))" SDC_FUNC=$(ECO_SDC_FUNC) \
@@ -70,9 +70,9 @@ $(call eco_dir,$(1))/1_synth.v: $(call eco_dir,$(1))/stamps/synth.hash
 
 # the change on the routed database, routing, repair of misses, fill and extraction
 $(call eco_dir,$(1))/stamps/eco.hash: $(ECO_START_$(1)) $(call eco_dir,$(1))/1_synth.v eco/$(1)/change.tcl \
-    $(ECO_SDC_FUNC) $(ECO_SDC_SHIFT) $(ECO_LAYOUT_TCL) FORCE
+    $(ECO_SDC_FUNC) $(GRADE_TCL) $(ECO_SDC_SHIFT) $(ECO_LAYOUT_TCL) FORCE
 	$$(call write_stamp,$(ECO_START_$(1)) $(call eco_dir,$(1))/1_synth.v eco/$(1)/change.tcl $(ECO_SDC_FUNC) \
-	    $(ECO_SDC_SHIFT) $(ECO_LAYOUT_TCL),$(LAYOUT_SETTINGS))
+	    $(GRADE_TCL) $(ECO_SDC_SHIFT) $(ECO_LAYOUT_TCL),$(LAYOUT_SETTINGS))
 $(call eco_dir,$(1))/8_final.odb: $(call eco_dir,$(1))/stamps/eco.hash
 	mkdir -p $(call eco_dir,$(1))/logs
 	$(call eco_env,$(1)) ECO_DATABASE=$(ECO_START_$(1)) ECO_SCRIPT=eco/$(1)/change.tcl \
@@ -89,7 +89,7 @@ $(call eco_dir,$(1))/8_final.def $(call eco_dir,$(1))/8_final.spef $(call eco_di
 	@test -f $$@
 
 # abstracts and GDS as for the base slice
-$(call eco_dir,$(1))/views/$(ECO_LEVEL).lef: $(call eco_dir,$(1))/8_final.odb $(ECO_SDC_FUNC) $(ECO_VIEW_TCL)
+$(call eco_dir,$(1))/views/$(ECO_LEVEL).lef: $(call eco_dir,$(1))/8_final.odb $(ECO_SDC_FUNC) $(GRADE_TCL) $(ECO_VIEW_TCL)
 	mkdir -p $(call eco_dir,$(1))/views
 	grep -v set_driving_cell $(ECO_SDC_FUNC) > $(call eco_dir,$(1))/views/abstract.sdc
 	LEVEL=$(ECO_LEVEL) BUILD_DIR=$(call eco_dir,$(1)) VIEW_CORNER=none \
