@@ -109,29 +109,74 @@ picture:
 .PHONY: picture
 
 # Sign-off: every level rebuilt to GDS, the sign-off command at each level in turn (partitions
-# first, one whole run at a time), then the project's own checks. It runs outside CI.
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures.
+# first, one whole run at a time), at 1.19 GHz and then at 1.25 GHz on the same layouts, then
+# the project's own checks. It runs outside CI. SIGNOFF_FLAGS=--record renews runs/signoff.csv
+# after a change that moves the figures. make signoff-1190 and signoff-1250 each take one grade.
 SIGNOFF_OUT := build/signoff
 SIGNOFF_FLAGS ?=
-signoff: ci-flow
+grade_configs = $(if $(filter 1250,$(1)),$(addsuffix _1250,$(CI_LEVELS)),$(CI_LEVELS))
+
+.PHONY: signoff signoff-1190 signoff-1250 signoff-layouts signoff-levels own-checks grade-checks
+
+signoff: signoff-layouts
+	status=0; \
+	for grade in $(GRADES); do $(MAKE) signoff-levels GRADE=$$grade || status=1; done; \
+	$(MAKE) own-checks || status=1; \
+	for grade in $(GRADES); do $(MAKE) grade-checks GRADE=$$grade || status=1; done; \
+	$(MAKE) signoff-eco || status=1; \
+	$(MAKE) eco-timing-1250 || status=1; \
+	exit $$status
+
+signoff-1190: signoff-layouts
+	status=0; \
+	$(MAKE) signoff-levels GRADE=1190 || status=1; \
+	$(MAKE) own-checks || status=1; \
+	$(MAKE) grade-checks GRADE=1190 || status=1; \
+	$(MAKE) signoff-eco || status=1; \
+	exit $$status
+
+# The checks that no grade enters stay with the 1.19 GHz grade.
+signoff-1250: signoff-layouts
+	status=0; \
+	$(MAKE) signoff-levels GRADE=1250 || status=1; \
+	$(MAKE) grade-checks GRADE=1250 || status=1; \
+	$(MAKE) eco-timing-1250 || status=1; \
+	exit $$status
+
+signoff-layouts: ci-flow
 	$(MAKE) LEVEL=ats_slice gds
 	$(MAKE) LEVEL=ats_arrival gds
 	$(MAKE) LEVEL=ats_top gds
+
+# A top's configuration reads its partitions' reports of the same grade, so they run first.
+signoff-levels:
 	status=0; \
-	for level in $(CI_LEVELS); do \
-	    signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$$level || status=1; \
+	for config in $(call grade_configs,$(GRADE)); do \
+	    signoff run signoff/$$config.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$$config || status=1; \
 	done; \
+	exit $$status
+
+# own checks that no grade enters: scan shift, floorplan, threshold share, four-state and bumps
+own-checks:
+	status=0; \
 	for level in $(CI_LEVELS); do \
 	    $(MAKE) scan-shift LEVEL=$$level || status=1; \
 	    $(MAKE) LEVEL=$$level check-floorplan check-vt || status=1; \
 	done; \
-	$(MAKE) xcheck flat-timing clock-report check-bumps || status=1; \
-	$(MAKE) signoff-eco || status=1; \
+	$(MAKE) xcheck check-bumps || status=1; \
 	exit $$status
-.PHONY: signoff
+
+# own checks at one grade: flat timing and the clock report, in build/flat_timing_GRADE and
+# build/clock_report_GRADE
+grade-checks:
+	status=0; \
+	$(MAKE) flat-timing GRADE=$(GRADE) || status=1; \
+	$(MAKE) clock-report GRADE=$(GRADE) || status=1; \
+	exit $$status
 
 # The changed revision: both late changes on the routed slice, each revision's slice run, then
-# the top with the changed slices, and the bench with each change's patches.
+# the top with the changed slices, and the bench with each change's patches. This release signs
+# it off at 1.19 GHz alone.
 ECO_SIGNOFF_LEVELS := ats_slice_eco1 ats_slice_eco2 ats_top_eco
 signoff-eco:
 	$(MAKE) eco1 eco2 eco-top
@@ -146,8 +191,8 @@ signoff-eco:
 .PHONY: signoff-eco
 
 # The project's own checks on the changed revision: scan shift through the changed slice
-# alone and through the top that holds four of it, and flat timing of that top. The top's
-# and arrival's netlists and parasitics are the base ones.
+# alone and through the top that holds four of it, and flat timing of that top at 1.19 GHz.
+# The top's and arrival's netlists and parasitics are the base ones.
 ECO_FINAL := build/ats_slice_eco2
 ECO_CHECK_VARS := FINAL_NETLIST_ats_slice=$(ECO_FINAL)/8_final.v SCAN_CHAINS_ats_slice=$(ECO_FINAL)/scan_chains.json \
     $(foreach corner,$(CHECK_CORNERS),FINAL_SPEF_ats_slice_$(corner)=$(ECO_FINAL)/8_final.spef)
@@ -156,9 +201,23 @@ eco-checks:
 	status=0; \
 	$(MAKE) scan-shift LEVEL=ats_slice $(ECO_CHECK_VARS) SCAN_OUT=build/checks/scan/ats_slice_eco2 || status=1; \
 	$(MAKE) scan-shift LEVEL=ats_top $(ECO_CHECK_VARS) SCAN_OUT=build/checks/scan/ats_top_eco || status=1; \
-	$(MAKE) flat-timing $(ECO_CHECK_VARS) FLAT_TIMING_DIR=build/flat_timing_eco || status=1; \
+	$(MAKE) flat-timing GRADE=1190 $(ECO_CHECK_VARS) FLAT_TIMING_DIR=build/flat_timing_eco_1190 || status=1; \
 	exit $$status
 .PHONY: eco-checks
+
+# The changed revision at 1.25 GHz (800 ps), which this release times but does not sign off:
+# the changed slice alone and the flat top that holds it, functional mode, both corners. The
+# figures are recorded in build/level_timing_eco_1250 and build/flat_timing_eco_1250, and only
+# a session that does not run fails. The shift mode reads no grade, so eco-checks covers it.
+eco-timing-1250:
+	$(MAKE) eco2
+	status=0; \
+	$(MAKE) level-timing LEVEL=ats_slice GRADE=1250 CHECK_MODES=func TIMING_RECORD=1 \
+	    LEVEL_TIMING_BUILD=$(ECO_FINAL) LEVEL_TIMING_DIR=build/level_timing_eco_1250 || status=1; \
+	$(MAKE) flat-timing GRADE=1250 CHECK_MODES=func TIMING_RECORD=1 $(ECO_CHECK_VARS) \
+	    FLAT_TIMING_DIR=build/flat_timing_eco_1250 || status=1; \
+	exit $$status
+.PHONY: eco-timing-1250
 
 # Release: the whole sign-off of both revisions with the sign-off command's release bars
 # (nothing may be open, figures within the record), then the hand-off of each revision with

@@ -1,18 +1,29 @@
 # Flat checks of ats_top across its levels, on the final layouts, included by the Makefile
 #
-#   make flat-timing
-#   make clock-report
+#   make flat-timing GRADE=1190 | 1250
+#   make clock-report GRADE=1190 | 1250
+#   make level-timing LEVEL=ats_slice GRADE=1250 LEVEL_TIMING_BUILD=build/ats_slice_eco2
 #
 # Each runs one layout session a corner and mode, with THREADS threads, and writes
 # summary.txt in its folder. FLAT_CLOCKS=ideal times a layout without a clock tree.
+# TIMING_RECORD=1 records negative slack without failing on it.
+
+# Speed grade of the constraints that a check reads. It is handed to each session as
+# ATS_GRADE, whatever grade the layout was built at, and the summary names it.
+GRADES := 1190 1250
+GRADE ?= 1190
+ifeq ($(filter $(GRADE),$(GRADES)),)
+$(error GRADE must be one of $(GRADES), not '$(GRADE)')
+endif
 
 CHECK_CORNERS := slow fast
-CHECK_MODES := func shift
+CHECK_MODES ?= func shift
 CHECK_TIMEOUT ?= 1800
 FLAT_CLOCKS ?= propagated
 FLAT_PARTIAL_PARASITICS ?= 0
-FLAT_TIMING_DIR := build/flat_timing
-CLOCK_REPORT_DIR := build/clock_report
+TIMING_RECORD ?= 0
+FLAT_TIMING_DIR ?= build/flat_timing_$(GRADE)
+CLOCK_REPORT_DIR ?= build/clock_report_$(GRADE)
 PYTHON ?= python3
 
 # Final netlist and parasitics of each level. FINAL_NETLIST_<level> and
@@ -33,8 +44,8 @@ corner_libs = $(if $(filter slow,$(1)),$(SLOW_LIBS),$(FAST_LIBS)) $(MACRO_LIBS)
 # One session: mode, corner, script, folder. A session that fails leaves no result
 # file, and the summary fails on that.
 define flat_session
-@echo "$(3): $(1) mode, $(2) corner, log in $(4)/$(1)_$(2).log"; \
-FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_LIBS="$(strip $(call corner_libs,$(2)))" \
+@echo "$(3): $(1) mode, $(2) corner, grade $(GRADE), log in $(4)/$(1)_$(2).log"; \
+ATS_GRADE=$(GRADE) FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_LIBS="$(strip $(call corner_libs,$(2)))" \
   FLAT_NETLISTS="$(foreach level,$(FLAT_LEVELS),$(call final_netlist,$(level)))" \
   FLAT_PARASITICS="$(strip $(call flat_parasitics,$(2)))" FLAT_SDC=$(call flat_sdc,$(1)) \
   FLAT_CLOCKS=$(FLAT_CLOCKS) FLAT_PARTIAL_PARASITICS=$(FLAT_PARTIAL_PARASITICS) FLAT_OUT=$(4) \
@@ -44,9 +55,10 @@ endef
 
 flat_sessions = $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),$(call flat_session,$(mode),$(corner),$(1),$(2))))
 flat_summary = $(PYTHON) scripts/session_summary.py --kind $(1) --dir $(2) --modes $(CHECK_MODES) \
-  --corners $(CHECK_CORNERS) --out $(2)/summary.txt
+  --corners $(CHECK_CORNERS) --grade $(GRADE) $(if $(filter 1,$(TIMING_RECORD)),--record) \
+  $(if $(3),--title "$(3)") --out $(2)/summary.txt
 
-.PHONY: flat-timing clock-report
+.PHONY: flat-timing clock-report level-timing
 
 flat-timing:
 	rm -rf $(FLAT_TIMING_DIR)
@@ -59,6 +71,28 @@ clock-report:
 	mkdir -p $(CLOCK_REPORT_DIR)
 	$(call flat_sessions,scripts/clock_report.tcl,$(CLOCK_REPORT_DIR))
 	$(call flat_summary,clock,$(CLOCK_REPORT_DIR))
+
+# One partition alone, from the final netlist and parasitics in LEVEL_TIMING_BUILD, with its
+# own constraints at GRADE. It serves a revision that no sign-off configuration times at
+# that grade.
+LEVEL_TIMING_BUILD ?= build/$(LEVEL)
+LEVEL_TIMING_DIR ?= build/level_timing_$(GRADE)/$(LEVEL)
+
+define level_session
+@echo "level timing of $(LEVEL): $(1) mode, $(2) corner, grade $(GRADE), log in $(LEVEL_TIMING_DIR)/$(1)_$(2).log"; \
+ATS_GRADE=$(GRADE) TIMING_LEVEL=$(LEVEL) TIMING_MODE=$(1) TIMING_CORNER=$(2) TIMING_LIBS="$(strip $(call corner_libs,$(2)))" \
+  TIMING_NETLIST=$(LEVEL_TIMING_BUILD)/8_final.v TIMING_SPEF=$(LEVEL_TIMING_BUILD)/8_final.spef \
+  TIMING_SDC=constraints/$(LEVEL).$(1).sdc TIMING_OUT=$(LEVEL_TIMING_DIR) \
+  timeout $(CHECK_TIMEOUT) $(LAYOUT_CMD) scripts/level_timing.tcl > $(LEVEL_TIMING_DIR)/$(1)_$(2).log 2>&1 || true
+
+endef
+
+level-timing:
+	test -n "$(filter $(LEVEL),$(PARTITIONS))" || { echo "level-timing: $(LEVEL) is not a partition"; exit 1; }
+	rm -rf $(LEVEL_TIMING_DIR)
+	mkdir -p $(LEVEL_TIMING_DIR)
+	$(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),$(call level_session,$(mode),$(corner))))
+	$(call flat_summary,timing,$(LEVEL_TIMING_DIR),Timing of $(LEVEL) from $(LEVEL_TIMING_BUILD))
 
 # The top's bump feed points in its sign-off configuration must match its M8 and M9
 # straps, and a configuration with one point dropped must be rejected.

@@ -3,8 +3,12 @@
 
 source scripts/flat_design.tcl
 
+# grade that the constraints read, none in a mode that reads no grade
+set grade [expr {[info exists ::ats_grade] ? $::ats_grade : "none"}]
+set core_period [get_property [get_clocks core_clk] period]
+
 set report [open $::env(FLAT_OUT)/$session.txt w]
-puts $report "Clocks of the flat ats_top, $mode mode, $corner corner, $::env(FLAT_CLOCKS) clocks (times in ps)"
+puts $report "Clocks of the flat ats_top, $mode mode, $corner corner, grade $grade, $::env(FLAT_CLOCKS) clocks (times in ps)"
 
 # Ports whose registers count for the spread. Clocks, resets and scan pins have none.
 set skipped_ports {core_clk axi_clk core_rst_n axi_rst_n scan_en scan_in* scan_out*}
@@ -207,6 +211,8 @@ set result [open $::env(FLAT_OUT)/$session.result w]
 puts $result "mode $mode"
 puts $result "corner $corner"
 puts $result "clocks $::env(FLAT_CLOCKS)"
+puts $result "grade $grade"
+puts $result [format "core_clk_period_ps %.1f" $core_period]
 puts $result "slew_limit_ps [expr {$limit eq "" ? "none" : $limit}]"
 puts $result "slew_over [llength $over]"
 puts $result "note $parasitics_note"

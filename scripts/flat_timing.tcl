@@ -102,6 +102,10 @@ if {$::env(FLAT_CLOCKS) eq "propagated"} {
     }
 }
 
+# grade that the constraints read, none in a mode that reads no grade
+set grade [expr {[info exists ::ats_grade] ? $::ats_grade : "none"}]
+set core_period [get_property [get_clocks core_clk] period]
+
 set setup_wns [worst_slack -max]
 set setup_tns [total_negative_slack -max]
 set hold_wns [worst_slack -min]
@@ -119,6 +123,8 @@ set result [open $::env(FLAT_OUT)/$session.result w]
 puts $result "mode $mode"
 puts $result "corner $corner"
 puts $result "clocks $::env(FLAT_CLOCKS)"
+puts $result "grade $grade"
+puts $result [format "core_clk_period_ps %.1f" $core_period]
 puts $result [format "setup_wns_ps %.2f" $setup_wns]
 puts $result [format "setup_tns_ps %.2f" $setup_tns]
 puts $result [format "hold_wns_ps %.2f" $hold_wns]
@@ -128,5 +134,5 @@ foreach line $reference_lines {
 }
 puts $result "note $parasitics_note"
 close $result
-puts [format "flat timing %s: setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" \
-    $session $setup_wns $setup_tns $hold_wns $hold_tns]
+puts [format "flat timing %s, grade %s (core_clk %.1f ps): setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" \
+    $session $grade $core_period $setup_wns $setup_tns $hold_wns $hold_tns]

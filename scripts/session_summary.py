@@ -6,13 +6,15 @@ import sys
 from pathlib import Path
 
 FIGURES = {
-    "timing": ["setup_wns_ps", "setup_tns_ps", "hold_wns_ps", "hold_tns_ps"],
-    "clock": ["slew_limit_ps", "slew_over"],
+    "timing": ["core_clk_period_ps", "setup_wns_ps", "setup_tns_ps", "hold_wns_ps", "hold_tns_ps"],
+    "clock": ["core_clk_period_ps", "slew_limit_ps", "slew_over"],
 }
 HEADERS = {
-    "timing": ["setup WNS ps", "setup TNS ps", "hold WNS ps", "hold TNS ps"],
-    "clock": ["clock slew limit ps", "pins over"],
+    "timing": ["core_clk ps", "setup WNS ps", "setup TNS ps", "hold WNS ps", "hold TNS ps"],
+    "clock": ["core_clk ps", "clock slew limit ps", "pins over"],
 }
+# Only the functional mode reads the speed grade. Scan shift has its own 10 ns clocks.
+GRADED_MODES = {"func"}
 TITLES = {
     "timing": "Flat timing of ats_top across its levels",
     "clock": "Clocks of ats_top across its levels",
@@ -37,6 +39,16 @@ def read_result(path, figures):
     if missing:
         raise ValueError(f"{path}: no {', '.join(missing)}")
     return values
+
+
+def grade_problems(session, mode, values, grade):
+    """A session whose constraints read another grade, or none where they must read one."""
+    found = values.get("grade", "none")
+    if mode in GRADED_MODES and found != grade:
+        return [f"{session}: the constraints were read at grade {found}, not {grade}"]
+    if mode not in GRADED_MODES and found not in ("none", grade):
+        return [f"{session}: the constraints were read at grade {found}, not {grade}"]
+    return []
 
 
 def judge(kind, session, values):
@@ -69,7 +81,7 @@ def last_error(log):
 def cell(key, value):
     if not isinstance(value, float):
         return value
-    return f"{value:.0f}" if key == "slew_over" else f"{value:.1f}"
+    return f"{value:.0f}" if key in ("slew_over", "core_clk_period_ps") else f"{value:.1f}"
 
 
 def main():
@@ -78,6 +90,10 @@ def main():
     parser.add_argument("--dir", required=True, type=Path)
     parser.add_argument("--modes", required=True, nargs="+")
     parser.add_argument("--corners", required=True, nargs="+")
+    parser.add_argument("--grade", required=True, help="speed grade that the sessions were run at")
+    parser.add_argument("--record", action="store_true",
+                        help="record the figures without judging them; a session that did not run still fails")
+    parser.add_argument("--title", help="first line of the summary")
     parser.add_argument("--out", required=True, type=Path)
     args = parser.parse_args()
 
@@ -101,9 +117,15 @@ def main():
                 rows.append([mode, corner] + blank + ["unreadable"])
                 failures.append(str(error))
                 continue
+            wrong_grade = grade_problems(session, mode, values, args.grade)
+            failures += wrong_grade
             problems = judge(args.kind, session, values)
-            failures += problems
-            verdict = "fail" if problems else "pass"
+            if args.record:
+                notes += [f"{problem} (recorded, not judged)" for problem in problems]
+                verdict = "fail" if wrong_grade else "recorded"
+            else:
+                failures += problems
+                verdict = "fail" if problems or wrong_grade else "pass"
             rows.append([mode, corner] + [cell(key, values[key]) for key in figures] + [verdict])
             if values.get("clocks") != "propagated":
                 notes.append(f"{session}: {values.get('clocks')} clocks")
@@ -115,12 +137,16 @@ def main():
 
     header = ["mode", "corner"] + HEADERS[args.kind] + ["result"]
     widths = [max(len(row[i]) for row in rows + [header]) for i in range(len(header))]
-    lines = [TITLES[args.kind], ""]
+    title = args.title or TITLES[args.kind]
+    lines = [f"{title}, grade {args.grade}", ""]
     for row in [header] + rows:
         lines.append("  ".join(text.ljust(width) for text, width in zip(row, widths)).rstrip())
     if notes:
         lines += ["", "Notes:"] + [f"  {note}" for note in notes]
-    lines += ["", "FAIL" if failures else "PASS"]
+    if failures:
+        lines += ["", "FAIL"]
+    else:
+        lines += ["", "PASS, figures recorded and not judged" if args.record else "PASS"]
     lines += [f"  {failure}" for failure in failures]
     for report in reports:
         lines += ["", report]
