@@ -5,6 +5,7 @@ set_thread_count $::env(THREADS)
 read_handoff_design
 
 set corner $::env(HANDOFF_CORNER)
+set grade $::env(HANDOFF_GRADE)
 set source_sdc $::env(HANDOFF_SDC_IN)
 set channel [open $source_sdc]
 set lines [split [string trimright [read $channel] \n] \n]
@@ -12,9 +13,16 @@ close $channel
 
 # The constraints are read as sign-off reads them, with the tree built and the clocks
 # propagated, so that each budget's reference is the register that sign-off times from.
+set ::env(ATS_GRADE) $grade
 set ::clock_tree_built 1
 read_sdc $source_sdc
 set_propagated_clock [all_clocks]
+
+# A mode that reads the speed grade must have read the one asked for.
+set graded [expr {[lsearch -regexp $lines {^\s*source\s+\S*grade\.tcl\s*$}] >= 0}]
+if {$graded && (![info exists ::ats_grade] || $::ats_grade ne $grade)} {
+    error "handoff sdc: $source_sdc was read at grade [expr {[info exists ::ats_grade] ? $::ats_grade : "none"}], not $grade"
+}
 
 # the words that each reference variable stands for
 set references {}
@@ -38,11 +46,31 @@ if {![dict size $references]} {
     error "handoff sdc: $source_sdc sets no port reference"
 }
 
+# The grade's file is replaced by the figures that it gave, since the chip has no copy of it.
+# So is every budget that it worked out as a share of the period.
+set body [join [lrange $lines 1 end] \n]
 set output {}
 lappend output [lindex $lines 0]
-lappend output "# Written by scripts/handoff_sdc.tcl from $source_sdc for the $corner corner of the routed layout."
+if {$graded} {
+    lappend output "# Written by scripts/handoff_sdc.tcl from $source_sdc for the $corner corner of the routed layout,"
+    lappend output "# at speed grade $grade (core_clk [format %g [get_property [get_clocks core_clk] period]] ps)."
+} else {
+    lappend output "# Written by scripts/handoff_sdc.tcl from $source_sdc for the $corner corner of the routed layout."
+}
 foreach line [lrange $lines 1 end] {
     if {[regexp {^\s*source\s+\S*/signoff/sdc\.tcl\s*$} $line]} continue
+    if {[regexp {^\s*source\s+\S*grade\.tcl\s*$} $line]} {
+        foreach name {core_period axi_period} {
+            if {[regexp "\\\$$name\\M" $body]} {
+                lappend output "set $name [set ::$name]"
+            }
+        }
+        continue
+    }
+    if {[regexp {^\s*set\s+(\w+)\s+\[ats_share\s[^]]*\]\s*$} $line -> name]} {
+        lappend output "set $name [set ::$name]"
+        continue
+    }
     if {[regexp {^\s*set\s+(\w+)\s+\[at_mean_arrival} $line -> name]} {
         lappend output [lindex [dict get $references $name] 1]
         continue
@@ -55,7 +83,8 @@ foreach line [lrange $lines 1 end] {
 
 # Nothing of the sign-off command's procedures may be left, since the chip has no copy of them.
 set text [join $output \n]
-foreach word [concat {at_mean_arrival mean_clock_arrival signoff} [lmap name [dict keys $references] {string cat \$ $name}]] {
+foreach word [concat {at_mean_arrival mean_clock_arrival signoff grade.tcl ats_share ats_grade ATS_GRADE} \
+        [lmap name [dict keys $references] {string cat \$ $name}]] {
     if {[string first $word $text] >= 0} {
         error "handoff sdc: '$word' is still in the constraints written for $source_sdc"
     }

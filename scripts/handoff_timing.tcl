@@ -4,14 +4,29 @@ source scripts/handoff_design.tcl
 set_thread_count $::env(THREADS)
 read_handoff_design
 
+# The project's constraints read the grade asked for. The handed ones must carry its
+# figures themselves, so they are read with no grade set.
+if {[info exists ::env(HANDOFF_GRADE)]} {
+    set ::env(ATS_GRADE) $::env(HANDOFF_GRADE)
+} else {
+    unset -nocomplain ::env(ATS_GRADE)
+}
 set ::clock_tree_built 1
 read_sdc $::env(HANDOFF_SDC)
 set_propagated_clock [all_clocks]
+if {[info exists ::env(HANDOFF_GRADE)]} {
+    if {![info exists ::ats_grade] || $::ats_grade ne $::env(HANDOFF_GRADE)} {
+        error "handoff timing: $::env(HANDOFF_SDC) did not read grade $::env(HANDOFF_GRADE)"
+    }
+} elseif {[info exists ::ats_grade]} {
+    error "handoff timing: $::env(HANDOFF_SDC) reads a grade of its own"
+}
 
 # setup at the slow corner, hold at the fast one
 set check $::env(HANDOFF_CHECK)
 set side [dict get {setup max hold min} $check]
 set lines {}
+lappend lines [format "clock core_clk period %.3f" [get_property [get_clocks core_clk] period]]
 lappend lines [format "%s worst %.3f" $check [worst_slack -$side]]
 lappend lines [format "%s total %.3f" $check [total_negative_slack -$side]]
 
@@ -30,4 +45,4 @@ foreach {label option ports} [list from_input -from [all_inputs -no_clocks] to_o
 set channel [open $::env(HANDOFF_REPORT) w]
 puts $channel [join $lines \n]
 close $channel
-puts [join [lrange $lines 0 1] \n]
+puts [join [lrange $lines 0 2] \n]
