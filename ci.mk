@@ -219,15 +219,31 @@ eco-timing-1250:
 	exit $$status
 .PHONY: eco-timing-1250
 
-# Release: the whole sign-off of both revisions with the sign-off command's release bars
-# (nothing may be open, figures within the record), then the hand-off of each revision with
-# its handed constraints timed against the project's. Run from a clean checkout.
+# Release: the whole sign-off with the sign-off command's release bars (nothing may be open,
+# figures within the record), then the hand-off with its handed constraints timed against the
+# project's. Run from a clean checkout. make release runs both grades; release-1190 and
+# release-1250 split it so that each grade can run in a session of its own on the same commit.
+# The changed revision is handed off at 1.19 GHz alone.
+.PHONY: release release-1190 release-1250
+
 release:
 	status=0; \
-	$(MAKE) signoff SIGNOFF_FLAGS=--release || status=1; \
+	$(MAKE) release-1190 || status=1; \
+	$(MAKE) release-1250 || status=1; \
+	exit $$status
+
+release-1190:
+	status=0; \
+	$(MAKE) signoff-1190 SIGNOFF_FLAGS=--release || status=1; \
 	for revision in base eco; do \
-	    $(MAKE) handoff REVISION=$$revision || status=1; \
-	    $(MAKE) handoff-timing REVISION=$$revision || status=1; \
+	    $(MAKE) handoff REVISION=$$revision GRADE=1190 || status=1; \
+	    $(MAKE) handoff-timing REVISION=$$revision GRADE=1190 || status=1; \
 	done; \
 	exit $$status
-.PHONY: release
+
+release-1250:
+	status=0; \
+	$(MAKE) signoff-1250 SIGNOFF_FLAGS=--release || status=1; \
+	$(MAKE) handoff REVISION=base GRADE=1250 || status=1; \
+	$(MAKE) handoff-timing REVISION=base GRADE=1250 || status=1; \
+	exit $$status
