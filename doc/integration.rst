@@ -173,11 +173,20 @@ partitions' pins and the top's cells, must stay within 1.5% of the supply.
 Hand-off
 --------
 
-Each revision is handed over as one folder, which ``make handoff REVISION=base`` (or ``eco``) builds
-in ``build/handoff/REVISION`` once every level is built. ``make release`` builds both from a clean
-checkout after signing both revisions off, as it did for release 1.0 at commit a0d0d66. The base revision is the frozen netlist.
-The eco revision carries both ECOs in the slice, which it takes from the ECO's own build folder
-(``build/ats_slice_eco2``), and the top and the arrival partition keep their base netlists and
+The block comes in two speed grades, 1.19 GHz (``core_clk`` at 840 ps) and 1.25 GHz (800 ps). Both
+grades are the same layout, which is built once with its constraints at 800 ps and signed off at
+each grade. Each revision is handed over as one folder per grade, which ``make handoff
+REVISION=base GRADE=1190`` (or ``GRADE=1250``) builds in ``build/handoff/REVISION_GRADE`` once
+every level is built. The eco revision is handed over at 1190 alone (``make handoff REVISION=eco``),
+because this release signs it off at 1.19 GHz only. The folders of one revision hold the same GDS,
+abstracts, models, netlists and parasitics, and differ only in their constraints.
+
+``make release-1190`` signs both revisions off at 1.19 GHz and builds their 1190 folders, and
+``make release-1250`` signs the base revision off at 1.25 GHz and builds its 1250 folder. The two can
+run in sessions of their own on the same commit, and ``make release`` runs both. Release 1.0
+(commit a0d0d66) was handed over by ``make release`` before the second grade existed, with one
+folder per revision. The base revision is the frozen netlist. The eco revision carries both ECOs in the slice, which it takes from the ECO's own build
+folder (``build/ats_slice_eco2``), and the top and the arrival partition keep their base netlists and
 layouts. ``manifest.txt`` lists every file of the folder with its size in bytes and its SHA-256.
 
 .. list-table::
@@ -210,7 +219,8 @@ layouts. ``manifest.txt`` lists every file of the folder with its size in bytes 
      - the extraction of the final database
    * - ``sdc``
      - constraints per level, mode and corner
-     - the project's constraints with the port reference resolved
+     - the project's constraints at the folder's grade, with the port reference resolved and the
+       grade's periods and budgets written as numbers
    * - ``eco``, ``flow``
      - ECO change scripts and RTL patches (eco revision only)
      - copied from the repository with the flow's procedures that apply them to the routed
@@ -250,7 +260,48 @@ equal checksums. A chip flow that wants minimum and maximum RC has to extract ag
 Constraints
 ~~~~~~~~~~~
 
-Our own SDC files count each port budget from the clock arrival at one register, the one whose
+Our own functional SDC files take the speed grade from the environment variable ``ATS_GRADE``
+(1190 or 1250) and work out the periods and every port budget as a fixed share of the period. The
+handed files of a grade have these figures written in, so a timer reads them without any file of
+ours. The shift mode's files are the same at both grades.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Share
+     - Grade 1190
+     - Grade 1250
+   * - ``core_clk`` period
+     -
+     - 840 ps
+     - 800 ps
+   * - ``axi_clk`` period
+     -
+     - 1680 ps
+     - 1600 ps
+   * - arrival lanes, credit returns, drop lanes
+     - 40% of ``core_clk``
+     - 336 ps
+     - 320 ps
+   * - release lanes and release credits
+     - 45% of ``core_clk``
+     - 378 ps
+     - 360 ps
+   * - time of day
+     - 55% of ``core_clk``
+     - 462 ps
+     - 440 ps
+   * - AXI4-Lite
+     - 50% of ``axi_clk``
+     - 840 ps
+     - 800 ps
+   * - scan ports in the functional mode
+     - 50% of ``core_clk``
+     - 420 ps
+     - 400 ps
+
+Each port budget counts from the clock arrival at one register, the one whose
 latency lies nearest the mean over the level's registers, which a procedure of the sign-off command
 picks in the timing session. The handed files name that register with ``-reference_pin``, so a timer
 needs nothing else to read them. The nearest register changes with the corner, so each mode has one
@@ -279,11 +330,13 @@ match them.
      - 401.9 ps
      - 327.2 ps
 
-We timed every level with its handed SDC and with our own, in the functional mode, for setup at the
-slow corner and hold at the fast one, on the handed netlist and parasitics (``make
-handoff-timing``). Every endpoint of a path from an input or to an output had the same slack under
-both, to the last digit of the report. The figures below are from the ``make release`` run of
-release 1.0 (commit a0d0d66, ``runs/signoff.rst``).
+``make handoff-timing REVISION=base GRADE=1250`` (or another revision and grade) times every level
+with the handed SDC of that folder and with our own read at the folder's grade, in the functional
+mode, for setup at the slow corner and hold at the fast one, on the handed netlist and parasitics.
+The handed files are read with no grade set. The ``core_clk`` period and every endpoint of a path
+from an input or to an output must have the same figures under both, to the last digit of the
+report. The figures below are from the ``make release`` run of release 1.0 (commit a0d0d66,
+``runs/signoff.rst``), which had the 1.19 GHz grade alone.
 
 .. list-table::
    :header-rows: 1
