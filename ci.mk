@@ -9,19 +9,24 @@ CI_STAGE_ats_slice ?= 8_final
 CI_STAGE_ats_arrival ?= 8_final
 CI_STAGE_ats_top ?= 8_final
 
-.PHONY: ci ci-function ci-mutants ci-flow ci-gates ci-early ci-equiv ci-checks ci-gate-selftest ci-grade-configs
+.PHONY: ci ci-function ci-mutants ci-flow ci-gates ci-early ci-equiv ci-checks \
+        ci-gate-selftest ci-grade-configs
 
-# The function checks are mostly single-threaded, so they run beside the flow.
+# The function checks of each grade run beside the flow. They are mostly single-threaded, and
+# together they took longer than the flow when they ran one after the other.
 ci: ci-grade-configs
-	$(MAKE) -j2 ci-function ci-flow
-	$(MAKE) ci-gates ci-early ci-equiv ci-checks
+	$(MAKE) -j3 ci-function-1190 ci-function-1250 ci-flow
+	$(MAKE) ci-gates
+	$(MAKE) -j2 ci-early-1190 ci-early-1250
+	$(MAKE) ci-equiv ci-checks
 	$(MAKE) ci-mutants
 
-# Sign-off's lock, design and bench checks at every level and grade. Each run goes to its own
-# log, printed whole only when it fails, so that it does not mix with the flow's output.
-ci-function:
+# Sign-off's lock, design and bench checks at every level, one grade a target. Each run goes
+# to its own log, printed whole only when it fails, so that it does not mix with the flow's.
+ci-function: ci-function-1190 ci-function-1250
+ci-function-%:
 	mkdir -p $(CI_OUT)
-	for config in $(CI_CONFIGS); do \
+	for config in $(call grade_configs,$*); do \
 	    log=$(CI_OUT)/function-$$config.log; \
 	    signoff run signoff/$$config.toml --only lock,design,bench --out $(CI_OUT)/function-$$config > $$log 2>&1; \
 	    status=$$?; \
@@ -86,10 +91,18 @@ ci-gate-selftest:
 	    && grep -q "FAIL: sdc_matches" $(CI_OUT)/gate-bad/result.txt
 	@echo "ci-gate-selftest: the bad constraints were rejected"
 
-# sign-off's early checks on each level's placed layout, at both grades
-ci-early:
-	for config in $(CI_CONFIGS); do \
-	    signoff run signoff/$$config.toml --early build/$${config%_1250}/4_place.def --out $(CI_OUT)/early-$$config || exit 1; \
+# Sign-off's early checks on each level's placed layout, one grade a target. The two grades
+# run side by side in CI, each into its own log as the function checks do.
+ci-early: ci-early-1190 ci-early-1250
+ci-early-%:
+	mkdir -p $(CI_OUT)
+	for config in $(call grade_configs,$*); do \
+	    log=$(CI_OUT)/early-$$config.log; \
+	    signoff run signoff/$$config.toml --early build/$${config%_1250}/4_place.def --out $(CI_OUT)/early-$$config \
+	        > $$log 2>&1; \
+	    status=$$?; \
+	    if [ $$status -ne 0 ]; then cat $$log; echo "ci-early: $$config failed"; exit 1; fi; \
+	    echo "ci-early: $$config: $$(tail -n 1 $$log)"; \
 	done
 
 # the last netlist of each level against the RTL
