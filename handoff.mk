@@ -43,10 +43,12 @@ HANDOFF_FILES := \
 
 .PHONY: handoff handoff-files handoff-revision handoff-timing
 
-# The levels are brought up to date by their own rules first. The files are then
-# gathered in a make whose level is a partition, so that the top's partition rules,
-# which always run, don't copy everything again.
+# The levels are brought up to date by their own rules first, partitions before the top,
+# since the top's make does not build their GDS. The files are then gathered in a make whose
+# level is a partition, so that the top's partition rules don't copy everything again.
 handoff: handoff-revision
+	$(MAKE) LEVEL=ats_slice THREADS=$(THREADS) gds views
+	$(MAKE) LEVEL=ats_arrival THREADS=$(THREADS) gds views
 	$(MAKE) LEVEL=ats_top THREADS=$(THREADS) gds views
 	$(MAKE) LEVEL=ats_slice THREADS=$(THREADS) REVISION=$(REVISION) GRADE=$(GRADE) handoff-files
 
