@@ -12,14 +12,13 @@ CI_STAGE_ats_top ?= 8_final
 .PHONY: ci ci-function ci-mutants ci-flow ci-gates ci-early ci-equiv ci-checks \
         ci-gate-selftest ci-grade-configs
 
-# The function checks of each grade run beside the flow. They are mostly single-threaded, and
-# together they took longer than the flow when they ran one after the other.
+# The function checks of each grade and the mutants need only the sources, so they run beside
+# the flow. Run after it, the mutants alone took 1140 s.
 ci: ci-grade-configs
-	$(MAKE) -j3 ci-function-1190 ci-function-1250 ci-flow
+	$(MAKE) -j4 ci-function-1190 ci-function-1250 ci-mutants ci-flow
 	$(MAKE) ci-gates
 	$(MAKE) -j2 ci-early-1190 ci-early-1250
 	$(MAKE) ci-equiv ci-checks
-	$(MAKE) ci-mutants
 
 # Sign-off's lock, design and bench checks at every level, one grade a target. Each run goes
 # to its own log, printed whole only when it fails, so that it does not mix with the flow's.
@@ -54,7 +53,11 @@ ci-grade-configs:
 	@echo "ci-grade-configs: the files agree, and the stale 1.25 GHz configuration was rejected"
 
 ci-mutants:
-	signoff run signoff/ats_top.toml --only mutants --out $(CI_OUT)/mutants
+	mkdir -p $(CI_OUT)
+	signoff run signoff/ats_top.toml --only mutants --out $(CI_OUT)/mutants > $(CI_OUT)/mutants.log 2>&1; \
+	    status=$$?; \
+	    if [ $$status -ne 0 ]; then cat $(CI_OUT)/mutants.log; echo "ci-mutants: failed"; exit 1; fi; \
+	    tail -n 12 $(CI_OUT)/mutants.log
 
 # the flow at full size, partitions first, with the threads of make all-routed
 ci-flow:
