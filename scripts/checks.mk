@@ -1,4 +1,4 @@
-# Flat checks of ats_top across its levels, on the final layouts, included by the Makefile
+# Timing and clock checks on the final layouts, included by the Makefile
 #
 #   make flat-timing GRADE=1190 | 1250
 #   make clock-report GRADE=1190 | 1250
