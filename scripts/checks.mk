@@ -9,9 +9,10 @@
 # TIMING_RECORD=1 records negative slack without failing on it.
 
 # Speed grade of the constraints that a check reads. It is handed to each session as
-# ATS_GRADE, whatever grade the layout was built at, and the summary names it.
+# ATS_GRADE, whatever grade the layout was built at, and the summary names it. An ATS_GRADE
+# given on the command line stands for GRADE where GRADE is not given.
 GRADES := 1190 1250
-GRADE ?= 1190
+GRADE ?= $(if $(filter command line,$(origin ATS_GRADE)),$(ATS_GRADE),1190)
 ifeq ($(filter $(GRADE),$(GRADES)),)
 $(error GRADE must be one of $(GRADES), not '$(GRADE)')
 endif
