@@ -2,8 +2,8 @@
 
 CI_OUT := build/ci
 CI_LEVELS := ats_slice ats_arrival ats_top
-# each level's configuration at each speed grade, the 1.25 GHz ones named with _1250
-CI_CONFIGS := $(CI_LEVELS) $(addsuffix _1250,$(CI_LEVELS))
+# each level's configuration at one speed grade, the 1.25 GHz ones named with _1250
+grade_configs = $(if $(filter 1250,$(1)),$(addsuffix _1250,$(CI_LEVELS)),$(CI_LEVELS))
 # last stage that CI builds at each level
 CI_STAGE_ats_slice ?= 8_final
 CI_STAGE_ats_arrival ?= 8_final
@@ -130,7 +130,6 @@ picture:
 # after a change that moves the figures. make signoff-1190 and signoff-1250 each take one grade.
 SIGNOFF_OUT := build/signoff
 SIGNOFF_FLAGS ?=
-grade_configs = $(if $(filter 1250,$(1)),$(addsuffix _1250,$(CI_LEVELS)),$(CI_LEVELS))
 
 .PHONY: signoff signoff-1190 signoff-1250 signoff-layouts signoff-levels own-checks grade-checks
 
@@ -237,9 +236,10 @@ eco-timing-1250:
 
 # Release: the whole sign-off with the sign-off command's release bars (nothing may be open,
 # figures within the record), then the hand-off with its handed constraints timed against the
-# project's. Run from a clean checkout. make release runs both grades; release-1190 and
-# release-1250 split it so that each grade can run in a session of its own on the same commit.
-# The changed revision is handed off at 1.19 GHz alone.
+# project's. Run from a clean checkout. make release runs both grades. release-1190 and
+# release-1250 split it so that each grade can run in a session of its own on the same commit,
+# each in a checkout and build folder of its own, because both build the layouts and the
+# changed slice. The changed revision is handed off at 1.19 GHz alone.
 .PHONY: release release-1190 release-1250
 
 release:
