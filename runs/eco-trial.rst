@@ -348,3 +348,80 @@ Not run or not checked
 * The ``spare`` column of ``make eco1-paths`` and ``make eco2-paths`` reads the floorplan's old
   reserve row, not the boxes placed after global placement, so it shows no cell in a spare box.
   The counts above come from the change's own log.
+
+Release 1.2
+-----------
+
+Both changes were made again by the same scripts on release 1.2's routed slice (commit f38c642,
+laid out at 800 ps), ECO 1 first and ECO 2 on its result. Synthesis of that slice, at the longest
+search with margins on the R2 to R4 paths, built the logic differently again, and both scripts
+needed changes the netlist forced. The changes keep the function, and each is a commit of its own.
+
+* ECO 1 found a class whose ready gate it replaces outright, and removed that gate
+  (``remap8734``); freeing the locked cells again after legalization then touched the removed
+  object and stopped the change. The flow now frees them by name and skips a removed one
+  (commit 851c6db). 8 cells added, 1 removed.
+* ECO 2 found no net for the late decision alone. The head load ``r4_valid && !(late &&
+  !pass_late)`` equals the old term or ``r4_valid && pass_late``, so the script no longer needs
+  it, and builds the second form (an AO21 in place of the AO31).
+* It found no net for ``use_scheduler`` either. The ceiling's select gains ``use_scheduler &&
+  pass_late``; within that select, ``use_scheduler && S``, which synthesis makes for the group
+  select, gives the same function, and stands in for it.
+* The script's random simulation then differed from the changed RTL at 14 of the 48 load-time
+  bits (19 to 24, 33, 37 to 40, 42, 44 and 45): synthesis had folded their selects into per-bit
+  gates, which no select net reaches. Those bits now get a 2:1 choice at the root of their tree
+  to the head time registers, the ceiling when ``use_scheduler && S && pass_late``, else the
+  value they had.
+* That version agreed with the changed RTL on 128 random patterns, and the sign-off command's
+  equivalence check found the same 14 bits wrong in all 128 head time registers (1,792 register
+  inputs). Under plain random words a carry into bit 16 + k of the scheduler runs on in one
+  pattern of 2^k, so a bit of the scheduler itself had passed for a high bit of its ceiling. The
+  scheduler's words now get a run of ones of random length above a fraction that is not zero, and
+  where a ceiling bit stands as no net it is rebuilt as the scheduler's bit XOR the incrementer's
+  carry into it, from the longest carry prefix that stands as a net (commit 70aa8fd). The
+  equivalence check then passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ECO 1, release 1.1
+     - ECO 1, release 1.2
+     - ECO 2, release 1.1
+     - ECO 2, release 1.2
+   * - cells added
+     - 8
+     - 8
+     - 29
+     - 70
+   * - cells removed
+     - 0
+     - 1
+     - 0
+     - 0
+   * - cells resized
+     - 0
+     - 0
+     - 112
+     - 41
+   * - cells moved
+     - 0
+     - 0
+     - 1
+     - 18
+   * - setup / hold slack at 1.19 GHz (sign-off)
+     - +7.7 / +4.8 ps
+     - +16.9 / +3.8 ps
+     - +8.2 / +4.9 ps
+     - +19.4 / +4.2 ps
+   * - drop VDD / VSS
+     - 0.44% / 0.44%
+     - 0.44% / 0.44%
+     - 0.44% / 0.44%
+     - 0.44% / 0.44%
+
+The whole runs of ``ats_slice_eco1`` and ``ats_slice_eco2`` gave SIGNOFF PASS with 29 checks,
+equivalence to the patched RTL proved at every register, and the ``[frozen]`` table and the
+cell-count goals met (``runs/signoff.rst``, Record runs of release 1.2). The first whole run of
+``ats_slice_eco2``, on the version before commit 70aa8fd, failed its equivalence check as above
+and was stopped.

@@ -92,18 +92,18 @@ ats_slice_eco1,bench_successor_latency_cycles,6
 ats_slice_eco1,bench_throughput_pct,100
 ats_slice_eco1,bench_workload_end_ns,12605.5
 ats_slice_eco1,bench_workload_start_ns,10925.5
-ats_slice_eco1,cell_area_um2,13058
+ats_slice_eco1,cell_area_um2,13115.1
 ats_slice_eco1,core_area_um2,24637.2
 ats_slice_eco1,die_area_um2,25334.6
 ats_slice_eco1,excepted_endpoints,0
 ats_slice_eco1,exceptions,2
-ats_slice_eco1,hold_slack_ns,0.004824
+ats_slice_eco1,hold_slack_ns,0.003765
 ats_slice_eco1,period_ns,0.84
-ats_slice_eco1,power_mw,196.762
-ats_slice_eco1,setup_slack_ns,0.007659
-ats_slice_eco1,synth_cells,56014
+ats_slice_eco1,power_mw,196.604
+ats_slice_eco1,setup_slack_ns,0.016917
+ats_slice_eco1,synth_cells,55801
 ats_slice_eco1,timed_endpoints,77960
-ats_slice_eco1,wire_length_um,686871
+ats_slice_eco1,wire_length_um,636534
 ats_slice_eco2,bench_credit_to_release_cycles,7
 ats_slice_eco2,bench_cycles,27243
 ats_slice_eco2,bench_first_withhold_delay_cycles,17
@@ -113,18 +113,18 @@ ats_slice_eco2,bench_successor_latency_cycles,6
 ats_slice_eco2,bench_throughput_pct,100
 ats_slice_eco2,bench_workload_end_ns,12605.5
 ats_slice_eco2,bench_workload_start_ns,10925.5
-ats_slice_eco2,cell_area_um2,13060.9
+ats_slice_eco2,cell_area_um2,13124.2
 ats_slice_eco2,core_area_um2,24637.2
 ats_slice_eco2,die_area_um2,25334.6
 ats_slice_eco2,excepted_endpoints,0
 ats_slice_eco2,exceptions,2
-ats_slice_eco2,hold_slack_ns,0.004863
+ats_slice_eco2,hold_slack_ns,0.00421
 ats_slice_eco2,period_ns,0.84
-ats_slice_eco2,power_mw,196.765
-ats_slice_eco2,setup_slack_ns,0.008186
-ats_slice_eco2,synth_cells,56031
+ats_slice_eco2,power_mw,196.617
+ats_slice_eco2,setup_slack_ns,0.019423
+ats_slice_eco2,synth_cells,55652
 ats_slice_eco2,timed_endpoints,77964
-ats_slice_eco2,wire_length_um,687664
+ats_slice_eco2,wire_length_um,638711
 ats_top,bench_credit_to_release_cycles,7
 ats_top,bench_cycles,27259
 ats_top,bench_first_withhold_delay_cycles,17
@@ -180,17 +180,17 @@ ats_top_eco,bench_successor_latency_cycles,6
 ats_top_eco,bench_throughput_pct,100
 ats_top_eco,bench_workload_end_ns,12605.5
 ats_top_eco,bench_workload_start_ns,10925.5
-ats_top_eco,cell_area_um2,1820.2
+ats_top_eco,cell_area_um2,1763.26
 ats_top_eco,core_area_um2,146552
 ats_top_eco,die_area_um2,150391
 ats_top_eco,die_aspect_ratio,2.96595
 ats_top_eco,excepted_endpoints,8
 ats_top_eco,exceptions,8
-ats_top_eco,hold_slack_ns,0.003417
+ats_top_eco,hold_slack_ns,0.005856
 ats_top_eco,max_delays_ns,12.52
 ats_top_eco,period_ns,0.84
-ats_top_eco,power_mw,862.607
-ats_top_eco,setup_slack_ns,0.01195
-ats_top_eco,synth_cells,5204
+ats_top_eco,power_mw,862.257
+ats_top_eco,setup_slack_ns,0.039086
+ats_top_eco,synth_cells,5200
 ats_top_eco,timed_endpoints,11220
-ats_top_eco,wire_length_um,287823
+ats_top_eco,wire_length_um,286037

@@ -4,6 +4,112 @@ Sign-off runs
 Whole runs
 ----------
 
+Record runs of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The layouts of commit f38c642 were built once, at the 1.25 GHz grade, in the project's build
+(``make ci-flow`` and each level's GDS, 17:07 to 17:14), and both late changes were made on the
+routed slice with the scripts of commit 70aa8fd. ``signoff run signoff/NAME.toml --record`` then
+ran on each configuration, one whole run at a time, and renewed ``runs/signoff.csv``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Grade
+     - Verdict
+     - Checks passed
+     - Setup / hold slack
+     - Mutants, all / control
+     - Ran
+   * - ``ats_slice_1250``
+     - 1.25 GHz
+     - SIGNOFF PASS
+     - 28
+     - +4.9 / +3.8 ps
+     - 28 / 20
+     - 17:15 to 17:46
+   * - ``ats_slice``
+     - 1.19 GHz
+     - SIGNOFF PASS
+     - 28
+     - +16.9 / +3.8 ps
+     - 28 / 20
+     - 17:46 to 18:12
+   * - ``ats_arrival_1250``
+     - 1.25 GHz
+     - SIGNOFF PASS
+     - 28
+     - +8.4 / +6.6 ps
+     - 30 / 18
+     - 18:12 to 18:28
+   * - ``ats_arrival``
+     - 1.19 GHz
+     - SIGNOFF PASS
+     - 28
+     - +20.4 / +6.6 ps
+     - 30 / 18
+     - 18:28 to 18:40
+   * - ``ats_top_1250``
+     - 1.25 GHz
+     - SIGNOFF PASS
+     - 29
+     - +21.1 / +5.9 ps
+     - 28 / 19
+     - 18:40 to 19:04
+   * - ``ats_top``
+     - 1.19 GHz
+     - SIGNOFF PASS
+     - 29
+     - +39.1 / +5.9 ps
+     - 28 / 19
+     - 19:04 to 19:34
+   * - ``ats_slice_eco1``
+     - 1.19 GHz
+     - SIGNOFF PASS
+     - 29
+     - +16.9 / +3.8 ps
+     - 28 / 20
+     - 19:34 to 19:58
+   * - ``ats_slice_eco2``
+     - 1.19 GHz
+     - SIGNOFF PASS
+     - 29
+     - +19.4 / +4.2 ps
+     - 28 / 20
+     - 20:25 to 20:47
+   * - ``ats_top_eco``
+     - 1.19 GHz
+     - SIGNOFF PASS
+     - 29
+     - +39.1 / +5.9 ps
+     - 28 / 19
+     - 21:01 to 21:32
+
+Each whole run gave ``record`` as not applicable (figures written, not compared). The first whole
+run of ``ats_slice_eco2``, from 19:58, failed its equivalence check on 14 load-time bits and was
+stopped (``runs/eco-trial.rst``, Release 1.2). The first whole run of ``ats_top_eco``, from 20:47,
+stopped at 20:57 when the machine's disk filled (a test of the test command in another checkout);
+the run from 21:01 is the one in the table. Excerpts::
+
+    ats_slice_1250: ir drop/VDD 0.45757 % (at most 0.5), 3.2 mV at g_bank[3].u_low.u_macro
+    ats_slice_1250: ir drop/VSS 0.46657 % (at most 0.5), 3.27 mV at g_bank[3].u_low.u_macro
+    ats_arrival_1250: ir drop/VSS 0.48329 % (at most 0.5), 3.38 mV at clkbuf_leaf_3__09801_
+    ats_top_1250: ir drop/VDD 0.60971 % (at most 1.5), 4.27 mV at clkbuf_0__03199_
+    ats_slice_eco1: goals cells_added 8 (at most 700), cells_removed 1 (at most 700)
+    ats_slice_eco2: goals cells_added 70, cells_resized 41, cells_moved 18 (at most 700 each)
+    every run: drc deck ran 258 rules, 0 violations, on the command's default sample of windows
+
+Own checks on the same layouts: the scan shift through the slice (3 chains, 18,493 flops), the
+arrival partition (2, 9,288) and the top (16, 85,171), the four-state reset check and the bump
+check with its rejected bad case passed. Flat timing passed at both grades (functional mode,
+setup +39.2 ps at 1.19 GHz and +13.7 ps at 1.25 GHz, hold +7.0 ps; shift mode hold +4.2 ps), and
+so did the flat clock report at both grades (``make clock-report GRADE=1190`` and ``1250``).
+On the changed revision: the scan shift through the changed slice (3 chains, 18,494 flops) and the
+changed top (16 chains, 85,175 flops) passed, and flat timing at 1.19 GHz gave +23.1 ps of setup and
++4.2 ps of hold slack. Its timing at 800 ps, recorded without a bar, is in ``runs/speed-grade.rst``
+(The changed revision at 800 ps).
+
 Release 1.1
 ~~~~~~~~~~~
 

@@ -1058,3 +1058,43 @@ Paths at 840 ps were not read, since they differ from those at 800 ps only by th
 above. Hold paths were read only for the head time register and ``lane_entry[37]``. The TT corner
 was timed by the runs but is not read here. We did not trace which layout step moved the gates
 after the ``g_bank[7].u_low`` read apart.
+
+The changed revision at 800 ps
+------------------------------
+
+The changed revision is signed off at 1.19 GHz only in this release, and timed at 800 ps for the
+record. On the routed changed slice of ECO 2 (scripts of commit 70aa8fd), ``make level-timing
+LEVEL=ats_slice GRADE=1250 CHECK_MODES=func TIMING_RECORD=1 LEVEL_TIMING_BUILD=build/ats_slice_eco2``
+and the flat timing of the top that holds it (``make flat-timing GRADE=1250 CHECK_MODES=func
+TIMING_RECORD=1`` with the changed slice's netlist and parasitics) ran from 21:02 to 21:09. Both
+read the layout flow's parasitics, not the sign-off command's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Timing at 800 ps
+     - Setup WNS, slow
+     - Setup TNS
+     - Hold WNS, fast
+   * - changed slice alone
+     - -16.9 ps
+     - -1,422.0 ps
+     - +2.6 ps
+   * - flat, top with four changed slices
+     - -16.9 ps
+     - -5,687.7 ps
+     - +7.2 ps
+
+Every failing path ends at a head time register and passes through one of the 2:1 choices that
+ECO 2 adds at the root of 14 load-time bits::
+
+    Startpoint: u_recompute.r4_group[10]$_DFF_P_
+    Endpoint: u_heads.g_head[37].time_register[33]$_DFF_P_
+         1    9.7   60.9   56.1  959.5 ^ eco2_load_time_33/Y (AO22x2_ASAP7_75t_SL)
+                                -17.0   slack (VIOLATED)
+
+In the base slice these endpoints meet 800 ps (its worst endpoint is a port, +4.9 ps). The added
+AO22 and its select buffers cost more than the slack that these bits had. At 1.19 GHz the same
+paths pass, and the changed slice signs off with +19.4 ps. The session also noted 12 drivers without
+parasitics in the changed slice's SPEF from the layout flow. The sign-off command extracts its
+own, so its runs do not depend on that file.
