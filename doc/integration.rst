@@ -9,7 +9,8 @@ and interface specification say.
 Clocks
 ------
 
-``core_clk`` runs at 1.19 GHz (840 ps). ``axi_clk`` is ``core_clk`` divided by two (1680 ps), and
+``core_clk`` runs at 1.19 GHz (840 ps), or at 1.25 GHz (800 ps) in the faster speed grade, which
+the same layouts meet (Hand-off). ``axi_clk`` is ``core_clk`` divided by two (1680 ps, or 1600 ps), and
 each of its rising edges must fall on a rising edge of ``core_clk`` at the block's pins. The block
 times the two as synchronous clocks with zero latency at its pins, so any skew between the two clock
 pins adds to the paths between the domains and must be covered by the chip's flat timing. The block
