@@ -1098,3 +1098,151 @@ AO22 and its select buffers cost more than the slack that these bits had. At 1.1
 paths pass, and the changed slice signs off with +19.4 ps. The session also noted 12 drivers without
 parasitics in the changed slice's SPEF from the layout flow. The sign-off command extracts its
 own, so its runs do not depend on that file.
+
+Before and after
+----------------
+
+Release 1.1 is its record run at 840 ps (clean clone of commit 2743276) and its layouts timed at
+800 ps (section above). Release 1.2 is the record runs on the layouts of commit f38c642, at both
+grades. Slack and TNS are the sign-off command's (setup at SS, hold at FF, both modes); TNS is 0
+wherever no endpoint fails. Power is at TT in the workload's window, with the macros' power scaled
+with the clock at 1.25 GHz. The SLVT share is that of the final layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and figure
+     - Release 1.1, 840 ps
+     - Release 1.1, 800 ps
+     - Release 1.2, 840 ps
+     - Release 1.2, 800 ps
+   * - slice: setup slack / TNS
+     - +8.5 ps / 0
+     - -25.3 ps / -820.8 ps
+     - +16.9 ps / 0
+     - +4.9 ps / 0
+   * - slice: hold slack
+     - +4.8 ps
+     - +4.8 ps
+     - +3.8 ps
+     - +3.8 ps
+   * - slice: cells, synthesized / placed
+     - 56,024 / 76,299
+     - the same layout
+     - 55,505 / 76,945
+     - the same layout
+   * - slice: SLVT share
+     - 9.8%
+     - the same layout
+     - 10.5%
+     - the same layout
+   * - slice: wire length
+     - 686.8 mm
+     - the same layout
+     - 636.5 mm
+     - the same layout
+   * - slice: DRC markers
+     - 0
+     - the same layout
+     - 0
+     - 0
+   * - slice: drop VDD / VSS
+     - 0.44% / 0.44%
+     - not run
+     - 0.44% / 0.44%
+     - 0.46% / 0.47%
+   * - slice: power at TT
+     - 196.8 mW
+     - not run
+     - 196.6 mW
+     - 206.3 mW
+   * - arrival: setup slack / TNS
+     - +25.5 ps / 0
+     - -13.8 ps / -81.0 ps
+     - +20.4 ps / 0
+     - +8.4 ps / 0
+   * - arrival: hold slack
+     - +7.9 ps
+     - +7.9 ps
+     - +6.6 ps
+     - +6.6 ps
+   * - arrival: cells, synthesized / placed
+     - 27,659 / 36,145
+     - the same layout
+     - 27,742 / 36,493
+     - the same layout
+   * - arrival: SLVT share
+     - 17.9%
+     - the same layout
+     - 18.1%
+     - the same layout
+   * - arrival: wire length
+     - 296.5 mm
+     - the same layout
+     - 308.1 mm
+     - the same layout
+   * - arrival: DRC markers
+     - 0
+     - the same layout
+     - 0
+     - 0
+   * - arrival: drop VDD / VSS
+     - 0.31% / 0.40%
+     - not run
+     - 0.31% / 0.46%
+     - 0.33% / 0.48%
+   * - arrival: power at TT
+     - 67.7 mW
+     - not run
+     - 68.2 mW
+     - 71.5 mW
+   * - top: setup slack / TNS
+     - +12.0 ps / 0
+     - -8.1 ps / -47.1 ps
+     - +39.1 ps / 0
+     - +21.1 ps / 0
+   * - top: hold slack
+     - +3.4 ps
+     - +3.4 ps
+     - +5.9 ps
+     - +5.9 ps
+   * - top: cells, synthesized / placed
+     - 5,204 / 14,618
+     - the same layout
+     - 5,200 / 14,209
+     - the same layout
+   * - top: SLVT share
+     - 9.0%
+     - the same layout
+     - 10.8%
+     - the same layout
+   * - top: wire length
+     - 287.8 mm
+     - the same layout
+     - 286.0 mm
+     - the same layout
+   * - top: DRC markers
+     - 0
+     - the same layout
+     - 0
+     - 0
+   * - top: drop VDD / VSS
+     - 0.59% / 0.51%
+     - not run
+     - 0.58% / 0.53%
+     - 0.61% / 0.55%
+   * - top: power at TT
+     - 862.6 mW
+     - not run
+     - 862.2 mW
+     - 904.7 mW
+   * - flat: setup / hold slack
+     - +6.5 / +5.3 ps
+     - -33.5 ps / +5.3 ps
+     - +39.2 / +4.2 ps
+     - +13.7 / +4.2 ps
+
+The figures of the whole block are the top's: power 862.6 mW for release 1.1 and 862.2 mW and
+904.7 mW for release 1.2 at the two grades. Flat timing reads the layout flow's parasitics. The
+slice's setup slack at 840 ps is set by a port path (``rel_credit[1]``), which gains only 12 ps from
+the grade, so it is 12 ps above its 800 ps figure rather than 40.
