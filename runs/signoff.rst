@@ -4,6 +4,54 @@ Sign-off runs
 Whole runs
 ----------
 
+Release 1.2, 1.25 GHz grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make release-1250`` ran on a clean clone of commit 1560124 with an empty ``build/``, from 21:32
+to 23:06, and exited 0. It built every level to GDS at 800 ps, ran the whole run of each base level
+at 1.25 GHz with ``--release`` (nothing may be open, and the record check holds every main figure
+within 2% of ``runs/signoff.csv`` from the record runs below), the grade's own checks, the changed
+revision's 800 ps timing, and the hand-off of the base revision at 1.25 GHz.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Verdict
+     - Checks passed
+     - Setup / hold slack
+     - Mutants, all / control
+     - Finished
+   * - ``ats_slice_1250``
+     - SIGNOFF PASS
+     - 29 (record included)
+     - +4.9 / +3.8 ps
+     - 28 / 20
+     - 22:03
+   * - ``ats_arrival_1250``
+     - SIGNOFF PASS
+     - 29 (record included)
+     - +8.4 / +6.6 ps
+     - 30 / 18
+     - 22:12
+   * - ``ats_top_1250``
+     - SIGNOFF PASS
+     - 30 (record included)
+     - +21.1 / +5.9 ps
+     - 28 / 19
+     - 22:39
+
+Own checks in the same run: flat timing at 1.25 GHz (setup +13.7 ps, hold +7.0 ps, shift-mode hold
++4.2 ps) and the flat clock report at 1.25 GHz passed. The changed revision, made again on the
+clone's slice (ECO 2: 70 cells added, as in the record runs), timed at 800 ps at -16.9 ps in the
+slice alone and flat, recorded without a bar. The hand-off of the base revision at 1.25 GHz (45
+files) gave the handed constraints the same clock period, worst and total slack and port-path
+slack as the project's at every level (top 1,003 setup and 1,001 hold endpoints, slice 350, arrival
+992).
+
+The 1.19 GHz grade's release run, ``make release-1190``, has not yet run on this commit, so release
+1.2 is not declared.
+
 Record runs of release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
