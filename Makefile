@@ -156,10 +156,12 @@ $(foreach part,$(PARTITIONS),$(eval build/$(part)/views/%: partition-views-$(par
 $(foreach part,$(PARTITIONS),$(eval build/$(part)/8_final.gds: partition-gds-$(part) ; @true))
 $(foreach part,$(PARTITIONS),$(eval build/$(part)/8_final.odb build/$(part)/8_final.spef: partition-views-$(part) ; @true))
 endif
-partition-views-%:
-	$(MAKE) LEVEL=$* THREADS=$(THREADS) views
-partition-gds-%:
-	$(MAKE) LEVEL=$* THREADS=$(THREADS) gds
+# Explicit rules, since make searches no pattern rule for a phony target; each partition on
+# the threads of make all-routed.
+PARTITION_THREADS_ats_slice = $(SLICE_THREADS)
+PARTITION_THREADS_ats_arrival = $(ARRIVAL_THREADS)
+$(foreach part,$(PARTITIONS),$(eval partition-views-$(part): ; $$(MAKE) LEVEL=$(part) THREADS=$$(PARTITION_THREADS_$(part)) views))
+$(foreach part,$(PARTITIONS),$(eval partition-gds-$(part): ; $$(MAKE) LEVEL=$(part) THREADS=$$(PARTITION_THREADS_$(part)) gds))
 
 # synthesis
 $(NETLIST): $(STAMPS)/synth.hash

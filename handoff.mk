@@ -43,9 +43,9 @@ HANDOFF_FILES := \
 
 .PHONY: handoff handoff-files handoff-revision handoff-timing
 
-# The levels are brought up to date by their own rules first, partitions before the top,
-# since the top's make does not build their GDS. The files are then gathered in a make whose
-# level is a partition, so that the top's partition rules don't copy everything again.
+# The levels are brought up to date by their own rules first, partitions before the top, each
+# on the threads that this make is given. The files are then gathered in a make whose level is a
+# partition, so that the top's partition rules are not run again.
 handoff: handoff-revision
 	$(MAKE) LEVEL=ats_slice THREADS=$(THREADS) gds views
 	$(MAKE) LEVEL=ats_arrival THREADS=$(THREADS) gds views
