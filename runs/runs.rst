@@ -450,3 +450,63 @@ corner where marked), with overflow after global routing and the router's violat
      - 0
      - 0
      - 1,763
+   * - release-1.2
+     - 1560124
+     - ats_slice
+     - routed, filled, GDS; sign-off PASS, release bars, at 1.19 and 1.25 GHz
+     - +16.9 / +4.9 (sign-off, 840 / 800 ps)
+     - 0
+     - +3.8 (sign-off)
+     - as in record-1.2
+     - 0
+     - as in record-1.2
+   * - release-1.2
+     - 1560124
+     - ats_arrival
+     - routed, filled, GDS; sign-off PASS, release bars, at 1.19 and 1.25 GHz
+     - +20.4 / +8.4 (sign-off, 840 / 800 ps)
+     - 0
+     - +6.6 (sign-off)
+     - as in record-1.2
+     - 0
+     - as in record-1.2
+   * - release-1.2
+     - 1560124
+     - ats_top
+     - routed, filled, GDS; sign-off PASS, release bars, at 1.19 and 1.25 GHz
+     - +39.1 / +21.1 (sign-off, 840 / 800 ps)
+     - 0
+     - +5.9 (sign-off)
+     - as in record-1.2
+     - 0
+     - as in record-1.2
+   * - release-1.2
+     - 1560124
+     - ats_slice_eco1
+     - ECO 1 on the routed base; sign-off PASS, release bars, at 1.19 GHz
+     - +16.9 (sign-off, 840 ps)
+     - 0
+     - +3.8 (sign-off)
+     - as in record-1.2
+     - 0
+     - as in record-1.2
+   * - release-1.2
+     - 1560124
+     - ats_slice_eco2
+     - ECO 2 on ECO 1; sign-off PASS, release bars, at 1.19 GHz
+     - +19.4 (sign-off, 840 ps)
+     - 0
+     - +4.2 (sign-off)
+     - as in record-1.2
+     - 0
+     - as in record-1.2
+   * - release-1.2
+     - 1560124
+     - ats_top_eco
+     - the base top with the changed slice; sign-off PASS, release bars, at 1.19 GHz
+     - +39.1 (sign-off, 840 ps)
+     - 0
+     - +5.9 (sign-off)
+     - as in record-1.2
+     - 0
+     - as in record-1.2

@@ -4,11 +4,97 @@ Sign-off runs
 Whole runs
 ----------
 
+Release 1.2, 1.19 GHz grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 is commit 1560124. Its two release runs ran on that commit, each on a clean clone with
+an empty ``build/`` of its own: ``make release-1250`` (below) and ``make release-1190``, which ran
+from 23:35 on 26 December to 03:11 on 27 December (215 minutes) and exited 0. ``make release-1190``
+built every level to GDS, made both late changes again on the clone's routed slice (ECO 1: 8 cells
+added, 1 removed; ECO 2: 70 added), ran the whole run of every level of both revisions at 1.19 GHz
+with ``--release`` (nothing may be open, and the record check holds every main figure within 2% of
+``runs/signoff.csv`` from the record runs below), the own checks of both revisions, and the
+hand-off of both revisions at 1.19 GHz. The final DEFs of ``ats_slice``, ``ats_arrival``,
+``ats_top``, ``ats_slice_eco1`` and ``ats_slice_eco2`` have the same SHA-256 as those of the record
+runs' build: the release rebuilt the signed-off layouts byte for byte. (The 1.25 GHz release run's
+build was cleared for disk space before its DEFs were compared; its slacks equal the record's.)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Verdict
+     - Checks passed
+     - Setup / hold slack
+     - Mutants, all / control
+     - Finished
+   * - ``ats_slice``
+     - SIGNOFF PASS
+     - 29 (record 23 of 23)
+     - +16.9 / +3.8 ps
+     - 28 / 20
+     - 00:14
+   * - ``ats_arrival``
+     - SIGNOFF PASS
+     - 29 (record 23 of 23)
+     - +20.4 / +6.6 ps
+     - 30 / 18
+     - 00:25
+   * - ``ats_top``
+     - SIGNOFF PASS
+     - 30 (levels 2 of 2, record 25 of 25)
+     - +39.1 / +5.9 ps
+     - 28 / 19
+     - 00:53
+   * - ``ats_slice_eco1``
+     - SIGNOFF PASS
+     - 30 (record 23 of 23)
+     - +16.9 / +3.8 ps
+     - 28 / 20
+     - 01:33
+   * - ``ats_slice_eco2``
+     - SIGNOFF PASS
+     - 30 (record 23 of 23)
+     - +19.4 / +4.2 ps
+     - 28 / 20
+     - 01:59
+   * - ``ats_top_eco``
+     - SIGNOFF PASS
+     - 30 (levels 2 of 2, record 25 of 25)
+     - +39.1 / +5.9 ps
+     - 28 / 19
+     - 02:29
+
+Excerpt of the run's log (the verdict lines)::
+
+    SIGNOFF PASS ats_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS ats_arrival: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS ats_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS ats_slice_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS ats_slice_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS ats_top_eco: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+At every level the bench check noted that the bench's runs took 42 to 63 s in all (45 s in the
+slice, 46 in the arrival partition, 42 at the top, 63, 48 and 51 in the changed revision's three),
+over the 40 s above which the command's gate-level and mutant checks are slow (README, Open). The
+figure varies with the machine's load; the 1.25 GHz release run read 40 s.
+
+Own checks in the same run: flat timing of the base at 1.19 GHz (func setup +39.2 ps, hold +7.0 ps
+at the fast corner; shift-mode hold +4.2 ps) and of the changed revision (setup +23.1 ps, hold +7.2
+ps; shift-mode hold +4.2 ps); the flat clock report at 1.19 GHz; the scan shift through the slice
+(3 chains), the arrival partition (2), the top (16), the changed slice (3) and the changed top (16),
+each SCAN PASS; the floorplan and threshold checks; the four-state reset check (XCHECK PASS); the
+bump check (PASS on the top's bumps, and FAIL on its edited copy, as it must); ``make eco-bench``
+twelve runs of each late change, every run passed. Hand-off: 45 files (base) and 53 (changed), and
+each level's handed constraints gave the same clock period, worst and total slack and port-path
+slack as the project's (top 1,003 setup and 1,001 hold endpoints, slice 350 in the base and 351 in
+the changed revision, arrival 992).
+
 Release 1.2, 1.25 GHz grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make release-1250`` ran on a clean clone of commit 1560124 with an empty ``build/``, from 21:32
-to 23:06, and exited 0. It built every level to GDS at 800 ps, ran the whole run of each base level
+to 23:06 on 26 December, and exited 0. It built every level to GDS at 800 ps, ran the whole run of each base level
 at 1.25 GHz with ``--release`` (nothing may be open, and the record check holds every main figure
 within 2% of ``runs/signoff.csv`` from the record runs below), the grade's own checks, the changed
 revision's 800 ps timing, and the hand-off of the base revision at 1.25 GHz.
@@ -49,8 +135,7 @@ files) gave the handed constraints the same clock period, worst and total slack 
 slack as the project's at every level (top 1,003 setup and 1,001 hold endpoints, slice 350, arrival
 992).
 
-The 1.19 GHz grade's release run, ``make release-1190``, has not yet run on this commit, so release
-1.2 is not declared.
+Together with ``make release-1190`` above, on the same commit, this declares release 1.2.
 
 Record runs of release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
