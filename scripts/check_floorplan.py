@@ -269,15 +269,21 @@ def main():
     # utilization on both bases
     core_area = core.area()
     macro_area = sum(macro["area"] for macro in macros)
-    logic_area = sum(cell["area"] for cell in cells if not cell["master"].startswith(PHYSICAL_ONLY))
+    # spare cells and their ties are counted apart from the function's cells
+    spares = [cell for cell in cells if cell["name"].startswith("spare_")]
+    spare_area = sum(cell["area"] for cell in spares)
+    logic_area = sum(cell["area"] for cell in cells
+                     if not cell["master"].startswith(PHYSICAL_ONLY) and not cell["name"].startswith("spare_"))
     tap_area = sum(cell["area"] for cell in cells if cell["master"].startswith("TAPCELL"))
     free_area = core_area - macro_area
     placed_pct = 100.0 * logic_area / free_area
     signoff_pct = 100.0 * (logic_area + tap_area + macro_area) / core_area
     start_area = float(settings.get("start_cell_area_um2", 0.0))
-    start_pct = 100.0 * start_area / free_area
+    start_pct = 100.0 * (start_area + spare_area) / free_area
     row_area = sum(box.area() for box in row_boxes)
-    print(f"check_floorplan: utilization: start {start_pct:.1f}% and placed {placed_pct:.1f}% of the core less macros, "
+    print(f"check_floorplan: spares: {len(spares)} cells and ties, {spare_area:.1f} um2, "
+          f"{100.0 * spare_area / free_area:.2f}% of the core less macros")
+    print(f"check_floorplan: utilization: start with spares {start_pct:.1f}% and placed {placed_pct:.1f}% of the core less macros, "
           f"{100.0 * logic_area / row_area:.1f}% of the rows; "
           f"sign-off basis (cells, taps and macros over the core) {signoff_pct:.1f}%; "
           f"core {core.x1 - core.x0:.2f} x {core.y1 - core.y0:.2f} um in a die of {die.x1 - die.x0:.2f} x {die.y1 - die.y0:.2f} um")
@@ -285,7 +291,7 @@ def main():
     if target is not None:
         tolerance = UTILIZATION_TOLERANCE * target
         report.check("utilization", abs(start_pct - target) <= tolerance,
-                     f"start {start_pct:.2f}% against {target:.0f}% +- {tolerance:.2f}")
+                     f"start with spares {start_pct:.2f}% against {target:.0f}% +- {tolerance:.2f}")
         report.check("utilization basis", start_area > 0 and logic_area >= start_area,
                      f"placed cells {logic_area:.0f} um2, synthesized with scan {start_area:.0f} um2")
 

@@ -28,6 +28,14 @@ puts "place: $members lane output and credit registers kept in the south strip"
 
 place_globally $place_density
 
+# Spare cells for metal-only changes (the specification, Spare cells): the general mix
+# spread over the logic
+source flow/common/spares.tcl
+# the spread: one group of the general mix on each 24 um tile that is at least 30% logic
+set spare_tile 24
+set spare_fill 0.3
+add_spare_spread spread $spare_tile $spare_fill L
+
 # two chains on core_clk, by location after the first global placement
 stitch_clock_chains core_clk $scan_ports $scan_stripe {}
 # The placer's repair may have buffered scan_en by slew alone, eleven levels deep.
@@ -40,4 +48,5 @@ global_connect
 finish_placement
 report_stage_timing 4_place
 write_scan_chains $::env(BUILD_DIR)/scan_chains.json [lmap pair $scan_ports {list [lindex $pair 0] core_clk}] {}
+write_spare_report $::env(BUILD_DIR)/reports/spares.json
 save_stage 4_place
