@@ -1,4 +1,5 @@
-# Late changes on the routed slice, included by the Makefile
+# Late changes on the routed slice, made in metal alone on its spare cells, included by the
+# Makefile
 #
 #   make eco1 | eco2        patched RTL, its synthesis, the change on the routed database,
 #                           views and GDS under build/ats_slice_eco1 or build/ats_slice_eco2
@@ -26,12 +27,9 @@ eco_rtl = $(addprefix $(call eco_dir,$(1))/,$(RTL_FILES))
 ECO_SDC_FUNC := constraints/$(ECO_LEVEL).func.sdc
 ECO_SDC_SHIFT := constraints/$(ECO_LEVEL).shift.sdc
 ECO_LAYOUT_TCL := flow/$(ECO_LEVEL)/setup.tcl flow/$(ECO_LEVEL)/eco.tcl flow/$(ECO_LEVEL)/eco_final.tcl \
-    flow/common/eco.tcl flow/common/route.tcl flow/common/routed_repair.tcl $(COMMON_TCL)
+    flow/common/eco.tcl flow/common/route.tcl $(COMMON_TCL)
 eco_env = LEVEL=$(ECO_LEVEL) BUILD_DIR=$(call eco_dir,$(1)) SDC_FUNC=$(ECO_SDC_FUNC)
 
-# Repair after the change as after routing: misses only, one corner a session
-eco_repair = $(call eco_env,$(1)) REPAIR_CORNER=$(2) REPAIR_SDC=$(3) REPAIR_STEPS=$(4) REPAIR_FROM=$(5) REPAIR_TO=$(6) \
-    $(LAYOUT_CMD) -log $(call eco_dir,$(1))/logs/$(6)_$(2).log flow/common/routed_repair.tcl
 ECO_VIEW_TCL := flow/$(ECO_LEVEL)/views.tcl flow/common/kit.tcl flow/common/views.tcl
 
 .PHONY: $(ECOS) $(addsuffix -paths,$(ECOS))
@@ -68,7 +66,7 @@ $(call eco_dir,$(1))/1_synth.v: $(call eco_dir,$(1))/stamps/synth.hash
 	LEVEL=$(ECO_LEVEL) BUILD_DIR=$(call eco_dir,$(1)) RTL_FILES="$(call eco_rtl,$(1))" SDC_FUNC=$(ECO_SDC_FUNC) \
 	    BLACKBOX_MODULES= NETLIST=$$@ $(SYNTH_CMD) $(SYNTH_SCRIPT) 2>&1 | tee $(call eco_dir,$(1))/logs/1_synth.log
 
-# the change on the routed database, routing, repair of misses, fill and extraction
+# the change on the routed database, routing of the touched nets and extraction
 $(call eco_dir,$(1))/stamps/eco.hash: $(ECO_START_$(1)) $(call eco_dir,$(1))/1_synth.v eco/$(1)/change.tcl \
     $(ECO_SDC_FUNC) $(GRADE_TCL) $(ECO_SDC_SHIFT) $(ECO_LAYOUT_TCL) FORCE
 	$$(call write_stamp,$(ECO_START_$(1)) $(call eco_dir,$(1))/1_synth.v eco/$(1)/change.tcl $(ECO_SDC_FUNC) \
@@ -78,11 +76,7 @@ $(call eco_dir,$(1))/8_final.odb: $(call eco_dir,$(1))/stamps/eco.hash
 	$(call eco_env,$(1)) ECO_DATABASE=$(ECO_START_$(1)) ECO_SCRIPT=eco/$(1)/change.tcl \
 	    ECO_NETLIST=$(call eco_dir,$(1))/1_synth.v \
 	    $(LAYOUT_CMD) -log $(call eco_dir,$(1))/logs/8_eco.log flow/$(ECO_LEVEL)/eco.tcl
-	$(call eco_repair,$(1),slow,$(ECO_SDC_FUNC),setup_misses,8_eco,8_eco_1)
-	$(call eco_repair,$(1),fast,$(ECO_SDC_FUNC),hold_misses,8_eco_1,8_eco_2)
-	$(call eco_repair,$(1),slow,$(ECO_SDC_SHIFT),hold_misses,8_eco_2,8_eco_3)
-	$(call eco_repair,$(1),fast,$(ECO_SDC_SHIFT),hold_misses,8_eco_3,8_eco_repair)
-	$(call eco_env,$(1)) $(LAYOUT_CMD) -log $(call eco_dir,$(1))/logs/8_final.log flow/$(ECO_LEVEL)/eco_final.tcl
+	$(call eco_env,$(1)) ECO_FINAL_FROM=8_eco $(LAYOUT_CMD) -log $(call eco_dir,$(1))/logs/8_final.log flow/$(ECO_LEVEL)/eco_final.tcl
 	$(call eco_env,$(1)) REPORT_STAGE=8_final REPORT_CORNER=fast \
 	    $(LAYOUT_CMD) -log $(call eco_dir,$(1))/logs/8_final_fast.log flow/common/report.tcl
 $(call eco_dir,$(1))/8_final.def $(call eco_dir,$(1))/8_final.spef $(call eco_dir,$(1))/8_final.v: $(call eco_dir,$(1))/8_final.odb

@@ -8,10 +8,10 @@ synth = "build/ats_slice_eco1/1_synth.v"
 def = "build/ats_slice_eco1/8_final.def"
 gds = "build/ats_slice_eco1/8_final.gds"
 
-# The change is a script on the routed base, which keeps its ports, pins and clock tree.
+# The change is a script on the routed base that claims spare cells, in metal alone.
 [frozen]
 start = "build/ats_slice/8_final.def"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
+keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
 
 [[mode]]
 name = "func"
@@ -65,20 +65,21 @@ what = "unread_input"
 names = ["ctrl[1]", "ctrl[2]", "ctrl[3]", "ctrl[4]", "ctrl[5]", "ctrl[6]", "ctrl[7]"]
 reason = "reserved control bits and the spare bit, which the base revision of the slice does not read"
 
-# Each change adds, removes, resizes or moves at most 1% of the partition's instances, 700 by
-# the specification's count of 70,000 (the base layout holds 76,434 without fill and taps).
+# A metal-only change adds, removes, resizes and moves no cell. The spares that it claims, at
+# most 1% of the partition's instances (700 by the specification's count of 70,000), are counted
+# by the change flow.
 [[goal]]
 figure = "cells_added"
-max = 700
+max = 0
 
 [[goal]]
 figure = "cells_removed"
-max = 700
+max = 0
 
 [[goal]]
 figure = "cells_resized"
-max = 700
+max = 0
 
 [[goal]]
 figure = "cells_moved"
-max = 700
+max = 0

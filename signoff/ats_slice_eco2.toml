@@ -8,13 +8,11 @@ synth = "build/ats_slice_eco2/1_synth.v"
 def = "build/ats_slice_eco2/8_final.def"
 gds = "build/ats_slice_eco2/8_final.gds"
 
-# The change is a script on the first revision, which keeps its ports, pins and clock tree. The
-# one new flop, the boundary register of ctrl[7], joins a leaf of that tree.
+# The change is a script on the first revision that claims spare cells, in metal alone. The
+# boundary register of ctrl[7] is a claimed spare flop, on its clock leaf and chain already.
 [frozen]
 start = "build/ats_slice_eco1/8_final.def"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-except = ["pass_late*"]
-reason = "the boundary register of ctrl[7] is the change's one new flop, on an existing clock leaf"
+keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
 
 [[mode]]
 name = "func"
@@ -67,20 +65,21 @@ what = "unread_input"
 names = ["ctrl[1]", "ctrl[2]", "ctrl[3]", "ctrl[4]", "ctrl[5]", "ctrl[6]"]
 reason = "reserved control bits, which the slice does not read"
 
-# Each change adds, removes, resizes or moves at most 1% of the partition's instances, 700 by
-# the specification's count of 70,000 (the base layout holds 76,434 without fill and taps).
+# A metal-only change adds, removes, resizes and moves no cell. The spares that it claims, at
+# most 1% of the partition's instances (700 by the specification's count of 70,000), are counted
+# by the change flow.
 [[goal]]
 figure = "cells_added"
-max = 700
+max = 0
 
 [[goal]]
 figure = "cells_removed"
-max = 700
+max = 0
 
 [[goal]]
 figure = "cells_resized"
-max = 700
+max = 0
 
 [[goal]]
 figure = "cells_moved"
-max = 700
+max = 0

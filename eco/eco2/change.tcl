@@ -199,63 +199,12 @@ if {$reset_net eq ""} {
     error "eco2: the enable register's input gate reads no reset"
 }
 
-# The flop goes next to the R4 pass logic, on the clock leaf and chain of its nearest
-# ungated neighbour whose output feeds the next flop's scan input directly.
+# The flop is the spare scan flop nearest to the R4 pass logic, already on a free-running
+# clock leaf and in a chain.
 lassign [cell_location [[$load_pass_net getFirstOutput] getInst]] x y
-set best ""
-foreach inst [$block getInsts] {
-    if {![is_register $inst] || [[$inst getMaster] getName] ne $flop_master} continue
-    set clock_net [[$inst findITerm CLK] getNet]
-    set driver [$clock_net getFirstOutput]
-    if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} continue
-    set next ""
-    foreach load [signal_loads [[output_iterm $inst] getNet]] {
-        if {[[$load getMTerm] getName] eq "SI"} {
-            set next $load
-        }
-    }
-    if {$next eq ""} continue
-    lassign [cell_location $inst] fx fy
-    set distance [expr {hypot($fx - $x, $fy - $y)}]
-    if {$best eq "" || $distance < [lindex $best 1]} {
-        set best [list $inst $distance $next]
-    }
-}
-lassign $best neighbour distance next_scan_input
-
-# The leaf must come from core_clk through buffers alone, with no clock gate between.
-set net [[$neighbour findITerm CLK] getNet]
-set leaf_net $net
-while {1} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-        if {[llength [$net getBTerms]] && [[lindex [$net getBTerms] 0] getName] eq "core_clk"} break
-        error "eco2: the clock of [plain_name $neighbour] has no driver"
-    }
-    set master [[[$driver getInst] getMaster] getName]
-    if {![regexp {^(BUF|INV)} $master]} {
-        error "eco2: the clock of [plain_name $neighbour] passes $master"
-    }
-    set net [[lindex [input_iterms [$driver getInst]] 0] getNet]
-}
-set leaf_loads [llength [signal_loads $leaf_net]]
-set widest 0
-foreach net [$block getNets] {
-    if {[$net getSigType] eq "CLOCK" || [string match clknet_leaf_* [$net getName]]} {
-        set widest [expr {max($widest, [llength [signal_loads $net]])}]
-    }
-}
-if {$leaf_loads + 1 > $widest} {
-    error "eco2: leaf [plain_name $leaf_net] would drive [expr {$leaf_loads + 1}] pins, the widest leaf drives $widest"
-}
-
 set flop [add_cell $flop_master $flop_name $x $y]
 set flop_net [add_net pass_late]
-connect_pin $flop CLK $leaf_net
-connect_pin $flop SE [[$neighbour findITerm SE] getNet]
-connect_pin $flop SI [[output_iterm $neighbour] getNet]
 connect_pin $flop QN $flop_net
-connect_pin [$next_scan_input getInst] [[$next_scan_input getMTerm] getName] $flop_net
 set flop_input [add_net pass_late_next]
 set flop_gate [add_cell [[$enable_gate getMaster] getName] eco2_pass_late_reset $x $y]
 
@@ -304,8 +253,8 @@ connect_pin $input_buffer Y $input_net
 connect_pin $flop_gate $control_pin $input_net
 connect_pin $flop_gate Y $flop_input
 connect_pin $flop D $flop_input
-puts [format "eco2: %s (%s) on leaf %s, %d + 1 pins (widest leaf %d), after %s in its chain, %.1f um away" \
-    $flop_name $flop_master [plain_name $leaf_net] $leaf_loads $widest [plain_name $neighbour] $distance]
+puts [format "eco2: pass_late in %s (%s) on leaf %s, scan input from %s" [plain_name $flop] [[$flop getMaster] getName] \
+    [plain_name [[$flop findITerm CLK] getNet]] [plain_name [[$flop findITerm SI] getNet]]]
 
 # The flop's QN is !pass_late, and one inverter gives pass_late.
 set pass_true [add_net pass_late_true]
@@ -731,12 +680,16 @@ proc split_discard {net polarity} {
             set pass_output [[output_iterm $::pass_flop] getNet]
             if {$polarity} {
                 set gate [add_cell OR2x2_ASAP7_75t_SL $name {*}[cell_location $inst]]
-                set pass_inverter [add_cell INVx1_ASAP7_75t_SL ${name}_pass {*}[cell_location $inst]]
-                set pass_net [add_net ${name}_pass_out]
-                connect_pin $pass_inverter A $pass_output
-                connect_pin $pass_inverter Y $pass_net
+                # One inverter by r5_pass serves every split: its QN already drives six pins, and
+                # a load 30 um away at each reader cost the queue counters 70 ps at 800 ps.
+                if {![info exists ::pass_inverted]} {
+                    set pass_inverter [add_cell INVx2_ASAP7_75t_SL eco2_pass_inverter {*}[cell_location $::pass_flop]]
+                    set ::pass_inverted [add_net eco2_pass_inverter_out]
+                    connect_pin $pass_inverter A $pass_output
+                    connect_pin $pass_inverter Y $::pass_inverted
+                }
                 connect_pin $gate A $net
-                connect_pin $gate B $pass_net
+                connect_pin $gate B $::pass_inverted
             } else {
                 set gate [add_cell AND2x2_ASAP7_75t_SL $name {*}[cell_location $inst]]
                 connect_pin $gate A $net

@@ -1,11 +1,11 @@
-# Regulator slice: fill, final database and parasitics after a late change and its repair
+# Regulator slice: final database and parasitics after a metal-only change. The fill of
+# the base stays as it is, since no cell moved.
 
 source flow/ats_slice/setup.tcl
 source flow/common/route.tcl
-read_db [stage_file 8_eco_repair.odb]
+read_db [stage_file $::env(ECO_FINAL_FROM).odb]
 read_routing_constraints
 
-fill_rows
 save_final [lmap pair $scan_ports {list [lindex $pair 0] core_clk}] {}
 
 read_routing_constraints

@@ -51,6 +51,331 @@ proc apply_eco {database change_script} {
     global_connect
 }
 
+# Metal-only changes (the specification, Spare cells). The change script's cells are spares
+# that the base layout already holds: add_cell claims the nearest free spare of the same
+# cell, or of the same function in another drive or threshold, and takes its inputs off
+# their tie cells. No cell is added, removed, resized or moved, fill stays, and only the
+# touched nets are routed again. A claimed spare flop keeps its clock leaf, scan enable and
+# scan input; a net that the change gives its output takes over the chain's next scan input.
+set eco_metal 0
+# the clock port of the registers that a change adds
+set eco_flop_clock core_clk
+set eco_instance_limit 700
+set eco_claimed {}
+set eco_left {}
+
+proc apply_metal_eco {database change_script} {
+    read_db $database
+    set block [ord::get_db_block]
+    if {[info exists ::signal_layers]} {
+        set_routing_layers -signal $::signal_layers -clock $::clock_layers
+    }
+    set ::eco_metal 1
+    set before [dict create]
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+    global_route -start_incremental
+    source $change_script
+    set after 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $before $name]} {
+            error "eco: $name was added, which a metal-only change may not do"
+        }
+        if {[dict get $before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} {
+            error "eco: $name changed cell, place or orientation, which a metal-only change may not do"
+        }
+        incr after
+    }
+    if {$after != [dict size $before]} {
+        error "eco: [expr {[dict size $before] - $after}] cells were removed, which a metal-only change may not do"
+    }
+    puts "eco: metal only, [llength $::eco_claimed] spares claimed, [llength $::eco_left] cells left unread,\
+        every cell in its place"
+    # At most 1% of the partition's instances, by the specification's count of 70,000, may
+    # change: claimed spares and existing cells whose connections changed.
+    set rewired 0
+    foreach name $::eco_rewired {
+        if {![string match spare_* $name]} {
+            incr rewired
+        }
+    }
+    set changed [expr {[llength $::eco_claimed] + $rewired}]
+    puts "eco: $changed instances changed, [llength $::eco_claimed] claimed spares and $rewired rewired cells"
+    if {$changed > $::eco_instance_limit} {
+        error "eco: $changed instances changed, over the $::eco_instance_limit that a change may touch"
+    }
+    write_claims $::env(BUILD_DIR)/reports/spares_claimed.txt
+}
+
+# The claims of this change, and the spares left free by type
+proc write_claims {file} {
+    file mkdir [file dirname $file]
+    set channel [open $file w]
+    foreach claim $::eco_claimed {
+        lassign $claim name spare master distance x y
+        puts $channel [format "claimed %s %s for %s %.1f um from (%.1f, %.1f)" $spare $master $name $distance $x $y]
+    }
+    foreach name $::eco_left {
+        puts $channel "unread $name"
+    }
+    set free [dict create]
+    if {![info exists ::spare_free]} {
+        set ::spare_free [dict create]
+    }
+    foreach spare [dict values $::spare_free] {
+        dict incr free [[$spare getMaster] getName]
+    }
+    foreach master [lsort [dict keys $free]] {
+        puts $channel "free $master [dict get $free $master]"
+    }
+    close $channel
+}
+
+# Function of a kit cell without drive and threshold: AO22x2_ASAP7_75t_SL gives AO22.
+proc cell_family {master_name} {
+    regsub {_ASAP7_75t_[A-Z]+$} $master_name {} base
+    regsub {x[0-9p]+f?$} $base {} family
+    return [list $base $family]
+}
+
+# A spare is free while its data inputs (a flop's D, every input of a gate) hang on tie cells.
+proc spare_is_free {inst} {
+    foreach iterm [input_iterms $inst] {
+        if {[[$iterm getMTerm] getName] in {CLK SE SI}} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            return 0
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match TIE* [[[$driver getInst] getMaster] getName]]} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# The free spare nearest to (x, y) in microns: of the same cell within 20 um, else of the
+# same function within 20 um, else the nearest of the same cell, else of the same function.
+proc claim_spare {master_name name x y} {
+    set block [ord::get_db_block]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    lassign [cell_family $master_name] base family
+    if {![info exists ::spare_free]} {
+        set ::spare_free [dict create]
+        foreach inst [$block getInsts] {
+            if {[string match spare_* [$inst getName]] && ![string match TIE* [[$inst getMaster] getName]] \
+                    && [spare_is_free $inst]} {
+                dict set ::spare_free [$inst getName] $inst
+            }
+        }
+    }
+    set near_base ""
+    set near_family ""
+    foreach spare [dict values $::spare_free] {
+        lassign [cell_family [[$spare getMaster] getName]] spare_base spare_family
+        if {$spare_family ne $family} continue
+        if {[[$spare getMaster] isSequential] && [clock_root $spare] ne $::eco_flop_clock} continue
+        lassign [inst_center $spare] sx sy
+        set distance [expr {hypot(double($sx) / $dbu - $x, double($sy) / $dbu - $y)}]
+        if {$spare_base eq $base && ($near_base eq "" || $distance < [lindex $near_base 1])} {
+            set near_base [list $spare $distance]
+        }
+        if {$near_family eq "" || $distance < [lindex $near_family 1]} {
+            set near_family [list $spare $distance]
+        }
+    }
+    if {$near_family eq ""} {
+        return ""
+    }
+    if {$near_base ne "" && [lindex $near_base 1] <= 20.0} {
+        set choice $near_base
+    } elseif {[lindex $near_family 1] <= 20.0} {
+        set choice $near_family
+    } elseif {$near_base ne ""} {
+        set choice $near_base
+    } else {
+        set choice $near_family
+    }
+    lassign $choice spare distance
+    dict unset ::spare_free [$spare getName]
+    $spare setDoNotTouch 0
+    # inputs off their ties; a flop keeps clock, scan enable and scan input
+    foreach iterm [input_iterms $spare] {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        set driver [$net getFirstOutput]
+        if {$driver ne "NULL" && [string match TIE* [[[$driver getInst] getMaster] getName]]} {
+            note_net $net
+            $net setDoNotTouch 0
+            $iterm disconnect
+        }
+    }
+    lappend ::eco_claimed [list $name [$spare getName] [[$spare getMaster] getName] $distance $x $y]
+    puts [format "eco: %s claims %s (%s), %.1f um from where the change wants it at (%.1f, %.1f)" $name \
+        [plain_name $spare] [[$spare getMaster] getName] $distance $x $y]
+    return $spare
+}
+
+# A cell whose function no spare offers is built from two-input spares: its Liberty function is
+# parsed, and each AND, OR or XOR becomes a tree of AND2, OR2 or XOR2, a negated AND or OR of two a
+# NAND2 or NOR2, and any other negation an inverter. The root gate stands for the cell: its output
+# is the cell's output, and connect_pin takes each of the cell's input pins to every gate input
+# that reads it.
+set eco_composed [dict create]
+
+proc function_tokens {text} {
+    set tokens {}
+    foreach {token} [regexp -all -inline {[A-Za-z_][A-Za-z0-9_]*|[!*&+|^()]} $text] {
+        lappend tokens $token
+    }
+    if {[string length [regsub -all {[A-Za-z0-9_!*&+|^()\s]} $text {}]]} {
+        error "eco: a function that is not understood: $text"
+    }
+    return $tokens
+}
+
+# Parse into a tree: {pin NAME}, {not TREE}, {and TREES}, {or TREES}, {xor TREES}
+proc parse_function {tokens_name} {
+    upvar $tokens_name tokens
+    set terms [list [parse_product tokens]]
+    while {[lindex $tokens 0] in {+ |}} {
+        set tokens [lrange $tokens 1 end]
+        lappend terms [parse_product tokens]
+    }
+    return [expr {[llength $terms] == 1 ? [lindex $terms 0] : [list or $terms]}]
+}
+
+proc parse_product {tokens_name} {
+    upvar $tokens_name tokens
+    set factors [list [parse_xor tokens]]
+    while {[lindex $tokens 0] in {* &}} {
+        set tokens [lrange $tokens 1 end]
+        lappend factors [parse_xor tokens]
+    }
+    return [expr {[llength $factors] == 1 ? [lindex $factors 0] : [list and $factors]}]
+}
+
+proc parse_xor {tokens_name} {
+    upvar $tokens_name tokens
+    set factors [list [parse_factor tokens]]
+    while {[lindex $tokens 0] eq "^"} {
+        set tokens [lrange $tokens 1 end]
+        lappend factors [parse_factor tokens]
+    }
+    return [expr {[llength $factors] == 1 ? [lindex $factors 0] : [list xor $factors]}]
+}
+
+proc parse_factor {tokens_name} {
+    upvar $tokens_name tokens
+    set token [lindex $tokens 0]
+    set tokens [lrange $tokens 1 end]
+    if {$token eq "!"} {
+        return [list not [parse_factor tokens]]
+    }
+    if {$token eq "("} {
+        set tree [parse_function tokens]
+        if {[lindex $tokens 0] ne ")"} {
+            error "eco: unbalanced function"
+        }
+        set tokens [lrange $tokens 1 end]
+        return $tree
+    }
+    if {![regexp {^[A-Za-z_]} $token]} {
+        error "eco: unexpected token $token in a function"
+    }
+    return [list pin $token]
+}
+
+# Gates for a tree; returns the gate that makes it, or {pin NAME} for a bare pin
+proc compose_tree {tree name x y} {
+    lassign $tree kind operands
+    switch -- $kind {
+        pin {
+            return $tree
+        }
+        not {
+            lassign $operands inner_kind inner_operands
+            if {$inner_kind in {and or} && [llength $inner_operands] == 2} {
+                set master [expr {$inner_kind eq "and" ? "NAND2x1" : "NOR2x1"}]_ASAP7_75t_SL
+                return [compose_gate $master $inner_operands $name $x $y]
+            }
+            return [compose_gate INVx1_ASAP7_75t_SL [list $operands] $name $x $y]
+        }
+        default {
+            set master [dict get {and AND2x2 or OR2x2 xor XOR2x2} $kind]_ASAP7_75t_SL
+            while {[llength $operands] > 2} {
+                set paired {}
+                foreach {first second} $operands {
+                    if {$second eq ""} {
+                        lappend paired $first
+                    } else {
+                        lappend paired [list gate [compose_gate $master [list $first $second] $name $x $y]]
+                    }
+                }
+                set operands $paired
+            }
+            return [compose_gate $master $operands $name $x $y]
+        }
+    }
+}
+
+proc compose_gate {master operands name x y} {
+    set gate [claim_spare $master ${name}_part[incr ::eco_parts] $x $y]
+    if {$gate eq ""} {
+        error "eco: no free spare of $master left for $name"
+    }
+    foreach operand $operands pin [lrange {A B} 0 [expr {[llength $operands] - 1}]] {
+        if {[llength $operands] == 1} {
+            set pin A
+        }
+        if {[lindex $operand 0] eq "pin"} {
+            dict lappend ::eco_compose_pins [lindex $operand 1] [list $gate $pin]
+            continue
+        }
+        if {[lindex $operand 0] ne "gate"} {
+            set operand [list gate [compose_tree $operand $name $x $y]]
+            if {[lindex $operand 1 0] eq "pin"} {
+                error "eco: a bare pin under a gate of $name"
+            }
+        }
+        set inner [lindex $operand 1]
+        set net [add_net ${name}_n[incr ::eco_parts]]
+        connect_pin $inner Y $net 1
+        connect_pin $gate $pin $net 1
+    }
+    return $gate
+}
+set eco_parts 0
+
+proc compose_from_spares {master_name name x y} {
+    set master [[ord::get_db] findMaster $master_name]
+    if {$master eq "NULL" || [$master isSequential]} {
+        error "eco: no free spare of [lindex [cell_family $master_name] 1] left for $name"
+    }
+    set output ""
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "OUTPUT"} {
+            set output [$mterm getName]
+        }
+    }
+    set lib_pin [lindex [get_lib_pins */$master_name/$output] 0]
+    set tokens [function_tokens [get_property $lib_pin function]]
+    set tree [parse_function tokens]
+    if {[llength $tokens]} {
+        error "eco: $master_name has a function that is not understood"
+    }
+    set ::eco_compose_pins [dict create]
+    if {[lindex $tree 0] eq "pin"} {
+        set tree [list and [list $tree $tree]]
+    }
+    set root [compose_tree $tree $name $x $y]
+    dict set ::eco_composed [$root getName] [list $output $::eco_compose_pins]
+    puts "eco: $name ($master_name) composed of spares, its output on [plain_name $root]"
+    return $root
+}
+
 # Each added cell goes to the middle of the spare box nearest to where the change put it,
 # and legalization then finds it a free site there. An input buffer stays at its pin.
 proc move_to_spare_sites {reserves} {
@@ -149,6 +474,14 @@ proc note_net {net} {
 
 # A new cell at a location in microns, which legalization then moves to a free site
 proc add_cell {master_name name x y} {
+    if {$::eco_metal} {
+        set inst [claim_spare $master_name $name $x $y]
+        if {$inst eq ""} {
+            set inst [compose_from_spares $master_name $name $x $y]
+        }
+        lappend ::eco_added [$inst getName]
+        return $inst
+    }
     set master [[ord::get_db] findMaster $master_name]
     if {$master eq "NULL"} {
         error "eco: no cell $master_name"
@@ -175,23 +508,61 @@ proc add_net {name} {
     return $net
 }
 
-proc connect_pin {inst pin net} {
+proc connect_pin {inst pin net {raw 0}} {
+    if {!$raw && [dict exists $::eco_composed [$inst getName]]} {
+        lassign [dict get $::eco_composed [$inst getName]] output pins
+        if {$pin eq $output} {
+            set pin Y
+        } elseif {[dict exists $pins $pin]} {
+            foreach target [dict get $pins $pin] {
+                connect_pin {*}$target $net 1
+            }
+            return
+        } else {
+            error "eco: [plain_name $inst] is composed and has no pin $pin"
+        }
+    }
     set iterm [$inst findITerm $pin]
     if {$iterm eq "NULL"} {
         error "eco: [plain_name $inst] has no pin $pin"
     }
+    if {$::eco_metal && [string match spare_* [$inst getName]] && [is_register $inst]} {
+        # a claimed spare flop is on its leaf and chain already
+        if {$pin in {CLK SE SI}} {
+            return
+        }
+        set old [$iterm getNet]
+        if {[$iterm isOutputSignal] && $old ne "NULL" && $old ne $net} {
+            note_net $old
+            foreach load [signal_loads $old] {
+                $load disconnect
+                $load connect $net
+                lappend ::eco_rewired [plain_name [$load getInst]]
+            }
+            foreach bterm [$old getBTerms] {
+                error "eco: the chain net of [plain_name $inst] reaches port [$bterm getName]"
+            }
+        }
+    }
     if {[plain_name $inst] ni $::eco_added && [plain_name $inst] ni $::eco_rewired} {
         lappend ::eco_rewired [plain_name $inst]
     }
-    note_net [$iterm getNet]
-    if {[$iterm getNet] ne "NULL"} {
+    set old [$iterm getNet]
+    note_net $old
+    if {$old ne "NULL"} {
         $iterm disconnect
     }
     $iterm connect $net
     note_net $net
+    if {$::eco_metal && $old ne "NULL" && ![llength [$old getITerms]] && ![llength [$old getBTerms]]} {
+        odb::dbNet_destroy $old
+    }
 }
 
 proc remove_cell {inst} {
+    if {$::eco_metal} {
+        error "eco: a metal-only change removes no cell ([plain_name $inst])"
+    }
     foreach iterm [$inst getITerms] {
         note_net [$iterm getNet]
     }
@@ -329,6 +700,11 @@ proc sweep_unread {net} {
         return
     }
     set inputs [lmap iterm [input_iterms $inst] {$iterm getNet}]
+    if {$::eco_metal} {
+        # the cell stays in its place, read by nothing
+        lappend ::eco_left [plain_name $inst]
+        return
+    }
     remove_cell $inst
     odb::dbNet_destroy $net
     foreach input $inputs {
