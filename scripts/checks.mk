@@ -105,3 +105,21 @@ check-bumps: build/ats_top/2_floorplan.def
 	sed '0,/\["M9", [0-9.]*, [0-9.]*\], /s///' signoff/ats_top.toml > $(BUMP_CHECK_DIR)/bad.toml
 	! $(PYTHON) scripts/bump_sources.py --def $< --config $(BUMP_CHECK_DIR)/bad.toml --check
 	@echo "check-bumps: the configuration with a point dropped was rejected"
+
+# Spare cells of a level's final layout, free and claimed, by type and group:
+#   make spare-report LEVEL=ats_slice [SPARE_BUILD=build/ats_slice_eco2]
+SPARE_BUILD ?= build/$(LEVEL)
+spare-report:
+	$(PYTHON) scripts/spare_report.py --def $(SPARE_BUILD)/8_final.def \
+	    --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(if $(filter ats_top,$(LEVEL)),$(PARTITION_LEFS)) \
+	    --json $(SPARE_BUILD)/reports/spare_report.json > $(SPARE_BUILD)/reports/spare_report.txt
+	head -n 1 $(SPARE_BUILD)/reports/spare_report.txt
+
+# Layers whose shapes differ between two GDS files, for the record of a metal-only change:
+#   make layer-diff LAYER_BASE=build/ats_slice/8_final.gds LAYER_CHANGED=build/ats_slice_eco1/8_final.gds
+LAYER_DIFF_OUT ?= $(basename $(LAYER_CHANGED))_layers
+layer-diff:
+	$${PYTHON_EXE:-python3} scripts/gds_layer_diff.py $(LAYER_BASE) $(LAYER_CHANGED) --json $(LAYER_DIFF_OUT).json \
+	    > $(LAYER_DIFF_OUT).txt
+	cat $(LAYER_DIFF_OUT).txt
+.PHONY: spare-report layer-diff
