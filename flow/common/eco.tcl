@@ -352,7 +352,7 @@ set eco_parts 0
 proc compose_from_spares {master_name name x y} {
     set master [[ord::get_db] findMaster $master_name]
     if {$master eq "NULL" || [$master isSequential]} {
-        error "eco: no free spare of [lindex [cell_family $master_name] 1] left for $name"
+        error "eco: no free spare of [lindex [cell_family $master_name] 1] left for $name[expr {$master ne "NULL" && [$master isSequential] ? " on $::eco_flop_clock" : ""}]"
     }
     set output ""
     foreach mterm [$master getMTerms] {
