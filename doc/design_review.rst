@@ -12,7 +12,10 @@ with a new split of the queue entry's durations, which was reviewed in the same 
 reviewer, and rows R-1 to R-8 are that review's findings. Row P-5 was found while the split was
 worked through the model, and P-6 by a second draw of mutants. The specification carries every fix below, and the last column names the
 bench run or check that covers it. What the late changes' layouts met is in the record of the ECO
-runs.
+runs. Release 1.3's plan for spare cells was reviewed once before its record layouts by one
+reviewer who had no part in it, given the requirements, the plan and release 1.2's ECO record and
+the layouts and change runs made with the plan's first spare mix. Rows S-1 to S-7 are that
+review's findings.
 
 .. list-table::
    :header-rows: 1
@@ -337,3 +340,69 @@ runs.
      - the seed-2 draws run again: slice 25 of 30 (its five survivors change nothing that a test can
        see, so the draw stays below its bar), arrival 28 of 30, top 28 of 30.
        ``runs/verification.rst``, The draws of seed 2
+   * - S-1
+     - The discard group stood at the ``r5_discard`` flop, 19 to 36 um from the readers where ECO 2
+       splits the flop's buffer tree, and an LVT ``INVx1`` of the spread drove its ``OR2`` 38.5 um
+       away. ``r5_pass`` to ``u_queues.count[7][3]`` then missed setup by 71.1 ps at 800 ps and
+       about 31 ps at 840 ps, which no metal-only change can recover.
+     - blocks sign-off
+     - Each class group, which stands beside those readers, holds an ``OR2x2`` and an ``AND2x2``,
+       the discard group two ``INVx2``, and ECO 2 shares one ``INVx2`` by ``r5_pass`` among its
+       splits.
+     - ``make eco2`` on the release base: every discard split claimed 7 to 14 um from its readers,
+       and the changed slice's timing at 1.19 GHz (ECO record)
+   * - S-2
+     - A metal-only change may not resize or move a cell and the change flow has no repair, while
+       ECO 2 needed repair in every earlier release (6 cells in 1.0, 114 in 1.1, 59 in 1.2). The
+       plan stated no margin that the base leaves for the changes.
+     - blocks sign-off
+     - The changes are signed off at 1.19 GHz on a base laid out at 800 ps, so every path of the
+       base has at least 40 ps for them. A path that still misses is fixed in the change script by
+       claiming a spare buffer or delay cell. No such fix was needed.
+     - the changed slice's sign-off runs at 1.19 GHz with the frozen goals at zero (ECO record)
+   * - S-3
+     - ECO 2's ceiling selects feed load-time mux gates among the head time registers, 20 to 35 um
+       north of the R4 groups, and six of nine ``AO21x2`` selects were claimed 22 to 34 um from
+       their readers.
+     - degrades the late changes
+     - Left as it is. No query at placement finds those gates before the change script's
+       simulation, and the changed slice meets 1.19 GHz with the selects where they are. The plan
+       states the distance.
+     - the claim log of ``make eco2`` (20.8 to 23.6 um on the release base) and the changed slice's
+       path report
+   * - S-4
+     - Each cell is claimed near its own wanted place, past 20 um the nearest spare anywhere is
+       taken, and a weaker drive or slower threshold can be given without a report.
+     - degrades the late changes
+     - The claim log gives the asked cell, the spare given, its distance and the wanted place. A
+       cell whose function no spare offers is built from two-input spares rather than stopping
+       the change. Claiming a fragment's cells together is not done.
+     - a probe that asked for a ``NAND3`` on the release base: five spares, the function equal on
+       128 random patterns
+   * - S-5
+     - The claim took the nearest spare flop whatever its clock, and every spare flop at the top
+       was on ``core_clk``, so a change adding an ``axi_clk`` register would get a flop on the
+       wrong clock. South-band tiles with 43 to 127 of the top's cells had no group.
+     - degrades the late changes
+     - A group's flops take in turn the clocks of the registers within 30 um, and a claim takes
+       only a flop on the clock that the change names (``core_clk`` for both changes). The top's
+       tiles need 0.5% of logic, which gives 33 groups.
+     - a probe that asked the slice for an ``axi_clk`` flop stopped with no spare on that clock;
+       the top's spare report
+   * - S-6
+     - The plan counted only claimed spares against 1% of the instances, while ECO 2 also rewired
+       73 existing cells, and the frozen goals of zero say nothing of either.
+     - weak plan text
+     - A change's instance count is its claimed spares plus the existing cells whose connections
+       changed. The change flow stops past 700 and prints both.
+     - a probe with the limit set to 3 stopped at 5; the ECO record gives both counts of each
+       change
+   * - S-7
+     - The plan's utilization figures did not add up, the arrival partition has only 0.14 points
+       left to its band, and the slice's twelve south-strip boxes (168 um2) serve no metal-only
+       change.
+     - weak plan text
+     - The plan gives the measured netlist figures (57.90% and 62.58%), the spares' share and the
+       room left. The boxes stay with the frozen floorplan and are described as room for a change
+       in all layers.
+     - the floorplan check's print-out on the release base

@@ -1351,16 +1351,10 @@ the routed database, proved equivalent to the changed RTL and signed off again. 
 macros and clock tree stay frozen. Each changes at most 1% of any partition's instances (700 in a
 slice), new flops join existing clock leaves and scan chains, and the chain count stays 16.
 
-The slice keeps spare sites where the changes land. Right after global placement, a hard
-blockage is put at the centroid of each class's credit counter (1.296 x 0.54 um, room for two or
-three small gates), of the R4 time registers (3.24 x 1.08 um, about 240 sites) and of the R5
-discard flag (2.16 x 0.54 um), and legalization moves the cells that stood there. Twelve boxes of
-4.32 x 3.24 um along the south strip, from the floorplan, stay as spares for other late fixes. The
-final stage fills every box, so that each row's n-well reaches a tap, and keeps the boxes in the
-database as the property ``spare_sites``. A change removes the fillers and moves each new cell to
-the box nearest to where its change script put it, and legalization seats it there. An input
-buffer stays at its pin. The rest of the slice's free sites (about 38% of the core less macros
-after placement) take repair buffers.
+Up to release 1.2 the changes were made in all layers: the slice kept empty sites where they
+land, and each change placed new cells there, resized and moved others. From release 1.3 on the
+changes are made in metal alone on spare cells that every level already holds, so that the base
+revision's front-end layers can be made before a change is approved. Spare cells describes them.
 
 .. list-table::
    :header-rows: 1
@@ -1378,6 +1372,145 @@ after placement) take repair buffers.
        ``evt_discard`` still counts it in its R4 cycle, so it counts in both counters
      - the discard decision in R4, plus the boundary register of ``ctrl[7]``, which the base slice
        does not have because it does not read the bit
+
+Spare cells
+~~~~~~~~~~~
+
+Every level holds spare cells: gates, delay cells and scan flops that are placed and powered but
+take part in no function. A metal-only change claims spares and wires them into the logic. It
+changes only metal and via shapes, and every cell, tap and filler stays where the base put it.
+
+The spares go in by the layout flow, not the RTL, right after global placement, and legalization
+then gives them sites. They are grouped. A group stands either where a planned change lands or on
+a tile of the spread, and its cells start within a few rows of the group's center. The names say
+what each is: ``spare_GROUP_INDEX_TYPE`` for a spare and ``spare_GROUP_tieK`` for a tie cell.
+
+* Every gate input is tied low by a ``TIELOx1`` of the group, at most eight inputs a tie, and every
+  gate output is left open. Gates and ties are marked dont_touch, so that repair neither sizes
+  nor removes them.
+* A spare flop is an ``SDFHx1``. Its D input is tied low. Its clock pin is joined to the
+  free-running net of a clock port before the clock tree is built, so the tree builder puts it on
+  an ordinary leaf (the flops are not dont_touch, because the tree builder refuses such a sink).
+  A group's flops take in turn the clocks of the registers within 30 um of its center, so that
+  each group by the AXI slave in the top's north band has one flop on ``axi_clk`` (9 in all) and
+  one on ``core_clk``. Its scan enable
+  is ``scan_en``, and the chain stitching, which follows, puts it into the chain of its clock and
+  place. A claimed flop therefore has its clock and its chain already, and the top keeps its 16
+  chains.
+* In functional mode a spare flop loads 0 and drives only the next scan input, so no output sees
+  it. Scan shift passes through every spare flop.
+
+The kit has no 2:1 multiplexer cell, so an ``AO22`` with an inverter on the select stands in, as
+release 1.2's ECO 2 already used it. Every function of the general mix comes in two drives.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Cells
+   * - general mix (spread)
+     - ``BUFx2``, ``BUFx4``, ``HB1xp67``, ``HB3xp67``, two ``INVx1``, ``INVx2``, ``NAND2x1``,
+       ``NAND2x2``, ``NOR2x1``, ``NOR2x2``, ``AOI21xp5``, ``AOI21x1``, ``OAI21xp5``, ``OAI21x1``,
+       ``AOI22xp5``, ``AOI22x1``, ``XOR2x1``, ``XOR2x2``, ``AO22x1``, ``AO22x2``, two ``SDFHx1``,
+       all LVT (23 cells)
+   * - class ``c`` (8 groups, slice)
+     - two ``OA211x2``, ``OAI211xp5``, ``OR2x2``, ``AND2x2``, ``INVx1``, ``NAND2x1``, ``NOR2x1``,
+       ``HB1xp67``, SLVT
+   * - R4 (4 groups, slice)
+     - each seven ``AO22x2``, seven ``AND2x2``, five ``AO21x2``, four ``XNOR2x2``, four ``BUFx4``,
+       four ``INVx2``, four ``OR2x2``, two ``AOI21x1``, two ``NAND2x1``, two ``INVx1``, ``NOR2x1``,
+       ``XOR2x2``, ``AND3x2``, ``AND4x2`` and ``HB1xp67``, and two of them also an ``AND2x4`` and
+       an ``SDFHx1``, SLVT
+   * - discard (slice)
+     - four ``OR2x2``, four ``INVx1``, two ``INVx2``, four ``AND2x2``, two ``BUFx4``, two
+       ``HB1xp67``, SLVT
+   * - boundary (slice)
+     - two ``BUFx12f``, two ``BUFx4``, two ``HB1xp67``, two ``HB3xp67``, two ``AND2x2``, two
+       ``INVx2``, two ``SDFHx1``, SLVT
+
+The change groups are sized from release 1.2's change scripts, at twice what they added where
+they land. ECO 1 added one ``OA211x2`` for each class's credit compare. ECO 2 added, on the 800 ps
+slice, 14 ``AO22x2``, 9 ``AND2x2``, 9 ``AO21x2``, 8 ``XNOR2x2``, 8 ``BUFx4``, 7 ``INVx2``, 3
+``AOI21x1``, 3 ``NAND2x1``, an ``AND2x4`` and the boundary flop of ``ctrl[7]`` by the R4 time
+registers, two ``OR2x2``, two ``INVx1`` and two ``AND2x2`` at the discard decision, and a
+``BUFx12f`` at the ``ctrl[7]`` pin. The discard decision's readers stand beside the class
+groups, so each class group also holds an ``OR2x2`` and an ``AND2x2``. The other functions that
+the scripts may pick (``XOR2``, ``AND3``, ``AND4``, the inverse compare ``OAI211``), the two-input
+gates and inverters from which a missing function is built, and the delay cells for hold are added
+once or twice a group. The R4 groups stand 3 um either side and 1.5 um above and below the mean place of the R4
+arrival, deadline and group registers, the class groups at the mean place of each class's credit
+counter, the discard group at the R5 discard flag and the boundary group 2 um inside the
+``ctrl[7]`` pin.
+
+The spread puts one group of the general mix on each 24 um square tile whose standard cells, after
+global placement, cover at least 30% of it in a partition and at least 0.5% of it at the top. That
+keeps spares in the logic and out of the SRAM columns and the channels.
+
+ECO 2's ceiling selects feed load-time mux gates that stand among the head time registers, 20 to
+35 um north of the R4 registers on the current layout. No query at placement finds those gates
+before the change script has run its simulation, so the R4 groups serve them from that distance.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Groups
+     - Spares
+     - Ties
+     - Area (um2)
+     - Share of the core less macros
+   * - ``ats_slice``
+     - 14 change groups and 32 of the spread
+     - 1,028
+     - 310
+     - 135.7
+     - 0.71%
+   * - ``ats_arrival``
+     - 14 of the spread
+     - 322
+     - 98
+     - 44.7
+     - 0.52%
+   * - ``ats_top``
+     - 33 of the spread in the south and north bands
+     - 759
+     - 231
+     - 105.4
+     - 0.35%
+
+Spares and their ties are counted apart from the function's cells. The size target's figure and
+the synthesized netlist leave them out. On the floorplan check's basis the synthesized netlists
+with scan measure 57.90% in the slice (11,013 over 19,019 um2) and 62.58% in the arrival partition
+(5,429 over 8,675 um2), and the spares add 0.71 and 0.52 points, for 58.62% and 63.10% within the
+2% bands. A metal-only change adds no area, so the band now holds the spares and any drift of the
+netlist. The arrival partition has 0.14 points left, about three more groups of the general mix.
+The twelve boxes that the slice's floorplan keeps free in the south strip (168 um2) stay, since
+the floorplan is frozen. They are filled at the final stage and serve only a change in all layers.
+
+A change script claims a spare through the same call that made a new cell in release 1.2. For the
+cell it asks for, the nearest free spare of the same cell within 20 um is taken, else the nearest
+of the same function in another drive or threshold within 20 um, else the nearest of the same
+cell or function anywhere. A flop must also be on the clock of the register that it becomes
+(``core_clk`` for both planned changes). A spare is free while its data inputs hang on tie cells.
+The claim takes those inputs off the tie nets and clears dont_touch. A claimed flop keeps its
+clock, scan enable and scan input, and a net that the change gives its output also drives the next
+scan input of its chain. Where no spare offers the function at all, the cell is built from
+two-input spares (``AND2``, ``OR2``, ``XOR2``, ``NAND2``, ``NOR2`` and inverters) by its Liberty
+function. A gate that the change leaves unread stays in its place, since removing it would change
+the front-end layers. The claim log gives each asked cell, the spare given and the distance, so a
+weaker drive or another threshold is seen there.
+
+The sign-off command's frozen check counts cells added, removed, resized and moved, each with a
+goal of zero in the changed revision's configuration, and the nets routed again. A change's
+instance count is its claimed spares plus the existing cells whose connections it changed, and the
+change flow stops when that count passes 1% of the partition's instances (700 in a slice). The
+configuration keeps the base layers, ports, pins, pin order, outline and clock tree frozen against
+the base.
+
+The changes are signed off at 1.19 GHz (840 ps). The base is laid out at 800 ps, so every path of
+the base has at least 40 ps at 840 ps, and that is the margin that a metal-only change may spend.
+There is no repair after a metal-only change. A path that still misses is fixed in the change
+script itself, by claiming a spare buffer on the long net or a delay cell on a hold path.
 
 Test plan
 ---------
