@@ -132,6 +132,51 @@ north edge. The block uses every layer up to M9, with M8 and M9 for its power me
 feeds from the bump array above it. The block keeps its static drop within 2% per rail measured from
 the bumps.
 
+Spare cells
+-----------
+
+From release 1.3 every level holds spare cells, so that a late change can be made in metal alone
+after the front-end layers of the base revision are made. They are in the handed GDS, abstracts,
+netlists and parasitics of both revisions like any other cell, and they take no part in the
+function. Each spare is named ``spare_GROUP_INDEX_TYPE`` (for example
+``spare_r4_2_17_AO21x2``), and its tie cells ``spare_GROUP_tieK``. A group of the spread is named
+after its 24 um tile (``spread3_5`` is the fourth tile from the west, sixth from the south), and
+the slice's groups for the planned changes are ``class0`` to ``class7``, ``r4_0`` to ``r4_3``,
+``discard`` and ``boundary``.
+
+A gate's inputs are tied low by a ``TIELOx1`` of its group and its output is open. A spare flop
+(``SDFHx1``) has D tied low, its clock on a free-running leaf of ``core_clk`` (9 of the top's spare
+flops, by the AXI slave, are on ``axi_clk``), its scan enable on ``scan_en`` and its place in a scan chain, so the scan
+patterns of the chip's test must shift through it. A later change claims a spare by taking its
+inputs off the tie net and wiring it in metal, and it claims a flop without touching its clock,
+enable or chain. ``flow/common/eco.tcl`` does that for the project's change scripts, and the
+specification's section on spare cells gives the rules. The changed revision's netlist names a
+claimed spare by its spare name.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Groups
+     - Spares
+     - Ties
+     - Spare flops
+   * - ``ats_slice`` (each of four)
+     - 46
+     - 1,028
+     - 310
+     - 68
+   * - ``ats_arrival``
+     - 14
+     - 322
+     - 98
+     - 28
+   * - ``ats_top``
+     - 33
+     - 759
+     - 231
+     - 66
+
 Power bumps
 -----------
 
@@ -388,9 +433,10 @@ bumps above.
 Figures for each revision
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The successor release latency is measured by the testbench's ``test=successor`` run, and each ECO's
-instance count is the number of instances that its script adds, changes or moves in a slice. Both
-are held to the specification's limits.
+The successor release latency is measured by the testbench's ``test=successor`` run. From release
+1.3 each ECO is made in metal alone, so it adds, removes, resizes and moves no instance. Its
+instance count is the spares that it claims plus the existing cells whose connections it changes
+in a slice, which the change flow holds to the specification's limit of 700.
 
 .. list-table::
    :header-rows: 1
@@ -405,8 +451,8 @@ are held to the specification's limits.
      - no ECO
    * - eco
      - 6 cycles
-     - 8 added
-     - 10 added, 4 resized
+     - 8 spares claimed, 8 cells rewired
+     - 27 spares claimed, 74 cells rewired
 
 What rests on estimates
 ~~~~~~~~~~~~~~~~~~~~~~~
