@@ -510,3 +510,63 @@ corner where marked), with overflow after global routing and the router's violat
      - as in record-1.2
      - 0
      - as in record-1.2
+   * - record-1.3
+     - 52db6e2
+     - ats_slice
+     - routed with spares, filled, GDS; sign-off PASS at 1.19 and 1.25 GHz
+     - +13.8 / +1.8 (sign-off, 840 / 800 ps)
+     - 0
+     - +5.2 (sign-off)
+     - 0
+     - 0
+     - 13,283
+   * - record-1.3
+     - 52db6e2
+     - ats_arrival
+     - routed with spares, filled, GDS; sign-off PASS at 1.19 and 1.25 GHz
+     - +19.2 / +7.2 (sign-off, 840 / 800 ps)
+     - 0
+     - +5.8 (sign-off)
+     - 0
+     - 0
+     - 6,346
+   * - record-1.3
+     - 52db6e2
+     - ats_top
+     - routed with spares, filled, GDS; sign-off PASS at 1.19 and 1.25 GHz
+     - +76.8 / +58.8 (sign-off, 840 / 800 ps)
+     - 0
+     - +7.8 (sign-off)
+     - 0
+     - 0
+     - 1,964
+   * - record-1.3
+     - 600eecd
+     - ats_slice_eco1
+     - ECO 1 in metal alone on the routed base; sign-off PASS at 1.19 GHz
+     - +14.0 (sign-off, 840 ps)
+     - 0
+     - +5.2 (sign-off)
+     - as in record-1.3
+     - 0
+     - as in record-1.3
+   * - record-1.3
+     - 600eecd
+     - ats_slice_eco2
+     - ECO 2 in metal alone on ECO 1; sign-off PASS at 1.19 GHz
+     - +14.8 (sign-off, 840 ps)
+     - 0
+     - +4.2 (sign-off)
+     - as in record-1.3
+     - 0
+     - as in record-1.3
+   * - record-1.3
+     - 600eecd
+     - ats_top_eco
+     - the base top with the changed slice; sign-off PASS at 1.19 GHz
+     - +76.8 (sign-off, 840 ps)
+     - 0
+     - +7.8 (sign-off)
+     - as in record-1.3
+     - 0
+     - as in record-1.3

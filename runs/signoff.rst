@@ -4,6 +4,108 @@ Sign-off runs
 Whole runs
 ----------
 
+Record runs of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The layouts of commit 52db6e2, with their spare cells, were built once at the 1.25 GHz grade in the
+project's build (``make all-routed``, each level's GDS), and both late changes were made in metal
+alone with the change flow of commit 600eecd (``make eco1 eco2 eco-top``). ``signoff run
+signoff/NAME.toml --record`` then ran on each configuration, one whole run at a time, and renewed
+``runs/signoff.csv``. A first whole run of ``ats_slice`` from 05:47 was stopped by the machine's
+memory running out (other runs were side by side with it) and was run again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Grade
+     - Verdict
+     - Checks passed
+     - Setup / hold slack
+     - Mutants, all / control
+     - Ran
+   * - ``ats_slice``
+     - 1.19 GHz
+     - SIGNOFF PASS
+     - 28
+     - +13.8 / +5.2 ps
+     - 28 / 20
+     - 06:09 to 06:48
+   * - ``ats_arrival``
+     - 1.19 GHz
+     - SIGNOFF PASS
+     - 28
+     - +19.2 / +5.8 ps
+     - 30 / 18
+     - 06:48 to 07:11
+   * - ``ats_top``
+     - 1.19 GHz
+     - SIGNOFF PASS
+     - 29
+     - +76.8 / +7.8 ps
+     - 28 / 19
+     - 07:11 to 07:47
+   * - ``ats_slice_eco1``
+     - 1.19 GHz
+     - SIGNOFF PASS
+     - 29
+     - +14.0 / +5.2 ps
+     - 28 / 20
+     - 07:47 to 08:14
+   * - ``ats_slice_eco2``
+     - 1.19 GHz
+     - SIGNOFF PASS
+     - 29
+     - +14.8 / +4.2 ps
+     - 28 / 20
+     - 08:14 to 08:39
+   * - ``ats_top_eco``
+     - 1.19 GHz
+     - SIGNOFF PASS
+     - 29
+     - +76.8 / +7.8 ps
+     - 28 / 19
+     - 08:39 to 09:10
+   * - ``ats_slice_1250``
+     - 1.25 GHz
+     - SIGNOFF PASS
+     - 28
+     - +1.8 / +5.2 ps
+     - 28 / 20
+     - 09:10 to 09:38
+   * - ``ats_arrival_1250``
+     - 1.25 GHz
+     - SIGNOFF PASS
+     - 28
+     - +7.2 / +5.8 ps
+     - 30 / 18
+     - 09:38 to 09:50
+   * - ``ats_top_1250``
+     - 1.25 GHz
+     - SIGNOFF PASS
+     - 29
+     - +58.8 / +7.8 ps
+     - 28 / 19
+     - 09:50 to 10:22
+
+
+Each whole run gave ``record`` as not applicable (figures written, not compared). The changed
+slices' frozen tables passed all six items (base layers, ports, pins, pin order, outline, clock
+tree) with no change, and their goals of zero cells added, removed, resized and moved held; the
+frozen check counted 57 nets routed again for ECO 1 and 89 for ECO 2. At every level the bench
+check noted that the bench's runs took 48 to 77 s in all, against the 40 s above which the
+sign-off command calls its gate-level and mutant checks slow; the machine ran other jobs beside
+the first runs. The drc check ran the kit's deck on the command's default sample of windows (309
+of 1,541 at the top).
+
+Own checks on the same layouts: the scan shift through the slice (3 chains, 18,561 flops), the
+arrival partition (2 chains, 9,316) and the top (16 chains, 85,537), the floorplan and threshold
+checks, the four-state check, the bump check with its rejected bad case, and flat timing and the
+clock report at both grades (``runs/release-1.3.rst``). On the changed revision: the scan shift
+through the changed slice (18,561 flops) and the changed top (85,537), flat timing at 1.19 GHz
+(+31.3 ps setup, +3.1 ps hold), the bench with each change's patches (every run passed), and the
+800 ps timing (-8.7 ps, recorded without a bar).
+
 Release 1.2, 1.19 GHz grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
