@@ -46,8 +46,10 @@ module ats_register_bank
   logic table_busy;
   logic take;
 
+  // Either reset ends the handshake at once: the two sides clear their toggles at different edges,
+  // so a request is taken only while neither reset is asserted.
   assign handshake_reset_n = reset_n && axi_reset_n;
-  assign take = (request_toggle != request_seen) && !table_busy;
+  assign take = handshake_reset_n && (request_toggle != request_seen) && !table_busy;
 
   // address decode, byte address with bits 1:0 ignored
   logic [13:0]          word;

@@ -1,8 +1,9 @@
 // Release selector, stage S.
 // Every class picks one eligible queue round-robin over its ingress ports from its own pointer, and the highest
 // class that has a pick and enough credits wins. When the pending list has starved, the grant would go to a
-// queue with a successor, and no grant was withheld in the last WITHHOLD_SPACING cycles, the grant is withheld
-// so that R1 has a free slot for the pending list. The grant is registered for R1 as a queue number and a
+// queue that has a successor in R1 (two or more entries, or one and an entry enqueued to it in this cycle), and
+// no grant was withheld in the last WITHHOLD_SPACING cycles, the grant is withheld so that R1 has a free slot
+// for the pending list. The grant is registered for R1 as a queue number and a
 // one-hot select.
 module ats_selector
   import ats_pkg::*;
@@ -11,7 +12,7 @@ module ats_selector
   input  logic                    rst_n,
 
   input  logic [QUEUES-1:0]       eligible,
-  input  logic [QUEUES-1:0]       has_successor,
+  input  logic [QUEUES-1:0]       successor_next,
   input  logic                    starved,
   input  logic [CLASSES-1:0]      credit_pulse,
 
@@ -52,7 +53,7 @@ module ats_selector
     end
 
     assign class_ready[c] = (request != '0) && (credit[c] >= CREDIT_BITS'(RELEASE_THRESHOLD));
-    assign class_successor[c] = (pick[c] & has_successor[c*INGRESS_PORTS +: INGRESS_PORTS]) != '0;
+    assign class_successor[c] = (pick[c] & successor_next[c*INGRESS_PORTS +: INGRESS_PORTS]) != '0;
   end
 
   // class priority, highest first

@@ -91,6 +91,7 @@ module ats_slice
   // selector
   logic [QUEUES-1:0]     eligible;
   logic [QUEUES-1:0]     has_successor;
+  logic [QUEUES-1:0]     successor_next;
   logic                  starved;
   logic [QUEUES-1:0]     grant;
   logic                  release_valid;
@@ -101,7 +102,7 @@ module ats_slice
     .clk(core_clk),
     .rst_n(rst_n),
     .eligible(eligible),
-    .has_successor(has_successor),
+    .successor_next(successor_next),
     .starved(starved),
     .credit_pulse(credit_pulse),
     .grant(grant),
@@ -150,6 +151,7 @@ module ats_slice
     .release_queue(release_queue),
     .release_select(release_select),
     .has_successor(has_successor),
+    .successor_next(successor_next),
     .discard_valid(discard_valid),
     .discard_queue(discard_queue),
     .discard_slot(discard_slot),

@@ -2,7 +2,8 @@
 // Enqueue writes a lane entry to its queue's SRAM pair, or drops it when the port is disabled or the queue
 // holds QUEUE_DEPTH; an entry that becomes a queue's head goes to the pending list. In R1 the released queue's
 // successor, if any, owns the read port; otherwise the pending list's oldest queue gets it. A release in R1
-// and a residence discard in R5 each retire the queue's head.
+// and a residence discard in R5 each retire the queue's head. The selector's withhold reads, for each queue,
+// whether it will have a successor at the start of the next cycle, when a grant of this cycle reaches R1.
 module ats_slice_queues
   import ats_pkg::*;
 (
@@ -25,6 +26,7 @@ module ats_slice_queues
   input  logic [QUEUE_BITS-1:0]           release_queue,
   input  logic [QUEUES-1:0]               release_select,
   output logic [QUEUES-1:0]               has_successor,
+  output logic [QUEUES-1:0]               successor_next,
 
   input  logic                            discard_valid,
   input  logic [QUEUE_BITS-1:0]           discard_queue,
@@ -58,6 +60,9 @@ module ats_slice_queues
   for (genvar q = 0; q < QUEUES; q++) begin : g_successor
     assign has_successor[q] = count[q] > NB'(1);
     assign full[q] = count[q][NB-1];
+    // as R1 will see it: two or more entries, or one and an entry accepted to the queue in this cycle
+    assign successor_next[q] = has_successor[q]
+                            || ((count[q] == NB'(1)) && in_valid && enable && (in_queue == QUEUE_BITS'(q)));
   end
 
   // enqueue
