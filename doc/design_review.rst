@@ -72,9 +72,12 @@ review's findings.
        request that was never issued, and ``core_rst_n`` during a read clears the acknowledge side,
        so the slave answers OKAY with stale data.
      - blocks function
-     - Either reset clears the handshake flops on both sides. An access in flight when
+     - Either reset clears the handshake flops on both sides, and the core side takes no request
+       while either reset is asserted. The two sides clear their toggles up to one core cycle
+       apart, and in that cycle the toggle and its copy differ. An access in flight when
        ``core_rst_n`` asserts ends with SLVERR.
-     - ``test=resets``, each reset in every core cycle of a read and a write
+     - ``test=resets``, each reset in every core cycle of a read and a write; ``test=axi_reset``,
+       ``axi_rst_n`` alone at both ``axi_clk`` phases after an odd and an even number of accesses
    * - DR-7
      - With 12 fraction bits in the reciprocal and an integer bucket-empty time (7.4% slow at 800
        Gb/s with 64-byte frames), a 100 Gb/s flow sending at its committed rate overflows its queue
@@ -117,9 +120,11 @@ review's findings.
      - Once many new heads have waited 16 cycles, the selector withholds a grant every cycle, so no
        frame is released for over 100 cycles.
      - blocks function
-     - At most one withhold in any 128 cycles, and only from a queue with a successor. A new head
-       then waits at most 16,385 cycles, and withholds cost at most one release slot in 128.
-     - ``test=pending`` for the wait and the withhold spacing, ``test=workload`` for throughput
+     - At most one withhold in any 128 cycles, and only from a queue that has a successor in R1,
+       counting an entry enqueued in the S cycle. A new head then waits at most 16,385 cycles, and
+       withholds cost at most one release slot in 128.
+     - ``test=pending`` for the wait and the withhold spacing, ``test=starvation`` for a stream
+       enqueued in the S cycle of each queue's only entry, ``test=workload`` for throughput
    * - SR-3
      - With the 39-bit arrival time rebuilt as the time nearest ``now``, a stamp 20 s old after an
        egress stall becomes 14.4 s in the future, and ``GET`` blocks its queue for another 14 s.

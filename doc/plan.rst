@@ -732,21 +732,30 @@ the pending list move, S withholds its grant when all of these hold:
 
 * the oldest pending entry has waited at least 16 cycles,
 * no grant was withheld in the last 128 cycles,
-* the grant would go to a queue with a successor (count of at least 2).
+* the grant would go to a queue that has a successor in R1, that is a count of at least 2, or a
+  count of 1 and an entry enqueued to that queue in the same cycle.
 
-A head stands in the pending list from the cycle after its enqueue. A lone head takes the R1 slot
-in that first cycle, and a starved one 17 cycles after it, once it has waited 16. Reset clears the
-withhold history, so the first withhold after reset can fall in any cycle in which the other two
-conditions hold. A withheld grant leaves the queue's flag, the credit and the pointer as they were,
-and the pending list takes the R1 slot of the next cycle. A grant to a queue without a successor frees the slot
-anyway, so it is not withheld.
+The third condition looks at the count that R1 will see. An entry enqueued in the S cycle of its
+queue's only entry is a successor by the time of R1, so a test on the count at the start of S alone
+lets a stream in that phase take every R1 slot without a withhold.
 
-The bound on a new head's wait follows. At most 127 other queues can be ahead of it. In the worst
-case a withhold happened just before it was pushed, and each of the 128 pops it needs comes one
+A head stands in the pending list, and can take the R1 slot, from the second cycle after its
+enqueue, since the list registers its pushes. A lone head takes the R1 slot in that cycle, and a
+starved one 17 cycles after it, once it has waited 16. Reset clears the withhold history, so the
+first withhold after reset can fall in any cycle in which the other two conditions hold. A withheld
+grant leaves the queue's flag, the credit and the pointer as they were, and the pending list takes
+the R1 slot of the next cycle. A grant to a queue without a successor in R1 frees the slot anyway,
+so it is not withheld.
+
+The bound on a new head's wait follows. R1 serves a successor only after a grant that the third
+condition saw, so once the oldest entry has waited 16 cycles, every 128 cycles at least one R1 slot
+goes to the pending list. At most 127 other queues can be ahead of the new head. In the worst case a
+withhold happened just before it entered the list, and each of the 128 pops it needs comes one
 withhold later. It is therefore in R1 at most ``128 * 128 + 1 = 16,385`` cycles (13.8 us) after the
-push, and it can be granted five cycles after that. With an empty list and no recent withhold the
-wait is 17 cycles. A withhold costs at most one release slot in 128, so the slice still releases at
-least 99.2% of the cycles under saturation, above the 99% throughput goal.
+cycle in which it entered the list, and it can be granted five cycles after that. With an empty list
+and no recent withhold the wait is 17 cycles. A withhold costs at most one release slot in 128, so
+the slice still releases at least 99.2% of the cycles under saturation, above the 99% throughput
+goal.
 
 Drops
 ~~~~~
@@ -820,8 +829,10 @@ and direction of an accepted access and flips its request toggle. The core side 
 differ from its own copy in the next core cycle, runs the access, stores the read data and response,
 and flips the acknowledge toggle. The slave sees that at its next edge and answers. The stored
 request and response change only while the other side is not looking at them, so each request is
-seen exactly once. Either reset clears all four toggle and copy flops on both sides, which is safe
-because the clocks are synchronous.
+seen exactly once. Either reset clears all four toggle and copy flops on both sides. The core side
+clears its copy at the first ``core_clk`` edge of the reset, which can fall in the middle of an
+``axi_clk`` cycle, and the slave its toggle at its next edge, so the core side takes no request
+while either reset is asserted.
 
 Core clock trunk
 ~~~~~~~~~~~~~~~~
