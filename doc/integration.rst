@@ -63,8 +63,11 @@ Both links start from stated counts, and a pulse returns only a credit that was 
 
 Transmission selection must therefore hold 8 descriptors of each class of each port. A lane runs at
 one descriptor a cycle when the buffer manager puts a descriptor on the pins within 4 cycles of a
-credit pulse on them. One class alone gets one release a cycle when transmission selection returns
-its pulse within 1 cycle of the release on the pins, and otherwise several classes share the rate.
+credit pulse on them. In the base revision one class alone gets one release a cycle when
+transmission selection returns its pulse within 1 cycle of the release on the pins. After ECO 1 a
+class has at most 6 releases outstanding, so with the pulse L cycles after the release on the pins
+one class alone gets 6 / (7 + L) of the cycles, 75% at L = 1. Other classes fill the cycles that
+one class leaves.
 A pulse that would take a counter past 15 is lost.
 
 Drop lanes
@@ -90,8 +93,9 @@ chip must keep these rules:
 
 * ``tod`` counts in units of 1/16 ns and is monotonic. It never steps back, because a frame stamped
   before a step back and evaluated after it reads as 34 s old and can be dropped.
-* ``tod`` advances by less than 2^45 units (36.7 minutes) in any cycle, so the block sees every
-  change of bit 45.
+* ``tod`` advances by less than 2^44 units (18.3 minutes) in any cycle, so that every stored time
+  that the block still uses is less than 2^47 units old, as the specification derives in its
+  section Age bits and eligibility.
 * ``tod`` reaches the block with the same pipeline depth as the descriptors, counted from the buffer
   manager. Registers on ``tod`` alone make every stamp older by their count, and registers on the
   arrival lanes alone make it newer. The delay must be the same in every cycle.

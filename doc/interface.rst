@@ -353,7 +353,8 @@ Access rules
   response handshake, every ready stays low.
 * A write is accepted only when ``s_axi_awvalid`` and ``s_axi_wvalid`` are both high.
   ``s_axi_awready`` and ``s_axi_wready`` are then high together for one cycle.
-* When a write and a read are both waiting in the same cycle, the write goes first.
+* The slave picks an access in a cycle in which it is idle and raises the readies in the next
+  cycle. The write goes first when AW and W are both valid in the cycle of the pick.
 * An unmapped address gets SLVERR, with read data 0. A write to a read-only register is ignored
   with OKAY.
 * The response follows acceptance within 16 ``axi_clk`` cycles, table accesses included.
@@ -553,7 +554,9 @@ Resets at the ports
 -------------------
 
 No port accepts a transfer while the logic behind it is in reset. The AXI4-Lite slave has its own
-reset, so while only the core is in reset it stays up and refuses every access.
+reset, so while only the core is in reset it stays up and refuses every access. The column for
+``core_rst_n`` applies from the sixth cycle after it falls. Before then transfers may still leave
+and an access may still be answered OKAY.
 
 .. list-table::
    :header-rows: 1
@@ -575,7 +578,8 @@ reset, so while only the core is in reset it stays up and refuses every access.
      - as usual
    * - ``s_axi_*``
      - every access is answered at once with SLVERR (read data 0) and changes nothing
-     - every ready and valid low from the third ``axi_clk`` cycle after ``axi_rst_n`` falls
+     - every ready and valid low from the fourth ``axi_clk`` cycle after ``axi_rst_n`` falls (the
+       fifth if the synchronizer resolves late)
 
 After ``core_rst_n`` rises, the block is out of reset within 5 cycles, and the buffer manager and
 transmission selection wait 16 cycles before their first transfer. An access that the slave accepts
@@ -641,8 +645,10 @@ column names the bench run that forces the meeting.
      - the written value's "this epoch" bit is set after the shift, so it counts as new.
      - ``test=epoch``
    * - an AXI write and read of one register
-     - transactions do not overlap and run in order of acceptance. When both wait in one cycle the
-       write goes first, and the read returns the written value.
+     - transactions do not overlap and run in order of acceptance. When AW and W are both valid in
+       the cycle of the pick, the write goes first and the read returns the written value. Otherwise
+       the read goes first, even when W becomes valid while ``s_axi_arready`` is high, and returns
+       the old value.
      - ``test=registers``
    * - a counter read during an increment
      - LO returns the value before that cycle's increment, and the high-word snapshot comes from
@@ -656,9 +662,10 @@ column names the bench run that forces the meeting.
        free for earlier ones.
      - ``test=registers``
    * - an access in flight when ``core_rst_n`` asserts
-     - it ends with SLVERR. CTRL, counters and table registers are cleared by the reset. A table
-       write that was in flight may or may not have reached the table, so software writes the entry
-       again.
+     - it ends with SLVERR, unless its response comes before the sixth cycle after ``core_rst_n``
+       falls, when it can still be OKAY. Either way CTRL, counters and table registers are then
+       cleared by the reset. A table write that was in flight may or may not have reached the
+       table, so software writes the entry again.
      - ``test=resets``
    * - an access in flight when ``axi_rst_n`` asserts
      - no response is given. An access that the core side had already started completes there (a

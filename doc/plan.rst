@@ -575,8 +575,8 @@ pending list, so no queue slot is read and written in the same cycle.
    * - R2
      - entry from the SRAM, flow-state read issued, ``GET`` and its age bits selected
    * - R3
-     - ``BET`` back, durations decoded, ``BET + LRD`` and ``arr + MRT``, the queue's load-select bit
-       set
+     - ``BET`` back and the flow's age bits read, durations decoded, ``BET + LRD`` and
+       ``arr + MRT``, the queue's load-select bit set
    * - R4
      - ``ET`` and the discard decision, head registers and ``GET`` loaded (a discarded head writes
        the old ``GET`` back), head-valid and age bits set for a passing head
@@ -686,17 +686,20 @@ cycle sets "this" after the shift. Reset clears all age bits, so neither the ran
 the reset value of ``GET`` is ever used, and no sweep is needed.
 
 A value therefore counts as valid for at least one and at most two epochs (2^46 units, 73 minutes)
-after it was written, well inside the 2^47 units of modular comparison. A stale value is more than
-36 minutes old, while the longest LRD (16,383 bytes at the slowest rate) is 67 ms and the longest
-ETF is 268 ms, so leaving it out gives the same result as using it.
+after it was written. Its time is taken from ``now`` in R2 and written up to three cycles later, so
+it is already up to three steps of the time of day old when written. The step limit of the
+integration notes, section Time of day, covers that, since a value is then less than
+2^46 + 3 * 2^44 units old when it is last used, inside the 2^47 units of modular comparison. A
+stale value is more than 36 minutes old, while the longest LRD (16,383 bytes at the slowest rate)
+is 67 ms and the longest ETF is 268 ms, so leaving it out gives the same result as using it.
 
 The flag in F is ``eligible <= head_valid & (eligible | head_time <= now_class)``, and a grant
 clears it. Here ``now_class`` is the class's copy of ``now``, which holds ``now`` of the cycle
 before. A flag can therefore be set up to one cycle later than with ``now`` itself, but never
 earlier.
 A head time is at most one MRT (4.19 ms) ahead of ``now`` when it is written, so the comparison is
-sound, and the sticky bit keeps a head eligible while it waits hours for credits. The time of day
-must advance by less than one epoch a cycle so that no change of bit 45 is missed.
+sound, and the sticky bit keeps a head eligible while it waits hours for credits. The same step
+limit makes sure that no change of bit 45 is missed.
 
 Selector and credits
 ~~~~~~~~~~~~~~~~~~~~
@@ -897,10 +900,11 @@ Resets
 ------
 
 ``core_rst_n`` and ``axi_rst_n`` are asynchronous and active low at the pins. Each goes through a
-two-flop synchronizer on its own clock and a registered fan-out, one register for each partition and
-one for the top's own logic, and each partition registers it again at its boundary. Everything after
-that is reset synchronously. Internal core reset therefore follows the pin by 3 cycles in the top and
-4 in the partitions, one more if the synchronizer resolves late.
+two-flop synchronizer on its own clock and a registered fan-out. The core reset's fan-out has one
+register for each partition, one for the register bank and one for the edge registers, and each
+branch is registered again where it is used, at the partition's boundary or in the top.
+Everything after that is reset synchronously. Internal core reset therefore follows the pin by 4
+cycles at every level, one more if the synchronizer resolves late.
 
 .. list-table::
    :header-rows: 1
@@ -913,7 +917,8 @@ that is reset synchronously. Internal core reset therefore follows the pin by 3 
      - clears the arrival FIFOs and pipelines, queue pointers and counts, head state, pending list,
        age bits, withhold history, round-robin pointers (to port 0), release credits (to 8), the
        counters and snapshots, CTRL and the table index and data registers, and the AXI handshake
-       on both sides. An access in flight ends with SLVERR.
+       on both sides. An access in flight ends with SLVERR unless it was answered before the reset
+       reached the AXI slave.
    * - ``axi_rst_n``
      - 8 ``axi_clk`` cycles
      - clears the AXI4-Lite slave and the handshake flops on both sides. CTRL, counters, tables and
