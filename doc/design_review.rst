@@ -75,7 +75,8 @@ review's findings.
      - Either reset clears the handshake flops on both sides, and the core side takes no request
        while either reset is asserted. The two sides clear their toggles up to one core cycle
        apart, and in that cycle the toggle and its copy differ. An access in flight when
-       ``core_rst_n`` asserts ends with SLVERR.
+       ``core_rst_n`` asserts ends with SLVERR unless it was answered before the reset reached the
+       slave.
      - ``test=resets``, each reset in every core cycle of a read and a write; ``test=axi_reset``,
        ``axi_rst_n`` alone at both ``axi_clk`` phases after an odd and an even number of accesses
    * - DR-7
