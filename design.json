@@ -70,11 +70,11 @@
       "+test=successor",
       "+test=rates",
       "+test=drops",
-      "+test=pending",
+      "+test=pending +then=starvation",
       "+test=epoch",
       "+test=resets +seed=1",
       "+test=resets +seed=2",
-      "+test=registers",
+      "+test=registers +then=axi_reset",
       "+test=collisions",
       "+test=withhold",
       "+test=epoch_write"

@@ -2128,6 +2128,133 @@ task automatic test_registers();
 endtask
 
 // ---------------------------------------------------------------------------
+// AXI reset with the last access still held in the slave
+
+// Lane 1 runs one descriptor a cycle on flows 0 to 15, all in table 2, so a table access that the
+// core side starts takes the table from a lookup and leaves one cycle without an arrival credit on
+// the pins. After three or four accesses since the last AXI reset, the bus rests for 30 cycles and
+// axi_rst_n is held low for its minimum length, asserted and released either at an axi_clk edge or
+// one core cycle after it. The reset starts no access on the core side, so the credit comes in
+// every cycle from 16 cycles before the reset until 40 after it. A CTRL or data write run again
+// would write the value that the register holds, and a renewed counter snapshot would differ only
+// once the low word wraps, so the lane's credit is where a repeated access shows at the pins.
+localparam int LANE_STREAM_FLOWS = 16;
+localparam int LANE_STREAM_FLOW = 5;
+
+bit lane_stream = 1'b0;
+int lane_stream_sent = 0;
+int axi_reset_asserted = 0;
+
+initial begin
+  forever begin
+    @(posedge core_clk);
+    while (lane_stream && send_queue[1].size() < 4) begin
+      int flow;
+      flow = lane_stream_sent % LANE_STREAM_FLOWS;
+      send(1, queue_index(flow % CLASSES, 4 + flow / CLASSES), flow, 64);
+      lane_stream_sent++;
+    end
+  end
+end
+
+// phase 0 changes the pin at an axi_clk edge, phase 1 one core cycle later
+task automatic axi_reset_phase(input int phase);
+  @(posedge axi_clk);
+  repeat (phase) @(posedge core_clk);
+  axi_rst_n <= 1'b0;
+  axi_reset_asserted = cycle;
+  repeat (RESET_AXI_CYCLES - 1) @(posedge axi_clk);
+  axi_release_pending <= 1'b1;
+  @(posedge axi_clk);
+  repeat (phase) @(posedge core_clk);
+  axi_rst_n <= 1'b1;
+  axi_release_pending <= 1'b0;
+endtask
+
+task automatic watch_arrival_credit(input int p, input int length, output int missing,
+                                    output int first);
+  missing = 0;
+  first = -1;
+  repeat (length) begin
+    @(posedge core_clk);
+    if (arr_credit[p] !== 1'b1) begin
+      if (first < 0) begin
+        first = cycle;
+      end
+      missing++;
+    end
+  end
+endtask
+
+// Case 0 is TABLE_INDEX, a read of ID and a table read (three accesses), case 1 the same with
+// a table write, and case 2 TABLE_INDEX, two reads of ID and a table read (four).
+task automatic reset_case(input int kind, input int phase);
+  logic [15:0] index;
+  int accesses;
+  int missing;
+  int first;
+  string name;
+
+  index = {5'd0, 2'd1, 9'(LANE_STREAM_FLOW)};
+  axi_reset(RESET_AXI_CYCLES);
+  wait_cycles(20);
+  axi_write(REG_TABLE_INDEX, {16'd0, index});
+  expect_read(REG_ID, ID_VALUE);
+  accesses = 3;
+  if (kind == 2) begin
+    expect_read(REG_ID, ID_VALUE);
+    accesses = 4;
+  end
+  axi_write(REG_TABLE_COMMAND, kind == 1 ? 32'd1 : 32'd2);
+  shadow_valid = 1'b0;
+
+  // quiet bus, then the reset
+  wait_cycles(14);
+  fork
+    begin
+      wait_cycles(16);
+      axi_reset_phase(phase);
+    end
+    watch_arrival_credit(1, 16 + 2 * RESET_AXI_CYCLES + 40, missing, first);
+  join
+  name = $sformatf("%0d accesses ending in TABLE_COMMAND = %0d, reset %s", accesses,
+                   kind == 1 ? 1 : 2, phase == 0 ? "at an axi_clk edge" : "between axi_clk edges");
+  $display("INFO AXI reset after %s: cycles without an arrival credit %0d", name, missing);
+  if (missing > 0) begin
+    fail($sformatf("AXI reset after %s: lane 1 without an arrival credit in %0d cycles, the first %0d cycles after axi_rst_n fell",
+                   name, missing, first - axi_reset_asserted));
+  end
+
+  // registers as the accesses left them
+  wait_cycles(20);
+  expect_read(REG_TABLE_INDEX, {16'd0, index});
+  expect_read(REG_TABLE_LO, FAST_FLOW[31:0]);
+  expect_read(REG_TABLE_HI, FAST_FLOW[63:32]);
+  expect_read(REG_CTRL + 16'd4, 32'h0000_0001);
+endtask
+
+task automatic test_axi_reset();
+  start(48'h0000_0C00_0000_0000);
+  set_ctrl(1, 8'h01);
+  for (int f = 0; f < LANE_STREAM_FLOWS; f++) begin
+    table_set(1, f, FAST_FLOW);
+  end
+
+  lane_stream_sent = 0;
+  lane_stream = 1'b1;
+  wait_cycles(40);
+  for (int phase = 0; phase < 2; phase++) begin
+    for (int kind = 0; kind < 3; kind++) begin
+      reset_case(kind, phase);
+    end
+  end
+  lane_stream = 1'b0;
+  $display("INFO AXI reset: %0d descriptors on lane 1", lane_stream_sent);
+  drain(400);
+  check_counters();
+endtask
+
+// ---------------------------------------------------------------------------
 // Meetings on one resource that no other run forces
 
 task automatic test_collisions();
@@ -2327,6 +2454,114 @@ task automatic test_withhold();
     end
   end
   tod_rate(336, 25);
+  check_counters();
+endtask
+
+// ---------------------------------------------------------------------------
+// A new head behind a stream that meets its queues' grants
+
+// Six queues of classes 7 and 6 take one 64-byte frame of a fast flow a cycle in turn, so each
+// queue gets a frame every six cycles, its successor spacing. A frame enqueued in the S cycle
+// of its queue's only entry is that entry's successor by R1, so in this phase every R1 slot
+// goes to a successor and the pending list moves only on a withhold. Flow 300 runs at
+// 1,953,126 b/s with no burst and a maximum residence time of 0. One 16,383-byte frame leaves
+// its bucket-empty time 67 ms ahead, and the flow's next frame, a new head of queue {7,9} sent
+// after the first twelve frames of the stream, must be discarded when it is evaluated.
+localparam logic [63:0] SLOW_WORD = {32'hFFFF_FF77, 16'd0, 16'd0};
+localparam int SLOW_FLOW = 300;
+localparam int STARVE_FLOW = 200;
+localparam int STARVE_QUEUES = 6;
+localparam int STARVE_LEAD = 12;
+
+// The bound of 16,385 cycles runs from the cycle in which the head enters the pending list to
+// its R1. The head enters the list 11 cycles after it stands on the arrival pins (enqueue in
+// cycle 9, and the list registers its pushes), and a head in R1 in cycle r stands on the
+// residence drop pins in cycle r + 6, so the bound is 16,402 cycles from pins to pins. The
+// list is starved once the head has waited 16 cycles in it, and a withhold in S shows four
+// cycles later as a cycle without a release on the pins. From 31 cycles after the arrival,
+// 128 cycles in a row that all have a release therefore mean a withhold missed.
+localparam int LIST_ENTRY = 11;
+localparam int R1_TO_RESIDENCE = 6;
+localparam int STARVE_BOUND = 16385 + LIST_ENTRY + R1_TO_RESIDENCE;
+localparam int STARVE_FROM = LIST_ENTRY + 16 + 4;
+localparam int WITHHOLD_EVERY = 128;
+
+function automatic int starve_queue(input int i);
+  return queue_index(i < 3 ? 7 : 6, i % 3);
+endfunction
+
+task automatic test_starvation();
+  logic [47:0] slow;
+  int sent;
+  int arrived;
+  int discarded;
+  int streak;
+  int streak_max;
+  int gaps;
+  bit slow_sent;
+
+  start(48'h0000_0B00_0000_0000);
+  set_ctrl(0, 8'h01);
+  credit_delay = 0;
+  for (int i = 0; i < STARVE_QUEUES; i++) begin
+    table_set(0, STARVE_FLOW + i, FAST_FLOW);
+  end
+  table_set(0, SLOW_FLOW, SLOW_WORD);
+
+  // the bucket of flow 300 far ahead
+  send(0, queue_index(7, 9), SLOW_FLOW, 16383);
+  drain(100);
+
+  // the stream, with the new head after its first twelve frames
+  slow = make_desc(0, queue_index(7, 9), SLOW_FLOW, 64);
+  slow_sent = 1'b0;
+  sent = 0;
+  arrived = -1;
+  discarded = -1;
+  streak = 0;
+  streak_max = 0;
+  gaps = 0;
+  while (discarded < 0 && (arrived < 0 || cycle - arrived <= STARVE_BOUND)) begin
+    while (send_queue[0].size() < 4) begin
+      if (sent == STARVE_LEAD && !slow_sent) begin
+        send_queue[0].push_back('{desc: slow});
+        slow_sent = 1'b1;
+      end else begin
+        send(0, starve_queue(sent % STARVE_QUEUES), STARVE_FLOW + sent % STARVE_QUEUES, 64);
+        sent++;
+      end
+    end
+    @(posedge core_clk);
+    if (arr_valid[0] === 1'b1 && arr_desc[0] == slow) begin
+      arrived = cycle;
+    end
+    if (residence_valid[0] === 1'b1 && residence_desc[0] == slow) begin
+      discarded = cycle;
+    end
+    if (arrived >= 0 && cycle >= arrived + STARVE_FROM) begin
+      if (rel_valid[0] === 1'b1) begin
+        streak++;
+      end else begin
+        gaps++;
+        streak = 0;
+      end
+      if (streak > streak_max) begin
+        streak_max = streak;
+      end
+    end
+  end
+
+  $display("INFO starvation: %0d stream frames, head of flow %0d discarded %0d cycles after arrival, while starved releases missing in %0d cycles and present in up to %0d in a row",
+           sent, SLOW_FLOW, discarded < 0 ? -1 : discarded - arrived, gaps, streak_max);
+  if (discarded < 0) begin
+    fail($sformatf("starvation: the new head of queue {7,9} was not discarded within %0d cycles of its arrival",
+                   STARVE_BOUND));
+  end
+  if (streak_max >= WITHHOLD_EVERY) begin
+    fail($sformatf("starvation: %0d cycles in a row with a release while the pending list was starved, and no withhold",
+                   streak_max));
+  end
+  drain(2000);
   check_counters();
 endtask
 
