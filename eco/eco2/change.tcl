@@ -266,7 +266,8 @@ connect_pin $inverter Y $pass_true
 # reaches the head time registers. Where such a gate also feeds other registers, a copy of
 # it on the old S serves them. S lies on the slice's tightest paths, so each new gate is
 # of the fastest threshold and serves a few pins only: one gate for all 22 mux selects of
-# the load time cost 92 ps where the base has none.
+# the load time cost 92 ps where the base has none. Each gate reads the net of S's buffer
+# tree that fed its pins, never the root, which cannot drive the gates of the whole tree.
 set select_fanout 4
 set gate_masters [dict create 11 AND2x2 10 NAND2x1 01 NOR2x1 00 OR2x2]
 set count 0
@@ -282,22 +283,24 @@ foreach root $late_roots {
         set reached [reached_registers $iterm]
         set time [llength [lsearch -all $reached u_heads.g_head.time_register/D]]
         if {$time == 0} continue
+        # The pin's own net of the tree carries S where the pin sees S.
         set sees_late [expr {$polarity == $root_polarity}]
-        if {![dict exists $replacement $sees_late] || [dict get $fill $sees_late] >= $select_fanout} {
-            set name eco2_late_select_[incr count]
-            set master [dict get $gate_masters $root_polarity$sees_late]_ASAP7_75t_SL
-            set gate [add_cell $master $name {*}[cell_location $inst]]
-            connect_pin $gate A $root_net
-            connect_pin $gate B [expr {$root_polarity ? $flop_net : $pass_true}]
-            set net [add_net ${name}_out]
-            connect_pin $gate Y $net
-            dict set replacement $sees_late $net
-            dict set fill $sees_late 0
-        }
-        dict incr fill $sees_late
         set pin [[$iterm getMTerm] getName]
         set old_net [$iterm getNet]
-        connect_pin $inst $pin [dict get $replacement $sees_late]
+        set key [$old_net getName]
+        if {![dict exists $replacement $key] || [dict get $fill $key] >= $select_fanout} {
+            set name eco2_late_select_[incr count]
+            set master [dict get $gate_masters $sees_late$sees_late]_ASAP7_75t_SL
+            set gate [add_cell $master $name {*}[cell_location $inst]]
+            connect_pin $gate A $old_net
+            connect_pin $gate B [expr {$sees_late ? $flop_net : $pass_true}]
+            set net [add_net ${name}_out]
+            connect_pin $gate Y $net
+            dict set replacement $key $net
+            dict set fill $key 0
+        }
+        dict incr fill $key
+        connect_pin $inst $pin [dict get $replacement $key]
         if {[llength $reached] == $time} continue
 
         # Copies on the old S serve the other readers, a complement where a reader took
@@ -337,6 +340,11 @@ if {[llength $ceiling_roots] && $use_scheduler_net eq ""} {
     }
     set use_scheduler_net $late_scheduler_found
 }
+
+# use_scheduler && pass_late and its complement are made once for every select, since
+# use_scheduler is the late decision's own net and a gate on it for each select slowed it by
+# 35 ps.
+set scheduler_pass [dict create]
 foreach root $ceiling_roots {
     lassign $root root_net root_polarity
     set replacement [dict create]
@@ -351,33 +359,34 @@ foreach root $ceiling_roots {
         if {[llength $reached] != $time} {
             error "eco2: [plain_name $inst] takes use_scheduler && !S to other registers too"
         }
+        # As for S, each gate reads the net of the tree that fed its pins, which carries the
+        # select where the pin sees it and its complement where the pin sees that.
         set sees_select [expr {$polarity == $root_polarity}]
-        if {![dict exists $replacement $sees_select] || [dict get $fill $sees_select] >= $select_fanout} {
+        set old_net [$iterm getNet]
+        set key [$old_net getName]
+        if {![dict exists $replacement $key] || [dict get $fill $key] >= $select_fanout} {
             set name eco2_ceiling_select_[incr count]
             set net [add_net ${name}_out]
-            if {$root_polarity} {
-                set gate [add_cell [expr {$sees_select ? "AO21x2" : "AOI21x1"}]_ASAP7_75t_SL $name \
+            if {![dict exists $scheduler_pass $sees_select]} {
+                set pass_name [expr {$sees_select ? "eco2_scheduler_pass" : "eco2_scheduler_pass_n"}]
+                set both [add_cell [expr {$sees_select ? "AND2x2" : "NAND2x1"}]_ASAP7_75t_SL $pass_name \
                     {*}[cell_location $inst]]
-                connect_pin $gate A1 $use_scheduler_net
-                connect_pin $gate A2 $pass_true
-                connect_pin $gate B $root_net
-            } else {
-                set both [add_cell NAND2x1_ASAP7_75t_SL ${name}_pass {*}[cell_location $inst]]
-                set both_net [add_net ${name}_pass_out]
                 connect_pin $both A $use_scheduler_net
                 connect_pin $both B $pass_true
-                connect_pin $both Y $both_net
-                set gate [add_cell [expr {$sees_select ? "NAND2x1" : "AND2x2"}]_ASAP7_75t_SL $name \
-                    {*}[cell_location $inst]]
-                connect_pin $gate A $root_net
-                connect_pin $gate B $both_net
+                dict set scheduler_pass $sees_select [add_net ${pass_name}_out]
+                connect_pin $both Y [dict get $scheduler_pass $sees_select]
             }
+            set both_net [dict get $scheduler_pass $sees_select]
+            set gate [add_cell [expr {$sees_select ? "OR2x2" : "AND2x2"}]_ASAP7_75t_SL $name \
+                {*}[cell_location $inst]]
+            connect_pin $gate A $old_net
+            connect_pin $gate B $both_net
             connect_pin $gate Y $net
-            dict set replacement $sees_select $net
-            dict set fill $sees_select 0
+            dict set replacement $key $net
+            dict set fill $key 0
         }
-        dict incr fill $sees_select
-        connect_pin $inst [[$iterm getMTerm] getName] [dict get $replacement $sees_select]
+        dict incr fill $key
+        connect_pin $inst [[$iterm getMTerm] getName] [dict get $replacement $key]
     }
 }
 
