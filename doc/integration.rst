@@ -166,10 +166,10 @@ claimed spare by its spare name.
      - Ties
      - Spare flops
    * - ``ats_slice`` (each of four)
-     - 46
-     - 1,028
-     - 310
-     - 68
+     - 45
+     - 1,005
+     - 303
+     - 66
    * - ``ats_arrival``
      - 14
      - 322
@@ -456,7 +456,7 @@ in a slice, which the change flow holds to the specification's limit of 700.
    * - eco
      - 6 cycles
      - 8 spares claimed, 8 cells rewired
-     - 27 spares claimed, 74 cells rewired
+     - 32 spares claimed, 79 cells rewired
 
 What rests on estimates
 ~~~~~~~~~~~~~~~~~~~~~~~

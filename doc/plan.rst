@@ -1476,11 +1476,11 @@ before the change script has run its simulation, so the R4 groups serve them fro
      - Area (um2)
      - Share of the core less macros
    * - ``ats_slice``
-     - 14 change groups and 32 of the spread
-     - 1,028
-     - 310
-     - 135.7
-     - 0.71%
+     - 14 change groups and 31 of the spread
+     - 1,005
+     - 303
+     - 132.5
+     - 0.70%
    * - ``ats_arrival``
      - 14 of the spread
      - 322
@@ -1496,8 +1496,8 @@ before the change script has run its simulation, so the R4 groups serve them fro
 
 Spares and their ties are counted apart from the function's cells. The size target's figure and
 the synthesized netlist leave them out. On the floorplan check's basis the synthesized netlists
-with scan measure 57.90% in the slice (11,013 over 19,019 um2) and 62.58% in the arrival partition
-(5,429 over 8,675 um2), and the spares add 0.71 and 0.52 points, for 58.62% and 63.10% within the
+with scan measure 58.02% in the slice (11,035 over 19,019 um2) and 62.58% in the arrival partition
+(5,429 over 8,675 um2), and the spares add 0.70 and 0.52 points, for 58.72% and 63.10% within the
 2% bands. A metal-only change adds no area, so the band now holds the spares and any drift of the
 netlist. The arrival partition has 0.14 points left, about three more groups of the general mix.
 The twelve boxes that the slice's floorplan keeps free in the south strip (168 um2) stay, since
