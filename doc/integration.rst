@@ -149,7 +149,7 @@ the slice's groups for the planned changes are ``class0`` to ``class7``, ``r4_0`
 ``discard`` and ``boundary``.
 
 A gate's inputs are tied low by a ``TIELOx1`` of its group and its output is open. A spare flop
-(``SDFHx1``) has D tied low, its clock on a free-running leaf of ``core_clk`` (9 of the top's spare
+(``SDFHx1``) has D tied low, its clock on a free-running leaf of ``core_clk`` (10 of the top's spare
 flops, by the AXI slave, are on ``axi_clk``), its scan enable on ``scan_en`` and its place in a scan chain, so the scan
 patterns of the chip's test must shift through it. A later change claims a spare by taking its
 inputs off the tie net and wiring it in metal, and it claims a flop without touching its clock,
@@ -176,10 +176,10 @@ claimed spare by its spare name.
      - 98
      - 28
    * - ``ats_top``
-     - 33
-     - 759
-     - 231
-     - 66
+     - 32
+     - 736
+     - 224
+     - 64
 
 Power bumps
 -----------

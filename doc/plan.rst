@@ -1488,11 +1488,11 @@ before the change script has run its simulation, so the R4 groups serve them fro
      - 44.7
      - 0.52%
    * - ``ats_top``
-     - 33 of the spread in the south and north bands
-     - 759
-     - 231
-     - 105.4
-     - 0.35%
+     - 32 of the spread in the south and north bands
+     - 736
+     - 224
+     - 102.2
+     - 0.34%
 
 Spares and their ties are counted apart from the function's cells. The size target's figure and
 the synthesized netlist leave them out. On the floorplan check's basis the synthesized netlists
