@@ -55,7 +55,7 @@
     "seconds": 20,
     "plusargs": [
       "+test=workload",
-      "+test=successor",
+      "+test=successor +then=withhold_enqueue",
       "+test=rates",
       "+test=drops",
       "+test=pending +then=starvation",

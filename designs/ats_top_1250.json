@@ -67,7 +67,7 @@
     "seconds": 20,
     "plusargs": [
       "+test=workload",
-      "+test=successor",
+      "+test=successor +then=withhold_enqueue",
       "+test=rates",
       "+test=drops",
       "+test=pending +then=starvation",

@@ -253,6 +253,16 @@ module ats_tb;
     step_cycle.push_back(cycle + 1);
   endtask
 
+  // The same step, written at a falling edge so that tod takes it at the next rising edge.
+  // A nonblocking write made just after a rising edge reaches that edge's time of day in
+  // some simulators and the next edge's in others, so a test that needs its step in one
+  // exact cycle uses this one.
+  task automatic tod_step_at_fall(input logic [47:0] amount);
+    @(negedge core_clk);
+    tod_offset = tod_offset + amount;
+    step_cycle.push_back(cycle + 1);
+  endtask
+
   task automatic tod_rate(input int unsigned numerator, input int unsigned denominator);
     @(posedge core_clk);
     tod_numerator <= numerator;
@@ -1306,6 +1316,7 @@ module ats_tb;
       "drops": test_drops();
       "pending": test_pending();
       "starvation": test_starvation();
+      "withhold_enqueue": test_withhold_enqueue();
       "epoch": test_epoch();
       "resets": test_resets();
       "registers": test_registers();

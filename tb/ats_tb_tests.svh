@@ -2566,6 +2566,146 @@ task automatic test_starvation();
 endtask
 
 // ---------------------------------------------------------------------------
+// Withholds on an entry enqueued in the grant's cycle
+
+// Six queues of a port take one 64-byte frame a cycle in turn, each of its own fast flow.
+// Their first frames are new heads, and a new head A follows them. From then on each queue
+// takes a frame every six cycles, so that every grant meets the enqueue of its queue's next
+// entry while the queue holds one, and each grant's successor takes the R1 slot. When A has
+// waited 16 cycles, the grant falls on the sixth queue T, whose entry of that cycle goes to
+// the empty queue N instead. T then has no successor, so that grant must not be withheld,
+// and A takes the free R1 slot. A still stands in the list in the next cycle, when the grant
+// falls on the first queue M with its next entry enqueued in the same cycle, and that grant
+// must be withheld. The first cycle without a release is therefore STARVE_FROM + 1 cycles
+// after A's arrival. A withhold of T's grant shows one cycle earlier, and a grant of M
+// without a withhold leaves the list to N, which has not waited, so the stream runs on.
+//
+// Round k gives the withheld grant to queue 32P + k of port P, so that the rounds reach
+// every queue. T runs through every queue too, and N differs from it in bit k mod 7 of the
+// queue number. A round takes 132 cycles, so that T's grant of the next round comes more
+// than 128 cycles after this round's withhold. The flows are those of the round-robin check
+// of test=successor, which this test follows in its run.
+localparam int ENQUEUE_ROUNDS = 32;
+localparam int ENQUEUE_SLOTS = 26;
+localparam int ENQUEUE_ROUND_CYCLES = 132;
+localparam int ENQUEUE_FLOW = 100;
+localparam int SLOT_A = 6;
+localparam int SLOT_N = 24;
+
+// lane slot roles: M, three other stream queues, T, A and N
+localparam int ROLE_M = 0;
+localparam int ROLE_T = 5;
+localparam int ROLE_A = 6;
+localparam int ROLE_N = 7;
+localparam int ENQUEUE_ROLES = 8;
+
+function automatic int enqueue_role(input int slot);
+  int turn;
+  if (slot == SLOT_A) begin
+    return ROLE_A;
+  end
+  turn = slot < SLOT_A ? slot : (slot - SLOT_A - 1) % 6;
+  if (turn == ROLE_T && slot >= SLOT_N) begin
+    return ROLE_N;
+  end
+  return turn;
+endfunction
+
+task automatic enqueue_queues(input int round, input int p, output int queues [ENQUEUE_ROLES]);
+  int candidate;
+  int role;
+  queues[ROLE_M] = 32 * p + round;
+  queues[ROLE_T] = (queues[ROLE_M] + 77) % QUEUES;
+  queues[ROLE_N] = queues[ROLE_T] ^ (1 << (round % 7));
+  candidate = queues[ROLE_M];
+  role = 1;
+  while (role < ENQUEUE_ROLES) begin
+    if (role == ROLE_T || role == ROLE_N) begin
+      role++;
+      continue;
+    end
+    candidate = (candidate + 19) % QUEUES;
+    if (candidate != queues[ROLE_T] && candidate != queues[ROLE_N]) begin
+      queues[role] = candidate;
+      role++;
+    end
+  end
+endtask
+
+task automatic test_withhold_enqueue();
+  int queues [PORTS][ENQUEUE_ROLES];
+  logic [47:0] head [PORTS];
+  int arrived [PORTS];
+  int releasing [PORTS];
+  int gap [PORTS];
+  int missed;
+
+  start(48'h0000_0C00_0000_0000);
+  enable_ports();
+  for (int p = 0; p < PORTS; p++) begin
+    for (int role = 0; role < ENQUEUE_ROLES; role++) begin
+      table_set(p, ENQUEUE_FLOW + role, FAST_FLOW);
+    end
+  end
+  drain(100);
+
+  missed = 0;
+  for (int round = 0; round < ENQUEUE_ROUNDS; round++) begin
+    @(negedge core_clk);
+    for (int p = 0; p < PORTS; p++) begin
+      enqueue_queues(round, p, queues[p]);
+      for (int slot = 0; slot < ENQUEUE_SLOTS; slot++) begin
+        int role;
+        logic [47:0] desc;
+        role = enqueue_role(slot);
+        desc = make_desc(p, queues[p][role], ENQUEUE_FLOW + role, 64);
+        send_queue[p].push_back('{desc: desc});
+        if (role == ROLE_A) begin
+          head[p] = desc;
+        end
+      end
+      arrived[p] = -1;
+      releasing[p] = 0;
+      gap[p] = -1;
+    end
+
+    repeat (ENQUEUE_ROUND_CYCLES) begin
+      @(posedge core_clk);
+      for (int p = 0; p < PORTS; p++) begin
+        if (arr_valid[p] === 1'b1 && arr_desc[p] == head[p]) begin
+          arrived[p] = cycle;
+        end
+        if (rel_valid[p] === 1'b1) begin
+          releasing[p] = 1;
+        end else if (releasing[p] && gap[p] < 0) begin
+          gap[p] = cycle;
+        end
+      end
+    end
+
+    for (int p = 0; p < PORTS; p++) begin
+      if (arrived[p] < 0 || gap[p] < 0) begin
+        missed++;
+        fail($sformatf("port %0d round %0d: new head seen at %0d, first cycle without a release %0d",
+                       p, round, arrived[p], gap[p]));
+      end else if (gap[p] == arrived[p] + STARVE_FROM) begin
+        missed++;
+        fail($sformatf("port %0d round %0d: the grant of queue %0d was withheld, while the entry of its cycle went to queue %0d",
+                       p, round, queues[p][ROLE_T], queues[p][ROLE_N]));
+      end else if (gap[p] != arrived[p] + STARVE_FROM + 1) begin
+        missed++;
+        fail($sformatf("port %0d round %0d: the first cycle without a release came %0d cycles after the new head, where the withhold of queue %0d's grant with its next entry enqueued in that cycle shows after %0d",
+                       p, round, gap[p] - arrived[p], queues[p][ROLE_M], STARVE_FROM + 1));
+      end
+    end
+  end
+  $display("INFO withholds on same-cycle entries: %0d rounds on %0d ports, %0d withholds missing or out of place",
+           ENQUEUE_ROUNDS, PORTS, missed);
+  drain(400);
+  check_counters();
+endtask
+
+// ---------------------------------------------------------------------------
 // Flow-state writes in the cycle of an epoch change
 
 // Each round holds the time of day 100 units before an epoch boundary B and sends two
@@ -2574,6 +2714,11 @@ endtask
 // the time of day moves to B + 8 so that the slice's now, four cycles behind the pins,
 // changes bit 45 in exactly that cycle. The write must count, so the second frame is held
 // until B + 28. The rounds reach flows 256 to 383, a quarter of them on each port.
+// The first frame must leave nine cycles after the time of day past B stands on the pins,
+// which shows that its write fell in the epoch cycle. The step is written at a falling
+// edge, because a step written just after a rising edge lands one cycle apart in different
+// simulators, and the write then misses the epoch cycle.
+localparam int EPOCH_TO_RELEASE = 9;
 localparam int EPOCH_WRITE_ROUNDS = 32;
 localparam int EPOCH_WRITE_FIRST = 256;
 
@@ -2581,6 +2726,8 @@ task automatic test_epoch_write();
   logic [47:0] lone;
   int lone_latency;
   int released_before [PORTS];
+  int first_release [PORTS];
+  int crossing;
   int early;
 
   start(48'h0000_0800_0000_0000);
@@ -2618,11 +2765,31 @@ task automatic test_epoch_write();
         send(p, queue_index(3, 6 + k % 2), EPOCH_WRITE_FIRST + 4 * k + p, 64);
       end
     end
-    repeat (lone_latency - 10) @(negedge core_clk);
-    tod_step(boundary + 48'd8 - tod);
-    wait_cycles(30);
+    crossing = -1;
+    for (int p = 0; p < PORTS; p++) begin
+      first_release[p] = -1;
+    end
+    for (int t = 0; t < lone_latency + 21; t++) begin
+      @(posedge core_clk);
+      if (crossing < 0 && tod[EPOCH_BIT] == boundary[EPOCH_BIT]) begin
+        crossing = cycle;
+      end
+      for (int p = 0; p < PORTS; p++) begin
+        if (first_release[p] < 0 && rel_valid[p] === 1'b1) begin
+          first_release[p] = cycle;
+        end
+      end
+      if (t == lone_latency - 10) begin
+        tod_step_at_fall(boundary + 48'd8 - tod);
+      end
+    end
 
     for (int p = 0; p < PORTS; p++) begin
+      if (first_release[p] - crossing != EPOCH_TO_RELEASE) begin
+        fail($sformatf("port %0d flow %0d: the first frame left %0d cycles after the time of day passed the boundary, not %0d, so its write missed the epoch cycle",
+                       p, EPOCH_WRITE_FIRST + 4 * k + p, first_release[p] - crossing,
+                       EPOCH_TO_RELEASE));
+      end
       if (release_count[p] - released_before[p] != 1) begin
         early++;
         fail($sformatf("port %0d flow %0d: %0d releases before the bucket written at the epoch change allows",
