@@ -125,7 +125,8 @@ review's findings.
        counting an entry enqueued in the S cycle. A new head then waits at most 16,385 cycles, and
        withholds cost at most one release slot in 128.
      - ``test=pending`` for the wait and the withhold spacing, ``test=starvation`` for a stream
-       enqueued in the S cycle of each queue's only entry, ``test=workload`` for throughput
+       enqueued in the S cycle of each queue's only entry, ``test=withhold_enqueue`` for that
+       withhold on every queue, ``test=workload`` for throughput
    * - SR-3
      - With the 39-bit arrival time rebuilt as the time nearest ``now``, a stamp 20 s old after an
        egress stall becomes 14.4 s in the future, and ``GET`` blocks its queue for another 14 s.
