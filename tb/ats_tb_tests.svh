@@ -2702,7 +2702,232 @@ task automatic test_withhold_enqueue();
   $display("INFO withholds on same-cycle entries: %0d rounds on %0d ports, %0d withholds missing or out of place",
            ENQUEUE_ROUNDS, PORTS, missed);
   drain(400);
+  withhold_after_idle();
+  withhold_disabled_port();
   check_counters();
+endtask
+
+// A grant to a queue that holds one entry, in a cycle without an enqueue, has no successor,
+// even though the last entry enqueued on the port went to that queue. On each port the
+// credits of classes C = 5 - P and C - 1 are used up, and six queues fill: T (class C,
+// ingress port 8) with six entries, S1 and S2 (class C, ingress ports 9 and 10) and S3 to
+// S5 (class C - 1, ingress ports 11 to 13) with seven each. Two classes share the stream
+// because one class alone cannot take a release every cycle at a credit threshold of three.
+// When the credits come back, the six queues are granted in turn, T first, and each grant
+// has a successor. The new head A (class C, ingress port 6) is sent so that its wait
+// reaches 16 cycles at T's seventh grant, and one more entry of T follows A as the port's
+// last arrival. T then holds one entry, so that grant must not be withheld, and A takes the
+// free R1 slot. A's grant takes T's turn six cycles later, the five other queues are empty
+// one cycle after that, and the first cycle without a release comes IDLE_GAP cycles after
+// A stood on the arrival pins. A withhold of T's grant shows at STARVE_FROM.
+localparam int IDLE_T_ENTRIES = 6;
+localparam int IDLE_STREAM_ENTRIES = 7;
+localparam int IDLE_A_AFTER_T = 5;
+localparam int IDLE_GAP = STARVE_FROM + 7;
+
+task automatic withhold_after_idle();
+  int class_number [PORTS];
+  logic [47:0] first_t [PORTS];
+  logic [47:0] head [PORTS];
+  int t_release [PORTS];
+  int arrived [PORTS];
+  int gap [PORTS];
+
+  // use up the credits of both classes
+  for (int p = 0; p < PORTS; p++) begin
+    class_number[p] = 5 - p;
+    for (int c = class_number[p] - 1; c <= class_number[p]; c++) begin
+      credit_hold[p][c] = 1'b1;
+      for (int i = 0; i < USABLE_CREDITS; i++) begin
+        send(p, queue_index(c, i), ENQUEUE_FLOW + 7, 64);
+      end
+    end
+  end
+  wait_cycles(60);
+
+  // fill the stream's queues
+  for (int p = 0; p < PORTS; p++) begin
+    for (int i = 0; i < IDLE_T_ENTRIES; i++) begin
+      logic [47:0] desc;
+      desc = make_desc(p, queue_index(class_number[p], 8), ENQUEUE_FLOW + 5, 64);
+      send_queue[p].push_back('{desc: desc});
+      if (i == 0) begin
+        first_t[p] = desc;
+      end
+    end
+    for (int s = 0; s < 5; s++) begin
+      for (int i = 0; i < IDLE_STREAM_ENTRIES; i++) begin
+        send(p, queue_index(class_number[p] - (s < 2 ? 0 : 1), 9 + s), ENQUEUE_FLOW + s, 64);
+      end
+    end
+    head[p] = make_desc(p, queue_index(class_number[p], 6), ENQUEUE_FLOW + 6, 64);
+    t_release[p] = -1;
+    arrived[p] = -1;
+    gap[p] = -1;
+  end
+  wait_cycles(80);
+
+  @(negedge core_clk);
+  for (int p = 0; p < PORTS; p++) begin
+    credit_hold[p][class_number[p] - 1] = 1'b0;
+    credit_hold[p][class_number[p]] = 1'b0;
+  end
+  repeat (120) begin
+    @(posedge core_clk);
+    for (int p = 0; p < PORTS; p++) begin
+      if (rel_valid[p] === 1'b1 && rel_desc[p] == first_t[p]) begin
+        t_release[p] = cycle;
+      end
+      if (arr_valid[p] === 1'b1 && arr_desc[p] == head[p]) begin
+        arrived[p] = cycle;
+      end
+      if (t_release[p] >= 0 && rel_valid[p] !== 1'b1 && gap[p] < 0) begin
+        gap[p] = cycle;
+      end
+    end
+    @(negedge core_clk);
+    for (int p = 0; p < PORTS; p++) begin
+      if (t_release[p] >= 0 && cycle == t_release[p] + IDLE_A_AFTER_T - 1) begin
+        send_queue[p].push_back('{desc: head[p]});
+        send(p, queue_index(class_number[p], 8), ENQUEUE_FLOW + 5, 64);
+      end
+    end
+  end
+
+  for (int p = 0; p < PORTS; p++) begin
+    if (t_release[p] < 0 || arrived[p] != t_release[p] + IDLE_A_AFTER_T) begin
+      fail($sformatf("port %0d: the stream's first release at %0d, new head at %0d, not %0d cycles later",
+                     p, t_release[p], arrived[p], IDLE_A_AFTER_T));
+    end else if (gap[p] == arrived[p] + STARVE_FROM) begin
+      fail($sformatf("port %0d: the grant of queue %0d was withheld, while it held one entry and the port's last enqueue, in an earlier cycle, went to it",
+                     p, queue_index(class_number[p], 8)));
+    end else if (gap[p] != arrived[p] + IDLE_GAP) begin
+      fail($sformatf("port %0d: the first cycle without a release came %0d cycles after the new head, not %0d",
+                     p, gap[p] - arrived[p], IDLE_GAP));
+    end
+  end
+  drain(400);
+endtask
+
+// The same grant, with one entry in its queue and an arrival to that queue in its cycle,
+// must not be withheld either while the port is disabled, because the arrival is dropped at
+// enqueue. No arrival is accepted once the port is disabled, so the starved head comes from
+// a residence discard. The queues fill with the port enabled, the credits of both classes
+// used up and the time of day standing still. Class C holds S1 and S2 (ingress ports 4 and
+// 5) with six entries, T (ingress port 8) with five, and Y (ingress port 10) with a frame
+// that passes, one that is discarded behind it in the same time unit and a third, B. Class
+// C - 1 holds L1 and L2 (ingress ports 7 and 9) with five and L3 (ingress port 11) with
+// four. With the port disabled and the credits back, Y is granted once, its second frame
+// is read as the successor and discarded, and B goes to the pending list. From then on the
+// six other queues are granted in turn, and B's wait reaches 16 cycles at T's fifth grant.
+// An arrival to T meets that grant at enqueue and is dropped. T holds one entry, so the
+// grant must not be withheld, and B takes the free R1 slot. L3 follows T and has no
+// successor either, so the list that B is still leaving in that cycle causes no withhold.
+// B's grant comes six cycles after T's, the other queues are empty by then, and the first
+// cycle without a release comes DISABLED_GAP cycles after the dropped arrival stood on the
+// pins.
+localparam int DISABLED_FLOW = 450;
+localparam int DISABLED_T_ENTRIES = 5;
+localparam int DISABLED_ARRIVAL_AFTER_Y = 10;
+localparam int DISABLED_WITHHELD = 13;
+localparam int DISABLED_GAP = 20;
+
+task automatic withhold_disabled_port();
+  int unsigned numerator;
+  int unsigned denominator;
+  int class_number [PORTS];
+  int stream_class [5] = '{0, 0, 1, 1, 1};
+  int stream_ingress [5] = '{4, 5, 7, 9, 11};
+  int stream_entries [5] = '{6, 6, 5, 5, 4};
+  logic [47:0] first_y [PORTS];
+  logic [47:0] dropped [PORTS];
+  int y_release [PORTS];
+  int arrived [PORTS];
+  int gap [PORTS];
+
+  numerator = tod_numerator;
+  denominator = tod_denominator;
+  tod_rate(0, 1);
+
+  // use up the credits of both classes
+  for (int p = 0; p < PORTS; p++) begin
+    table_set(p, DISABLED_FLOW, DISCARD_WORD);
+    class_number[p] = 5 - p;
+    for (int c = class_number[p] - 1; c <= class_number[p]; c++) begin
+      credit_hold[p][c] = 1'b1;
+      for (int i = 0; i < USABLE_CREDITS; i++) begin
+        send(p, queue_index(c, 8 + i), ENQUEUE_FLOW + 7, 64);
+      end
+    end
+  end
+  wait_cycles(60);
+
+  // fill the stream's queues
+  for (int p = 0; p < PORTS; p++) begin
+    for (int i = 0; i < DISABLED_T_ENTRIES; i++) begin
+      send(p, queue_index(class_number[p], 8), ENQUEUE_FLOW + 5, 64);
+    end
+    for (int s = 0; s < 5; s++) begin
+      for (int i = 0; i < stream_entries[s]; i++) begin
+        send(p, queue_index(class_number[p] - stream_class[s], stream_ingress[s]), ENQUEUE_FLOW + s,
+             64);
+      end
+    end
+    first_y[p] = make_desc(p, queue_index(class_number[p], 10), DISABLED_FLOW, 64);
+    send_queue[p].push_back('{desc: first_y[p]});
+    send(p, queue_index(class_number[p], 10), DISABLED_FLOW, 64);
+    send(p, queue_index(class_number[p], 10), ENQUEUE_FLOW + 6, 64);
+    dropped[p] = make_desc(p, queue_index(class_number[p], 8), ENQUEUE_FLOW + 5, 64);
+    y_release[p] = -1;
+    arrived[p] = -1;
+    gap[p] = -1;
+  end
+  wait_cycles(80);
+  for (int p = 0; p < PORTS; p++) begin
+    set_ctrl(p, 8'h00);
+  end
+
+  @(negedge core_clk);
+  for (int p = 0; p < PORTS; p++) begin
+    credit_hold[p][class_number[p] - 1] = 1'b0;
+    credit_hold[p][class_number[p]] = 1'b0;
+  end
+  repeat (100) begin
+    @(posedge core_clk);
+    for (int p = 0; p < PORTS; p++) begin
+      if (rel_valid[p] === 1'b1 && rel_desc[p] == first_y[p]) begin
+        y_release[p] = cycle;
+      end
+      if (arr_valid[p] === 1'b1 && arr_desc[p] == dropped[p]) begin
+        arrived[p] = cycle;
+      end
+      if (y_release[p] >= 0 && rel_valid[p] !== 1'b1 && gap[p] < 0) begin
+        gap[p] = cycle;
+      end
+    end
+    @(negedge core_clk);
+    for (int p = 0; p < PORTS; p++) begin
+      if (y_release[p] >= 0 && cycle == y_release[p] + DISABLED_ARRIVAL_AFTER_Y - 1) begin
+        send_queue[p].push_back('{desc: dropped[p]});
+      end
+    end
+  end
+
+  for (int p = 0; p < PORTS; p++) begin
+    if (y_release[p] < 0 || arrived[p] != y_release[p] + DISABLED_ARRIVAL_AFTER_Y) begin
+      fail($sformatf("port %0d: the discarding queue's first release at %0d, arrival to the disabled port at %0d, not %0d cycles later",
+                     p, y_release[p], arrived[p], DISABLED_ARRIVAL_AFTER_Y));
+    end else if (gap[p] == arrived[p] + DISABLED_WITHHELD) begin
+      fail($sformatf("port %0d: the grant of queue %0d was withheld, while it held one entry and the entry of its cycle was dropped at the disabled port",
+                     p, queue_index(class_number[p], 8)));
+    end else if (gap[p] != arrived[p] + DISABLED_GAP) begin
+      fail($sformatf("port %0d: the first cycle without a release came %0d cycles after the arrival to the disabled port, not %0d",
+                     p, gap[p] - arrived[p], DISABLED_GAP));
+    end
+  end
+  enable_ports();
+  tod_rate(numerator, denominator);
+  drain(400);
 endtask
 
 // ---------------------------------------------------------------------------
