@@ -570,3 +570,63 @@ corner where marked), with overflow after global routing and the router's violat
      - as in record-1.3
      - 0
      - as in record-1.3
+   * - record-1.4
+     - c572124
+     - ats_slice
+     - routed with spares, filled, GDS; sign-off PASS at 1.19 GHz and 1.25 GHz
+     - +15.0 / +3.0 (sign-off, 840 / 800 ps)
+     - 0
+     - +4.7 (sign-off)
+     - 0
+     - 0
+     - 13,388
+   * - record-1.4
+     - c572124
+     - ats_arrival
+     - release 1.3's netlist and layout; sign-off PASS at 1.19 and 1.25 GHz
+     - +19.2 / +7.2 (sign-off, 840 / 800 ps)
+     - 0
+     - +5.8 (sign-off)
+     - 0
+     - 0
+     - 6,346
+   * - record-1.4
+     - c572124
+     - ats_top
+     - routed with spares, filled, GDS; sign-off PASS at 1.19 GHz, a partial run at 1.25 GHz
+     - +41.8 / +23.8 (sign-off, 840 / 800 ps)
+     - 0
+     - +5.8 (sign-off)
+     - 0
+     - 0
+     - 1,913
+   * - record-1.4
+     - 9a38972
+     - ats_slice_eco1
+     - ECO 1 in metal alone on the routed base; a partial run at 1.19 GHz
+     - +15.0 (sign-off slack check, 840 ps)
+     - 0
+     - +4.4 (sign-off slack check)
+     - as in record-1.4
+     - 0
+     - as in record-1.4
+   * - record-1.4
+     - 9a38972
+     - ats_slice_eco2
+     - ECO 2 in metal alone on ECO 1; sign-off PASS at 1.19 GHz
+     - +14.8 (sign-off, 840 ps)
+     - 0
+     - +4.5 (sign-off)
+     - as in record-1.4
+     - 0
+     - as in record-1.4
+   * - record-1.4
+     - 9a38972
+     - ats_top_eco
+     - the base top with the changed slice; a partial run at 1.19 GHz
+     - +41.8 (sign-off slack check, 840 ps)
+     - 0
+     - +5.8 (sign-off slack check)
+     - as in record-1.4
+     - 0
+     - as in record-1.4

@@ -50,18 +50,18 @@ ats_slice,bench_successor_latency_cycles,6
 ats_slice,bench_throughput_pct,100
 ats_slice,bench_workload_end_ns,12605.5
 ats_slice,bench_workload_start_ns,10925.5
-ats_slice,cell_area_um2,13283.4
+ats_slice,cell_area_um2,13388
 ats_slice,core_area_um2,24637.2
 ats_slice,die_area_um2,25334.6
 ats_slice,excepted_endpoints,0
 ats_slice,exceptions,2
-ats_slice,hold_slack_ns,0.00517
+ats_slice,hold_slack_ns,0.00472
 ats_slice,period_ns,0.84
-ats_slice,power_mw,196.364
-ats_slice,setup_slack_ns,0.013814
-ats_slice,synth_cells,55505
-ats_slice,timed_endpoints,78096
-ats_slice,wire_length_um,640972
+ats_slice,power_mw,196.857
+ats_slice,setup_slack_ns,0.015014
+ats_slice,synth_cells,56069
+ats_slice,timed_endpoints,78092
+ats_slice,wire_length_um,674971
 ats_slice_1250,bench_credit_to_release_cycles,7
 ats_slice_1250,bench_cycles,27259
 ats_slice_1250,bench_first_withhold_delay_cycles,17
@@ -71,18 +71,18 @@ ats_slice_1250,bench_successor_latency_cycles,6
 ats_slice_1250,bench_throughput_pct,100
 ats_slice_1250,bench_workload_end_ns,12005.2
 ats_slice_1250,bench_workload_start_ns,10405.2
-ats_slice_1250,cell_area_um2,13283.4
+ats_slice_1250,cell_area_um2,13388
 ats_slice_1250,core_area_um2,24637.2
 ats_slice_1250,die_area_um2,25334.6
 ats_slice_1250,excepted_endpoints,0
 ats_slice_1250,exceptions,2
-ats_slice_1250,hold_slack_ns,0.00517
+ats_slice_1250,hold_slack_ns,0.00472
 ats_slice_1250,period_ns,0.8
-ats_slice_1250,power_mw,206.047
-ats_slice_1250,setup_slack_ns,0.001814
-ats_slice_1250,synth_cells,55505
-ats_slice_1250,timed_endpoints,78096
-ats_slice_1250,wire_length_um,640972
+ats_slice_1250,power_mw,206.563
+ats_slice_1250,setup_slack_ns,0.003014
+ats_slice_1250,synth_cells,56069
+ats_slice_1250,timed_endpoints,78092
+ats_slice_1250,wire_length_um,674971
 ats_slice_eco1,bench_credit_to_release_cycles,7
 ats_slice_eco1,bench_cycles,27243
 ats_slice_eco1,bench_first_withhold_delay_cycles,17
@@ -113,18 +113,18 @@ ats_slice_eco2,bench_successor_latency_cycles,6
 ats_slice_eco2,bench_throughput_pct,100
 ats_slice_eco2,bench_workload_end_ns,12605.5
 ats_slice_eco2,bench_workload_start_ns,10925.5
-ats_slice_eco2,cell_area_um2,13283.4
+ats_slice_eco2,cell_area_um2,13388
 ats_slice_eco2,core_area_um2,24637.2
 ats_slice_eco2,die_area_um2,25334.6
 ats_slice_eco2,excepted_endpoints,0
 ats_slice_eco2,exceptions,2
-ats_slice_eco2,hold_slack_ns,0.004236
+ats_slice_eco2,hold_slack_ns,0.004502
 ats_slice_eco2,period_ns,0.84
-ats_slice_eco2,power_mw,196.367
-ats_slice_eco2,setup_slack_ns,0.014793
-ats_slice_eco2,synth_cells,55652
-ats_slice_eco2,timed_endpoints,78098
-ats_slice_eco2,wire_length_um,641798
+ats_slice_eco2,power_mw,196.859
+ats_slice_eco2,setup_slack_ns,0.014771
+ats_slice_eco2,synth_cells,56487
+ats_slice_eco2,timed_endpoints,78094
+ats_slice_eco2,wire_length_um,675667
 ats_top,bench_credit_to_release_cycles,7
 ats_top,bench_cycles,27259
 ats_top,bench_first_withhold_delay_cycles,17
@@ -134,20 +134,20 @@ ats_top,bench_successor_latency_cycles,6
 ats_top,bench_throughput_pct,100
 ats_top,bench_workload_end_ns,12605.5
 ats_top,bench_workload_start_ns,10925.5
-ats_top,cell_area_um2,1963.82
+ats_top,cell_area_um2,1912.79
 ats_top,core_area_um2,146552
 ats_top,die_area_um2,150391
 ats_top,die_aspect_ratio,2.96595
 ats_top,excepted_endpoints,8
 ats_top,exceptions,8
-ats_top,hold_slack_ns,0.007799
+ats_top,hold_slack_ns,0.00578
 ats_top,max_delays_ns,12.52
 ats_top,period_ns,0.84
-ats_top,power_mw,861.926
-ats_top,setup_slack_ns,0.076836
-ats_top,synth_cells,5200
-ats_top,timed_endpoints,11344
-ats_top,wire_length_um,290414
+ats_top,power_mw,863.74
+ats_top,setup_slack_ns,0.041806
+ats_top,synth_cells,5224
+ats_top,timed_endpoints,11340
+ats_top,wire_length_um,291663
 ats_top_1250,bench_credit_to_release_cycles,7
 ats_top_1250,bench_cycles,27259
 ats_top_1250,bench_first_withhold_delay_cycles,17

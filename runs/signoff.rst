@@ -4,6 +4,112 @@ Sign-off runs
 Whole runs
 ----------
 
+Record runs of release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The layouts of release 1.4 were built from commit c572124 in the project's build (each level's
+route, views and GDS with the threads of ``make all-routed``), and both late changes were made in
+metal alone with the change flow and ECO 2's script of commit 9a38972 (``make eco1 eco2
+eco-top``). ``signoff run signoff/NAME.toml --record`` then ran on each configuration below, one
+whole run at a time, and wrote its figures to ``runs/signoff.csv``. The runs up to
+``ats_slice_eco2`` read the testbench of commit 8986061, and ``ats_slice_1250`` that of commit
+03038a5, which adds the survivors' tests.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Grade
+     - Verdict
+     - Checks passed
+     - Setup / hold slack
+     - Mutants, all / control
+     - Ran
+   * - ``ats_arrival``
+     - 1.19 GHz
+     - SIGNOFF PASS
+     - 28
+     - +19.2 / +5.8 ps
+     - 30 / 18
+     - 18:14 to 18:38
+   * - ``ats_arrival_1250``
+     - 1.25 GHz
+     - SIGNOFF PASS
+     - 28
+     - +7.2 / +5.8 ps
+     - 30 / 18
+     - 18:38 to 19:00
+   * - ``ats_slice``
+     - 1.19 GHz
+     - SIGNOFF PASS
+     - 28
+     - +15.0 / +4.7 ps
+     - 27 / 20
+     - 19:00 to 19:56
+   * - ``ats_top``
+     - 1.19 GHz
+     - SIGNOFF PASS
+     - 29
+     - +41.8 / +5.8 ps
+     - 27 / 19
+     - 19:56 to 20:47
+   * - ``ats_slice_eco2``
+     - 1.19 GHz
+     - SIGNOFF PASS
+     - 29
+     - +14.8 / +4.5 ps
+     - 27 / 20
+     - 20:47 to 21:35
+   * - ``ats_slice_1250``
+     - 1.25 GHz
+     - SIGNOFF PASS
+     - 28
+     - +3.0 / +4.7 ps
+     - 29 / 20
+     - 21:35 to 22:29
+
+The arrival partition's figures equal release 1.3's in every one of the 21 recorded figures at
+both grades. The top's worst setup path is now a port path from ``tod`` into its edge register
+(+41.8 ps; release 1.3: +76.8 ps). ECO 2's frozen table passed all six items with no change, its
+goals of zero cells added, removed, resized and moved held, and the frozen check counted 105 nets
+routed again. Each bench check noted that the bench's runs took 91 to 109 s in all, against the
+40 s above which the command calls its gate-level and mutant checks slow; the machine ran layouts
+and simulations beside the first runs.
+
+``ats_slice_eco1``, ``ats_top_eco`` and ``ats_top_1250`` were not run whole in this session, so
+their rows in ``runs/signoff.csv`` are still release 1.3's. Partial runs on the same layouts, with
+their own ``--out``, gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Checks run
+     - Result
+     - Setup / hold slack
+   * - ``ats_slice_eco1``
+     - slack, electrical, frozen, equiv, goals
+     - the first four passed; goals could not judge ``die_area_um2``, which a check left out of the
+       partial run measures, and passed its four cell goals (0 added, removed, resized, moved)
+     - +15.0 / +4.4 ps
+   * - ``ats_top_1250``
+     - slack, electrical
+     - both passed
+     - +23.8 / +5.8 ps
+   * - ``ats_top_eco``
+     - slack, electrical, goals
+     - slack and electrical passed; goals could not judge the bench and die figures, which checks left out of the partial run measure
+     - +41.8 / +5.8 ps
+
+Excerpts of the whole runs' last lines::
+
+    SIGNOFF PASS ats_arrival: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS ats_arrival_1250: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS ats_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS ats_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS ats_slice_eco2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS ats_slice_1250: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
 Record runs of release 1.3
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
