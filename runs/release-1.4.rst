@@ -4,8 +4,9 @@ Release 1.4: the withhold and AXI reset mends
 Release 1.4 mends two faults of release 1.3's RTL, lays the slice and the top out again on the
 frozen floorplan, makes both late changes again in metal alone on the new slice, and signs the
 levels off again. The arrival partition's netlist and layout are release 1.3's. The RTL is that of
-commit c572124, the testbench that of commit 8986061 with the survivors' tests of commit 03038a5 and later, and the layouts were built once at 800 ps
-from the flow scripts of release 1.3, which did not change.
+commit c572124, the testbench that of commit 8986061 with the survivors' tests of commit 03038a5 and
+later, and the layouts were built once at 800 ps from the flow scripts of release 1.3, which did not
+change.
 
 A new head starved in the pending list
 --------------------------------------
