@@ -130,7 +130,9 @@ The tests came after the whole runs of ``ats_arrival``, ``ats_slice``, ``ats_top
 in the project's simulator and in the sign-off command's bench check. The whole run of
 ``ats_slice_1250``, with the testbench of commit 03038a5, judges the same draw of the slice (the
 draw follows the RTL), and there slice survivors 0 and 29 are caught: 29 of 30, with survivor 6
-alone left. The top's draw was not run again with the tests.
+alone left. The whole run of ``ats_top_1250``, with the testbench of commit ce86c0d, judges the
+top's draw and catches 28 of 30 and 19 of 20 of its control logic; survivor 29 is caught, and 8, 12
+and control 102 stand.
 
 Layouts
 -------
@@ -319,8 +321,8 @@ changed top (85,527), and the bench passes with each change's patches (``make ec
 What is open
 ------------
 
-* Whole runs of ``ats_slice_eco1``, ``ats_top_eco`` and ``ats_top_1250`` did not fit in this
-  session after the others; their partial runs passed (Record runs), and their rows in
+* Whole runs of ``ats_slice_eco1`` and ``ats_top_eco`` did not fit in this session after the
+  others; their partial runs passed (Record runs), and their rows in
   ``runs/signoff.csv`` are still release 1.3's, so a release run's record check would compare them
   with release 1.3's figures.
 * The survivors' tests came after most whole runs, and the draws were not run again with them.

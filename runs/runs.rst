@@ -593,7 +593,7 @@ corner where marked), with overflow after global routing and the router's violat
    * - record-1.4
      - c572124
      - ats_top
-     - routed with spares, filled, GDS; sign-off PASS at 1.19 GHz, a partial run at 1.25 GHz
+     - routed with spares, filled, GDS; sign-off PASS at 1.19 and 1.25 GHz
      - +41.8 / +23.8 (sign-off, 840 / 800 ps)
      - 0
      - +5.8 (sign-off)

@@ -157,20 +157,20 @@ ats_top_1250,bench_successor_latency_cycles,6
 ats_top_1250,bench_throughput_pct,100
 ats_top_1250,bench_workload_end_ns,12005.2
 ats_top_1250,bench_workload_start_ns,10405.2
-ats_top_1250,cell_area_um2,1963.82
+ats_top_1250,cell_area_um2,1912.79
 ats_top_1250,core_area_um2,146552
 ats_top_1250,die_area_um2,150391
 ats_top_1250,die_aspect_ratio,2.96595
 ats_top_1250,excepted_endpoints,8
 ats_top_1250,exceptions,8
-ats_top_1250,hold_slack_ns,0.007799
+ats_top_1250,hold_slack_ns,0.00578
 ats_top_1250,max_delays_ns,12.4
 ats_top_1250,period_ns,0.8
-ats_top_1250,power_mw,904.42
-ats_top_1250,setup_slack_ns,0.058836
-ats_top_1250,synth_cells,5200
-ats_top_1250,timed_endpoints,11344
-ats_top_1250,wire_length_um,290414
+ats_top_1250,power_mw,906.323
+ats_top_1250,setup_slack_ns,0.023806
+ats_top_1250,synth_cells,5224
+ats_top_1250,timed_endpoints,11340
+ats_top_1250,wire_length_um,291663
 ats_top_eco,bench_credit_to_release_cycles,7
 ats_top_eco,bench_cycles,27243
 ats_top_eco,bench_first_withhold_delay_cycles,17

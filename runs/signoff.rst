@@ -12,8 +12,9 @@ route, views and GDS with the threads of ``make all-routed``), and both late cha
 metal alone with the change flow and ECO 2's script of commit 9a38972 (``make eco1 eco2
 eco-top``). ``signoff run signoff/NAME.toml --record`` then ran on each configuration below, one
 whole run at a time, and wrote its figures to ``runs/signoff.csv``. The runs up to
-``ats_slice_eco2`` read the testbench of commit 8986061, and ``ats_slice_1250`` that of commit
-03038a5, which adds the survivors' tests.
+``ats_slice_eco2`` read the testbench of commit 8986061, ``ats_slice_1250`` that of commit
+03038a5, which adds the survivors' tests, and ``ats_top_1250`` that of commit ce86c0d, which adds
+the checks for the top draw's survivor.
 
 .. list-table::
    :header-rows: 1
@@ -67,6 +68,13 @@ whole run at a time, and wrote its figures to ``runs/signoff.csv``. The runs up 
      - +3.0 / +4.7 ps
      - 29 / 20
      - 21:35 to 22:29
+   * - ``ats_top_1250``
+     - 1.25 GHz
+     - SIGNOFF PASS
+     - 29
+     - +23.8 / +5.8 ps
+     - 28 / 19
+     - 22:29 to 23:22
 
 The arrival partition's figures equal release 1.3's in every one of the 21 recorded figures at
 both grades. The top's worst setup path is now a port path from ``tod`` into its edge register
@@ -76,7 +84,7 @@ routed again. Each bench check noted that the bench's runs took 91 to 109 s in a
 40 s above which the command calls its gate-level and mutant checks slow; the machine ran layouts
 and simulations beside the first runs.
 
-``ats_slice_eco1``, ``ats_top_eco`` and ``ats_top_1250`` were not run whole in this session, so
+``ats_slice_eco1`` and ``ats_top_eco`` were not run whole in this session, so
 their rows in ``runs/signoff.csv`` are still release 1.3's. Partial runs on the same layouts, with
 their own ``--out``, gave:
 
@@ -92,13 +100,10 @@ their own ``--out``, gave:
      - the first four passed; goals could not judge ``die_area_um2``, which a check left out of the
        partial run measures, and passed its four cell goals (0 added, removed, resized, moved)
      - +15.0 / +4.4 ps
-   * - ``ats_top_1250``
-     - slack, electrical
-     - both passed
-     - +23.8 / +5.8 ps
    * - ``ats_top_eco``
      - slack, electrical, goals
-     - slack and electrical passed; goals could not judge the bench and die figures, which checks left out of the partial run measure
+     - slack and electrical passed; goals could not judge the bench and die figures, which checks
+       left out of the partial run measure
      - +41.8 / +5.8 ps
 
 Excerpts of the whole runs' last lines::
@@ -109,6 +114,7 @@ Excerpts of the whole runs' last lines::
     SIGNOFF PASS ats_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
     SIGNOFF PASS ats_slice_eco2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
     SIGNOFF PASS ats_slice_1250: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS ats_top_1250: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
 Record runs of release 1.3
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
