@@ -92,18 +92,18 @@ ats_slice_eco1,bench_successor_latency_cycles,6
 ats_slice_eco1,bench_throughput_pct,100
 ats_slice_eco1,bench_workload_end_ns,12605.5
 ats_slice_eco1,bench_workload_start_ns,10925.5
-ats_slice_eco1,cell_area_um2,13283.4
+ats_slice_eco1,cell_area_um2,13388
 ats_slice_eco1,core_area_um2,24637.2
 ats_slice_eco1,die_area_um2,25334.6
 ats_slice_eco1,excepted_endpoints,0
 ats_slice_eco1,exceptions,2
-ats_slice_eco1,hold_slack_ns,0.00517
+ats_slice_eco1,hold_slack_ns,0.004395
 ats_slice_eco1,period_ns,0.84
-ats_slice_eco1,power_mw,196.365
-ats_slice_eco1,setup_slack_ns,0.013968
-ats_slice_eco1,synth_cells,55801
-ats_slice_eco1,timed_endpoints,78096
-ats_slice_eco1,wire_length_um,641036
+ats_slice_eco1,power_mw,196.858
+ats_slice_eco1,setup_slack_ns,0.014996
+ats_slice_eco1,synth_cells,56089
+ats_slice_eco1,timed_endpoints,78092
+ats_slice_eco1,wire_length_um,675049
 ats_slice_eco2,bench_credit_to_release_cycles,7
 ats_slice_eco2,bench_cycles,27243
 ats_slice_eco2,bench_first_withhold_delay_cycles,17
@@ -180,17 +180,17 @@ ats_top_eco,bench_successor_latency_cycles,6
 ats_top_eco,bench_throughput_pct,100
 ats_top_eco,bench_workload_end_ns,12605.5
 ats_top_eco,bench_workload_start_ns,10925.5
-ats_top_eco,cell_area_um2,1963.82
+ats_top_eco,cell_area_um2,1912.79
 ats_top_eco,core_area_um2,146552
 ats_top_eco,die_area_um2,150391
 ats_top_eco,die_aspect_ratio,2.96595
 ats_top_eco,excepted_endpoints,8
 ats_top_eco,exceptions,8
-ats_top_eco,hold_slack_ns,0.007799
+ats_top_eco,hold_slack_ns,0.00578
 ats_top_eco,max_delays_ns,12.52
 ats_top_eco,period_ns,0.84
-ats_top_eco,power_mw,861.937
-ats_top_eco,setup_slack_ns,0.076836
-ats_top_eco,synth_cells,5200
-ats_top_eco,timed_endpoints,11352
-ats_top_eco,wire_length_um,290414
+ats_top_eco,power_mw,863.75
+ats_top_eco,setup_slack_ns,0.041806
+ats_top_eco,synth_cells,5224
+ats_top_eco,timed_endpoints,11348
+ats_top_eco,wire_length_um,291663
