@@ -346,7 +346,7 @@ review's findings.
        descriptors are don't-cares while their valid is low.
      - the seed-2 draws run again: slice 25 of 30 (its five survivors change nothing that a test can
        see, so the draw stays below its bar), arrival 28 of 30, top 28 of 30.
-       ``runs/verification.rst``, The draws of seed 2
+       *Verification: bench, coverage and mutants*, The draws of seed 2
    * - S-1
      - The discard group stood at the ``r5_discard`` flop, 19 to 36 um from the readers where ECO 2
        splits the flop's buffer tree, and an LVT ``INVx1`` of the spread drove its ``OR2`` 38.5 um

@@ -386,7 +386,7 @@ mode, for setup at the slow corner and hold at the fast one, on the handed netli
 The handed files are read with no grade set. The ``core_clk`` period and every endpoint of a path
 from an input or to an output must have the same figures under both, to the last digit of the
 report. The figures below are from the ``make release`` run of release 1.0 (commit a0d0d66,
-``runs/signoff.rst``), which had the 1.19 GHz grade alone.
+*Sign-off runs*), which had the 1.19 GHz grade alone.
 
 .. list-table::
    :header-rows: 1
@@ -469,5 +469,5 @@ empty, since the kit has no layout for them, and their power counts the specific
 per macro. The sign-off drc check of both revisions, under the release bars too, ran the kit's
 deck on a sample of each die's windows (54 of 266 in the slice, 36 of 171 in the arrival partition
 and 309 of 1,541 at the top). Further draws after the release, all clean, brought that to 146,
-75 and 626 windows (``runs/signoff.rst``), and the other windows were not run against the deck. There only the router's own check covers the
+75 and 626 windows (*Sign-off runs*), and the other windows were not run against the deck. There only the router's own check covers the
 routing layers.

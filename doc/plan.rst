@@ -1,5 +1,5 @@
-Dryden-ATS interleaved regulator
-================================
+Dryden-ATS interleaved regulator: specification
+===============================================
 
 The block regulates the traffic of four 800GbE egress ports of the switch under the interleaved
 regulator rule of IEEE 802.1Qcr. The egress buffer manager hands it one 48-bit descriptor per port
@@ -1157,7 +1157,7 @@ Synthesized size
 ~~~~~~~~~~~~~~~~
 
 The planned figures come from the sizes above. The synthesized figures are from the first
-synthesis of each level at 840 ps with CLASSES = 8 (runs/trial-netlist.rst, commit c5b3359). Cell
+synthesis of each level at 840 ps with CLASSES = 8 (*Trial netlist: every level placed at 840 ps*, commit c5b3359). Cell
 area includes the macros.
 
 .. list-table::

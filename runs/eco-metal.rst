@@ -2,7 +2,7 @@ Late changes in metal alone (release 1.3)
 =========================================
 
 Release 1.3 makes both late changes again on spare cells that the base layout already holds, so
-that only metal and via shapes change (``doc/plan.rst``, Spare cells). The change scripts are
+that only metal and via shapes change (*Dryden-ATS interleaved regulator: specification*, Spare cells). The change scripts are
 release 1.2's, run through the metal-only entry of the change flow: each new cell is a claimed
 spare, each new flop a claimed spare flop, and no cell is added, removed, resized or moved. ECO 1
 runs on the routed base and ECO 2 on ECO 1's result, and the top of the changed revision is the
@@ -93,7 +93,7 @@ Beside release 1.2
      - 89
      - +14.8 / +4.2 ps
 
-Both revisions pass their whole sign-off runs at 1.19 GHz with the locked limits (``runs/signoff.rst``,
+Both revisions pass their whole sign-off runs at 1.19 GHz with the locked limits (*Sign-off runs*,
 Record runs of release 1.3): 29 checks each, the frozen table's six items with no change, and the
 goals of zero cells added, removed, resized and moved. The equivalence checks prove the claimed
 spare flop to be ``pass_late``, the new register of the patched RTL, though it keeps its spare

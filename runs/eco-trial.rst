@@ -235,7 +235,7 @@ refuses a start that is the final layout itself, so its configuration has no ``[
 Release run
 -----------
 
-``make release`` on a clean clone of commit a0d0d66 (``runs/signoff.rst``, Release 1.0) made both
+``make release`` on a clean clone of commit a0d0d66 (*Sign-off runs*, Release 1.0) made both
 changes again from the rebuilt base and gave the same final DEF for each, byte for byte. Under the
 release bars ``ats_slice_eco1``, ``ats_slice_eco2`` and ``ats_top_eco`` each gave SIGNOFF PASS with
 30 checks (the record check now compared their figures with ``runs/signoff.csv``), with the same
@@ -248,7 +248,7 @@ Release 1.1
 -----------
 
 Both changes were made again by the same scripts on the 1.1 base's routed slice, ECO 1 first and
-ECO 2 on its result, after the duration split of review row P-1a (``runs/release-1.1.rst``). The
+ECO 2 on its result, after the duration split of review row P-1a (*Release 1.1: the duration split of review row P-1a*). The
 new netlist forced changes in both scripts, since each finds its cells by logic function and
 synthesis had built the logic differently. Each change is a commit of its own.
 
@@ -323,7 +323,7 @@ every bit. The check then caught a real fault in the next version, the missing c
      - 0.44%
 
 The figures of release 1.1 are from the record run on a clean clone of commit 2743276
-(``runs/release-1.1.rst``), where ``ats_slice_eco1`` and ``ats_slice_eco2`` each gave SIGNOFF PASS
+(*Release 1.1: the duration split of review row P-1a*), where ``ats_slice_eco1`` and ``ats_slice_eco2`` each gave SIGNOFF PASS
 with 29 checks, the ``[frozen]`` table and the cell-count goals included, and equivalence with the
 patched RTL proved by the sign-off command. ``ats_top_eco`` gave SIGNOFF PASS with 29 checks
 (+12.0 / +3.4 ps, the base top's own layout with the changed slice's views). In the same run the
@@ -422,6 +422,6 @@ needed changes the netlist forced. The changes keep the function, and each is a 
 
 The whole runs of ``ats_slice_eco1`` and ``ats_slice_eco2`` gave SIGNOFF PASS with 29 checks,
 equivalence to the patched RTL proved at every register, and the ``[frozen]`` table and the
-cell-count goals met (``runs/signoff.rst``, Record runs of release 1.2). The first whole run of
+cell-count goals met (*Sign-off runs*, Record runs of release 1.2). The first whole run of
 ``ats_slice_eco2``, on the version before commit 70aa8fd, failed its equivalence check as above
 and was stopped.

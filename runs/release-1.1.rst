@@ -51,7 +51,7 @@ the last frame's wait to the allowance. On release 1.0's RTL it failed::
     BENCH FAIL cycle 22001: P-1a: the last frame waits 87162 units, over the bound of 65536
     BENCH FAIL cycle 22180: 400G: the last frame waits 61 units, over the bound of 19
 
-On the new RTL the waits are 0 and 13 units. ``runs/verification.rst`` has these runs, R-1's case
+On the new RTL the waits are 0 and 13 units. *Verification: bench, coverage and mutants* has these runs, R-1's case
 and the other new checks.
 
 Re-implementation on the frozen floorplan
@@ -129,7 +129,7 @@ run.
      - +6.5 / +5.3
      - +3.5 / +8.6
      - +21.6 / +9.2
-     - see ``runs/runs.rst``
+     - see *Runs*
      - +12.6 / +11.0
    * - synthesized cells
      - 56,003
@@ -201,5 +201,5 @@ Release run
 15:25, and exited 0: SIGNOFF PASS under the release bars at every level of both revisions (the
 record check held every main figure within 2% of the record run's), the project's own checks of
 both revisions, and the hand-off of both (45 and 53 files) with the handed constraints timed
-against the project's. ``runs/signoff.rst`` (Release 1.1) has its table.
+against the project's. *Sign-off runs* (Release 1.1) has its table.
 

@@ -3,7 +3,7 @@ Release 1.3: spare cells in every level
 
 Release 1.3 lays every level out again with spare cells on release 1.2's frozen floorplan, signs
 the base off at both grades on the same layouts, and makes both late changes again in metal alone
-on those spares (``runs/eco-metal.rst``). The RTL is that of commit 960f7e8 and the testbench is
+on those spares (*Late changes in metal alone (release 1.3)*). The RTL is that of commit 960f7e8 and the testbench is
 release 1.1's. The layouts are those of commit 52db6e2, built once at 800 ps.
 
 Spares in the flow

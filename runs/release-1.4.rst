@@ -22,7 +22,7 @@ one. A new head of queue {7,9} behind that stream waited without bound.
 The queues now give the selector ``successor_next``: two or more entries, or one and an entry
 accepted to the queue in that cycle, which is the count that R1 will see. R1 and the discard's
 successor still read ``has_successor``. The plan's third withhold condition and its derivation of
-the bound say the same (``doc/plan.rst``, Pending list and the withhold rule). The successor
+the bound say the same (*Dryden-ATS interleaved regulator: specification*, Pending list and the withhold rule). The successor
 latency stays at six cycles, seven with a withhold.
 
 ``test=starvation`` (run as ``+test=pending +then=starvation``) drives the stream with a head of
@@ -109,7 +109,7 @@ The mutant draws follow the RTL, so release 1.4's whole runs drew new sets. Thei
        it``
    * - slice 6, top 8
      - the queue bank's forwarding data and select
-     - stand: a bank never reads and writes one slot in the same cycle (``runs/verification.rst``,
+     - stand: a bank never reads and writes one slot in the same cycle (*Verification: bench, coverage and mutants*,
        Survivors that stand)
    * - top 12
      - bit 26 of ``s_axi_rdata``'s reset value
@@ -217,7 +217,7 @@ registers, and the select's ``OR2x2`` is the change's own stage on it.
 Record runs
 -----------
 
-``runs/signoff.rst``, Record runs of release 1.4, has every run with its times and verdict lines.
+*Sign-off runs*, Record runs of release 1.4, has every run with its times and verdict lines.
 Recorded figures of the slice, the top and the changed slice at 1.19 GHz, release 1.3 (commit
 26295f1's ``runs/signoff.csv``) against release 1.4:
 

@@ -213,7 +213,7 @@ of 1,541 at the top).
 Own checks on the same layouts: the scan shift through the slice (3 chains, 18,561 flops), the
 arrival partition (2 chains, 9,316) and the top (16 chains, 85,537), the floorplan and threshold
 checks, the four-state check, the bump check with its rejected bad case, and flat timing and the
-clock report at both grades (``runs/release-1.3.rst``). On the changed revision: the scan shift
+clock report at both grades (*Release 1.3: spare cells in every level*). On the changed revision: the scan shift
 through the changed slice (18,561 flops) and the changed top (85,537), flat timing at 1.19 GHz
 (+31.3 ps setup, +3.1 ps hold), the bench with each change's patches (every run passed), and the
 800 ps timing (-8.7 ps, recorded without a bar).
@@ -435,7 +435,7 @@ ran on each configuration, one whole run at a time, and renewed ``runs/signoff.c
 
 Each whole run gave ``record`` as not applicable (figures written, not compared). The first whole
 run of ``ats_slice_eco2``, from 19:58, failed its equivalence check on 14 load-time bits and was
-stopped (``runs/eco-trial.rst``, Release 1.2). The first whole run of ``ats_top_eco``, from 20:47,
+stopped (*ECO trial: both late changes on the routed slice*, Release 1.2). The first whole run of ``ats_top_eco``, from 20:47,
 stopped at 20:57 when the machine's disk filled (a test of the test command in another checkout);
 the run from 21:01 is the one in the table. Excerpts::
 
@@ -454,7 +454,7 @@ setup +39.2 ps at 1.19 GHz and +13.7 ps at 1.25 GHz, hold +7.0 ps; shift mode ho
 so did the flat clock report at both grades (``make clock-report GRADE=1190`` and ``1250``).
 On the changed revision: the scan shift through the changed slice (3 chains, 18,494 flops) and the
 changed top (16 chains, 85,175 flops) passed, and flat timing at 1.19 GHz gave +23.1 ps of setup and
-+4.2 ps of hold slack. Its timing at 800 ps, recorded without a bar, is in ``runs/speed-grade.rst``
++4.2 ps of hold slack. Its timing at 800 ps, recorded without a bar, is in *Speed grade 1.25 GHz*
 (The changed revision at 800 ps).
 
 Release 1.1
@@ -568,7 +568,7 @@ Every whole run gave SIGNOFF PASS, with ``record`` not applicable (figures writt
      - 12:33
 
 The bench of this run is that of commit 2743276. The checks of review row R-1 and of the seed-2
-draws came later (``runs/verification.rst``), and ``signoff run --only bench`` on the slice with
+draws came later (*Verification: bench, coverage and mutants*), and ``signoff run --only bench`` on the slice with
 them gave the same recorded bench figures (the workload run's cycles and windows, the latencies).
 
 Release 1.0
@@ -794,7 +794,7 @@ Changed revision
 On the same clone, after the base: ``make signoff-eco SIGNOFF_FLAGS=--record`` at commit 83fda0b,
 then, after the fix to ECO 2 in commit 9033eb8, its remaining steps (``make eco2 eco-top``, the
 runs of ``ats_slice_eco2`` and ``ats_top_eco``, ``make eco-bench`` for both changes), and a last
-run of ``ats_top_eco`` at commit 2c23e05 without the ``[frozen]`` table. ``runs/eco-trial.rst`` has
+run of ``ats_top_eco`` at commit 2c23e05 without the ``[frozen]`` table. *ECO trial: both late changes on the routed slice* has
 the story.
 
 **ats_slice_eco1.** SIGNOFF PASS, 29 checks::

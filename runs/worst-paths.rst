@@ -308,7 +308,7 @@ Release 1.1
 -----------
 
 The same classes, read again from the whole runs of the record run of release 1.1 (a clean clone
-of commit 2743276, ``runs/release-1.1.rst``), against release 1.0's release run. Worst and
+of commit 2743276, *Release 1.1: the duration split of review row P-1a*), against release 1.0's release run. Worst and
 tenth-worst slack in ps, setup at SS in functional mode and hold at FF in both modes. The
 endpoints named are the worst of release 1.1.
 

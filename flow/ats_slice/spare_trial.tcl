@@ -1,4 +1,4 @@
-# Regulator slice: the base of the metal-only trial (runs/metal-only-trial.rst). On a copy of
+# Regulator slice: the base of the metal-only trial ("Metal-only trial: ECO 1 on spare cells of release 1.2's slice"). On a copy of
 # a routed slice of release 1.2 (TRIAL_FROM), a few spares go into the sites that release
 # 1.2 kept for its changes: two OA211 and a NAND2 beside each class's credit compare, and
 # one scan flop beside the R4 registers on an existing clock leaf and in an existing chain.
