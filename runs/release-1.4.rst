@@ -278,6 +278,10 @@ The slice's wire grew 5.3% with its new placement. The top's worst setup path is
 path from ``tod`` into its edge register, 35 ps below release 1.3's worst; it still passes at
 both grades.
 
+The other changed configurations, run last: ``ats_slice_eco1`` +15.0 / +4.4 ps (release 1.3: +14.0 /
++5.2 ps) and ``ats_top_eco`` +41.8 / +5.8 ps (release 1.3: +76.8 / +7.8 ps), both SIGNOFF PASS with
+29 checks, ECO 1 with its frozen table and goals of zero held.
+
 Own checks
 ----------
 
@@ -321,11 +325,9 @@ changed top (85,527), and the bench passes with each change's patches (``make ec
 What is open
 ------------
 
-* Whole runs of ``ats_slice_eco1`` and ``ats_top_eco`` did not fit in this session after the
-  others; their partial runs passed (Record runs), and their rows in
-  ``runs/signoff.csv`` are still release 1.3's, so a release run's record check would compare them
-  with release 1.3's figures.
-* The survivors' tests came after most whole runs, and the draws were not run again with them.
+* The survivors' tests came after the whole runs of ``ats_arrival``, ``ats_slice``, ``ats_top`` and
+  ``ats_slice_eco2``, and those draws were not run again with them; the runs of ``ats_slice_1250``,
+  ``ats_top_1250``, ``ats_slice_eco1`` and ``ats_top_eco`` ran with them.
 * S withholds a grant even in the cycle in which the starved head is already leaving the pending
   list, which costs a release slot. The plan's rule does not say whether it should; the tests
   were built around it.

@@ -603,10 +603,10 @@ corner where marked), with overflow after global routing and the router's violat
    * - record-1.4
      - 9a38972
      - ats_slice_eco1
-     - ECO 1 in metal alone on the routed base; a partial run at 1.19 GHz
-     - +15.0 (sign-off slack check, 840 ps)
+     - ECO 1 in metal alone on the routed base; sign-off PASS at 1.19 GHz
+     - +15.0 (sign-off, 840 ps)
      - 0
-     - +4.4 (sign-off slack check)
+     - +4.4 (sign-off)
      - as in record-1.4
      - 0
      - as in record-1.4
@@ -623,10 +623,10 @@ corner where marked), with overflow after global routing and the router's violat
    * - record-1.4
      - 9a38972
      - ats_top_eco
-     - the base top with the changed slice; a partial run at 1.19 GHz
-     - +41.8 (sign-off slack check, 840 ps)
+     - the base top with the changed slice; sign-off PASS at 1.19 GHz
+     - +41.8 (sign-off, 840 ps)
      - 0
-     - +5.8 (sign-off slack check)
+     - +5.8 (sign-off)
      - as in record-1.4
      - 0
      - as in record-1.4

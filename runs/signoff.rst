@@ -13,8 +13,9 @@ metal alone with the change flow and ECO 2's script of commit 9a38972 (``make ec
 eco-top``). ``signoff run signoff/NAME.toml --record`` then ran on each configuration below, one
 whole run at a time, and wrote its figures to ``runs/signoff.csv``. The runs up to
 ``ats_slice_eco2`` read the testbench of commit 8986061, ``ats_slice_1250`` that of commit
-03038a5, which adds the survivors' tests, and ``ats_top_1250`` that of commit ce86c0d, which adds
-the checks for the top draw's survivor.
+03038a5, which adds the survivors' tests, and ``ats_top_1250``, ``ats_slice_eco1`` and
+``ats_top_eco`` that of commit ce86c0d, which adds the checks for the top draw's survivor. The
+last two ran on 28 December, on the same layouts and build, after the others.
 
 .. list-table::
    :header-rows: 1
@@ -75,6 +76,20 @@ the checks for the top draw's survivor.
      - +23.8 / +5.8 ps
      - 28 / 19
      - 22:29 to 23:22
+   * - ``ats_slice_eco1``
+     - 1.19 GHz
+     - SIGNOFF PASS
+     - 29
+     - +15.0 / +4.4 ps
+     - 29 / 20
+     - 00:04 to 00:56
+   * - ``ats_top_eco``
+     - 1.19 GHz
+     - SIGNOFF PASS
+     - 29
+     - +41.8 / +5.8 ps
+     - 28 / 19
+     - 00:56 to 01:45
 
 The arrival partition's figures equal release 1.3's in every one of the 21 recorded figures at
 both grades. The top's worst setup path is now a port path from ``tod`` into its edge register
@@ -84,27 +99,18 @@ routed again. Each bench check noted that the bench's runs took 91 to 109 s in a
 40 s above which the command calls its gate-level and mutant checks slow; the machine ran layouts
 and simulations beside the first runs.
 
-``ats_slice_eco1`` and ``ats_top_eco`` were not run whole in this session, so
-their rows in ``runs/signoff.csv`` are still release 1.3's. Partial runs on the same layouts, with
-their own ``--out``, gave:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Configuration
-     - Checks run
-     - Result
-     - Setup / hold slack
-   * - ``ats_slice_eco1``
-     - slack, electrical, frozen, equiv, goals
-     - the first four passed; goals could not judge ``die_area_um2``, which a check left out of the
-       partial run measures, and passed its four cell goals (0 added, removed, resized, moved)
-     - +15.0 / +4.4 ps
-   * - ``ats_top_eco``
-     - slack, electrical, goals
-     - slack and electrical passed; goals could not judge the bench and die figures, which checks
-       left out of the partial run measure
-     - +41.8 / +5.8 ps
+ECO 1's frozen table passed all six items against the base slice, and its goals of zero cells
+added, removed, resized and moved held; its mutants caught 29 of 30 of the same draw as the base
+slice's (survivors 0 and 29 of ``ats_slice``'s run are caught by the tests of commit 03038a5, and
+survivor 6, a register-file forwarding bit, stands) and 20 of 20 control, and its coverage
+was 100% of lines and branches. ``ats_top_eco``'s levels check judged its changed slices by the
+whole run of ``ats_slice_eco2`` above and its arrival partition by that of ``ats_arrival``; its
+slacks, drops, clock slew, area and wire equal the base top's; the bench (27,243 cycles with the
+changed slices, against 27,259), the timed endpoints (11,348 against 11,340), power (863.8 against
+863.7 mW), coverage (99.7% of lines and 98.4% of branches, against 97.9%) and
+mutants (28 of 30 against 27) differ. Partial
+runs of both, with their own ``--out``, had passed slack and electrical before, at the same
+slacks.
 
 Excerpts of the whole runs' last lines::
 
@@ -115,6 +121,8 @@ Excerpts of the whole runs' last lines::
     SIGNOFF PASS ats_slice_eco2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
     SIGNOFF PASS ats_slice_1250: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS ats_top_1250: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS ats_slice_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS ats_top_eco: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
 Record runs of release 1.3
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
