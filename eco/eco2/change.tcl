@@ -126,12 +126,14 @@ foreach net $candidates {
     # Synthesis may also merge S with use_scheduler into the select of the load time: S and
     # use_scheduler && S both become S && !pass_late, and use_scheduler && !S gains
     # use_scheduler && pass_late.
-    set polarity [matches $net $scheduler_late]
+    set late_word $scheduler_late
+    set polarity [matches $net $late_word]
     if {$polarity < 0} {
-        set polarity [matches $net [expr {$use_scheduler & $scheduler_late & $::word_mask}]]
+        set late_word [expr {$use_scheduler & $scheduler_late & $::word_mask}]
+        set polarity [matches $net $late_word]
     }
     if {$polarity >= 0 && $gate && [dict exists $cone [$net getName]]} {
-        lappend late_roots [list $net $polarity]
+        lappend late_roots [list $net $polarity $late_word]
     }
     set ceiling_polarity [matches $net [expr {$use_scheduler & ~$scheduler_late & $::word_mask}]]
     if {$ceiling_polarity >= 0 && $gate && [dict exists $cone [$net getName]]} {
@@ -161,6 +163,28 @@ foreach {name value} [list "scheduler_late" [llength $late_roots] "r4_valid" $va
         error "eco2: no net found for $name"
     }
 }
+# A root may read another one: use_scheduler && S is made from S. Roots are taken in order of
+# logic depth, so that the selects go in on the earlier one first.
+proc logic_depth {net} {
+    set name [$net getName]
+    if {[dict exists $::depths $name]} {
+        return [dict get $::depths $name]
+    }
+    set depth 0
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && ![is_register [$driver getInst]]} {
+        foreach iterm [input_iterms [$driver getInst]] {
+            set depth [expr {max($depth, [logic_depth [$iterm getNet]] + 1)}]
+        }
+    }
+    dict set ::depths $name $depth
+    return $depth
+}
+set ::depths [dict create]
+set late_roots [lsort -command {apply {{a b} {
+    expr {[logic_depth [lindex $a 0]] - [logic_depth [lindex $b 0]]}}}} $late_roots]
+set ceiling_roots [lsort -command {apply {{a b} {
+    expr {[logic_depth [lindex $a 0]] - [logic_depth [lindex $b 0]]}}}} $ceiling_roots]
 puts "eco2: scheduler_late made at [join [lmap root $late_roots {plain_name [lindex $root 0]}] {, }],\
     r4_valid && !late at [plain_name $load_pass_net]"
 
@@ -268,11 +292,29 @@ connect_pin $inverter Y $pass_true
 # of the fastest threshold and serves a few pins only: one gate for all 22 mux selects of
 # the load time cost 92 ps where the base has none. Each gate reads the net of S's buffer
 # tree that fed its pins, never the root, which cannot drive the gates of the whole tree.
+# A root whose own gates read selects made for an earlier root carries the changed value
+# already and takes no select of its own: a second select in series cost the head time
+# registers 29 ps at 800 ps and changed no value.
 set select_fanout 4
 set gate_masters [dict create 11 AND2x2 10 NAND2x1 01 NOR2x1 00 OR2x2]
 set count 0
+proc changed_already {root_net root_polarity old_word changed_word what} {
+    set ::words [dict create]
+    set now [matches $root_net $changed_word]
+    if {$now == $root_polarity} {
+        puts "eco2: [plain_name $root_net] carries the changed $what already and takes no select"
+        return 1
+    }
+    if {[matches $root_net $old_word] != $root_polarity} {
+        error "eco2: [plain_name $root_net] carries neither the old nor the changed $what"
+    }
+    return 0
+}
 foreach root $late_roots {
-    lassign $root root_net root_polarity
+    lassign $root root_net root_polarity root_word
+    set pass_word [free_word [plain_name $flop]]
+    if {[changed_already $root_net $root_polarity $root_word \
+            [expr {$root_word & ~$pass_word & $::word_mask}] "late decision"]} continue
     lassign [buffer_tree $root_net] tree leaves
     set replacement [dict create]
     set fill [dict create]
@@ -331,7 +373,8 @@ foreach root $late_roots {
 }
 
 # use_scheduler && !S, or its complement, where it selects the ceiling for a head time
-# register: use_scheduler && pass_late is added to it.
+# register: use_scheduler && pass_late is added to it, unless the root's gate reads a late
+# select already and so makes use_scheduler && (!S || pass_late) itself.
 # The select is (use_scheduler && !S) || (use_scheduler && S && pass_late), so where synthesis
 # left no net for use_scheduler alone, use_scheduler && S serves in its place.
 if {[llength $ceiling_roots] && $use_scheduler_net eq ""} {
@@ -345,8 +388,12 @@ if {[llength $ceiling_roots] && $use_scheduler_net eq ""} {
 # use_scheduler is the late decision's own net and a gate on it for each select slowed it by
 # 35 ps.
 set scheduler_pass [dict create]
+set ceiling_select_word [expr {$use_scheduler & ~$scheduler_late & $::word_mask}]
 foreach root $ceiling_roots {
     lassign $root root_net root_polarity
+    set pass_word [free_word [plain_name $flop]]
+    if {[changed_already $root_net $root_polarity $ceiling_select_word \
+            [expr {$use_scheduler & (~$scheduler_late | $pass_word) & $::word_mask}] "ceiling select"]} continue
     set replacement [dict create]
     set fill [dict create]
     foreach leaf [lindex [buffer_tree $root_net] 1] {
