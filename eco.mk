@@ -11,6 +11,8 @@ ECOS := eco1 eco2
 # Each revision starts from the one before, so the second holds both changes.
 ECO_START_eco1 := build/$(ECO_LEVEL)/8_final.odb
 ECO_START_eco2 := build/$(ECO_LEVEL)_eco1/8_final.odb
+# ECO 2 reads the timing of the database it starts from, with that database's extraction.
+ECO_TIMING_eco2 := build/$(ECO_LEVEL)_eco1/8_final.spef
 ECO_BEFORE_eco1 := build/$(ECO_LEVEL)
 ECO_BEFORE_eco2 := build/$(ECO_LEVEL)_eco1
 ECO_RTL_FROM_eco1 := rtl
@@ -67,9 +69,9 @@ $(call eco_dir,$(1))/1_synth.v: $(call eco_dir,$(1))/stamps/synth.hash
 	    BLACKBOX_MODULES= NETLIST=$$@ $(SYNTH_CMD) $(SYNTH_SCRIPT) 2>&1 | tee $(call eco_dir,$(1))/logs/1_synth.log
 
 # the change on the routed database, routing of the touched nets and extraction
-$(call eco_dir,$(1))/stamps/eco.hash: $(ECO_START_$(1)) $(call eco_dir,$(1))/1_synth.v eco/$(1)/change.tcl \
+$(call eco_dir,$(1))/stamps/eco.hash: $(ECO_START_$(1)) $(ECO_TIMING_$(1)) $(call eco_dir,$(1))/1_synth.v eco/$(1)/change.tcl \
     $(ECO_SDC_FUNC) $(GRADE_TCL) $(ECO_SDC_SHIFT) $(ECO_LAYOUT_TCL) FORCE
-	$$(call write_stamp,$(ECO_START_$(1)) $(call eco_dir,$(1))/1_synth.v eco/$(1)/change.tcl $(ECO_SDC_FUNC) \
+	$$(call write_stamp,$(ECO_START_$(1)) $(ECO_TIMING_$(1)) $(call eco_dir,$(1))/1_synth.v eco/$(1)/change.tcl $(ECO_SDC_FUNC) \
 	    $(GRADE_TCL) $(ECO_SDC_SHIFT) $(ECO_LAYOUT_TCL),$(LAYOUT_SETTINGS))
 $(call eco_dir,$(1))/8_final.odb: $(call eco_dir,$(1))/stamps/eco.hash
 	mkdir -p $(call eco_dir,$(1))/logs

@@ -2,6 +2,23 @@
 
 set block [ord::get_db_block]
 
+# Timing of the database that the change starts from, with that database's own extraction,
+# read before any edit: the pass term of the head load goes on the inputs with most slack.
+set start_spef [file rootname $::env(ECO_DATABASE)].spef
+read_spef $start_spef
+read_routing_constraints
+# A load set after the parasitics is timed wrongly until they are read once more.
+read_spef $start_spef
+puts [format "eco2: the database it starts from, setup WNS %.1f ps" [worst_slack -max]]
+proc start_slack {iterm} {
+    set inst [$iterm getInst]
+    set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+    if {$pin eq ""} {
+        error "eco2: no timing pin for [plain_name $inst]/[[$iterm getMTerm] getName]"
+    }
+    return [get_property $pin slack_max]
+}
+
 proc vt_of {inst} {
     return [lindex [split [[$inst getMaster] getName] _] end]
 }
@@ -187,6 +204,94 @@ set ceiling_roots [lsort -command {apply {{a b} {
     expr {[logic_depth [lindex $a 0]] - [logic_depth [lindex $b 0]]}}}} $ceiling_roots]
 puts "eco2: scheduler_late made at [join [lmap root $late_roots {plain_name [lindex $root 0]}] {, }],\
     r4_valid && !late at [plain_name $load_pass_net]"
+
+# The pass term of the head load, planned before any edit. The late decision enters the gate
+# that makes r4_valid && !late through a few of its inputs, or of the gates that feed it
+# alone: use_scheduler && S, and the group's own late compare. Each such input takes
+# !pass_late, ANDed in or, where it reads the complement, ORed as pass_late, so that the
+# term gains no gate after its last input; random simulation says which inputs together
+# give the changed term, and of those the set whose worst input has the most slack in the
+# database the change starts from is taken. A gate after the term, the form of release 1.3,
+# cost the head registers 29 ps at 800 ps; it stays where no set of inputs serves.
+set ::plan_pass [free_word plan:pass_late]
+set load_target [expr {$valid & ~($late & ~$::plan_pass) & $::word_mask}]
+if {!$load_pass_sense} {
+    set load_target [expr {~$load_target & $::word_mask}]
+}
+set load_pass_inst [[$load_pass_net getFirstOutput] getInst]
+set plan_pins {}
+foreach iterm [input_iterms $load_pass_inst] {
+    lappend plan_pins $iterm
+    set net [$iterm getNet]
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && ![is_register [$driver getInst]] && [llength [signal_loads $net]] == 1} {
+        foreach inner [input_iterms [$driver getInst]] {
+            lappend plan_pins $inner
+        }
+    }
+}
+proc pin_key {iterm} {
+    return [plain_name [$iterm getInst]]/[[$iterm getMTerm] getName]
+}
+proc planned_word {inst overrides} {
+    foreach iterm [input_iterms $inst] {
+        set net [$iterm getNet]
+        set driver [$net getFirstOutput]
+        set inner 0
+        if {$driver ne "NULL" && ![is_register [$driver getInst]]} {
+            foreach other [input_iterms [$driver getInst]] {
+                if {[dict exists $overrides [pin_key $other]]} {
+                    set inner 1
+                }
+            }
+        }
+        set word [expr {$inner ? [planned_word [$driver getInst] $overrides] : [net_word $net]}]
+        if {[dict exists $overrides [pin_key $iterm]]} {
+            set word [expr {[dict get $overrides [pin_key $iterm]] eq "or" ? $word | $::plan_pass
+                : $word & ~$::plan_pass & $::word_mask}]
+        }
+        set v([[$iterm getMTerm] getName]) $word
+    }
+    set expression [string map {! ~} [cell_expression [[$inst getMaster] getName] [[[output_iterm $inst] getMTerm] getName]]]
+    return [expr "($expression) & $::word_mask"]
+}
+set options {}
+foreach iterm $plan_pins {
+    foreach form {and or} {
+        lappend options [list [list $iterm $form]]
+    }
+}
+foreach first $plan_pins {
+    foreach second [lrange $plan_pins [expr {[lsearch -exact $plan_pins $first] + 1}] end] {
+        foreach first_form {and or} {
+            foreach second_form {and or} {
+                lappend options [list [list $first $first_form] [list $second $second_form]]
+            }
+        }
+    }
+}
+set load_plan {}
+set load_plan_slack ""
+foreach option $options {
+    set overrides [dict create]
+    foreach pair $option {
+        dict set overrides [pin_key [lindex $pair 0]] [lindex $pair 1]
+    }
+    if {[planned_word $load_pass_inst $overrides] != $load_target} continue
+    set worst [tcl::mathfunc::min {*}[lmap pair $option {start_slack [lindex $pair 0]}]]
+    # one input is better than two at the same slack
+    if {$load_plan_slack eq "" || $worst > $load_plan_slack
+            || ($worst == $load_plan_slack && [llength $option] < [llength $load_plan])} {
+        set load_plan $option
+        set load_plan_slack $worst
+    }
+}
+if {[llength $load_plan]} {
+    puts [format "eco2: the head load's pass term goes on %s, worst slack %.1f ps before the change" \
+        [join [lmap pair $load_plan {format "%s (%s)" [pin_key [lindex $pair 0]] [lindex $pair 1]}] {, }] $load_plan_slack]
+} else {
+    puts "eco2: no inputs of [plain_name $load_pass_inst] give the changed head load, so a gate follows it"
+}
 
 # Words of the base at the registers that the change must keep or change
 set before_discard [net_word $discard_input]
@@ -624,9 +729,21 @@ if {[llength $missed_bits]} {
 # inputs, so it stays out of this path. Up to release 1.1 the first form also ANDed late
 # into the pass term, which the old term already covers; the 800 ps netlist has no net
 # that carries late alone in the R4 cones.
-set load_pass_inst [[$load_pass_net getFirstOutput] getInst]
 set new_gates {}
-if {$load_pass_sense} {
+if {[llength $load_plan]} {
+    foreach pair $load_plan {
+        lassign $pair iterm form
+        set inst [$iterm getInst]
+        set name eco2_load_pass_[incr count]
+        set gate [add_cell [expr {$form eq "or" ? "OR2x2" : "AND2x2"}]_ASAP7_75t_SL $name {*}[cell_location $inst]]
+        connect_pin $gate A [$iterm getNet]
+        connect_pin $gate B [expr {$form eq "or" ? $pass_true : $flop_net}]
+        set net [add_net ${name}_out]
+        connect_pin $gate Y $net
+        connect_pin $inst [[$iterm getMTerm] getName] $net
+        lappend new_gates $gate
+    }
+} elseif {$load_pass_sense} {
     set hold_gate [add_cell AO21x2_ASAP7_75t_[vt_of $load_pass_inst] eco2_load_pass {*}[cell_location $load_pass_inst]]
     set new_load_pass [add_net eco2_load_pass_out]
     foreach load [signal_loads $load_pass_net] {
@@ -749,7 +866,15 @@ proc split_discard {net polarity} {
             } else {
                 set gate [add_cell AND2x2_ASAP7_75t_SL $name {*}[cell_location $inst]]
                 connect_pin $gate A $net
-                connect_pin $gate B $pass_output
+                # and one buffer by it gives !r5_pass: the QN itself on a wire of 70 um to a
+                # split gave the flop 184 ps of slew at 800 ps, and its own readers lost 115 ps.
+                if {![info exists ::pass_buffered]} {
+                    set pass_buffer [add_cell BUFx4_ASAP7_75t_SL eco2_pass_buffer {*}[cell_location $::pass_flop]]
+                    set ::pass_buffered [add_net eco2_pass_buffer_out]
+                    connect_pin $pass_buffer A $pass_output
+                    connect_pin $pass_buffer Y $::pass_buffered
+                }
+                connect_pin $gate B $::pass_buffered
             }
             set new_net [add_net ${name}_out]
             connect_pin $gate Y $new_net
