@@ -434,30 +434,13 @@ foreach root $late_roots {
         set sees_late [expr {$polarity == $root_polarity}]
         set pin [[$iterm getMTerm] getName]
         set old_net [$iterm getNet]
-        # Where the pin's net comes from an inverter of the tree that serves this pin alone,
-        # and the pin's gate reaches the head time registers alone, the select reads the
-        # inverter's input and inverts in its place, NOR2 for S && !pass_late
-        # and NAND2 for its complement: the inverter and an AND2 in series cost the head time
-        # registers 25 ps at 800 ps. The inverter is left unread.
-        set source $old_net
-        set bypassed ""
-        set driver [$old_net getFirstOutput]
-        if {$old_net ne $root_net && [llength [signal_loads $old_net]] == 1 && [llength $reached] == $time
-                && [string match INV* [[[$driver getInst] getMaster] getName]]} {
-            set source [[lindex [input_iterms [$driver getInst]] 0] getNet]
-            set bypassed $old_net
-        }
-        set key [$source getName]/[expr {$bypassed ne ""}]
+        set key [$old_net getName]
         if {![dict exists $replacement $key] || [dict get $fill $key] >= $select_fanout} {
             set name eco2_late_select_[incr count]
-            if {$bypassed ne ""} {
-                set master [expr {$sees_late ? "NOR2x1" : "NAND2x1"}]_ASAP7_75t_SL
-            } else {
-                set master [dict get $gate_masters $sees_late$sees_late]_ASAP7_75t_SL
-            }
+            set master [dict get $gate_masters $sees_late$sees_late]_ASAP7_75t_SL
             set gate [add_cell $master $name {*}[cell_location $inst]]
-            connect_pin $gate A $source
-            connect_pin $gate B [expr {$sees_late == ($bypassed eq "") ? $flop_net : $pass_true}]
+            connect_pin $gate A $old_net
+            connect_pin $gate B [expr {$sees_late ? $flop_net : $pass_true}]
             set net [add_net ${name}_out]
             connect_pin $gate Y $net
             dict set replacement $key $net
@@ -465,9 +448,6 @@ foreach root $late_roots {
         }
         dict incr fill $key
         connect_pin $inst $pin [dict get $replacement $key]
-        if {$bypassed ne ""} {
-            sweep_unread $bypassed
-        }
         if {[llength $reached] == $time} continue
 
         # Copies on the old S serve the other readers, a complement where a reader took
