@@ -118,13 +118,13 @@ ats_slice_eco2,core_area_um2,24637.2
 ats_slice_eco2,die_area_um2,25334.6
 ats_slice_eco2,excepted_endpoints,0
 ats_slice_eco2,exceptions,2
-ats_slice_eco2,hold_slack_ns,0.004502
+ats_slice_eco2,hold_slack_ns,0.004414
 ats_slice_eco2,period_ns,0.84
-ats_slice_eco2,power_mw,196.859
-ats_slice_eco2,setup_slack_ns,0.014771
+ats_slice_eco2,power_mw,196.858
+ats_slice_eco2,setup_slack_ns,0.013462
 ats_slice_eco2,synth_cells,56487
 ats_slice_eco2,timed_endpoints,78094
-ats_slice_eco2,wire_length_um,675667
+ats_slice_eco2,wire_length_um,675528
 ats_top,bench_credit_to_release_cycles,7
 ats_top,bench_cycles,27259
 ats_top,bench_first_withhold_delay_cycles,17
@@ -189,7 +189,7 @@ ats_top_eco,exceptions,8
 ats_top_eco,hold_slack_ns,0.00578
 ats_top_eco,max_delays_ns,12.52
 ats_top_eco,period_ns,0.84
-ats_top_eco,power_mw,863.75
+ats_top_eco,power_mw,863.747
 ats_top_eco,setup_slack_ns,0.041806
 ats_top_eco,synth_cells,5224
 ats_top_eco,timed_endpoints,11348
