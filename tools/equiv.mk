@@ -75,7 +75,7 @@ equiv_eco_netlist = $(or $(EQUIV_NETLIST),build/$(1)/8_final.odb)
 define equiv_eco_rules
 equiv-$(1): build/equiv/$(1)/stages/hints.lec
 	$$(call equiv_env,$(EQUIV_ECO_LEVEL)) EQUIV_RTL="$$(call equiv_eco_rtl,$(1))" \
-	  EQUIV_HINTS=$$(abspath build/equiv/$(1)/stages) \
+	  EQUIV_HINTS=$$(abspath build/equiv/$(1)/stages) EQUIV_CLAIMS=$$(abspath build/$(1)/reports/spares_claimed.txt) \
 	  $$(EQUIV_CMD) $(EQUIV_ECO_LEVEL) $$(call equiv_eco_netlist,$(1)) \
 	  build/equiv/$(1)/$$(notdir $$(basename $$(call equiv_eco_netlist,$(1))))
 

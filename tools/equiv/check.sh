@@ -53,6 +53,13 @@ if [[ $netlist == *.odb ]]; then
   }
 fi
 python3 "$here/remove_ports.py" --top "$level" --port scan_out "$source_netlist" net/$level.v || exit 3
+
+# A flop that a late change claimed keeps its spare's name, which pairs it with no
+# register of the RTL: the search then found no relation at all. The copy takes the
+# register's name, which only guides the search.
+if [ -n "$EQUIV_CLAIMS" ]; then
+  python3 "$here/rename_claims.py" --claims "$EQUIV_CLAIMS" net/$level.v || exit 3
+fi
 rm -f net/layout.v
 
 # synthesis stages that guide the search
