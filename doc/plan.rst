@@ -1462,9 +1462,12 @@ The spread puts one group of the general mix on each 24 um square tile whose sta
 global placement, cover at least 30% of it in a partition and at least 0.5% of it at the top. That
 keeps spares in the logic and out of the SRAM columns and the channels.
 
-ECO 2's ceiling selects feed load-time mux gates that stand among the head time registers, 20 to
-35 um north of the R4 registers on the current layout. No query at placement finds those gates
-before the change script has run its simulation, so the R4 groups serve them from that distance.
+Where ECO 2 needs ceiling selects of its own, they feed load-time mux gates that stand among the
+head time registers, 20 to 35 um north of the R4 registers (release 1.3's slice). No query at
+placement finds those gates before the change script has run its simulation, so the R4 groups
+serve them from that distance. On release 1.4's slice the gates that make the ceiling select read
+ECO 2's late selects already and take no select of their own, and every R4 claim stands within
+5.4 um of where the change wants it.
 
 .. list-table::
    :header-rows: 1

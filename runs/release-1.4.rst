@@ -188,6 +188,13 @@ takes over, in that net's own polarity, so no ``AOI21x1`` is needed, and the cei
 one gate for ``use_scheduler && pass_late`` and one for its complement (commit 9a38972). A run with
 the first of these fixes alone missed 800 ps by 59.5 ps, with the ``AO332x2`` still at 17 loads.
 
+That script passed 840 ps but missed 800 ps by 30.0 ps (TNS -2.3 ns in the slice, -9.2 ns flat),
+where release 1.3's changed revision had missed by 8.7 ps. The ceiling and late selects of the
+gates that make ``use_scheduler && !S`` and ``use_scheduler && S`` were second selects in series,
+since those gates read S's own selects already. The script of commit 36016b6 leaves them out, puts
+the head load's pass term on that term's inputs, and gives the discard splits ``!r5_pass`` from a
+buffer by its flop (*ECO 2 at 800 ps on release 1.4's slice*). The figures below are its own.
+
 .. list-table::
    :header-rows: 1
 
@@ -202,17 +209,18 @@ the first of these fixes alone missed 800 ps by 59.5 ps, with the ``AO332x2`` st
      - 55
      - M2 to M6, V1 to V5
    * - ECO 2
-     - 32
-     - 79
-     - 75
+     - 16
+     - 31
+     - 43
      - M2 to M6, V1 to V5
 
 No cell is added, removed, resized or moved, every front-end layer, V0 and M1 are unchanged
-(``make layer-diff``), and 965 of the slice's 1,005 spares are still free after both changes.
-Timed at 800 ps, which this release records without a bar, the changed revision misses by 30.0 ps
-in the slice alone and flat (TNS -2.3 ns in the slice, -9.2 ns flat); release 1.3's missed by
-8.7 ps. The worst path keeps the base's two hold buffers on the load time into the head time
-registers, and the select's ``OR2x2`` is the change's own stage on it.
+(``make layer-diff``), and 981 of the slice's 1,005 spares are still free after both changes.
+Timed at 800 ps, which this release records without a bar, the changed revision misses by 4.4 ps
+in the slice alone and flat (TNS -7.7 ps in the slice, -30.9 ps flat); release 1.3's missed by
+8.7 ps. The worst path runs from ``u_recompute.r4_deadline[8]`` through S and ECO 2's late select
+``spare_r4_2_7_AND2x2`` into the group select ``_092468_`` of the load time, where the base's path
+holds +20.9 ps.
 
 Record runs
 -----------
@@ -237,14 +245,14 @@ Recorded figures of the slice, the top and the changed slice at 1.19 GHz, releas
      - +76.8 ps
      - +41.8 ps
      - +14.8 ps
-     - +14.8 ps
+     - +13.5 ps
    * - hold slack
      - +5.2 ps
      - +4.7 ps
      - +7.8 ps
      - +5.8 ps
      - +4.2 ps
-     - +4.5 ps
+     - +4.4 ps
    * - cells from synthesis
      - 55,505
      - 56,069
@@ -265,7 +273,7 @@ Recorded figures of the slice, the top and the changed slice at 1.19 GHz, releas
      - 290,414 um
      - 291,663 um
      - 641,798 um
-     - 675,667 um
+     - 675,528 um
    * - power at TT in the workload's window
      - 196.4 mW
      - 196.9 mW
@@ -289,7 +297,7 @@ On the final layouts of every level (``make own-checks``, ``make grade-checks`` 
 ``make ci-equiv``, ``make eco-checks`` and ``make eco-timing-1250``): the scan shift passes 128
 bits through the slice's 3 chains (18,559 flops, 66 of them spares), the arrival partition's 2
 (9,316) and the top's 16 (85,527, 356 spares); the project's equivalence check proves each level's
-final netlist equal to the RTL; the four-state check passes (1,059 cycles); the floorplan,
+final netlist equal to the RTL, and both changed slices equal to their patched RTL; the four-state check passes (1,059 cycles); the floorplan,
 threshold and bump checks pass and reject their bad cases; the flat clock report finds no clock
 pin over its limit at either grade.
 
@@ -309,29 +317,30 @@ pin over its limit at either grade.
      - +4.8 ps
      - +8.5 / +3.1 ps
    * - changed, 1.19 GHz
-     - +10.0 ps
+     - +29.4 ps
      - +4.8 ps
      - +31.3 / +3.1 ps
    * - changed, 800 ps (recorded)
-     - -30.0 ps
+     - -4.4 ps
      - +4.8 ps
      - -8.7 ps
 
 The flat setup at 1.19 GHz is a functional-mode path from the last flop of a slice's scan chain
-to ``scan_out[4]``, whose output budget leaves +30.1 ps, and the flat hold is now the same in both
+to ``scan_out[4]``, whose output budget leaves +30.1 ps (+29.4 ps in the changed revision, where
+the worst path through ECO 2's gates leaves +35.6 ps), and the flat hold is now the same in both
 modes. The changed revision's scan shift passes through the changed slice (18,559 flops) and the
 changed top (85,527), and the bench passes with each change's patches (``make eco-bench``).
 
 What is open
 ------------
 
-* The survivors' tests came after the whole runs of ``ats_arrival``, ``ats_slice``, ``ats_top`` and
-  ``ats_slice_eco2``, and those draws were not run again with them; the runs of ``ats_slice_1250``,
-  ``ats_top_1250``, ``ats_slice_eco1`` and ``ats_top_eco`` ran with them.
+* The survivors' tests came after the whole runs of ``ats_arrival``, ``ats_slice`` and ``ats_top``,
+  and those draws were not run again with them; the runs of ``ats_slice_1250``, ``ats_top_1250``,
+  ``ats_slice_eco1``, ``ats_slice_eco2`` and ``ats_top_eco`` ran with them.
 * S withholds a grant even in the cycle in which the starved head is already leaving the pending
   list, which costs a release slot. The plan's rule does not say whether it should; the tests
   were built around it.
-* The changed revision misses 800 ps by 30.0 ps (release 1.3: 8.7 ps) and is signed off at 1.19
+* The changed revision misses 800 ps by 4.4 ps (release 1.3: 8.7 ps) and is signed off at 1.19
   GHz only.
 * Found while the specification was corrected, and not changed: the testbench's time-of-day steps
   reach 1.94 x 2^44 units a cycle and, in a few tests, 2^44 to 2^45, above the corrected limit;

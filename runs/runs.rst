@@ -630,3 +630,33 @@ corner where marked), with overflow after global routing and the router's violat
      - as in record-1.4
      - 0
      - as in record-1.4
+   * - eco2-800ps-1
+     - 03d95cb
+     - ats_slice_eco2
+     - ECO 2 in metal alone on ECO 1, no second selects; flow timing at 800 ps
+     - -11.1 (800 ps)
+     - -126.6
+     - +23.2
+     - as in record-1.4
+     - 0
+     - as in record-1.4
+   * - eco2-800ps-2
+     - 89747de
+     - ats_slice_eco2
+     - as eco2-800ps-1, pass term on the head load's inputs, buffered ``!r5_pass``
+     - -4.4 (800 ps)
+     - -7.7
+     - +23.1
+     - as in record-1.4
+     - 0
+     - as in record-1.4
+   * - eco2-800ps-3
+     - 36c2caa
+     - ats_slice_eco2
+     - as eco2-800ps-2, inverter bypass on late select 2 (taken back)
+     - -6.9 (800 ps)
+     - -33.1
+     - +23.1
+     - as in record-1.4
+     - 0
+     - as in record-1.4

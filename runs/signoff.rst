@@ -15,7 +15,11 @@ whole run at a time, and wrote its figures to ``runs/signoff.csv``. The runs up 
 ``ats_slice_eco2`` read the testbench of commit 8986061, ``ats_slice_1250`` that of commit
 03038a5, which adds the survivors' tests, and ``ats_top_1250``, ``ats_slice_eco1`` and
 ``ats_top_eco`` that of commit ce86c0d, which adds the checks for the top draw's survivor. The
-last two ran on 28 December, on the same layouts and build, after the others.
+last two ran on 28 December, on the same layouts and build, after the others. ECO 2's script of
+commit 36016b6 then made the second change again on the same ECO 1 result (*ECO 2 at 800 ps on
+release 1.4's slice*), and ``ats_slice_eco2`` and ``ats_top_eco`` ran once more on that layout,
+with the testbench of commit ce86c0d; the table gives those runs, and the first two are in the
+note below it.
 
 .. list-table::
    :header-rows: 1
@@ -55,13 +59,6 @@ last two ran on 28 December, on the same layouts and build, after the others.
      - +41.8 / +5.8 ps
      - 27 / 19
      - 19:56 to 20:47
-   * - ``ats_slice_eco2``
-     - 1.19 GHz
-     - SIGNOFF PASS
-     - 29
-     - +14.8 / +4.5 ps
-     - 27 / 20
-     - 20:47 to 21:35
    * - ``ats_slice_1250``
      - 1.25 GHz
      - SIGNOFF PASS
@@ -83,19 +80,29 @@ last two ran on 28 December, on the same layouts and build, after the others.
      - +15.0 / +4.4 ps
      - 29 / 20
      - 00:04 to 00:56
+   * - ``ats_slice_eco2``
+     - 1.19 GHz
+     - SIGNOFF PASS
+     - 29
+     - +13.5 / +4.4 ps
+     - 29 / 20
+     - 04:12 to 04:55
    * - ``ats_top_eco``
      - 1.19 GHz
      - SIGNOFF PASS
      - 29
      - +41.8 / +5.8 ps
      - 28 / 19
-     - 00:56 to 01:45
+     - 04:55 to 05:41
 
 The arrival partition's figures equal release 1.3's in every one of the 21 recorded figures at
 both grades. The top's worst setup path is now a port path from ``tod`` into its edge register
 (+41.8 ps; release 1.3: +76.8 ps). ECO 2's frozen table passed all six items with no change, its
-goals of zero cells added, removed, resized and moved held, and the frozen check counted 105 nets
-routed again. Each bench check noted that the bench's runs took 91 to 109 s in all, against the
+goals of zero cells added, removed, resized and moved held, and the frozen check counted 55 nets
+routed again against ECO 1's slice (105 with the script of commit 9a38972). Its worst setup path
+at 1.19 GHz is the base's port path from ``lane_valid`` into ``in_valid`` (+13.5 ps, +15.0 ps in the
+base slice), and its mutants caught 29 of 30 with the survivors' tests (survivor 6, the
+register-file forwarding bit, stands) and 20 of 20 control. Each bench check noted that the bench's runs took 91 to 109 s in all, against the
 40 s above which the command calls its gate-level and mutant checks slow; the machine ran layouts
 and simulations beside the first runs.
 
@@ -105,12 +112,10 @@ slice's (survivors 0 and 29 of ``ats_slice``'s run are caught by the tests of co
 survivor 6, a register-file forwarding bit, stands) and 20 of 20 control, and its coverage
 was 100% of lines and branches. ``ats_top_eco``'s levels check judged its changed slices by the
 whole run of ``ats_slice_eco2`` above and its arrival partition by that of ``ats_arrival``; its
-slacks, drops, clock slew, area and wire equal the base top's; the bench (27,243 cycles with the
-changed slices, against 27,259), the timed endpoints (11,348 against 11,340), power (863.8 against
-863.7 mW), coverage (99.7% of lines and 98.4% of branches, against 97.9%) and
-mutants (28 of 30 against 27) differ. Partial
-runs of both, with their own ``--out``, had passed slack and electrical before, at the same
-slacks.
+slacks, drops, clock slew, area, wire and power (863.7 mW) equal the base top's; the bench
+(27,243 cycles with the changed slices, against 27,259), the timed endpoints (11,348 against
+11,340), coverage (99.7% of lines and 98.4% of branches, against 97.9%) and mutants (28 of 30
+against 27) differ.
 
 Excerpts of the whole runs' last lines::
 
@@ -118,11 +123,16 @@ Excerpts of the whole runs' last lines::
     SIGNOFF PASS ats_arrival_1250: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS ats_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS ats_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
-    SIGNOFF PASS ats_slice_eco2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
     SIGNOFF PASS ats_slice_1250: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS ats_top_1250: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
     SIGNOFF PASS ats_slice_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS ats_slice_eco2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
     SIGNOFF PASS ats_top_eco: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The first runs of ``ats_slice_eco2`` (20:47 to 21:35 on 27 December) and ``ats_top_eco`` (00:56 to
+01:45 on 28 December), on ECO 2 of commit 9a38972, both gave SIGNOFF PASS with 29 checks, at
++14.8 / +4.5 ps with 27 of 30 and 20 of 20 mutants (testbench of commit 8986061) and at +41.8 /
++5.8 ps with 28 of 30 and 19 of 20.
 
 Record runs of release 1.3
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
