@@ -185,8 +185,8 @@ slice (3 chains, 18,559 flops) and the changed top (16, 85,527).
 
 The project's equivalence check of the changed slice had no answer on this layout, nor on that of
 commit 9a38972: the flop that holds ``pass_late`` is a claimed spare and keeps its spare's name, so
-eqcheck paired it with no register of the RTL and found no relation between the registers (exit 2
-after 333 s). The job now names each claimed flop of its netlist copy after the register it holds
+the checker paired it with no register of the RTL and found no relation between the registers
+(exit 2 after 333 s). The job now names each claimed flop of its netlist copy after the register it holds
 (commit ec8b306), and proves ECO 2 equal to its patched RTL in 44 s and ECO 1 in 49 s. The same job
 on ECO 2's netlist with one ``AND2`` turned into an ``OR2`` ends not equivalent (exit 1).
 
