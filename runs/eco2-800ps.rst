@@ -130,8 +130,8 @@ Attempt 3 aimed at what was left. Late select 2 is an ``AND2x2`` after the inver
 over the base's path (+20.9 ps there). A ``NOR2`` reading the inverter's input in its place saves
 a stage, but the nearest ``NOR2`` spare stands 3.9 um away in the spare strip, so its wire moved
 onto the root ``_060272_`` (3 loads and 3.3 fF before, 4 and 5.2 fF after), the root slowed, and
-the path through late select 3 fell from +0.9 to -6.9 ps. Every spare stands in the strip south of
-the R4 logic, none nearer, so the inverter's stage is cheaper than that wire, and attempt 3 was
+the path through late select 3 fell from +0.9 to -6.9 ps. The R4 spare groups stand 3 to 4 um
+from these gates, so the inverter's stage is cheaper than that wire on the root, and attempt 3 was
 taken back.
 
 Result

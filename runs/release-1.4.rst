@@ -286,9 +286,10 @@ The slice's wire grew 5.3% with its new placement. The top's worst setup path is
 path from ``tod`` into its edge register, 35 ps below release 1.3's worst; it still passes at
 both grades.
 
-The other changed configurations, run last: ``ats_slice_eco1`` +15.0 / +4.4 ps (release 1.3: +14.0 /
-+5.2 ps) and ``ats_top_eco`` +41.8 / +5.8 ps (release 1.3: +76.8 / +7.8 ps), both SIGNOFF PASS with
-29 checks, ECO 1 with its frozen table and goals of zero held.
+The other changed configurations: ``ats_slice_eco1`` +15.0 / +4.4 ps (release 1.3: +14.0 / +5.2
+ps) and ``ats_top_eco`` +41.8 / +5.8 ps (release 1.3: +76.8 / +7.8 ps), both SIGNOFF PASS with 29
+checks, ECO 1 with its frozen table and goals of zero held, and ``ats_top_eco`` on the changed
+slice of commit 36016b6.
 
 Own checks
 ----------
