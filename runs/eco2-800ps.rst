@@ -167,6 +167,39 @@ The change of commit 36016b6, as built for the record runs:
      - 965 of 1,005
      - 981 of 1,005
 
+Every select into the head time registers and the head load, by the worst slack at 800 ps through
+the gate that it feeds, on the base slice and after the change (``make eco2-paths``, slow corner).
+No ceiling select of its own is left, since the gates that make the ceiling select read late
+select 1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Select
+     - Feeds
+     - Base
+     - After
+   * - late select 1, ``OR2x2``, ``!S || pass_late``
+     - ceiling select gates ``_092469_`` and ``_060387_``
+     - +14.5 and +26.6 ps
+     - +4.3 and +16.3 ps
+   * - late select 2, ``AND2x2``, ``S && !pass_late``
+     - group select ``_092468_``
+     - +9.6 ps
+     - -4.4 ps
+   * - late select 3, ``AND2x2``
+     - ``use_scheduler && S`` gates ``remap10928`` and ``remap10836``
+     - +15.2 and +52.7 ps
+     - +0.9 and +37.5 ps
+   * - late select 5, ``OR2x2``
+     - load-time gate ``_092475_``
+     - +93.1 ps
+     - +78.8 ps
+   * - pass term, ``OR2x2`` and ``AND2x2``
+     - head load ``remap21422`` and ``remap21421``
+     - +19.4 ps
+     - +1.1 ps
+
 The changed revision now misses 800 ps by 4.4 ps, inside release 1.3's 8.7 ps, in the slice alone
 and flat (four slices, so four times the TNS). It does not meet 800 ps, so it is signed off at
 1.19 GHz only. What is left is late select 2, on 3 head time register endpoints, where the base
