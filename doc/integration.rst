@@ -456,7 +456,7 @@ in a slice, which the change flow holds to the specification's limit of 700.
    * - eco
      - 6 cycles
      - 8 spares claimed, 8 cells rewired
-     - 32 spares claimed, 79 cells rewired
+     - 16 spares claimed, 31 cells rewired
 
 What rests on estimates
 ~~~~~~~~~~~~~~~~~~~~~~~
