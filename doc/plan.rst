@@ -573,10 +573,11 @@ pending list, so no queue slot is read and written in the same cycle.
      - granted head's descriptor into the release register, ``rd_ptr`` and count updated, SRAM read
        of the successor or of the pending queue's head
    * - R2
-     - entry from the SRAM, flow-state read issued, ``GET`` and its age bits selected
+     - entry from the SRAM, durations decoded, arrival time rebuilt from ``now``, flow-state read
+       issued, ``GET`` and its age bits selected
    * - R3
-     - ``BET`` back and the flow's age bits read, durations decoded, ``BET + LRD`` and
-       ``arr + MRT``, the queue's load-select bit set
+     - ``BET`` back and the flow's age bits read, ``BET + LRD`` and ``arr + MRT``, the queue's
+       load-select bit set
    * - R4
      - ``ET`` and the discard decision, head registers and ``GET`` loaded (a discarded head writes
        the old ``GET`` back), head-valid and age bits set for a passing head
