@@ -215,7 +215,11 @@ module ats_tb;
   logic [47:0] tod_offset = '0;
   logic [63:0] tod_full = '0;
   int epoch = 0;
-  localparam logic [47:0] STEP_LIMIT = 48'h1F00_0000_0000;
+  // The largest step that the bench adds to the time of day in one cycle: below the
+  // integration notes' limit of 2^44 units a cycle (section Time of day), with 2^20 units
+  // left for the rate's own advance (at most 2^18 units a cycle in the sweeps)
+  localparam logic [47:0] STEP_LIMIT = 48'h0FFF_FFF0_0000;
+  localparam logic [47:0] ADVANCE_LIMIT = 48'h1000_0000_0000;
   int step_cycle [$];
   logic [63:0] tod_history [16];
 
@@ -235,6 +239,12 @@ module ats_tb;
     tod <= next_tod;
     tod_history[cycle % 16] <= tod_full;
     advance = next_tod - tod;
+    // The integration notes' rules for tod hold out of reset: monotonic, and less than
+    // 2^44 units a cycle (a step back reads as an advance of nearly 2^48)
+    if (core_rst_n === 1'b1 && advance >= ADVANCE_LIMIT) begin
+      fail($sformatf("time of day advanced by 0x%012h units in one cycle, at or above 2^44",
+                     advance));
+    end
     tod_full <= tod_full + {16'd0, advance};
   end
 
@@ -246,14 +256,23 @@ module ats_tb;
     return tod_base + 48'(total / tod_denominator) + tod_offset;
   endfunction
 
-  // Adds a step to the time of day; steps must stay below an epoch a cycle
+  // Adds a step to the time of day. A step above STEP_LIMIT is made over as many
+  // consecutive cycles as the limit needs, so that tod never advances by 2^44 units or
+  // more in one cycle.
   task automatic tod_step(input logic [47:0] amount);
+    while (amount > STEP_LIMIT) begin
+      @(posedge core_clk);
+      tod_offset <= tod_offset + STEP_LIMIT;
+      step_cycle.push_back(cycle + 1);
+      amount = amount - STEP_LIMIT;
+    end
     @(posedge core_clk);
     tod_offset <= tod_offset + amount;
     step_cycle.push_back(cycle + 1);
   endtask
 
-  // The same step, written at a falling edge so that tod takes it at the next rising edge.
+  // A step below STEP_LIMIT, written at a falling edge so that tod takes it at the next
+  // rising edge.
   // A nonblocking write made just after a rising edge reaches that edge's time of day in
   // some simulators and the next edge's in others, so a test that needs its step in one
   // exact cycle uses this one.
@@ -270,8 +289,8 @@ module ats_tb;
     tod_remainder <= 0;
   endtask
 
-  // Holds the time of day still, then moves it forward to the given value in steps below
-  // an epoch
+  // Holds the time of day still, then moves it forward to the given value in steps of at
+  // most STEP_LIMIT
   task automatic tod_hold_at(input logic [47:0] value);
     logic [47:0] distance;
     tod_rate(0, 1);

@@ -1385,14 +1385,15 @@ task automatic test_epoch();
   end
   wait_cycles(100);
 
-  // steps of 2^44 units under full load, past 2^47 + 2^45
+  // ten steps just under the limit of 2^44 units a cycle under full load, nearly 2^47 + 2^45
+  // in all
   tolerance_cycles = 600;
   for (int p = 0; p < 2; p++) begin
     workload[p] = 1'b1;
   end
   for (int s = 0; s < 10; s++) begin
     wait_cycles(40);
-    tod_step(48'h1000_0000_0000 + 48'(s * 77));
+    tod_step(STEP_LIMIT - 48'(s * 77));
   end
   wait_cycles(300);
   for (int p = 0; p < 2; p++) begin
