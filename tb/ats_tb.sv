@@ -256,34 +256,30 @@ module ats_tb;
     return tod_base + 48'(total / tod_denominator) + tod_offset;
   endfunction
 
-  // Adds a step to the time of day. A step above STEP_LIMIT is made over as many
-  // consecutive cycles as the limit needs, so that tod never advances by 2^44 units or
-  // more in one cycle.
+  // The time-of-day tasks write at a falling edge, so that tod takes the change at the next
+  // rising edge in every simulator. A write made just after a rising edge reached that
+  // edge's time of day in some simulators and the next edge's in others, and tod_rate's
+  // remainder write met the accumulator's own write at the same edge. Each task returns at
+  // the falling edge of its last write, and step_cycle holds the cycle in which tod first
+  // shows the step.
+
+  // Adds a step to the time of day at the next rising edge. A step above STEP_LIMIT is made
+  // over as many consecutive cycles as the limit needs, so that tod never advances by 2^44
+  // units or more in one cycle.
   task automatic tod_step(input logic [47:0] amount);
     while (amount > STEP_LIMIT) begin
-      @(posedge core_clk);
+      @(negedge core_clk);
       tod_offset <= tod_offset + STEP_LIMIT;
       step_cycle.push_back(cycle + 1);
       amount = amount - STEP_LIMIT;
     end
-    @(posedge core_clk);
+    @(negedge core_clk);
     tod_offset <= tod_offset + amount;
     step_cycle.push_back(cycle + 1);
   endtask
 
-  // A step below STEP_LIMIT, written at a falling edge so that tod takes it at the next
-  // rising edge.
-  // A nonblocking write made just after a rising edge reaches that edge's time of day in
-  // some simulators and the next edge's in others, so a test that needs its step in one
-  // exact cycle uses this one.
-  task automatic tod_step_at_fall(input logic [47:0] amount);
-    @(negedge core_clk);
-    tod_offset = tod_offset + amount;
-    step_cycle.push_back(cycle + 1);
-  endtask
-
   task automatic tod_rate(input int unsigned numerator, input int unsigned denominator);
-    @(posedge core_clk);
+    @(negedge core_clk);
     tod_numerator <= numerator;
     tod_denominator <= denominator;
     tod_remainder <= 0;
@@ -306,7 +302,7 @@ module ats_tb;
   endtask
 
   task automatic tod_set(input logic [47:0] value);
-    @(posedge core_clk);
+    @(negedge core_clk);
     tod_offset <= value - tod_base;
     step_cycle.push_back(cycle + 1);
   endtask

@@ -2942,8 +2942,8 @@ endtask
 // until B + 28. The rounds reach flows 256 to 383, a quarter of them on each port.
 // The first frame must leave nine cycles after the time of day past B stands on the pins,
 // which shows that its write fell in the epoch cycle. The step is written at a falling
-// edge, because a step written just after a rising edge lands one cycle apart in different
-// simulators, and the write then misses the epoch cycle.
+// edge, as every time-of-day task writes, because a step written just after a rising edge
+// lands one cycle apart in different simulators, and the write then misses the epoch cycle.
 localparam int EPOCH_TO_RELEASE = 9;
 localparam int EPOCH_WRITE_ROUNDS = 32;
 localparam int EPOCH_WRITE_FIRST = 256;
@@ -3006,7 +3006,7 @@ task automatic test_epoch_write();
         end
       end
       if (t == lone_latency - 10) begin
-        tod_step_at_fall(boundary + 48'd8 - tod);
+        tod_step(boundary + 48'd8 - tod);
       end
     end
 
