@@ -908,3 +908,49 @@ With ``make bench`` all twelve runs pass in the simulator, 179,916 cycles agains
 and ``make eco-bench`` passes all twelve runs of ECO 1 and of ECO 2, with the tb patches made again
 on the new line numbers. What was not run: the top's draw again, the gate-level and coverage
 checks on the new runs, and the sign-off command's bench check of the changed revisions.
+
+Time-of-day steps within the integration limit
+----------------------------------------------
+
+The integration notes (*Dryden-ATS integration notes*, Time of day) require that ``tod`` advance by
+less than 2^44 units in any cycle and never step back. The bench broke that rule itself: its hold
+task stepped by up to ``0x1F00_0000_0000`` units (1.94 x 2^44) a cycle, the sweeps' move to an
+epoch boundary and the epoch run's move to just before one stepped by up to 2^45 units in one
+cycle, and the epoch run's ten steps under full load were ``2^44 + 77 s`` units each.
+
+* The bench's step limit is now ``2^44 - 2^20`` units, which leaves room for the rate's own
+  advance (at most 2^18 units a cycle, in the sweeps). ``tod_step`` makes a larger step over as
+  many consecutive cycles as the limit needs, and the epoch run's ten steps are ``limit - 77 s``
+  units, nearly 2^47 + 2^45 in all.
+* A new bench check fails every cycle out of core reset in which ``tod`` advances by 2^44 units or
+  more; a step back reads as an advance of nearly 2^48 and fails too. On the bench of commit
+  5a8ab5c with only this check added, the epoch run fails (first at cycle 14,025, an advance of
+  ``0x1000_0000_000d`` units) and so does the workload run (cycle 17,524, ``0x1F00_0000_0000``).
+* Every time-of-day task (step, set and rate) now writes at the falling edge, as the epoch-write
+  run's step already did, so that both simulators take the change at the same rising edge. A write
+  just after a rising edge could land one cycle apart in the two simulators, and the rate task's
+  remainder write met the accumulator's own write at the same edge.
+
+Runs with the changed bench (commit 6656a68 of the bench, the RTL unchanged):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - ``make bench`` (the simulator)
+     - all twelve runs pass; workload throughput 100%, successor latency 6 cycles, the same
+       figures as before; up to 112 cycles fewer a run, since each sequence of time-of-day calls
+       returns half a cycle sooner
+   * - sign-off bench check of ``ats_top`` (``--only bench``)
+     - 16 of 16 items passed; the runs took 100 s; cycles within 94 of the bench before (epoch
+       27,929 against 28,023)
+   * - ``make eco-bench ECO=eco1`` and ``ECO=eco2``
+     - all twelve runs of each changed revision pass, the tb patches applying as they stand
+   * - sign-off mutants check of ``ats_top`` (``--only mutants``)
+     - 28 of 30 (at least 85%) and 19 of 20 control (at least 70%), as with the bench before;
+       survivors 8, 12 and control 102 stand, and survivor 29 is caught (1,444 s)
+
+What was not run with the changed bench: the slice's and the arrival partition's mutant draws, the
+gate-level and coverage checks, and whole sign-off runs. The release runs of release 1.4 (commit
+07687c2) ran the bench before this change.
