@@ -1385,14 +1385,15 @@ task automatic test_epoch();
   end
   wait_cycles(100);
 
-  // steps of 2^44 units under full load, past 2^47 + 2^45
+  // ten steps just under the limit of 2^44 units a cycle under full load, nearly 2^47 + 2^45
+  // in all
   tolerance_cycles = 600;
   for (int p = 0; p < 2; p++) begin
     workload[p] = 1'b1;
   end
   for (int s = 0; s < 10; s++) begin
     wait_cycles(40);
-    tod_step(48'h1000_0000_0000 + 48'(s * 77));
+    tod_step(STEP_LIMIT - 48'(s * 77));
   end
   wait_cycles(300);
   for (int p = 0; p < 2; p++) begin
@@ -2941,8 +2942,8 @@ endtask
 // until B + 28. The rounds reach flows 256 to 383, a quarter of them on each port.
 // The first frame must leave nine cycles after the time of day past B stands on the pins,
 // which shows that its write fell in the epoch cycle. The step is written at a falling
-// edge, because a step written just after a rising edge lands one cycle apart in different
-// simulators, and the write then misses the epoch cycle.
+// edge, as every time-of-day task writes, because a step written just after a rising edge
+// lands one cycle apart in different simulators, and the write then misses the epoch cycle.
 localparam int EPOCH_TO_RELEASE = 9;
 localparam int EPOCH_WRITE_ROUNDS = 32;
 localparam int EPOCH_WRITE_FIRST = 256;
@@ -3005,7 +3006,7 @@ task automatic test_epoch_write();
         end
       end
       if (t == lone_latency - 10) begin
-        tod_step_at_fall(boundary + 48'd8 - tod);
+        tod_step(boundary + 48'd8 - tod);
       end
     end
 
