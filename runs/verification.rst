@@ -947,6 +947,8 @@ Runs with the changed bench (commit 6656a68 of the bench, the RTL unchanged):
        27,929 against 28,023)
    * - ``make eco-bench ECO=eco1`` and ``ECO=eco2``
      - all twelve runs of each changed revision pass, the tb patches applying as they stand
+   * - sign-off bench check of ``ats_slice_eco1`` and ``ats_slice_eco2`` (``--only bench``)
+     - 15 of 15 items passed in each
    * - sign-off mutants check of ``ats_top`` (``--only mutants``)
      - 28 of 30 (at least 85%) and 19 of 20 control (at least 70%), as with the bench before;
        survivors 8, 12 and control 102 stand, and survivor 29 is caught (1,444 s)
